@@ -170,9 +170,11 @@ module tb_tap;
     load_instruction(IR_BYPASS);
     test_logic_reset_by_tms();
     check_idcode("IDCODE after five TMS-high clocks from BYPASS");
+    load_instruction(IR_BYPASS);
+    check_bypass("BYPASS after five TMS-high clocks");
     load_instruction(IR_IDCODE);
     check_idcode("IDCODE loaded by scan");
-    $display("IDCODE read after five TMS-high clocks");
+    $display("IDCODE and BYPASS read after five TMS-high clocks");
 
     // MBIST_CTRL updates and captures its own value
     load_instruction(IR_MBIST_CTRL);
