@@ -63,6 +63,9 @@ module wqf_sram_256x64 (
   // Macro pins
   // ---------------------------------------------------------------------------
 
+  // Select is taken from the controller unregistered, so that case analysis on
+  // its one register reaches these multiplexers. The controller holds access
+  // low in the cycles around every change of select.
   assign macro_ce    = bist_cmd.select ? command_access : ce;
   assign macro_we    = bist_cmd.select ? command_write : we;
   assign macro_addr  = bist_cmd.select ? command_address : addr;
