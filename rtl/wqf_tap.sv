@@ -195,10 +195,10 @@ module wqf_tap (
   // TDO
   // ---------------------------------------------------------------------------
 
-  always_ff @(negedge tck or negedge tap_reset_n) begin
-    if (!tap_reset_n) begin
-      tdo <= 1'b0;
-    end else if (state == SHIFT_IR) begin
+  // No reset here: ASAP7 has no falling-edge flop with an asynchronous reset,
+  // and TDO is only read in the shift states.
+  always_ff @(negedge tck) begin
+    if (state == SHIFT_IR) begin
       tdo <= instruction_shift[0];
     end else begin
       tdo <= data_shift[0];

@@ -228,7 +228,7 @@ module tb_tap;
     #5 scan_mode = 1'b0;
     #5 trst_n = 1'b0;
     #1;
-    if ((mbist_start !== 1'b0) || (tdo !== 1'b0)) begin
+    if (mbist_start !== 1'b0) begin
       errors++;
       $display("ERROR: trst_n did not act at once");
     end
