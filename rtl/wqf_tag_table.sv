@@ -1,0 +1,340 @@
+// ---------------------------------------------------------------------------
+// wqf_tag_table.sv   Host-read tags, speculative stack and cancel
+// ---------------------------------------------------------------------------
+
+module wqf_tag_table
+  import wqf_pkg::*;
+#(
+  parameter int TAG_ENTRIES = 128
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   issue_valid,
+  input  logic                   issue_speculative,
+  input  logic [QP_BITS-1:0]     issue_qp,
+  input  logic [3:0]             issue_count,
+  input  logic [SLOT_BITS-1:0]   issue_first_slot,
+  input  logic [SLOT_BITS-1:0]   issue_prev_tail,
+  output logic [TAG_BITS-1:0]    issue_tag,
+  output logic [RECORD_BITS-1:0] issue_record,
+
+  input  logic                   xlat_request,
+  input  logic [MISS_BITS-1:0]   xlat_miss,
+  output logic                   xlat_grant,
+  output logic [TAG_BITS-1:0]    xlat_tag,
+
+  output logic [TAG_BITS-1:0]    free_tags,
+  output logic                   stack_full,
+  output logic                   stack_empty,
+
+  input  logic                   beat_valid,
+  input  logic [TAG_BITS-1:0]    beat_tag,
+  input  logic                   beat_last,
+  output logic                   beat_descriptor,
+  output logic                   beat_table,
+  output logic                   beat_unknown,
+  output logic [SLOT_BITS-1:0]   beat_slot,
+  output logic [MISS_BITS-1:0]   beat_miss,
+
+  input  logic                   walk_valid,
+  input  logic [TAG_BITS-1:0]    walk_tag,
+  input  logic [SLOT_BITS-1:0]   walk_slot,
+
+  input  logic                   cancel_request,
+  output logic                   cancel_done,
+  output logic [RECORD_BITS-1:0] cancel_record,
+  output logic [QP_BITS-1:0]     cancel_qp,
+  output logic [3:0]             cancel_count,
+  output logic [SLOT_BITS-1:0]   cancel_prev_tail,
+
+  input  logic                   promote_valid,
+  input  logic [RECORD_BITS-1:0] promote_record
+);
+
+  localparam int INDEX_WIDTH = $clog2(TAG_ENTRIES);
+
+  // Tag entries
+  logic [1:0]             tag_state     [TAG_ENTRIES];
+  logic [SLOT_BITS-1:0]   tag_pointer   [TAG_ENTRIES];
+  logic [TAG_ENTRIES-1:0] tag_free;
+  logic [TAG_BITS-1:0]    free_count;
+  logic [TAG_BITS-1:0]    low_candidate;
+  logic [TAG_BITS-1:0]    high_candidate;
+  logic                   high_candidate_valid;
+
+  // Speculative fetch records, kept by identifier
+  logic [RECORD_COUNT-1:0] record_valid;
+  logic [RECORD_COUNT-1:0] record_live;
+  logic [QP_BITS-1:0]      record_qp        [RECORD_COUNT];
+  logic [3:0]              record_count     [RECORD_COUNT];
+  logic [SLOT_BITS-1:0]    record_prev_tail [RECORD_COUNT];
+  logic [TAG_BITS-1:0]     record_tag       [RECORD_COUNT];
+  logic [RECORD_BITS-1:0]  record_candidate;
+
+  // Age order of the records, youngest at position 0
+  logic [RECORD_BITS-1:0]  order [RECORD_COUNT];
+  logic [RECORD_BITS:0]    depth;
+
+  logic                    push;
+  logic                    xlat_take;
+  logic                    pop;
+  logic [RECORD_BITS-1:0]  victim;
+  logic                    victim_live;
+  logic [TAG_BITS-1:0]     victim_tag;
+  logic                    beat_known;
+  logic [1:0]              beat_state;
+  logic                    beat_victim;
+  logic                    beat_frees;
+  logic                    victim_cancels;
+  logic [RECORD_COUNT-1:0] remove_at;
+  logic [RECORD_COUNT-1:0] remove_down;
+  logic [RECORD_COUNT-1:0] remove_up;
+  logic [TAG_ENTRIES-1:0]  taken;
+  logic [TAG_ENTRIES-1:0]  still_free;
+  logic [RECORD_COUNT-1:0] record_open;
+  logic [1:0]              allocations;
+
+  // ---------------------------------------------------------------------------
+  // Allocation
+  // ---------------------------------------------------------------------------
+
+  assign push      = issue_valid & issue_speculative;
+  assign xlat_take = xlat_request & high_candidate_valid
+                   & (free_count >= TAG_BITS'(2 + int'(issue_valid)));
+
+  assign issue_tag    = low_candidate;
+  assign issue_record = record_candidate;
+  assign xlat_grant   = xlat_take;
+  assign xlat_tag     = high_candidate;
+  assign free_tags    = free_count;
+  assign stack_full   = depth == (RECORD_BITS + 1)'(RECORD_COUNT);
+  assign stack_empty  = depth == '0;
+
+  always_comb begin
+    taken = '0;
+    if (issue_valid) begin
+      taken[low_candidate[INDEX_WIDTH-1:0]] = 1'b1;
+    end
+    if (xlat_take) begin
+      taken[high_candidate[INDEX_WIDTH-1:0]] = 1'b1;
+    end
+  end
+
+  // Candidates exclude this cycle's allocations, and tags freed this cycle
+  // wait one cycle, which keeps the path from the beat out of the encoders.
+  assign still_free = tag_free & ~taken;
+
+  always_comb begin
+    record_open = ~record_valid;
+    if (push) begin
+      record_open[record_candidate] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_candidate        <= '0;
+      high_candidate       <= TAG_BITS'(TAG_ENTRIES - 1);
+      high_candidate_valid <= 1'b1;
+      record_candidate     <= '0;
+    end else begin
+      low_candidate        <= '0;
+      high_candidate       <= '0;
+      high_candidate_valid <= |still_free;
+      record_candidate     <= '0;
+      for (int index = TAG_ENTRIES - 1; index >= 0; index--) begin
+        if (still_free[index]) begin
+          low_candidate <= TAG_BITS'(index);
+        end
+      end
+      for (int index = 0; index < TAG_ENTRIES; index++) begin
+        if (still_free[index]) begin
+          high_candidate <= TAG_BITS'(index);
+        end
+      end
+      for (int index = RECORD_COUNT - 1; index >= 0; index--) begin
+        if (record_open[index]) begin
+          record_candidate <= RECORD_BITS'(index);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cancel decision
+  // ---------------------------------------------------------------------------
+
+  // Promotion wins over a cancel in the same cycle, because the youngest
+  // record may be the one whose first descriptor has just become the head.
+  assign victim      = order[0];
+  assign pop         = cancel_request & ~promote_valid & (depth != '0);
+  assign victim_live = record_live[victim];
+  assign victim_tag  = record_tag[victim];
+
+  assign cancel_done      = pop;
+  assign cancel_record    = victim;
+  assign cancel_qp        = record_qp[victim];
+  assign cancel_count     = record_count[victim];
+  assign cancel_prev_tail = record_prev_tail[victim];
+
+  // ---------------------------------------------------------------------------
+  // Completion beat
+  // ---------------------------------------------------------------------------
+
+  assign beat_known  = beat_tag < TAG_BITS'(TAG_ENTRIES);
+  assign beat_state  = beat_known ? tag_state[beat_tag[INDEX_WIDTH-1:0]] : TAG_FREE;
+  assign beat_victim = pop & victim_live & (victim_tag == beat_tag);
+  assign beat_slot   = tag_pointer[beat_tag[INDEX_WIDTH-1:0]];
+  assign beat_miss   = beat_slot[MISS_BITS-1:0];
+
+  assign beat_descriptor = beat_valid & (beat_state == TAG_READ) & ~beat_victim;
+  assign beat_table      = beat_valid & (beat_state == TAG_XLAT);
+  assign beat_unknown    = beat_valid & (beat_state == TAG_FREE);
+  assign beat_frees      = beat_valid & beat_last & (beat_state != TAG_FREE);
+
+  // A last beat of the victim in the cancel cycle frees its tag outright
+  assign victim_cancels = pop & victim_live & ~(beat_frees & (victim_tag == beat_tag));
+
+  // ---------------------------------------------------------------------------
+  // Tag entries
+  // ---------------------------------------------------------------------------
+
+  assign allocations = {1'b0, issue_valid} + {1'b0, xlat_take};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_free   <= '1;
+      free_count <= TAG_BITS'(TAG_ENTRIES);
+      for (int index = 0; index < TAG_ENTRIES; index++) begin
+        tag_state[index] <= TAG_FREE;
+      end
+    end else begin
+      free_count <= free_count - TAG_BITS'(allocations) + TAG_BITS'(beat_frees);
+      if (beat_frees) begin
+        tag_state[beat_tag[INDEX_WIDTH-1:0]] <= TAG_FREE;
+        tag_free[beat_tag[INDEX_WIDTH-1:0]]  <= 1'b1;
+      end
+      if (victim_cancels) begin
+        tag_state[victim_tag[INDEX_WIDTH-1:0]] <= TAG_CANCELLED;
+      end
+      if (issue_valid) begin
+        tag_state[low_candidate[INDEX_WIDTH-1:0]] <= TAG_READ;
+        tag_free[low_candidate[INDEX_WIDTH-1:0]]  <= 1'b0;
+      end
+      if (xlat_take) begin
+        tag_state[high_candidate[INDEX_WIDTH-1:0]] <= TAG_XLAT;
+        tag_free[high_candidate[INDEX_WIDTH-1:0]]  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_valid) begin
+      tag_pointer[walk_tag[INDEX_WIDTH-1:0]] <= walk_slot;
+    end
+    if (issue_valid) begin
+      tag_pointer[low_candidate[INDEX_WIDTH-1:0]] <= issue_first_slot;
+    end
+    if (xlat_take) begin
+      tag_pointer[high_candidate[INDEX_WIDTH-1:0]] <= SLOT_BITS'(xlat_miss);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Records
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+      record_live  <= '0;
+    end else begin
+      for (int index = 0; index < RECORD_COUNT; index++) begin
+        if (beat_frees && (record_tag[index] == beat_tag)) begin
+          record_live[index] <= 1'b0;
+        end
+      end
+      if (promote_valid) begin
+        record_valid[promote_record] <= 1'b0;
+      end
+      if (pop) begin
+        record_valid[victim] <= 1'b0;
+      end
+      if (push) begin
+        record_valid[record_candidate] <= 1'b1;
+        record_live[record_candidate]  <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      record_qp[record_candidate]        <= issue_qp;
+      record_count[record_candidate]     <= issue_count;
+      record_prev_tail[record_candidate] <= issue_prev_tail;
+      record_tag[record_candidate]       <= low_candidate;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Age order
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    remove_at = '0;
+    for (int index = 0; index < RECORD_COUNT; index++) begin
+      if (promote_valid && (order[index] == promote_record)
+          && ((RECORD_BITS + 1)'(index) < depth)) begin
+        remove_at[index] = 1'b1;
+      end
+    end
+  end
+
+  // Positions older than the removed one shift towards it, and with a push
+  // the younger ones shift away from position 0 instead
+  assign remove_down[0]              = remove_at[0];
+  assign remove_up[RECORD_COUNT - 1] = remove_at[RECORD_COUNT - 1];
+
+  for (genvar index = 1; index < RECORD_COUNT; index++) begin : g_remove_down
+    assign remove_down[index] = remove_down[index - 1] | remove_at[index];
+  end
+
+  for (genvar index = 0; index < RECORD_COUNT - 1; index++) begin : g_remove_up
+    assign remove_up[index] = remove_up[index + 1] | remove_at[index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depth <= '0;
+    end else begin
+      depth <= depth + (RECORD_BITS + 1)'(push) - (RECORD_BITS + 1)'(pop)
+             - (RECORD_BITS + 1)'(|remove_at);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < RECORD_COUNT; index++) begin
+      if (push) begin
+        if (!(|remove_at) || remove_up[index]) begin
+          order[index] <= (index == 0) ? record_candidate : order[(index + RECORD_COUNT - 1) % RECORD_COUNT];
+        end
+      end else if (pop || remove_down[index]) begin
+        order[index] <= order[(index + 1) % RECORD_COUNT];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && pop));
+      assert (!(issue_valid && !tag_free[low_candidate[INDEX_WIDTH-1:0]]));
+      assert (!(push && stack_full));
+    end
+  end
+
+endmodule
