@@ -108,7 +108,8 @@ module wqf_tag_table
   assign xlat_grant   = xlat_take;
   assign xlat_tag     = high_candidate;
   assign free_tags    = free_count;
-  assign stack_full   = depth == (RECORD_BITS + 1)'(RECORD_COUNT);
+  // One place is kept back for a push already in the issue stage
+  assign stack_full   = depth >= (RECORD_BITS + 1)'(RECORD_COUNT - 1);
   assign stack_empty  = depth == '0;
 
   always_comb begin

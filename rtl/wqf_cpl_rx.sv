@@ -1,0 +1,241 @@
+// ---------------------------------------------------------------------------
+// wqf_cpl_rx.sv   Completion intake, tag lookup and buffer writes
+// ---------------------------------------------------------------------------
+
+module wqf_cpl_rx
+  import wqf_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   open,
+  input  logic                   write_phase,
+
+  input  logic                   host_cpl_valid,
+  output logic                   host_cpl_ready,
+  input  logic [511:0]           host_cpl_data,
+  input  logic [TAG_BITS-1:0]    host_cpl_tag,
+  input  logic                   host_cpl_last,
+  input  logic                   host_cpl_err,
+
+  // Tag lookup
+  output logic                   beat_valid,
+  output logic [TAG_BITS-1:0]    beat_tag,
+  output logic                   beat_last,
+  input  logic                   beat_descriptor,
+  input  logic                   beat_table,
+  input  logic                   beat_unknown,
+  input  logic [SLOT_BITS-1:0]   beat_slot,
+  input  logic [MISS_BITS-1:0]   beat_miss,
+
+  // Walk to the next slot of the read
+  output logic                   walk_valid,
+  output logic [TAG_BITS-1:0]    walk_tag,
+  output logic [SLOT_BITS-1:0]   walk_slot,
+  output logic [SLOT_BITS-1:0]   walk_current,
+  input  logic [SLOT_BITS-1:0]   walk_next,
+  input  logic                   walk_gen,
+
+  // Table read data
+  output logic                   table_valid,
+  output logic [MISS_BITS-1:0]   table_miss,
+  output logic                   table_error,
+  output logic [511:0]           table_data,
+
+  // Buffer write slot
+  output logic                   write_valid,
+  output logic [SLOT_BITS-1:0]   write_slot,
+  output logic                   write_gen,
+  output logic                   write_error,
+  output logic                   write_fault,
+  output logic [511:0]           write_data,
+  input  logic                   write_accept,
+
+  // Lookup of the snooped buffer address
+  output logic                   snoop_valid,
+  output logic [SLOT_BITS-1:0]   snoop_slot,
+  output logic                   snoop_gen,
+  output logic [35:0]            snoop_page,
+
+  // Slots named by waiting beats
+  output logic [4:0]             guard_valid,
+  output logic [4:0][SLOT_BITS-1:0] guard_slot,
+
+  output logic                   dropped
+);
+
+  localparam int DEPTH = 4;
+
+  // Port registers
+  logic                 cpl_valid;
+  logic [511:0]         cpl_data;
+  logic [TAG_BITS-1:0]  cpl_tag;
+  logic                 cpl_last;
+  logic                 cpl_err;
+  logic                 cpl_ready;
+  logic                 beat;
+
+  // Walk stage
+  logic                 walking;
+  logic [TAG_BITS-1:0]  walking_tag;
+  logic                 walking_last;
+  logic [SLOT_BITS-1:0] walking_slot;
+  logic [1:0]           walking_entry;
+  logic [SLOT_BITS-1:0] slot_now;
+
+  // Skid
+  logic [511:0]         skid_data  [DEPTH];
+  logic [SLOT_BITS-1:0] skid_slot  [DEPTH];
+  logic [DEPTH-1:0]     skid_gen;
+  logic [DEPTH-1:0]     skid_error;
+  logic [DEPTH-1:0]     skid_valid;
+  logic [1:0]           skid_read;
+  logic [1:0]           skid_write;
+  logic [2:0]           skid_fill;
+  logic                 push;
+  logic                 pop;
+  logic                 head_ready;
+  logic [63:12]         head_address;
+
+  // ---------------------------------------------------------------------------
+  // Port
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    cpl_valid <= host_cpl_valid;
+    cpl_data  <= host_cpl_data;
+    cpl_tag   <= host_cpl_tag;
+    cpl_last  <= host_cpl_last;
+    cpl_err   <= host_cpl_err;
+  end
+
+  assign beat = cpl_valid & cpl_ready;
+
+  // Ready is registered, so it falls when two beats wait: the one in the
+  // lookup stage and the one at the pins still fit in the skid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_cpl_ready <= 1'b0;
+      cpl_ready      <= 1'b0;
+    end else begin
+      host_cpl_ready <= open && ((skid_fill + 3'(beat)) < 3'd2);
+      cpl_ready      <= host_cpl_ready;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tag lookup
+  // ---------------------------------------------------------------------------
+
+  assign beat_valid = beat;
+  assign beat_tag   = cpl_tag;
+  assign beat_last  = cpl_last;
+
+  // A beat right behind one of its own tag takes the slot that the walk
+  // stage is reading out of the list
+  assign slot_now = (walking && !walking_last && (walking_tag == cpl_tag)) ? walk_next : beat_slot;
+  assign push     = beat_descriptor;
+  assign dropped  = beat_unknown;
+
+  assign table_valid = beat_table;
+  assign table_miss  = beat_miss;
+  assign table_error = cpl_err;
+  assign table_data  = cpl_data;
+
+  // ---------------------------------------------------------------------------
+  // Walk
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walking <= 1'b0;
+    end else begin
+      walking <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      walking_tag   <= cpl_tag;
+      walking_last  <= cpl_last;
+      walking_slot  <= slot_now;
+      walking_entry <= skid_write;
+    end
+  end
+
+  assign walk_valid   = walking && !walking_last;
+  assign walk_tag     = walking_tag;
+  assign walk_slot    = walk_next;
+  assign walk_current = walking_slot;
+
+  // ---------------------------------------------------------------------------
+  // Skid
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_read  <= '0;
+      skid_write <= '0;
+      skid_fill  <= '0;
+      skid_valid <= '0;
+    end else begin
+      skid_read  <= skid_read + 2'(pop);
+      skid_write <= skid_write + 2'(push);
+      skid_fill  <= skid_fill + 3'(push) - 3'(pop);
+      if (pop) begin
+        skid_valid[skid_read] <= 1'b0;
+      end
+      if (push) begin
+        skid_valid[skid_write] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      skid_data[skid_write]  <= cpl_data;
+      skid_slot[skid_write]  <= slot_now;
+      skid_error[skid_write] <= cpl_err;
+    end
+    if (walking) begin
+      skid_gen[walking_entry] <= walk_gen;
+    end
+  end
+
+  // The generation of the newest entry is read in the cycle after its push
+  assign head_ready = (skid_fill != '0) && !(walking && (walking_entry == skid_read));
+  assign pop        = write_phase && head_ready;
+
+  assign head_address = skid_data[skid_read][127:76];
+
+  assign write_valid = pop;
+  assign write_slot  = skid_slot[skid_read];
+  assign write_gen   = skid_gen[skid_read];
+  assign write_error = skid_error[skid_read];
+  assign write_fault = head_address[63:48] != '0;
+  assign write_data  = skid_data[skid_read];
+
+  assign snoop_valid = write_accept && !write_error && !write_fault;
+  assign snoop_slot  = write_slot;
+  assign snoop_gen   = write_gen;
+  assign snoop_page  = head_address[47:12];
+
+  // ---------------------------------------------------------------------------
+  // Guard
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      guard_valid[entry] = skid_valid[entry];
+      guard_slot[entry]  = skid_slot[entry];
+    end
+    guard_valid[DEPTH] = push;
+    guard_slot[DEPTH]  = slot_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && (skid_fill == 3'(DEPTH))));
+    end
+  end
+
+endmodule

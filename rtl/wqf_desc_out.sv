@@ -1,0 +1,334 @@
+// ---------------------------------------------------------------------------
+// wqf_desc_out.sv   Descriptor pick, translation check and output
+// ---------------------------------------------------------------------------
+
+module wqf_desc_out
+  import wqf_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   open,
+  input  logic                   write_phase,
+
+  // Ready heads and the claim
+  input  logic [SLOT_COUNT-1:0]  ready_head,
+  output logic                   claim_valid,
+  output logic [SLOT_BITS-1:0]   claim_slot,
+  input  logic                   claim_accept,
+  input  logic [QP_BITS-1:0]     claim_qp,
+  input  logic [INDEX_BITS-1:0]  claim_index,
+  input  logic [1:0]             claim_status,
+  input  logic [WAY_BITS-1:0]    claim_way,
+  input  logic                   claim_last,
+  input  logic                   claim_gen,
+
+  // Buffer row
+  output logic                   buffer_read,
+  output logic [SLOT_BITS-1:0]   buffer_slot,
+  input  logic [511:0]           buffer_data,
+
+  // Cache way
+  output logic                   cache_read,
+  output logic [WAY_BITS-1:0]    cache_way,
+  output logic [7:0]             cache_set,
+  input  logic [3:0][63:0]       cache_data,
+
+  // Slot release
+  output logic                   deliver_valid,
+  output logic [SLOT_BITS-1:0]   deliver_slot,
+  output logic                   retry_valid,
+  output logic [SLOT_BITS-1:0]   retry_slot,
+  output logic                   retry_gen,
+  output logic [35:0]            retry_page,
+  output logic                   retry_lookup,
+  input  logic                   retry_room,
+
+  // DI write-back
+  output logic                   writeback_valid,
+  output logic [QP_BITS-1:0]     writeback_qp,
+  output logic [15:0]            writeback_deliver,
+  output logic                   fault,
+
+  output logic                   desc_valid,
+  input  logic                   desc_ready,
+  output logic [575:0]           desc_data
+);
+
+  localparam int GROUPS   = SLOT_COUNT / 32;
+  localparam int DEPTH    = 2;
+  localparam int CAPACITY = DEPTH + 1;
+
+  typedef struct packed {
+    logic                  last;
+    logic [575:0]          data;
+  } entry_t;
+
+  // Pick
+  logic                  summary_valid;
+  logic [SLOT_BITS-1:0]  pointer;
+  logic [GROUPS-1:0]     group_any;
+  logic [GROUPS-1:0]     group_after;
+  logic [4:0]            group_first       [GROUPS];
+  logic [4:0]            group_first_after [GROUPS];
+  logic                  pick_found;
+  logic [SLOT_BITS-1:0]  pick;
+  logic [2:0]            in_flight;
+  logic                  room;
+
+  // Pipeline, one stage a cycle from the claim
+  logic [3:0]            stage_valid;
+  logic [SLOT_BITS-1:0]  stage_slot   [4];
+  logic [QP_BITS-1:0]    stage_qp     [4];
+  logic [INDEX_BITS-1:0] stage_index  [4];
+  logic [1:0]            stage_status [4];
+  logic [WAY_BITS-1:0]   stage_way    [4];
+  logic [3:0]            stage_last;
+  logic [3:0]            stage_gen;
+  logic [511:0]          row;
+  logic [63:0]           address;
+  logic [63:0]           entry;
+  logic                  translated;
+  logic                  finish;
+  logic                  push;
+  entry_t                pushed;
+
+  // Output queue and port
+  entry_t                queue [DEPTH];
+  logic [DEPTH-1:0]      queue_valid;
+  logic                  port_last;
+  logic                  load;
+  logic                  pop_queue;
+  logic                  push_port;
+  logic                  push_queue;
+  logic [1:0]            queue_after;
+  logic                  transfer;
+  logic                  left;
+  logic [QP_BITS-1:0]    left_qp;
+  logic [15:0]           left_index;
+  logic [1:0]            left_status;
+  logic                  left_last;
+
+  // ---------------------------------------------------------------------------
+  // Round-robin pick over ready heads
+  // ---------------------------------------------------------------------------
+
+  // Summaries are taken in read cycles and the pick is made in the write
+  // cycle after, so that the buffer read falls in the next read cycle.
+  assign room = (3'(in_flight) + 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(desc_valid)) < 3'(CAPACITY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      summary_valid <= 1'b0;
+    end else begin
+      summary_valid <= open && !write_phase && room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [31:0] bits;
+      logic [31:0] after;
+      bits  = ready_head[group * 32 +: 32];
+      after = '0;
+      if (3'(group) > pointer[7:5]) begin
+        after = bits;
+      end else if (3'(group) == pointer[7:5]) begin
+        after = bits & ~((32'd2 << pointer[4:0]) - 32'd1);
+      end
+      group_any[group]         <= |bits;
+      group_after[group]       <= |after;
+      group_first[group]       <= '0;
+      group_first_after[group] <= '0;
+      for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+        if (bits[bit_index]) begin
+          group_first[group] <= 5'(bit_index);
+        end
+        if (after[bit_index]) begin
+          group_first_after[group] <= 5'(bit_index);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick       = '0;
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (group_any[group]) begin
+        pick_found = 1'b1;
+        pick       = {3'(group), group_first[group]};
+      end
+    end
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (group_after[group]) begin
+        pick = {3'(group), group_first_after[group]};
+      end
+    end
+  end
+
+  assign claim_valid = summary_valid && pick_found;
+  assign claim_slot  = pick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= SLOT_BITS'(SLOT_COUNT - 1);
+    end else if (claim_accept) begin
+      pointer <= pick;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Buffer and cache reads
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      in_flight   <= '0;
+    end else begin
+      stage_valid <= {stage_valid[2:0], claim_accept};
+      in_flight   <= in_flight + 3'(claim_accept) - 3'(finish);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_slot[0]   <= claim_slot;
+    stage_qp[0]     <= claim_qp;
+    stage_index[0]  <= claim_index;
+    stage_status[0] <= claim_status;
+    stage_way[0]    <= claim_way;
+    stage_last[0]   <= claim_last;
+    stage_gen[0]    <= claim_gen;
+    for (int stage = 1; stage < 4; stage++) begin
+      stage_slot[stage]   <= stage_slot[stage - 1];
+      stage_qp[stage]     <= stage_qp[stage - 1];
+      stage_index[stage]  <= stage_index[stage - 1];
+      stage_status[stage] <= stage_status[stage - 1];
+      stage_way[stage]    <= stage_way[stage - 1];
+      stage_last[stage]   <= stage_last[stage - 1];
+      stage_gen[stage]    <= stage_gen[stage - 1];
+    end
+    if (stage_valid[1]) begin
+      row <= buffer_data;
+    end
+  end
+
+  assign buffer_read = stage_valid[0];
+  assign buffer_slot = stage_slot[0];
+
+  assign address    = row[127:64];
+  assign cache_read = stage_valid[2] && (stage_status[2] == STATUS_OK);
+  assign cache_way  = stage_way[2];
+  assign cache_set  = address[19:12];
+
+  // ---------------------------------------------------------------------------
+  // Tag check
+  // ---------------------------------------------------------------------------
+
+  assign entry      = cache_data[stage_way[3]];
+  assign translated = entry[63] && (entry[62:35] == address[47:20]);
+  assign finish     = stage_valid[3];
+  assign push       = finish && ((stage_status[3] != STATUS_OK) || translated);
+
+  always_comb begin
+    pushed.last                              = stage_last[3];
+    pushed.data                              = '0;
+    pushed.data[511:0]                       = row;
+    pushed.data[DESC_QP_LSB +: QP_BITS]      = stage_qp[3];
+    pushed.data[DESC_INDEX_LSB +: 16]        = stage_index[3];
+    pushed.data[DESC_STATUS_LSB +: 2]        = stage_status[3];
+    if (stage_status[3] == STATUS_OK) begin
+      pushed.data[DESC_ADDR_LSB +: 64] = {17'd0, entry[34:0], address[11:0]};
+    end
+  end
+
+  // An entry evicted since the slot became ready sends the slot back to
+  // translation; its QP waits, so ring order holds.
+  assign deliver_valid = push;
+  assign deliver_slot  = stage_slot[3];
+  assign retry_valid   = finish && !push;
+  assign retry_slot    = stage_slot[3];
+  assign retry_gen     = stage_gen[3];
+  assign retry_page    = address[47:12];
+  assign retry_lookup  = retry_room;
+
+  // ---------------------------------------------------------------------------
+  // Output queue and port
+  // ---------------------------------------------------------------------------
+
+  // desc_ready reaches the load enable of the port register directly, because
+  // a port register that waited for a registered ready would offer a
+  // transferred descriptor a second time.
+  assign load     = !desc_valid || desc_ready;
+  assign transfer = desc_valid && desc_ready;
+
+  assign pop_queue   = load && queue_valid[0];
+  assign push_port   = load && !queue_valid[0] && push;
+  assign push_queue  = push && !push_port;
+  assign queue_after = (queue_valid[1] ? 2'd2 : queue_valid[0] ? 2'd1 : 2'd0) - 2'(pop_queue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      desc_valid  <= 1'b0;
+    end else if (!open) begin
+      queue_valid <= '0;
+      desc_valid  <= 1'b0;
+    end else begin
+      if (load) begin
+        desc_valid <= queue_valid[0] || push;
+      end
+      queue_valid[0] <= (queue_after + 2'(push_queue)) >= 2'd1;
+      queue_valid[1] <= (queue_after + 2'(push_queue)) == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_queue) begin
+      desc_data <= queue[0].data;
+      port_last <= queue[0].last;
+      queue[0]  <= queue[1];
+    end else if (push_port) begin
+      desc_data <= pushed.data;
+      port_last <= pushed.last;
+    end
+    if (push_queue) begin
+      queue[queue_after[0]] <= pushed;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write-back
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left <= 1'b0;
+    end else begin
+      left <= transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      left_qp     <= desc_data[DESC_QP_LSB +: QP_BITS];
+      left_index  <= desc_data[DESC_INDEX_LSB +: 16];
+      left_status <= desc_data[DESC_STATUS_LSB +: 2];
+      left_last   <= port_last;
+    end
+  end
+
+  assign writeback_valid   = left && left_last;
+  assign writeback_qp      = left_qp;
+  assign writeback_deliver = left_index + 16'd1;
+  assign fault             = left && ((left_status == STATUS_TRANSLATION_FAULT)
+                                   || (left_status == STATUS_TABLE_READ_ERROR));
+
+  always_ff @(posedge clk) begin
+    if (rst_n && open) begin
+      assert (!(push && queue_valid[0] && queue_valid[1] && !load));
+      assert (!(claim_valid && !write_phase));
+    end
+  end
+
+endmodule

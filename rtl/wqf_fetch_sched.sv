@@ -1,0 +1,281 @@
+// ---------------------------------------------------------------------------
+// wqf_fetch_sched.sv   Round-robin pick, read sizing, windows and cancels
+// ---------------------------------------------------------------------------
+
+module wqf_fetch_sched
+  import wqf_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 drain_done,
+
+  // Eligible maps and the pick
+  input  logic [QP_COUNT-1:0]  eligible,
+  input  logic [QP_COUNT-1:0]  demand,
+  output logic                 pick_valid,
+  output logic [QP_BITS-1:0]   pick_qp,
+  output logic                 request_valid,
+  output logic [QP_BITS-1:0]   request_qp,
+  input  logic                 request_accept,
+
+  // Resources
+  input  logic [TAG_BITS-1:0]  free_tags,
+  input  logic                 stack_full,
+  input  logic                 stack_empty,
+  input  logic [4:0]           queue_count,
+  input  logic [SLOT_BITS:0]   free_count,
+  input  logic                 engine_free,
+  input  logic                 engine_idle,
+  input  logic                 issue_valid,
+  input  logic [3:0]           issue_count,
+  input  logic                 read_room,
+
+  // Decision stage of the queue-state pipeline
+  input  logic                 decide_valid,
+  input  logic                 decide_fetchable,
+  input  logic [15:0]          decide_posted,
+  input  logic [15:0]          decide_outstanding,
+  input  logic [2:0]           decide_window_log,
+  input  logic [12:0]          decide_ring_room,
+  input  logic [12:0]          decide_position,
+  input  logic [57:0]          decide_base,
+  output logic                 decide_fetch,
+  output logic [3:0]           decide_count,
+  output logic                 decide_speculative,
+  output logic [2:0]           decide_window_next,
+  output logic [57:0]          decide_line,
+
+  // Cancel sequence
+  input  logic                 cancel_in_flight,
+  output logic                 cancel_request,
+  input  logic                 cancel_done
+);
+
+  localparam int GROUPS     = QP_COUNT / 32;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+
+  // Pick pipeline
+  logic [QP_COUNT-1:0]   candidates;
+  logic                  speculation_open;
+  logic [QP_BITS-1:0]    pointer;
+  logic                  summary_valid;
+  logic [GROUPS-1:0]     group_any;
+  logic [GROUPS-1:0]     group_after;
+  logic [4:0]            group_first       [GROUPS];
+  logic [4:0]            group_first_after [GROUPS];
+  logic                  summarize;
+  logic                  pick_found;
+  logic [QP_BITS-1:0]    pick_next;
+
+  // Decision
+  logic [6:0]            window;
+  logic [3:0]            room_posted;
+  logic [3:0]            room_window;
+  logic [3:0]            room_ring;
+  logic [3:0]            size;
+  logic                  demand_read;
+  logic [TAG_BITS-1:0]   tags_left;
+  logic [5:0]            queue_left;
+  logic [SLOT_BITS+1:0]  slots_left;
+  logic                  wanted;
+  logic                  enough_demand;
+  logic                  enough_speculative;
+  logic                  cancel_wanted;
+
+  // Cancel
+  logic                  cancel_pending;
+  logic                  blocked;
+
+  // ---------------------------------------------------------------------------
+  // Candidates
+  // ---------------------------------------------------------------------------
+
+  // Speculative QPs are left out of the pick while their reads could not go,
+  // so that the pick is not spent on them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      speculation_open <= 1'b0;
+    end else begin
+      speculation_open <= (free_tags > TAG_BITS'(TAG_RESERVE + 1)) && !stack_full
+                        && (free_count >= (SLOT_BITS + 1)'(READ_MAX + SLOT_RESERVE));
+    end
+  end
+
+  assign candidates = eligible & (speculation_open ? '1 : demand);
+
+  // ---------------------------------------------------------------------------
+  // Round-robin pick in two stages
+  // ---------------------------------------------------------------------------
+
+  // The first stage summarizes each group of 32 QPs against the pointer, the
+  // second picks the group. A pick clears its eligible bit before the next
+  // summary, so picks come at most every other cycle.
+  assign summarize = drain_done && !blocked && !summary_valid && !request_valid && !pick_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      summary_valid <= 1'b0;
+    end else begin
+      summary_valid <= summarize;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [31:0] bits;
+      logic [31:0] after;
+      bits  = candidates[group * 32 +: 32];
+      after = '0;
+      if (GROUP_BITS'(group) > pointer[QP_BITS-1:5]) begin
+        after = bits;
+      end else if (GROUP_BITS'(group) == pointer[QP_BITS-1:5]) begin
+        after = bits & ~((32'd2 << pointer[4:0]) - 32'd1);
+      end
+      group_any[group]         <= |bits;
+      group_after[group]       <= |after;
+      group_first[group]       <= '0;
+      group_first_after[group] <= '0;
+      for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+        if (bits[bit_index]) begin
+          group_first[group] <= 5'(bit_index);
+        end
+        if (after[bit_index]) begin
+          group_first_after[group] <= 5'(bit_index);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_next  = '0;
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (group_any[group]) begin
+        pick_found = 1'b1;
+        pick_next  = {GROUP_BITS'(group), group_first[group]};
+      end
+    end
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (group_after[group]) begin
+        pick_next = {GROUP_BITS'(group), group_first_after[group]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid    <= 1'b0;
+      request_valid <= 1'b0;
+      pointer       <= QP_BITS'(QP_COUNT - 1);
+    end else begin
+      pick_valid <= summary_valid && pick_found && !blocked;
+      if (summary_valid && pick_found && !blocked) begin
+        request_valid <= 1'b1;
+        pointer       <= pick_next;
+      end else if (request_accept) begin
+        request_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (summary_valid && pick_found) begin
+      request_qp <= pick_next;
+      pick_qp    <= pick_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read size
+  // ---------------------------------------------------------------------------
+
+  assign window = 7'd1 << decide_window_log;
+
+  always_comb begin
+    room_posted = (decide_posted >= 16'd8) ? 4'd8 : decide_posted[3:0];
+    room_ring   = (decide_ring_room >= 13'd8) ? 4'd8 : decide_ring_room[3:0];
+    room_window = 4'd0;
+    if (decide_outstanding < 16'(window)) begin
+      room_window = ((7'(window) - decide_outstanding[6:0]) >= 7'd8) ? 4'd8
+                  : 4'(7'(window) - decide_outstanding[6:0]);
+    end
+    size = room_posted;
+    if (room_window < size) begin
+      size = room_window;
+    end
+    if (room_ring < size) begin
+      size = room_ring;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resources
+  // ---------------------------------------------------------------------------
+
+  // The issue stage takes its tag and slots at this edge, so they are
+  // counted out here.
+  assign demand_read = decide_outstanding == '0;
+  assign tags_left   = free_tags - TAG_BITS'(issue_valid);
+  assign queue_left  = 6'(queue_count) - (issue_valid ? 6'(issue_count) : 6'd0);
+  assign slots_left  = (SLOT_BITS + 2)'(free_count) - (issue_valid ? (SLOT_BITS + 2)'(issue_count) : '0);
+
+  assign wanted = decide_valid && decide_fetchable && (size != '0) && drain_done && !blocked;
+
+  assign enough_demand = (tags_left != '0)
+                      && (queue_left >= 6'(size))
+                      && (slots_left >= (SLOT_BITS + 2)'(size))
+                      && engine_free
+                      && read_room;
+
+  assign enough_speculative = (tags_left > TAG_BITS'(TAG_RESERVE))
+                           && (queue_left >= 6'(size))
+                           && (slots_left >= (SLOT_BITS + 2)'(size) + (SLOT_BITS + 2)'(SLOT_RESERVE))
+                           && engine_free
+                           && read_room
+                           && !stack_full;
+
+  assign decide_fetch       = wanted && (demand_read ? enough_demand : enough_speculative);
+  assign decide_count       = size;
+  assign decide_speculative = !demand_read;
+  assign decide_line        = decide_base + 58'(decide_position);
+  assign cancel_wanted      = wanted && demand_read && (slots_left < (SLOT_BITS + 2)'(size)) && !stack_empty;
+
+  // Window doubles after a demand read
+  always_comb begin
+    decide_window_next = decide_window_log;
+    if (decide_fetch && demand_read && (decide_window_log != WINDOW_LOG_MAX)) begin
+      decide_window_next = decide_window_log + 3'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cancel sequence
+  // ---------------------------------------------------------------------------
+
+  // Fetches stop until the cancel has passed the decision stage, and the
+  // cancel waits for every issued fetch to finish its slots, so that the
+  // youngest record is the last fetch of its QP.
+  assign blocked = cancel_pending || cancel_request || cancel_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cancel_pending <= 1'b0;
+      cancel_request <= 1'b0;
+    end else begin
+      cancel_request <= 1'b0;
+      if (cancel_wanted) begin
+        cancel_pending <= 1'b1;
+      end else if (cancel_pending && engine_idle && !issue_valid) begin
+        cancel_pending <= 1'b0;
+        cancel_request <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cancel_done && !cancel_request));
+    end
+  end
+
+endmodule

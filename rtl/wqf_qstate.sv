@@ -1,0 +1,590 @@
+// ---------------------------------------------------------------------------
+// wqf_qstate.sv   Queue-state read-modify-write pipeline and eligible map
+// ---------------------------------------------------------------------------
+
+module wqf_qstate
+  import wqf_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  wqf_bist_pkg::bist_cmd_t bist_cmd,
+  output logic [3:0]              bist_fail,
+
+  // Intake operations
+  input  logic                    rx_valid,
+  output logic                    rx_ready,
+  input  logic                    rx_config,
+  input  logic [QP_BITS-1:0]      rx_qp,
+  input  logic [15:0]             rx_producer,
+  input  logic                    rx_enable,
+  input  logic [3:0]              rx_size_log,
+  input  logic [57:0]             rx_base,
+  output logic                    rx_reject,
+
+  // Fetch requests from the scheduler
+  input  logic                    request_valid,
+  input  logic [QP_BITS-1:0]      request_qp,
+  output logic                    request_accept,
+
+  // Write-back of DI when the last descriptor of a read leaves
+  input  logic                    writeback_valid,
+  input  logic [QP_BITS-1:0]      writeback_qp,
+  input  logic [15:0]             writeback_deliver,
+
+  // Cancelled fetch to rewind
+  input  logic                    cancel_done,
+  input  logic [QP_BITS-1:0]      cancel_qp,
+  input  logic [3:0]              cancel_count,
+  input  logic [SLOT_BITS-1:0]    cancel_prev_tail,
+  output logic                    cancel_in_flight,
+
+  // Decision stage, with the scheduler's sizing logic
+  output logic                    decide_valid,
+  output logic                    decide_fetchable,
+  output logic [15:0]             decide_posted,
+  output logic [15:0]             decide_outstanding,
+  output logic [2:0]              decide_window_log,
+  output logic [12:0]             decide_ring_room,
+  output logic [12:0]             decide_position,
+  output logic [57:0]             decide_base,
+  input  logic                    decide_fetch,
+  input  logic [3:0]              decide_count,
+  input  logic                    decide_speculative,
+  input  logic [2:0]              decide_window_next,
+  input  logic [57:0]             decide_line,
+
+  // Read issue
+  output logic                    issue_valid,
+  output logic                    issue_speculative,
+  output logic [QP_BITS-1:0]      issue_qp,
+  output logic [INDEX_BITS-1:0]   issue_index,
+  output logic [3:0]              issue_count,
+  output logic [SLOT_BITS-1:0]    issue_tail,
+  output logic [57:0]             issue_line,
+  input  logic [SLOT_BITS-1:0]    issue_last_slot,
+
+  // Eligible maps
+  output logic [QP_COUNT-1:0]     eligible,
+  output logic [QP_COUNT-1:0]     demand,
+  input  logic                    pick_valid,
+  input  logic [QP_BITS-1:0]      pick_qp
+);
+
+  localparam int WRITEBACK_DEPTH = 4;
+
+  typedef struct packed {
+    logic                 valid;
+    logic [2:0]           op;
+    logic [QP_BITS-1:0]   qp;
+    logic [15:0]          value;
+    logic                 enable;
+    logic [3:0]           size_log;
+    logic [57:0]          base;
+    logic [3:0]           count;
+    logic [SLOT_BITS-1:0] tail;
+  } operation_t;
+
+  // Write-back queue
+  logic [QP_BITS-1:0]          writeback_queue_qp      [WRITEBACK_DEPTH];
+  logic [15:0]                 writeback_queue_deliver [WRITEBACK_DEPTH];
+  logic [1:0]                  writeback_read;
+  logic [1:0]                  writeback_write;
+  logic [2:0]                  writeback_fill;
+
+  // Cancel waiting for the pipeline
+  operation_t                  cancel_op;
+
+  // Stages
+  operation_t                  stage_read;
+  operation_t                  stage_data;
+  operation_t                  stage_apply;
+  operation_t                  stage_decide;
+  dynamic_word_t               data_word;
+  logic [57:0]                 data_base;
+  dynamic_word_t               apply_word;
+  logic [57:0]                 apply_base;
+  logic                        apply_fetchable;
+  dynamic_word_t               apply_stage_word;
+  logic [57:0]                 apply_stage_base;
+  logic                        apply_stage_static;
+  logic                        apply_stage_changes;
+  dynamic_word_t               decide_word;
+  logic [57:0]                 decide_word_base;
+  logic                        decide_static_write;
+  logic                        decide_dynamic_write;
+  logic                        decide_issue;
+  logic                        decide_issue_speculative;
+  logic [3:0]                  decide_issue_count;
+  logic [57:0]                 decide_issue_line;
+  logic [15:0]                 decide_issue_posted;
+  logic [15:0]                 decide_issue_outstanding;
+  logic [2:0]                  decide_issue_window;
+
+  // Arbitration
+  operation_t                  candidate_cancel;
+  operation_t                  candidate_writeback;
+  operation_t                  candidate_rx;
+  operation_t                  candidate_fetch;
+  operation_t                  chosen;
+  logic                        blocked_cancel;
+  logic                        blocked_writeback;
+  logic                        blocked_rx;
+  logic                        blocked_fetch;
+  logic                        take_cancel;
+  logic                        take_writeback;
+  logic                        take_rx;
+  logic                        take_fetch;
+  logic                        favour_rx;
+
+  // Macro ports
+  logic [1:0]                  static_ce;
+  logic [1:0]                  static_we;
+  logic [1:0]                  dynamic_ce;
+  logic [1:0]                  dynamic_we;
+  logic [7:0]                  static_addr  [2];
+  logic [7:0]                  dynamic_addr [2];
+  logic [63:0]                 static_rdata [2];
+  logic [63:0]                 dynamic_rdata [2];
+  logic [63:0]                 static_wdata;
+  logic [63:0]                 dynamic_wdata;
+  dynamic_word_t               final_word;
+  dynamic_word_t               read_word;
+  logic [57:0]                 read_base;
+
+  // Apply stage
+  logic [15:0]                 doorbell_span;
+  logic [15:0]                 doorbell_limit;
+  logic [12:0]                 ring_size;
+  logic                        doorbell_reject;
+  logic                        config_reject;
+  logic                        apply_reject;
+
+  // Write stage
+  logic [15:0]                 posted_after;
+  logic [15:0]                 outstanding_after;
+  logic                        eligible_after;
+  logic                        demand_after;
+
+  // ---------------------------------------------------------------------------
+  // Candidates
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    candidate_cancel = cancel_op;
+
+    candidate_writeback          = '0;
+    candidate_writeback.valid    = writeback_fill != '0;
+    candidate_writeback.op       = OP_WRITEBACK;
+    candidate_writeback.qp       = writeback_queue_qp[writeback_read];
+    candidate_writeback.value    = writeback_queue_deliver[writeback_read];
+
+    candidate_rx          = '0;
+    candidate_rx.valid    = rx_valid;
+    candidate_rx.op       = rx_config ? OP_CONFIG : OP_DOORBELL;
+    candidate_rx.qp       = rx_qp;
+    candidate_rx.value    = rx_producer;
+    candidate_rx.enable   = rx_enable;
+    candidate_rx.size_log = rx_size_log;
+    candidate_rx.base     = rx_base;
+
+    candidate_fetch       = '0;
+    candidate_fetch.valid = request_valid;
+    candidate_fetch.op    = OP_FETCH;
+    candidate_fetch.qp    = request_qp;
+  end
+
+  // An operation waits while an older one of its QP is in the two stages
+  // that the write stage cannot forward to, or while its macro is written.
+  function automatic logic blocked(input operation_t candidate);
+    logic hazard;
+    hazard = (stage_read.valid && (stage_read.qp == candidate.qp))
+          || (stage_data.valid && (stage_data.qp == candidate.qp))
+          || (decide_dynamic_write && (stage_decide.qp[0] == candidate.qp[0]))
+          || (decide_static_write && (stage_decide.qp[8] == candidate.qp[8]));
+    return hazard;
+  endfunction
+
+  assign blocked_cancel    = blocked(candidate_cancel);
+  assign blocked_writeback = blocked(candidate_writeback);
+  assign blocked_rx        = blocked(candidate_rx);
+  assign blocked_fetch     = blocked(candidate_fetch);
+
+  always_comb begin
+    take_cancel    = 1'b0;
+    take_writeback = 1'b0;
+    take_rx        = 1'b0;
+    take_fetch     = 1'b0;
+    if (candidate_cancel.valid) begin
+      take_cancel = !blocked_cancel;
+    end else if (candidate_writeback.valid && !blocked_writeback) begin
+      take_writeback = 1'b1;
+    end else if (candidate_rx.valid && !blocked_rx && (favour_rx || !candidate_fetch.valid || blocked_fetch)) begin
+      take_rx = 1'b1;
+    end else if (candidate_fetch.valid && !blocked_fetch && !candidate_writeback.valid) begin
+      take_fetch = 1'b1;
+    end
+  end
+
+  always_comb begin
+    chosen = '0;
+    if (take_cancel) begin
+      chosen = candidate_cancel;
+    end else if (take_writeback) begin
+      chosen = candidate_writeback;
+    end else if (take_rx) begin
+      chosen = candidate_rx;
+    end else if (take_fetch) begin
+      chosen = candidate_fetch;
+    end
+  end
+
+  assign rx_ready       = take_rx;
+  assign request_accept = take_fetch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      favour_rx <= 1'b0;
+    end else if (take_rx) begin
+      favour_rx <= 1'b0;
+    end else if (take_fetch) begin
+      favour_rx <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write-back queue
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_read  <= '0;
+      writeback_write <= '0;
+      writeback_fill  <= '0;
+    end else begin
+      writeback_read  <= writeback_read + 2'(take_writeback);
+      writeback_write <= writeback_write + 2'(writeback_valid);
+      writeback_fill  <= writeback_fill + 3'(writeback_valid) - 3'(take_writeback);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_valid) begin
+      writeback_queue_qp[writeback_write]      <= writeback_qp;
+      writeback_queue_deliver[writeback_write] <= writeback_deliver;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cancel
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cancel_op.valid <= 1'b0;
+    end else if (cancel_done) begin
+      cancel_op.valid <= 1'b1;
+    end else if (take_cancel) begin
+      cancel_op.valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cancel_done) begin
+      cancel_op.op       <= OP_CANCEL;
+      cancel_op.qp       <= cancel_qp;
+      cancel_op.value    <= '0;
+      cancel_op.enable   <= 1'b0;
+      cancel_op.size_log <= '0;
+      cancel_op.base     <= '0;
+      cancel_op.count    <= cancel_count;
+      cancel_op.tail     <= cancel_prev_tail;
+    end
+  end
+
+  assign cancel_in_flight = cancel_op.valid
+                          || (stage_read.valid && (stage_read.op == OP_CANCEL))
+                          || (stage_data.valid && (stage_data.op == OP_CANCEL))
+                          || (stage_apply.valid && (stage_apply.op == OP_CANCEL));
+
+  // ---------------------------------------------------------------------------
+  // Macros
+  // ---------------------------------------------------------------------------
+
+  // Ring base and size by QP bit 8, dynamic words interleaved on QP bit 0
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++) begin
+      static_ce[macro]    = 1'b0;
+      static_we[macro]    = 1'b0;
+      static_addr[macro]  = chosen.qp[7:0];
+      dynamic_ce[macro]   = 1'b0;
+      dynamic_we[macro]   = 1'b0;
+      dynamic_addr[macro] = chosen.qp[8:1];
+      if (decide_static_write && (stage_decide.qp[8] == macro[0])) begin
+        static_ce[macro]   = 1'b1;
+        static_we[macro]   = 1'b1;
+        static_addr[macro] = stage_decide.qp[7:0];
+      end else if (chosen.valid && (chosen.qp[8] == macro[0])) begin
+        static_ce[macro] = 1'b1;
+      end
+      if (decide_dynamic_write && (stage_decide.qp[0] == macro[0])) begin
+        dynamic_ce[macro]   = 1'b1;
+        dynamic_we[macro]   = 1'b1;
+        dynamic_addr[macro] = stage_decide.qp[8:1];
+      end else if (chosen.valid && (chosen.qp[0] == macro[0])) begin
+        dynamic_ce[macro] = 1'b1;
+      end
+    end
+  end
+
+  assign static_wdata  = {6'd0, decide_word_base};
+  assign dynamic_wdata = final_word;
+
+  for (genvar macro = 0; macro < 2; macro++) begin : g_macro
+    wqf_sram_256x64 u_static (
+      .clk       (clk),
+      .ce        (static_ce[macro]),
+      .we        (static_we[macro]),
+      .addr      (static_addr[macro]),
+      .wdata     (static_wdata),
+      .rdata     (static_rdata[macro]),
+      .bist_cmd  (bist_cmd),
+      .bist_fail (bist_fail[macro])
+    );
+
+    wqf_sram_256x64 u_dynamic (
+      .clk       (clk),
+      .ce        (dynamic_ce[macro]),
+      .we        (dynamic_we[macro]),
+      .addr      (dynamic_addr[macro]),
+      .wdata     (dynamic_wdata),
+      .rdata     (dynamic_rdata[macro]),
+      .bist_cmd  (bist_cmd),
+      .bist_fail (bist_fail[2 + macro])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read and forward
+  // ---------------------------------------------------------------------------
+
+  // The write stage's result replaces the macro data of an operation three
+  // behind it, which read the macro before that write.
+  always_comb begin
+    read_word = dynamic_rdata[stage_read.qp[0]];
+    read_base = static_rdata[stage_read.qp[8]][57:0];
+    if (stage_decide.valid && (stage_decide.qp == stage_read.qp)) begin
+      read_word = final_word;
+      read_base = decide_word_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_read.valid  <= 1'b0;
+      stage_data.valid  <= 1'b0;
+      stage_apply.valid <= 1'b0;
+    end else begin
+      stage_read.valid  <= chosen.valid;
+      stage_data.valid  <= stage_read.valid;
+      stage_apply.valid <= stage_data.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_read.op       <= chosen.op;
+    stage_read.qp       <= chosen.qp;
+    stage_read.value    <= chosen.value;
+    stage_read.enable   <= chosen.enable;
+    stage_read.size_log <= chosen.size_log;
+    stage_read.base     <= chosen.base;
+    stage_read.count    <= chosen.count;
+    stage_read.tail     <= chosen.tail;
+    stage_data.op       <= stage_read.op;
+    stage_data.qp       <= stage_read.qp;
+    stage_data.value    <= stage_read.value;
+    stage_data.enable   <= stage_read.enable;
+    stage_data.size_log <= stage_read.size_log;
+    stage_data.base     <= stage_read.base;
+    stage_data.count    <= stage_read.count;
+    stage_data.tail     <= stage_read.tail;
+    if (stage_read.valid) begin
+      data_word <= read_word;
+      data_base <= read_base;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Apply
+  // ---------------------------------------------------------------------------
+
+  assign ring_size      = 13'd1 << data_word.size_log;
+  assign doorbell_span  = stage_data.value - data_word.deliver;
+
+  // DI in the macro lags the port by the descriptors of the read being
+  // delivered, at most seven, so a doorbell of a QP with reads outstanding
+  // is allowed that much further.
+  assign doorbell_limit  = 16'(ring_size) + ((data_word.fetch != data_word.deliver) ? 16'd7 : 16'd0);
+  assign doorbell_reject = !data_word.enable || (doorbell_span > doorbell_limit);
+  assign config_reject   = (data_word.fetch != data_word.deliver)
+                        || (stage_data.enable && ((stage_data.size_log < 4'd4) || (stage_data.size_log > 4'd12)));
+
+  always_comb begin
+    apply_word      = data_word;
+    apply_base      = data_base;
+    apply_fetchable = 1'b0;
+    apply_reject    = 1'b0;
+    case (stage_data.op)
+      OP_DOORBELL: begin
+        apply_reject    = doorbell_reject;
+        apply_fetchable = !doorbell_reject;
+        if (!doorbell_reject) begin
+          apply_word.producer = stage_data.value;
+        end
+      end
+      OP_CONFIG: begin
+        apply_reject = config_reject;
+        if (!config_reject) begin
+          apply_word.enable = stage_data.enable;
+          if (stage_data.enable) begin
+            apply_word.producer   = '0;
+            apply_word.fetch      = '0;
+            apply_word.deliver    = '0;
+            apply_word.window_log = WINDOW_LOG_START;
+            apply_word.size_log   = stage_data.size_log;
+            apply_base            = stage_data.base;
+          end
+        end
+      end
+      OP_WRITEBACK: begin
+        apply_word.deliver = stage_data.value;
+        apply_fetchable    = 1'b1;
+      end
+      OP_CANCEL: begin
+        apply_word.fetch = data_word.fetch - 16'(stage_data.count);
+        apply_word.tail  = stage_data.tail;
+        if (data_word.window_log != '0) begin
+          apply_word.window_log = data_word.window_log - 3'd1;
+        end
+      end
+      default: begin
+        apply_fetchable = 1'b1;
+      end
+    endcase
+  end
+
+  assign rx_reject = stage_data.valid && apply_reject;
+
+  always_ff @(posedge clk) begin
+    stage_apply.op       <= stage_data.op;
+    stage_apply.qp       <= stage_data.qp;
+    stage_apply.value    <= stage_data.value;
+    stage_apply.enable   <= stage_data.enable;
+    stage_apply.size_log <= stage_data.size_log;
+    stage_apply.base     <= stage_data.base;
+    stage_apply.count    <= stage_data.count;
+    stage_apply.tail     <= stage_data.tail;
+    decide_posted        <= apply_word.producer - apply_word.fetch;
+    decide_outstanding   <= apply_word.fetch - apply_word.deliver;
+    decide_window_log    <= apply_word.window_log;
+    decide_ring_room     <= (13'd1 << apply_word.size_log) - (13'(apply_word.fetch) & ((13'd1 << apply_word.size_log) - 13'd1));
+    decide_position      <= 13'(apply_word.fetch) & ((13'd1 << apply_word.size_log) - 13'd1);
+    decide_base          <= apply_base;
+  end
+
+  assign decide_valid = stage_apply.valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_fetchable <= 1'b0;
+    end else begin
+      decide_fetchable <= stage_data.valid && apply_fetchable && apply_word.enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    apply_stage_word    <= apply_word;
+    apply_stage_base    <= apply_base;
+    apply_stage_static  <= (stage_data.op == OP_CONFIG) && !config_reject && stage_data.enable;
+    apply_stage_changes <= !apply_reject;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decide
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_decide.valid   <= 1'b0;
+      decide_static_write  <= 1'b0;
+      decide_dynamic_write <= 1'b0;
+      decide_issue         <= 1'b0;
+    end else begin
+      stage_decide.valid   <= stage_apply.valid;
+      decide_static_write  <= stage_apply.valid && apply_stage_static;
+      decide_dynamic_write <= stage_apply.valid && (apply_stage_changes || decide_fetch);
+      decide_issue         <= decide_fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_decide.op          <= stage_apply.op;
+    stage_decide.qp          <= stage_apply.qp;
+    decide_word              <= apply_stage_word;
+    decide_word_base         <= apply_stage_base;
+    decide_issue_speculative <= decide_speculative;
+    decide_issue_count       <= decide_fetch ? decide_count : 4'd0;
+    decide_issue_line        <= decide_line;
+    decide_issue_posted      <= decide_posted;
+    decide_issue_outstanding <= decide_outstanding;
+    decide_issue_window      <= decide_window_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write and issue
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    final_word            = decide_word;
+    final_word.window_log = decide_issue_window;
+    final_word.fetch      = decide_word.fetch + 16'(decide_issue_count);
+    if (decide_issue) begin
+      final_word.tail = issue_last_slot;
+    end
+  end
+
+  assign issue_valid       = decide_issue;
+  assign issue_speculative = decide_issue_speculative;
+  assign issue_qp          = stage_decide.qp;
+  assign issue_index       = decide_word.fetch;
+  assign issue_count       = decide_issue_count;
+  assign issue_tail        = decide_word.tail;
+  assign issue_line        = decide_issue_line;
+
+  // ---------------------------------------------------------------------------
+  // Eligible maps
+  // ---------------------------------------------------------------------------
+
+  assign posted_after      = decide_issue_posted - 16'(decide_issue_count);
+  assign outstanding_after = decide_issue_outstanding + 16'(decide_issue_count);
+  assign eligible_after    = decide_word.enable && (posted_after != '0)
+                          && (outstanding_after < (16'd1 << decide_issue_window));
+  assign demand_after      = outstanding_after == '0;
+
+  // A pick clears its QP until the fetch reaches this stage; a result of the
+  // same QP in the same cycle is newer and wins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible <= '0;
+      demand   <= '0;
+    end else begin
+      if (pick_valid) begin
+        eligible[pick_qp] <= 1'b0;
+      end
+      if (stage_decide.valid) begin
+        eligible[stage_decide.qp] <= eligible_after;
+        demand[stage_decide.qp]   <= demand_after;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,524 @@
+// ---------------------------------------------------------------------------
+// wqf_xlat.sv   Translation cache, miss registers, fills and rereads
+// ---------------------------------------------------------------------------
+
+module wqf_xlat
+  import wqf_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  wqf_bist_pkg::bist_cmd_t  bist_cmd,
+  output logic [3:0]               bist_fail,
+  input  logic                     write_phase,
+  input  logic [57:0]              table_base,
+
+  // Lookups of snooped buffer addresses
+  output logic                     snoop_room,
+  input  logic                     snoop_valid,
+  input  logic [SLOT_BITS-1:0]     snoop_slot,
+  input  logic                     snoop_gen,
+  input  logic [35:0]              snoop_page,
+
+  // Lookups after an output tag mismatch
+  output logic                     retry_room,
+  input  logic                     retry_valid,
+  input  logic [SLOT_BITS-1:0]     retry_slot,
+  input  logic                     retry_gen,
+  input  logic [35:0]              retry_page,
+
+  // Lookup results
+  output logic                     result_valid,
+  output logic [SLOT_BITS-1:0]     result_slot,
+  output logic                     result_gen,
+  output logic                     result_hit,
+  output logic                     result_miss,
+  output logic [WAY_BITS-1:0]      result_way,
+  output logic [MISS_BITS-1:0]     result_register,
+
+  // Tags for table reads
+  output logic                     tag_request,
+  output logic [MISS_BITS-1:0]     tag_miss,
+  input  logic                     tag_grant,
+  input  logic [TAG_BITS-1:0]      tag_value,
+
+  // Table reads
+  output logic                     table_valid,
+  output logic [57:0]              table_line,
+  output logic [TAG_BITS-1:0]      table_tag,
+  input  logic                     table_ready,
+
+  // Table read data
+  input  logic                     return_valid,
+  input  logic [MISS_BITS-1:0]     return_miss,
+  input  logic                     return_error,
+  input  logic [511:0]             return_data,
+
+  // Fills and faults wake the waiting slots
+  output logic                     fill_valid,
+  output logic [MISS_BITS-1:0]     fill_register,
+  output logic [WAY_BITS-1:0]      fill_way,
+  output logic [1:0]               fill_status,
+
+  // Rereads of untranslated rows
+  input  logic [SLOT_COUNT-1:0]    untranslated,
+  output logic                     reread_claim,
+  output logic [SLOT_BITS-1:0]     reread_slot,
+  input  logic                     reread_accept,
+  input  logic                     reread_gen,
+  output logic                     reread_read,
+  input  logic                     reread_grant,
+  input  logic [511:0]             read_data,
+
+  // Output reads of one way
+  input  logic                     output_read,
+  input  logic [WAY_BITS-1:0]      output_way,
+  input  logic [7:0]               output_set,
+  output logic [3:0][63:0]         cache_data,
+
+  // Slots named by lookups and rereads
+  output logic [5:0]               guard_valid,
+  output logic [5:0][SLOT_BITS-1:0] guard_slot,
+
+  output logic                     reread
+);
+
+  localparam int DEPTH = 4;
+
+  typedef enum logic [1:0] {
+    REREAD_IDLE,
+    REREAD_CLAIMED,
+    REREAD_DATA,
+    REREAD_HOLD
+  } reread_t;
+
+  // Lookup queue
+  logic [SLOT_BITS-1:0]   queue_slot [DEPTH];
+  logic [DEPTH-1:0]       queue_gen;
+  logic [35:0]            queue_page [DEPTH];
+  logic [DEPTH-1:0]       queue_valid;
+  logic [1:0]             queue_read;
+  logic [1:0]             queue_write;
+  logic [2:0]             queue_fill;
+  logic                   push_first;
+  logic                   push_second;
+  logic [SLOT_BITS-1:0]   first_slot;
+  logic                   first_gen;
+  logic [35:0]            first_page;
+  logic                   pop;
+
+  // Lookup pipeline
+  logic                   look_read;
+  logic [SLOT_BITS-1:0]   look_slot;
+  logic                   look_gen;
+  logic [35:0]            look_page;
+  logic                   look_done;
+  logic                   look_hit;
+  logic [WAY_BITS-1:0]    look_way;
+  logic [SLOT_BITS-1:0]   done_slot;
+  logic                   done_gen;
+  logic [35:0]            done_page;
+  logic [3:0]             way_hit;
+
+  // Miss registers
+  logic [MISS_COUNT-1:0]  miss_busy;
+  logic [MISS_COUNT-1:0]  miss_sent;
+  logic [MISS_COUNT-1:0]  miss_back;
+  logic [MISS_COUNT-1:0]  miss_error;
+  logic [MISS_COUNT-1:0]  miss_entry_valid;
+  logic [35:0]            miss_page  [MISS_COUNT];
+  logic [34:0]            miss_frame [MISS_COUNT];
+  logic [TAG_BITS-1:0]    miss_tag   [MISS_COUNT];
+  logic                   miss_free_found;
+  logic [MISS_BITS-1:0]   miss_free;
+  logic                   send_found;
+  logic [MISS_BITS-1:0]   send;
+  logic                   back_found;
+  logic [MISS_BITS-1:0]   back;
+  logic [63:0]            return_entry;
+
+  // Fill
+  logic                   fill_read;
+  logic                   fill_choose;
+  logic                   fill_write;
+  logic [MISS_BITS-1:0]   fill_miss;
+  logic [WAY_BITS-1:0]    fill_target;
+  logic [WAY_BITS-1:0]    victim;
+  logic                   fault_wake;
+  logic [WAY_BITS-1:0]    choose_way;
+  logic [3:0]             fill_match;
+  logic [3:0]             fill_empty;
+
+  // Cache macros
+  logic [3:0]             way_ce;
+  logic [3:0]             way_we;
+  logic [7:0]             way_addr [4];
+  logic [63:0]            way_wdata;
+
+  // Reread
+  reread_t                reread_state;
+  logic                   candidate_found;
+  logic [SLOT_BITS-1:0]   candidate;
+  logic                   hold_gen;
+  logic [35:0]            hold_page;
+  logic [1:0]             rereads_pending;
+
+  // ---------------------------------------------------------------------------
+  // Lookup queue
+  // ---------------------------------------------------------------------------
+
+  // Snoops come in write cycles and held rereads in read cycles, so they
+  // share the first port; retries from the output take the second.
+  assign snoop_room = queue_fill <= 3'(DEPTH - 2);
+  assign retry_room = queue_fill <= 3'(DEPTH - 2);
+
+  assign push_first  = (snoop_valid && snoop_room) || ((reread_state == REREAD_HOLD) && !write_phase && snoop_room);
+  assign first_slot  = snoop_valid ? snoop_slot : reread_slot;
+  assign first_gen   = snoop_valid ? snoop_gen : hold_gen;
+  assign first_page  = snoop_valid ? snoop_page : hold_page;
+  assign push_second = retry_valid && retry_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read  <= '0;
+      queue_write <= '0;
+      queue_fill  <= '0;
+      queue_valid <= '0;
+    end else begin
+      queue_read  <= queue_read + 2'(pop);
+      queue_write <= queue_write + 2'(push_first) + 2'(push_second);
+      queue_fill  <= queue_fill + 3'(push_first) + 3'(push_second) - 3'(pop);
+      if (pop) begin
+        queue_valid[queue_read] <= 1'b0;
+      end
+      if (push_first) begin
+        queue_valid[queue_write] <= 1'b1;
+      end
+      if (push_second) begin
+        queue_valid[queue_write + 2'(push_first)] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_first) begin
+      queue_slot[queue_write] <= first_slot;
+      queue_gen[queue_write]  <= first_gen;
+      queue_page[queue_write] <= first_page;
+    end
+    if (push_second) begin
+      queue_slot[queue_write + 2'(push_first)] <= retry_slot;
+      queue_gen[queue_write + 2'(push_first)]  <= retry_gen;
+      queue_page[queue_write + 2'(push_first)] <= retry_page;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cache access
+  // ---------------------------------------------------------------------------
+
+  // Write cycles belong to lookups and fills, read cycles to the output.
+  // A fill takes two write cycles, one to read the set and one to write it.
+  assign fill_read = write_phase && back_found && !fill_choose && !fill_write
+                  && miss_entry_valid[back] && !miss_error[back];
+  assign pop       = write_phase && !fill_read && !fill_write && (queue_fill != '0);
+
+  always_comb begin
+    way_wdata = {1'b1, miss_page[fill_miss][35:8], miss_frame[fill_miss]};
+    for (int way = 0; way < 4; way++) begin
+      way_ce[way]   = 1'b0;
+      way_we[way]   = 1'b0;
+      way_addr[way] = queue_page[queue_read][7:0];
+      if (write_phase) begin
+        if (fill_write) begin
+          way_ce[way]   = WAY_BITS'(way) == fill_target;
+          way_we[way]   = 1'b1;
+          way_addr[way] = miss_page[fill_miss][7:0];
+        end else if (fill_read) begin
+          way_ce[way]   = 1'b1;
+          way_addr[way] = miss_page[back][7:0];
+        end else if (pop) begin
+          way_ce[way] = 1'b1;
+        end
+      end else begin
+        way_ce[way]   = output_read && (WAY_BITS'(way) == output_way);
+        way_addr[way] = output_set;
+      end
+    end
+  end
+
+  for (genvar way = 0; way < 4; way++) begin : g_way
+    wqf_sram_256x64 u_way (
+      .clk       (clk),
+      .ce        (way_ce[way]),
+      .we        (way_we[way]),
+      .addr      (way_addr[way]),
+      .wdata     (way_wdata),
+      .rdata     (cache_data[way]),
+      .bist_cmd  (bist_cmd),
+      .bist_fail (bist_fail[way])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lookup
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      look_read <= 1'b0;
+      look_done <= 1'b0;
+    end else begin
+      look_read <= pop;
+      look_done <= look_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      look_slot <= queue_slot[queue_read];
+      look_gen  <= queue_gen[queue_read];
+      look_page <= queue_page[queue_read];
+    end
+  end
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      way_hit[way] = cache_data[way][63] && (cache_data[way][62:35] == look_page[35:8]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_read) begin
+      done_slot <= look_slot;
+      done_gen  <= look_gen;
+      done_page <= look_page;
+      look_hit  <= |way_hit;
+      look_way  <= way_hit[3] ? 2'd3 : way_hit[2] ? 2'd2 : way_hit[1] ? 2'd1 : 2'd0;
+    end
+  end
+
+  // A miss needs a free miss register and a tag; without both the slot is
+  // left untranslated and its row is read again later.
+  assign tag_request     = look_done && !look_hit && miss_free_found;
+  assign tag_miss        = miss_free;
+
+  assign result_valid    = look_done;
+  assign result_slot     = done_slot;
+  assign result_gen      = done_gen;
+  assign result_hit      = look_hit;
+  assign result_miss     = !look_hit && tag_grant;
+  assign result_way      = look_way;
+  assign result_register = miss_free;
+
+  // ---------------------------------------------------------------------------
+  // Miss registers
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    miss_free_found = 1'b0;
+    miss_free       = '0;
+    send_found      = 1'b0;
+    send            = '0;
+    back_found      = 1'b0;
+    back            = '0;
+    for (int miss = MISS_COUNT - 1; miss >= 0; miss--) begin
+      if (!miss_busy[miss]) begin
+        miss_free_found = 1'b1;
+        miss_free       = MISS_BITS'(miss);
+      end
+      if (miss_busy[miss] && !miss_sent[miss]) begin
+        send_found = 1'b1;
+        send       = MISS_BITS'(miss);
+      end
+      if (miss_busy[miss] && miss_back[miss]) begin
+        back_found = 1'b1;
+        back       = MISS_BITS'(miss);
+      end
+    end
+  end
+
+  assign table_valid = send_found;
+  assign table_line  = table_base + 58'(miss_page[send][35:3]);
+  assign table_tag   = miss_tag[send];
+
+  assign return_entry = return_data[64 * miss_page[return_miss][2:0] +: 64];
+
+  // Faults are not cached, so a bad entry or a failed table read wakes its
+  // slot without touching the cache.
+  assign fault_wake = back_found && !fill_choose && !fill_write
+                   && (!miss_entry_valid[back] || miss_error[back]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_busy <= '0;
+    end else begin
+      if (tag_grant) begin
+        miss_busy[miss_free] <= 1'b1;
+      end
+      if (fill_write || fault_wake) begin
+        miss_busy[fill_write ? fill_miss : back] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_grant) begin
+      miss_page[miss_free] <= done_page;
+      miss_tag[miss_free]  <= tag_value;
+      miss_sent[miss_free] <= 1'b0;
+      miss_back[miss_free] <= 1'b0;
+    end
+    if (table_valid && table_ready) begin
+      miss_sent[send] <= 1'b1;
+    end
+    if (return_valid) begin
+      miss_back[return_miss]        <= 1'b1;
+      miss_error[return_miss]       <= return_error;
+      miss_entry_valid[return_miss] <= return_entry[0];
+      miss_frame[return_miss]       <= return_entry[46:12];
+    end
+    if (fill_read) begin
+      miss_back[back] <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill
+  // ---------------------------------------------------------------------------
+
+  // A VPN already in the set is rewritten in place, an empty way is taken
+  // next, and otherwise a rotating victim.
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      fill_match[way] = cache_data[way][63] && (cache_data[way][62:35] == miss_page[fill_miss][35:8]);
+      fill_empty[way] = !cache_data[way][63];
+    end
+    choose_way = victim;
+    for (int way = 3; way >= 0; way--) begin
+      if (fill_empty[way]) begin
+        choose_way = WAY_BITS'(way);
+      end
+    end
+    for (int way = 3; way >= 0; way--) begin
+      if (fill_match[way]) begin
+        choose_way = WAY_BITS'(way);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_choose <= 1'b0;
+      fill_write  <= 1'b0;
+      victim      <= '0;
+    end else begin
+      fill_choose <= fill_read;
+      if (fill_choose) begin
+        fill_write <= 1'b1;
+      end else if (fill_write && write_phase) begin
+        fill_write <= 1'b0;
+        victim     <= victim + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_read) begin
+      fill_miss <= back;
+    end
+    if (fill_choose) begin
+      fill_target <= choose_way;
+    end
+  end
+
+  assign fill_valid    = (fill_write && write_phase) || fault_wake;
+  assign fill_register = fill_write ? fill_miss : back;
+  assign fill_way      = fill_target;
+  assign fill_status   = fill_write ? STATUS_OK
+                       : miss_error[back] ? STATUS_TABLE_READ_ERROR : STATUS_TRANSLATION_FAULT;
+
+  // ---------------------------------------------------------------------------
+  // Reread
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    candidate_found <= 1'b0;
+    candidate       <= '0;
+    for (int slot = SLOT_COUNT - 1; slot >= 0; slot--) begin
+      if (untranslated[slot]) begin
+        candidate_found <= 1'b1;
+        candidate       <= SLOT_BITS'(slot);
+      end
+    end
+  end
+
+  assign reread_claim = (reread_state == REREAD_IDLE) && candidate_found && (queue_fill == '0);
+  assign reread_read  = reread_state == REREAD_CLAIMED;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reread_state <= REREAD_IDLE;
+    end else begin
+      case (reread_state)
+        REREAD_IDLE: begin
+          if (reread_claim && reread_accept) begin
+            reread_state <= REREAD_CLAIMED;
+          end
+        end
+        REREAD_CLAIMED: begin
+          if (reread_grant) begin
+            reread_state <= REREAD_DATA;
+          end
+        end
+        REREAD_DATA: begin
+          reread_state <= REREAD_HOLD;
+        end
+        default: begin
+          if (push_first && !snoop_valid) begin
+            reread_state <= REREAD_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reread_state == REREAD_IDLE) begin
+      reread_slot <= candidate;
+    end
+    if (reread_claim) begin
+      hold_gen <= reread_gen;
+    end
+    if (reread_state == REREAD_DATA) begin
+      hold_page <= read_data[111:76];
+    end
+  end
+
+  // Rereads of untranslated rows and output retries can fall in one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rereads_pending <= '0;
+      reread          <= 1'b0;
+    end else begin
+      rereads_pending <= rereads_pending + 2'(reread_claim && reread_accept) + 2'(retry_valid)
+                       - 2'(rereads_pending != '0);
+      reread          <= rereads_pending != '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Guard
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      guard_valid[entry] = queue_valid[entry];
+      guard_slot[entry]  = queue_slot[entry];
+    end
+    guard_valid[4] = look_read || look_done;
+    guard_slot[4]  = look_read ? look_slot : done_slot;
+    guard_valid[5] = reread_state != REREAD_IDLE;
+    guard_slot[5]  = reread_slot;
+  end
+
+endmodule

@@ -1,0 +1,19 @@
+# ---------------------------------------------------------------------------
+# smoke.mk   Core smoke test in Verilator
+# ---------------------------------------------------------------------------
+#
+# Run from the repository root: make -f tests/core/smoke.mk
+
+SMOKE_BUILD := build/core/smoke
+SMOKE_SEQ   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SMOKE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: smoke
+
+smoke:
+	mkdir -p $(SMOKE_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --timescale 1ns/1ps --top-module smoke_tb -Mdir $(SMOKE_BUILD) \
+	  tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $(SMOKE_SEQ) \
+	  $(SMOKE_RTL) tests/core/smoke_tb.sv
+	$(SMOKE_BUILD)/Vsmoke_tb
