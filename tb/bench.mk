@@ -1,0 +1,53 @@
+# ---------------------------------------------------------------------------
+# bench.mk   Verilator build and runs of the top-level testbench
+# ---------------------------------------------------------------------------
+
+BENCH_DIR     ?= build/bench
+BENCH_THREADS ?= 4
+BENCH_PERIOD  ?= 1.0
+
+BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.split()[0].split("=",1)[1] for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+BENCH_MODELS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
+FAULT_MODELS  := tb/models/fakeram_256x64_stuck.v tb/models/fakeram_256x128.v
+
+# Faulty 256x64 macros: every instance named u_macro, so all eight queue-state
+# and cache macros fail (MBIST_STATUS bits 1-4 and 9-12) and no buffer macro.
+FAULT_ARGS    := +test=mbist +stuck_macro=u_macro +mbist_fail_mask=f0f
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
+                   -j $(BENCH_THREADS) -O1 --top-module $(BENCH_TOP) -Irtl
+
+.PHONY: bench mbist-fault
+
+$(BENCH_DIR)/good/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
+	mkdir -p $(BENCH_DIR)/good
+	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/good $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/good/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/good/build.log; exit 1)
+
+$(BENCH_DIR)/fault/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(FAULT_MODELS)
+	mkdir -p $(BENCH_DIR)/fault
+	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/fault $(FAULT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/fault/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/fault/build.log; exit 1)
+
+bench: $(BENCH_DIR)/good/V$(BENCH_TOP)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(BENCH_DIR)/good/V$(BENCH_TOP) +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/$$run.log | grep -v '^[[:space:]]*$$' | tail -1); \
+	  printf '%-18s %s\n' $$run "$$verdict"; \
+	  grep '^FIGURE ' $(BENCH_DIR)/$$run.log || true; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+mbist-fault: $(BENCH_DIR)/fault/V$(BENCH_TOP)
+	@$(BENCH_DIR)/fault/V$(BENCH_TOP) +verilator+seed+1 $(FAULT_ARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/mbist-fault.log 2>&1; \
+	verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/mbist-fault.log | grep -v '^[[:space:]]*$$' | tail -1); \
+	grep 'memory test status' $(BENCH_DIR)/mbist-fault.log || true; \
+	printf '%-18s %s\n' mbist-fault "$$verdict"; \
+	[ "$$verdict" = "BENCH PASS" ]
