@@ -195,6 +195,7 @@ module darter_wqf
   logic [MISS_BITS-1:0]          fill_register;
   logic [WAY_BITS-1:0]           fill_way;
   logic [1:0]                    fill_status;
+  logic [SLOT_BITS-1:0]          fill_owner;
   logic [SLOT_COUNT-1:0]         untranslated;
   logic                          reread_claim;
   logic [SLOT_BITS-1:0]          reread_slot;
@@ -528,6 +529,7 @@ module darter_wqf
     .fill_register     (fill_register),
     .fill_way          (fill_way),
     .fill_status       (fill_status),
+    .fill_owner        (fill_owner),
     .untranslated      (untranslated),
     .reread_valid      (reread_claim),
     .reread_slot       (reread_slot),
@@ -690,6 +692,7 @@ module darter_wqf
     .fill_register   (fill_register),
     .fill_way        (fill_way),
     .fill_status     (fill_status),
+    .fill_owner      (fill_owner),
     .untranslated    (untranslated),
     .reread_claim    (reread_claim),
     .reread_slot     (reread_slot),

@@ -51,6 +51,7 @@ module wqf_slot_table
   input  logic [MISS_BITS-1:0]                fill_register,
   input  logic [WAY_BITS-1:0]                 fill_way,
   input  logic [1:0]                          fill_status,
+  input  logic [SLOT_BITS-1:0]                fill_owner,
 
   output logic [SLOT_COUNT-1:0]               untranslated,
   input  logic                                reread_valid,
@@ -129,6 +130,7 @@ module wqf_slot_table
   logic                   link_valid;
   logic [SLOT_BITS-1:0]   link_slot;
   logic                   tail_valid;
+  logic                   promote_engine;
 
   logic                   refill_found;
   logic [SLOT_BITS-1:0]   refill_slot;
@@ -205,6 +207,11 @@ module wqf_slot_table
                     && (slot_qp[fetch_tail] == fetch_qp)
                     && !(deliver_valid && (deliver_slot == fetch_tail));
 
+  // Slots of a fetch whose first descriptor is already the head, or whose
+  // record is promoted while they are still being allocated, must not join
+  // the record, because its identifier is reused once it leaves the stack.
+  assign promote_engine = promote_valid && (promote_record == allocate_record);
+
   always_comb begin
     allocate             = 1'b0;
     allocate_slot        = queue[queue_head];
@@ -217,16 +224,17 @@ module wqf_slot_table
     link_valid           = 1'b0;
     link_slot            = fetch_tail;
     if (fetch_valid) begin
-      allocate      = 1'b1;
-      allocate_head = !tail_valid;
-      link_valid    = tail_valid;
+      allocate             = 1'b1;
+      allocate_head        = !tail_valid;
+      allocate_speculative = fetch_speculative && !promote_engine;
+      link_valid           = tail_valid;
     end else if (engine_active) begin
       allocate             = 1'b1;
       allocate_slot        = queue[queue_head - engine_remaining];
       allocate_qp          = engine_qp;
       allocate_index       = engine_index;
       allocate_last        = engine_remaining == 4'd1;
-      allocate_speculative = engine_speculative;
+      allocate_speculative = engine_speculative && !promote_engine;
       allocate_record      = engine_record;
       link_valid           = 1'b1;
       link_slot            = engine_previous;
@@ -250,10 +258,11 @@ module wqf_slot_table
     if (fetch_valid) begin
       engine_qp          <= fetch_qp;
       engine_index       <= fetch_index + 16'd1;
-      engine_speculative <= fetch_speculative;
+      engine_speculative <= fetch_speculative && tail_valid && !promote_engine;
       engine_record      <= fetch_record;
     end else if (engine_active) begin
       engine_index       <= engine_index + 16'd1;
+      engine_speculative <= engine_speculative && !promote_engine;
     end
     if (allocate) begin
       engine_previous <= allocate_slot;
@@ -397,7 +406,11 @@ module wqf_slot_table
       if (fill_valid) begin
         for (int slot = 0; slot < SLOT_COUNT; slot++) begin
           if (slot_waits[slot] && (slot_miss[slot] == fill_register)) begin
-            slot_state[slot]  <= SLOT_READY;
+            if ((fill_status == STATUS_OK) || (SLOT_BITS'(slot) == fill_owner)) begin
+              slot_state[slot] <= SLOT_READY;
+            end else begin
+              slot_state[slot] <= SLOT_UNTRANS;
+            end
             slot_way[slot]    <= fill_way;
             slot_status[slot] <= fill_status;
             slot_waits[slot]  <= 1'b0;

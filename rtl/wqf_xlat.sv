@@ -58,6 +58,7 @@ module wqf_xlat
   output logic [MISS_BITS-1:0]     fill_register,
   output logic [WAY_BITS-1:0]      fill_way,
   output logic [1:0]               fill_status,
+  output logic [SLOT_BITS-1:0]     fill_owner,
 
   // Rereads of untranslated rows
   input  logic [SLOT_COUNT-1:0]    untranslated,
@@ -128,6 +129,10 @@ module wqf_xlat
   logic [35:0]            miss_page  [MISS_COUNT];
   logic [34:0]            miss_frame [MISS_COUNT];
   logic [TAG_BITS-1:0]    miss_tag   [MISS_COUNT];
+  logic [SLOT_BITS-1:0]   miss_owner [MISS_COUNT];
+  logic [MISS_COUNT-1:0]  miss_leaving;
+  logic                   merge_found;
+  logic [MISS_BITS-1:0]   merge;
   logic                   miss_free_found;
   logic [MISS_BITS-1:0]   miss_free;
   logic                   send_found;
@@ -297,18 +302,34 @@ module wqf_xlat
     end
   end
 
-  // A miss needs a free miss register and a tag; without both the slot is
-  // left untranslated and its row is read again later.
-  assign tag_request     = look_done && !look_hit && miss_free_found;
+  // A miss on a page that a miss register already reads waits for that
+  // register. Otherwise it needs a free register and a tag; without both the
+  // slot is left untranslated and its row is read again later.
+  always_comb begin
+    miss_leaving = '0;
+    if (fill_valid) begin
+      miss_leaving[fill_register] = 1'b1;
+    end
+    merge_found = 1'b0;
+    merge       = '0;
+    for (int miss = MISS_COUNT - 1; miss >= 0; miss--) begin
+      if (miss_busy[miss] && !miss_leaving[miss] && (miss_page[miss] == done_page)) begin
+        merge_found = 1'b1;
+        merge       = MISS_BITS'(miss);
+      end
+    end
+  end
+
+  assign tag_request     = look_done && !look_hit && !merge_found && miss_free_found;
   assign tag_miss        = miss_free;
 
   assign result_valid    = look_done;
   assign result_slot     = done_slot;
   assign result_gen      = done_gen;
   assign result_hit      = look_hit;
-  assign result_miss     = !look_hit && tag_grant;
+  assign result_miss     = !look_hit && (merge_found || tag_grant);
   assign result_way      = look_way;
-  assign result_register = miss_free;
+  assign result_register = merge_found ? merge : miss_free;
 
   // ---------------------------------------------------------------------------
   // Miss registers
@@ -364,7 +385,8 @@ module wqf_xlat
   always_ff @(posedge clk) begin
     if (tag_grant) begin
       miss_page[miss_free] <= done_page;
-      miss_tag[miss_free]  <= tag_value;
+      miss_tag[miss_free]   <= tag_value;
+      miss_owner[miss_free] <= done_slot;
       miss_sent[miss_free] <= 1'b0;
       miss_back[miss_free] <= 1'b0;
     end
@@ -431,8 +453,11 @@ module wqf_xlat
     end
   end
 
+  // A fault is given to the slot whose miss read the table; slots that
+  // joined the register go back for a table read of their own.
   assign fill_valid    = (fill_write && write_phase) || fault_wake;
   assign fill_register = fill_write ? fill_miss : back;
+  assign fill_owner    = miss_owner[back];
   assign fill_way      = fill_target;
   assign fill_status   = fill_write ? STATUS_OK
                        : miss_error[back] ? STATUS_TABLE_READ_ERROR : STATUS_TRANSLATION_FAULT;
@@ -452,7 +477,9 @@ module wqf_xlat
     end
   end
 
-  assign reread_claim = (reread_state == REREAD_IDLE) && candidate_found && (queue_fill == '0);
+  // A reread waits for a free miss register, since without one it would
+  // only mark its slot untranslated again
+  assign reread_claim = (reread_state == REREAD_IDLE) && candidate_found && (queue_fill == '0) && miss_free_found;
   assign reread_read  = reread_state == REREAD_CLAIMED;
 
   always_ff @(posedge clk) begin
@@ -483,7 +510,7 @@ module wqf_xlat
   end
 
   always_ff @(posedge clk) begin
-    if (reread_state == REREAD_IDLE) begin
+    if ((reread_state == REREAD_IDLE) && !(reread_claim && reread_accept)) begin
       reread_slot <= candidate;
     end
     if (reread_claim) begin

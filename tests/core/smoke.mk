@@ -17,3 +17,13 @@ smoke:
 	  tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $(SMOKE_SEQ) \
 	  $(SMOKE_RTL) tests/core/smoke_tb.sv
 	$(SMOKE_BUILD)/Vsmoke_tb
+
+.PHONY: stress
+
+stress:
+	mkdir -p $(SMOKE_BUILD)_stress
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --timescale 1ns/1ps --top-module stress_tb -Mdir $(SMOKE_BUILD)_stress \
+	  tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $(SMOKE_SEQ) \
+	  $(SMOKE_RTL) tests/core/stress_tb.sv
+	$(SMOKE_BUILD)_stress/Vstress_tb

@@ -1,0 +1,446 @@
+// ---------------------------------------------------------------------------
+// stress_tb.sv   Core stress test: many QPs, faults and backpressure
+// ---------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module stress_tb;
+
+  localparam int QPS_MAX     = 32;
+  localparam int RUN_CYCLES  = 60000;
+  localparam logic [63:0] RING_REGION  = 64'h0000_0001_0000_0000;
+  localparam logic [63:0] TABLE_BASE   = 64'h0000_0002_0000_0000;
+
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         mac_clk = 1'b0;
+  logic         mac_rst_n = 1'b0;
+  logic         tck = 1'b0;
+  logic         trst_n = 1'b0;
+
+  logic         host_rx_valid = 1'b0;
+  logic         host_rx_ready;
+  logic [63:0]  host_rx_data = '0;
+  logic         host_rx_last = 1'b0;
+  logic         host_rd_valid;
+  logic         host_rd_ready = 1'b1;
+  logic [63:0]  host_rd_addr;
+  logic [2:0]   host_rd_len;
+  logic [7:0]   host_rd_tag;
+  logic         host_cpl_valid = 1'b0;
+  logic         host_cpl_ready;
+  logic [511:0] host_cpl_data = '0;
+  logic [7:0]   host_cpl_tag = '0;
+  logic         host_cpl_last = 1'b0;
+  logic         host_cpl_err = 1'b0;
+  logic         desc_valid;
+  logic         desc_ready = 1'b1;
+  logic [575:0] desc_data;
+  logic         pt_out_valid;
+  logic [575:0] pt_out_data;
+  logic [15:0]  scan_out;
+  logic         tdo;
+
+  // The workload run: 32 QPs with long rings, 395 ns of host latency, one
+  // page every 64 descriptors and no faults
+  bit           workload = 1'b0;
+  int           QPS = 24;
+  int           latency_base = 60;
+  int           latency_spread = 200;
+  int           ready_percent = 90;
+
+  always #0.5 core_clk = !core_clk;
+  always #0.588 mac_clk = !mac_clk;
+  always #10 tck = !tck;
+
+  darter_wqf dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .host_rx_valid  (host_rx_valid),
+    .host_rx_ready  (host_rx_ready),
+    .host_rx_data   (host_rx_data),
+    .host_rx_last   (host_rx_last),
+    .host_rd_valid  (host_rd_valid),
+    .host_rd_ready  (host_rd_ready),
+    .host_rd_addr   (host_rd_addr),
+    .host_rd_len    (host_rd_len),
+    .host_rd_tag    (host_rd_tag),
+    .host_cpl_valid (host_cpl_valid),
+    .host_cpl_ready (host_cpl_ready),
+    .host_cpl_data  (host_cpl_data),
+    .host_cpl_tag   (host_cpl_tag),
+    .host_cpl_last  (host_cpl_last),
+    .host_cpl_err   (host_cpl_err),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .mac_clk        (mac_clk),
+    .mac_rst_n      (mac_rst_n),
+    .pt_in_valid    (1'b0),
+    .pt_in_data     ('0),
+    .pt_out_valid   (pt_out_valid),
+    .pt_out_data    (pt_out_data),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (1'b1),
+    .tdi            (1'b0),
+    .tdo            (tdo)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Host memory
+  // ---------------------------------------------------------------------------
+
+  function automatic int qp_of(input int number);
+    return number * 37 % 512;
+  endfunction
+
+  function automatic int size_log_of(input int number);
+    return workload ? 12 : 4 + (number % 5);
+  endfunction
+
+  function automatic logic [63:0] ring_base(input int number);
+    return RING_REGION + 64'(number) * 64'h10_0000;
+  endfunction
+
+  // Buffer address of a descriptor: pages shared by neighbours, some pages
+  // without a valid entry, some table lines that fail, some addresses out
+  // of range
+  function automatic logic [63:0] buffer_address(input int number, input int index);
+    logic [35:0] page;
+    if (workload) begin
+      return {16'd0, 36'h1_0000 + 36'(number * 4096) + 36'(index / 64), 12'(index * 64)};
+    end
+    page = 36'h1_0000 + 36'(number * 64) + 36'((index / 3) % 40);
+    if ((index % 53) == 7) begin
+      return 64'hdead_0000_0000_0000 | 64'(index);
+    end
+    return {16'd0, page, 12'(index * 24)};
+  endfunction
+
+  function automatic logic page_invalid(input logic [35:0] page);
+    return !workload && ((page % 29) == 5);
+  endfunction
+
+  function automatic logic line_error(input logic [35:0] page);
+    return !workload && ((page % 31) == 9);
+  endfunction
+
+  function automatic logic descriptor_error(input int number, input int index);
+    return !workload && (((number * 7 + index) % 41) == 3);
+  endfunction
+
+  function automatic logic [34:0] frame_of(input logic [35:0] page);
+    return 35'(page) ^ 35'h2_5a5a_5a5a;
+  endfunction
+
+  function automatic logic [511:0] descriptor(input int number, input int index);
+    logic [511:0] line;
+    for (int word = 0; word < 8; word++) begin
+      line[word * 64 +: 64] = {24'hd00000, 8'(word), 16'(number), 16'(index)};
+    end
+    line[127:64] = buffer_address(number, index);
+    return line;
+  endfunction
+
+  function automatic logic [511:0] table_line(input logic [63:0] address);
+    logic [511:0] line;
+    logic [35:0]  page;
+    for (int entry = 0; entry < 8; entry++) begin
+      page = 36'((address - TABLE_BASE) / 8) + 36'(entry);
+      line[entry * 64 +: 64] = {17'd0, frame_of(page), 11'd0, !page_invalid(page)};
+    end
+    return line;
+  endfunction
+
+  // Ring contents by QP number and ring position
+  int ring_index [QPS_MAX][4096];
+
+  // ---------------------------------------------------------------------------
+  // Host reads and completions
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic [63:0] addr;
+    int          len;
+    logic [7:0]  tag;
+    longint      due;
+    int          sent;
+  } read_t;
+
+  read_t  pending [$];
+  longint cycle = 0;
+  int     reads = 0;
+  int     table_reads = 0;
+  int     current = -1;
+  int     errors = 0;
+  bit     tag_busy [256];
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    host_rd_ready <= ($urandom % 100) < ready_percent;
+    desc_ready    <= ($urandom % 100) < ready_percent;
+
+    if (host_rd_valid && host_rd_ready) begin
+      read_t read;
+      if (tag_busy[host_rd_tag]) begin
+        $display("ERROR tag %0d reissued while outstanding", host_rd_tag);
+        errors = errors + 1;
+      end
+      tag_busy[host_rd_tag] = 1'b1;
+      read.addr = host_rd_addr;
+      read.len  = int'(host_rd_len);
+      read.tag  = host_rd_tag;
+      read.due  = cycle + latency_base + ($urandom % latency_spread);
+      read.sent = 0;
+      pending.push_back(read);
+      reads <= reads + 1;
+      if (host_rd_addr >= TABLE_BASE) begin
+        table_reads <= table_reads + 1;
+      end
+    end
+
+    // Beats of different reads interleave; each read's beats stay in order
+    if (!host_cpl_valid || host_cpl_ready) begin
+      host_cpl_valid <= 1'b0;
+      if ((current < 0) || (($urandom % 4) == 0)) begin
+        current = -1;
+        for (int entry = 0; entry < pending.size(); entry++) begin
+          if ((pending[entry].due <= cycle) && (($urandom % 3) != 0)) begin
+            current = entry;
+            break;
+          end
+        end
+      end
+      if ((current >= 0) && (current < pending.size())) begin
+        logic [63:0] line_address;
+        logic        last;
+        line_address = pending[current].addr + 64'(pending[current].sent) * 64;
+        last         = pending[current].sent == pending[current].len;
+        host_cpl_valid <= 1'b1;
+        host_cpl_tag   <= pending[current].tag;
+        host_cpl_last  <= last;
+        if (line_address >= TABLE_BASE) begin
+          host_cpl_data <= table_line(line_address);
+          host_cpl_err  <= line_error(36'((line_address - TABLE_BASE) / 8));
+        end else begin
+          int number;
+          int position;
+          number   = int'((line_address - RING_REGION) / 64'h10_0000);
+          position = int'(((line_address - RING_REGION) % 64'h10_0000) / 64);
+          host_cpl_data <= descriptor(number, ring_index[number][position]);
+          host_cpl_err  <= descriptor_error(number, ring_index[number][position]);
+        end
+        if (last) begin
+          tag_busy[pending[current].tag] = 1'b0;
+          pending.delete(current);
+          current = -1;
+        end else begin
+          pending[current].sent = pending[current].sent + 1;
+        end
+      end else begin
+        current = -1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output check
+  // ---------------------------------------------------------------------------
+
+  int delivered [QPS_MAX];
+  int posted [QPS_MAX];
+  longint window_start = 0;
+  int     window_total = 0;
+  int total = 0;
+  int status_count [4];
+
+  function automatic int number_of(input int qp);
+    for (int number = 0; number < QPS; number++) begin
+      if (qp_of(number) == qp) begin
+        return number;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (desc_valid && desc_ready) begin
+      int           number;
+      int           index;
+      logic [511:0] expected;
+      logic [63:0]  address;
+      logic [3:0]   status;
+      number  = number_of(int'(desc_data[520:512]));
+      index   = int'(desc_data[543:528]);
+      if (number < 0) begin
+        $display("ERROR descriptor of unknown QP %0d", desc_data[520:512]);
+        errors = errors + 1;
+      end else if (index != (delivered[number] % 65536)) begin
+        $display("ERROR QP %0d index %0d, expected %0d", qp_of(number), index, delivered[number]);
+        errors = errors + 1;
+      end else begin
+        expected = descriptor(number, delivered[number]);
+        address  = buffer_address(number, delivered[number]);
+        status   = 4'd0;
+        if (descriptor_error(number, delivered[number])) begin
+          status = 4'd1;
+        end else if (address[63:48] != '0) begin
+          status = 4'd2;
+        end else if (line_error(address[47:12] & ~36'h7)) begin
+          status = 4'd3;
+        end else if (page_invalid(address[47:12])) begin
+          status = 4'd2;
+        end else begin
+          expected[127:64] = {17'd0, frame_of(address[47:12]), address[11:0]};
+        end
+        if ((desc_data[511:0] != expected) || (desc_data[547:544] != status)
+            || (desc_data[575:548] != '0) || (desc_data[527:521] != '0)) begin
+          $display("ERROR QP %0d index %0d status %0d expected %0d address %h expected %h",
+                   qp_of(number), index, desc_data[547:544], status, desc_data[127:64], expected[127:64]);
+          errors = errors + 1;
+        end
+        status_count[desc_data[545:544]] = status_count[desc_data[545:544]] + 1;
+        delivered[number] = delivered[number] + 1;
+        total = total + 1;
+        if (total == 2000) begin
+          window_start = cycle;
+        end
+        if (total == 10000) begin
+          $display("FIGURE desc_interval_cycles %0.3f", real'(cycle - window_start) / 8000.0);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stimulus
+  // ---------------------------------------------------------------------------
+
+  task automatic send(input logic [63:0] data, input logic last);
+    host_rx_valid <= 1'b1;
+    host_rx_data  <= data;
+    host_rx_last  <= last;
+    do begin
+      @(posedge core_clk);
+    end while (!host_rx_ready);
+    host_rx_valid <= 1'b0;
+  endtask
+
+  int cancels = 0;
+  int rereads = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.cancel_done) begin
+      cancels <= cancels + 1;
+    end
+    if (dut.reread) begin
+      rereads <= rereads + 1;
+    end
+  end
+
+  initial begin
+    void'($urandom(7));
+    if ($test$plusargs("workload")) begin
+      workload       = 1'b1;
+      QPS            = 32;
+      latency_base   = 395;
+      latency_spread = 1;
+      ready_percent  = 100;
+    end
+    repeat (4) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    mac_rst_n  <= 1'b1;
+    trst_n     <= 1'b1;
+
+    wait (host_rx_ready);
+    @(posedge core_clk);
+    send({8'h03, 56'd0}, 1'b0);
+    send(TABLE_BASE, 1'b1);
+    for (int number = 0; number < QPS; number++) begin
+      send({8'h02, 15'd0, 9'(qp_of(number)), 20'd0, 4'(size_log_of(number)), 7'd0, 1'b1}, 1'b0);
+      send(ring_base(number), 1'b1);
+    end
+    repeat (4200) @(posedge core_clk);
+
+    // Post in random steps up to a full ring
+    for (int step = 0; step < (workload ? 40 : RUN_CYCLES / 8); step++) begin
+      int number;
+      int room;
+      int amount;
+      number = $urandom % QPS;
+      room   = (1 << size_log_of(number)) - (posted[number] - delivered[number]);
+      if (workload) begin
+        for (int each = 0; each < QPS; each++) begin
+          for (int index = posted[each]; index < posted[each] + 400; index++) begin
+            ring_index[each][index % 4096] = index;
+          end
+          posted[each] = posted[each] + 400;
+          send({8'h01, 15'd0, 9'(qp_of(each)), 16'd0, 16'(posted[each])}, 1'b1);
+        end
+        break;
+      end
+      if (room > 0) begin
+        amount = 1 + ($urandom % room);
+        for (int index = posted[number]; index < posted[number] + amount; index++) begin
+          ring_index[number][index % (1 << size_log_of(number))] = index;
+        end
+        posted[number] = posted[number] + amount;
+        send({8'h01, 15'd0, 9'(qp_of(number)), 16'd0, 16'(posted[number])}, 1'b1);
+      end
+      repeat ($urandom % 12) @(posedge core_clk);
+    end
+
+    fork
+      begin
+        for (int number = 0; number < QPS; number++) begin
+          wait (delivered[number] == posted[number]);
+        end
+      end
+      begin
+        repeat (40000) @(posedge core_clk);
+        begin
+          int counts [8];
+          int heads;
+          for (int slot = 0; slot < 256; slot++) begin
+            counts[dut.u_slot_table.slot_state[slot]]++;
+            heads += dut.u_slot_table.slot_head[slot];
+          end
+          $display("slots by state %p heads %0d free_total %0d queue %0d", counts, heads,
+                   dut.u_slot_table.free_total, dut.u_slot_table.queue_fill);
+          $display("free tags %0d stack depth %0d miss busy %b sent %b back %b eligible %0d demand %0d pending reads %0d",
+                   dut.u_tag_table.free_count, dut.u_tag_table.depth, dut.u_xlat.miss_busy,
+                   dut.u_xlat.miss_sent, dut.u_xlat.miss_back, $countones(dut.eligible), $countones(dut.demand), pending.size());
+          $display("cpl ready %0d valid %0d skid %0d current %0d first due %0d cycle %0d", host_cpl_ready, host_cpl_valid,
+                   dut.u_cpl_rx.skid_fill, current, pending.size() ? pending[0].due : 0, cycle);
+          $display("cancel pending %0d in flight %0d reread state %0d queue %0d", dut.u_fetch_sched.cancel_pending,
+                   dut.cancel_in_flight, dut.u_xlat.reread_state, dut.u_xlat.queue_fill);
+        end
+        $display("ERROR timeout");
+        errors = errors + 1;
+      end
+    join_any
+    repeat (100) @(posedge core_clk);
+
+    for (int number = 0; number < QPS; number++) begin
+      if (delivered[number] != posted[number]) begin
+        $display("ERROR QP %0d delivered %0d of %0d", qp_of(number), delivered[number], posted[number]);
+        errors = errors + 1;
+      end
+    end
+    $display("descriptors %0d (status 0 %0d, 1 %0d, 2 %0d, 3 %0d), reads %0d, table reads %0d, cancels %0d, rereads %0d, cycles %0d",
+             total, status_count[0], status_count[1], status_count[2], status_count[3],
+             reads, table_reads, cancels, rereads, cycle);
+    if (errors == 0) begin
+      $display("STRESS PASS");
+    end else begin
+      $display("STRESS FAIL");
+    end
+    $finish;
+  end
+
+endmodule
