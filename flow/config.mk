@@ -51,8 +51,16 @@ export SYNTH_ARGS     = -noabc
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Signals stay on M1 to M7. M8 and M9 carry only the power grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ---------------------------------------------------------------------------
 # Run
 # ---------------------------------------------------------------------------
 
-export NUM_CORES            = 8
+export NUM_CORES              = 8
 export SYNTH_REPEATABLE_BUILD = 1

@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------------------
+# libs.tcl   ASAP7 LEF and Liberty files of darter_wqf
+# ---------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+set macro_masters {fakeram_256x64 fakeram_256x128}
+
+proc read_kit_lefs {} {
+  global platform macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach tag {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+# corner is SS or FF. The macros have one typical view for every corner.
+proc read_kit_liberty {corner} {
+  global platform macro_masters
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
+}

@@ -1,0 +1,28 @@
+# ---------------------------------------------------------------------------
+# place.tcl   Timing-driven global placement and scan stitch
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] libs.tcl]
+set build $::env(BUILD_DIR)
+
+read_db $build/2_3_scan.odb
+read_kit_liberty SS
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+# The scan flops are still unstitched here, so the chains can follow the
+# placement rather than the other way round.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+write_db $build/3_1_place.odb

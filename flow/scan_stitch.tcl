@@ -1,0 +1,235 @@
+# ---------------------------------------------------------------------------
+# scan_stitch.tcl   Sixteen placement-ordered scan chains with lockups
+# ---------------------------------------------------------------------------
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set chain_count 16
+
+proc location {inst} {
+  return [$inst getLocation]
+}
+
+# Clock port and inversion count of a clock pin, traced back through clock
+# gates, buffers and inverters. Gated branches belong to their root.
+proc clock_root {iterm} {
+  set inversions 0
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock"
+    }
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $inversions]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    switch -glob $master {
+      ICG*    { set iterm [$driver findITerm CLK] }
+      BUF*    { set iterm [$driver findITerm A] }
+      INV*    -
+      CKINV*  { set iterm [$driver findITerm A]; incr inversions }
+      default { error "clock net [$net getName] is driven by $master" }
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Scan elements
+# ---------------------------------------------------------------------------
+
+# Each element: name, scan input pin, output pin, clock tree, falling, x, y
+set elements {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name   [$inst getName]
+  switch -glob $master {
+    SDFH* -
+    SDFL* {
+      set scan_input [$inst findITerm SI]
+    }
+    DFFASRHQN* {
+      set mux [$block findInst ${name}_scan_mux]
+      if {$mux eq "NULL"} {
+        error "$name has no scan mux"
+      }
+      set scan_input [$mux findITerm A2]
+    }
+    DFF* -
+    DH* -
+    DL* {
+      error "$name ($master) is not a scan element"
+    }
+    default continue
+  }
+  lassign [clock_root [$inst findITerm CLK]] tree inversions
+  set falling [expr {([string match SDFL* $master] + $inversions) % 2}]
+  lassign [location $inst] x y
+  lappend elements [list $name $scan_input [$inst findITerm QN] $tree $falling $x $y]
+}
+set flop_count [llength $elements]
+
+# ---------------------------------------------------------------------------
+# Order
+# ---------------------------------------------------------------------------
+
+# Chains take horizontal strips of equal flop count, so every chain crosses
+# both pass-through bands. Inside its strip a chain snakes in an even number
+# of passes, so that its head and tail both lie on the east side, near the
+# scan pins. The pass count balances the x steps against the y steps.
+set core   [$block getCoreArea]
+set width  [expr {[$core dx] / double($dbu)}]
+set height [expr {[$core dy] / double($dbu)}]
+set passes [expr {max(2, 2 * round(sqrt($flop_count * $height / (768.0 * $width)) / 2))}]
+
+set by_height [lsort -integer -index 6 $elements]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set strip [lrange $by_height $first $last]
+  set order {}
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set pass_first [expr {$pass * [llength $strip] / $passes}]
+    set pass_last  [expr {($pass + 1) * [llength $strip] / $passes - 1}]
+    set row [lsort -integer -index 5 [lrange $strip $pass_first $pass_last]]
+    if {$pass % 2 == 0} {
+      set row [lreverse $row]
+    }
+    lappend order {*}$row
+  }
+
+  # Falling-edge flops go first. Behind a rising-edge flop of the same
+  # clock they would take the bit in the same cycle and lose one.
+  set falling [lsearch -all -inline -index 4 $order 1]
+  set rising  [lsearch -all -inline -index 4 $order 0]
+  set order   [concat $falling $rising]
+
+  # A chain must not end on a synchronizer's first stage, whose output would
+  # then leave the synchronizer.
+  if {[string match *stage* [lindex $order end 0]]} {
+    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  }
+  lappend chains $order
+}
+
+# ---------------------------------------------------------------------------
+# Stitch
+# ---------------------------------------------------------------------------
+
+proc new_net {name} {
+  return [odb::dbNet_create $::block $name]
+}
+
+proc place_near {inst anchor} {
+  lassign [[$anchor getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc port_net {port} {
+  set bterm [$::block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net $port]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc distance {a b} {
+  set from [$a getBBox]
+  set to   [$b getBBox]
+  return [expr {(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / double($::dbu)}]
+}
+
+set scan_mode [port_net scan_mode]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set gate_master  [$db findMaster AND2x2_ASAP7_75t_R]
+set stitch_length 0.0
+set lockups 0
+set description [open $::env(BUILD_DIR)/scan_chains.txt w]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+  puts $description "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops [llength $order]"
+
+  set driver_net  [port_net "scan_in\[$chain\]"]
+  set driver_pin  [$block findBTerm "scan_in\[$chain\]"]
+  set driver_tree ""
+  set driver_clock ""
+  set index 0
+  foreach element $order {
+    lassign $element name scan_input output tree falling
+
+    # Lockup latch, transparent while the launching clock is low
+    if {$driver_tree ne "" && $tree ne $driver_tree} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$index"]
+      set latched [new_net "scan_lockup_${chain}_${index}_q"]
+      [$latch findITerm D]   connect $driver_net
+      [$latch findITerm CLK] connect $driver_clock
+      [$latch findITerm Q]   connect $latched
+      place_near $latch $driver_pin
+      puts $description "  lockup [$latch getName] $driver_tree"
+      set driver_net $latched
+      set driver_pin [$latch findITerm Q]
+      incr lockups
+    }
+
+    $scan_input disconnect
+    $scan_input connect $driver_net
+    set stitch_length [expr {$stitch_length + [distance $driver_pin $scan_input]}]
+    puts $description "  flop $name $tree [expr {$falling ? "falling" : "rising"}]"
+
+    set inst [$block findInst $name]
+    set driver_net   [$output getNet]
+    set driver_pin   $output
+    set driver_tree  $tree
+    set driver_clock [[$inst findITerm CLK] getNet]
+    incr index
+  }
+
+  # The RTL ties scan_out low. Its tie is replaced by the tail gated with
+  # scan_mode, so that the output stays constant outside scan.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  $out_port disconnect
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated [new_net "scan_out_$chain"]
+  [$gate findITerm A] connect $driver_net
+  [$gate findITerm B] connect $scan_mode
+  [$gate findITerm Y] connect $gated
+  $out_port connect $gated
+  place_near $gate $driver_pin
+  puts $description "end chain $chain"
+}
+close $description
+
+# Tie cells that only served scan_out
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+global_connect
+
+set lengths [lmap order $chains {llength $order}]
+puts [format "STITCH %d flops in %d chains of %d to %d, %d passes, %d lockup latches, %.0f um of stitch wire" \
+  $flop_count $chain_count [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
+  $passes $lockups $stitch_length]
