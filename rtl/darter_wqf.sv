@@ -119,6 +119,7 @@ module darter_wqf
   logic [57:0]                   issue_line;
   logic [SLOT_BITS-1:0]          issue_first_slot;
   logic [SLOT_BITS-1:0]          issue_last_slot;
+  logic                          issue_linked;
   logic [TAG_BITS-1:0]           issue_tag;
   logic [RECORD_BITS-1:0]        issue_record;
   logic                          read_room;
@@ -453,7 +454,7 @@ module darter_wqf
     .clk               (core_clk),
     .rst_n             (core_rst),
     .issue_valid       (issue_valid),
-    .issue_speculative (issue_speculative),
+    .issue_speculative (issue_speculative && issue_linked),
     .issue_qp          (issue_qp),
     .issue_count       (issue_count),
     .issue_first_slot  (issue_first_slot),
@@ -502,6 +503,7 @@ module darter_wqf
     .fetch_record      (issue_record),
     .fetch_first_slot  (issue_first_slot),
     .fetch_last_slot   (issue_last_slot),
+    .fetch_linked      (issue_linked),
     .queue_count       (queue_count),
     .free_count        (free_count),
     .engine_free       (engine_free),

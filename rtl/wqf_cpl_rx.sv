@@ -93,7 +93,7 @@ module wqf_cpl_rx
   logic [2:0]           skid_fill;
   logic                 push;
   logic                 pop;
-  logic                 head_ready;
+  logic                 head_walking;
   logic [63:12]         head_address;
 
   // ---------------------------------------------------------------------------
@@ -201,15 +201,16 @@ module wqf_cpl_rx
     end
   end
 
-  // The generation of the newest entry is read in the cycle after its push
-  assign head_ready = (skid_fill != '0) && !(walking && (walking_entry == skid_read));
-  assign pop        = write_phase && head_ready;
+  // The generation of the newest entry is read in the cycle after its push,
+  // and a write in that cycle takes it straight from the slot table.
+  assign head_walking = walking && (walking_entry == skid_read);
+  assign pop          = write_phase && (skid_fill != '0);
 
   assign head_address = skid_data[skid_read][127:76];
 
   assign write_valid = pop;
   assign write_slot  = skid_slot[skid_read];
-  assign write_gen   = skid_gen[skid_read];
+  assign write_gen   = head_walking ? walk_gen : skid_gen[skid_read];
   assign write_error = skid_error[skid_read];
   assign write_fault = head_address[63:48] != '0;
   assign write_data  = skid_data[skid_read];

@@ -113,14 +113,15 @@ module wqf_desc_out
   // ---------------------------------------------------------------------------
 
   // Summaries are taken in read cycles and the pick is made in the write
-  // cycle after, so that the buffer read falls in the next read cycle.
+  // cycle after, so that the buffer read falls in the next read cycle. The
+  // claim needs a place for its descriptor among those not yet sent.
   assign room = (3'(in_flight) + 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(desc_valid)) < 3'(CAPACITY);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       summary_valid <= 1'b0;
     end else begin
-      summary_valid <= open && !write_phase && room;
+      summary_valid <= open && !write_phase;
     end
   end
 
@@ -166,7 +167,7 @@ module wqf_desc_out
     end
   end
 
-  assign claim_valid = summary_valid && pick_found;
+  assign claim_valid = summary_valid && pick_found && room;
   assign claim_slot  = pick;
 
   always_ff @(posedge clk) begin

@@ -24,7 +24,7 @@ package wqf_pkg;
   // Speculative reads need more than TAG_RESERVE free tags, and also leave
   // SLOT_RESERVE slots free so that a demand read seldom has to cancel.
   localparam int TAG_RESERVE   = 8;
-  localparam int SLOT_RESERVE  = 16;
+  localparam int SLOT_RESERVE  = 8;
 
   localparam int DRAIN_CYCLES  = 4096;
 

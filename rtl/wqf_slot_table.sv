@@ -19,6 +19,7 @@ module wqf_slot_table
   input  logic [RECORD_BITS-1:0]              fetch_record,
   output logic [SLOT_BITS-1:0]                fetch_first_slot,
   output logic [SLOT_BITS-1:0]                fetch_last_slot,
+  output logic                                fetch_linked,
   output logic [4:0]                          queue_count,
   output logic [SLOT_BITS:0]                  free_count,
   output logic                                engine_free,
@@ -203,9 +204,12 @@ module wqf_slot_table
 
   // The old tail links to the new first slot only while it is still
   // waiting in its QP's list; a tail delivered this cycle does not count.
+  // A fetch that starts an empty list is no longer speculative.
   assign tail_valid = (slot_state[fetch_tail] != SLOT_FREE)
                     && (slot_qp[fetch_tail] == fetch_qp)
                     && !(deliver_valid && (deliver_slot == fetch_tail));
+
+  assign fetch_linked = tail_valid;
 
   // Slots of a fetch whose first descriptor is already the head, or whose
   // record is promoted while they are still being allocated, must not join
@@ -226,7 +230,7 @@ module wqf_slot_table
     if (fetch_valid) begin
       allocate             = 1'b1;
       allocate_head        = !tail_valid;
-      allocate_speculative = fetch_speculative && !promote_engine;
+      allocate_speculative = fetch_speculative && tail_valid && !promote_engine;
       link_valid           = tail_valid;
     end else if (engine_active) begin
       allocate             = 1'b1;
@@ -335,19 +339,20 @@ module wqf_slot_table
   // ---------------------------------------------------------------------------
 
   // A speculative slot that becomes a head promotes its fetch one cycle
-  // later; the cancel logic allows for that cycle.
+  // later; the cancel logic allows for that cycle. Only a delivery makes a
+  // speculative slot the head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_event    <= 1'b0;
       promote_valid <= 1'b0;
     end else begin
-      head_event    <= deliver_next_valid | (allocate & allocate_head);
+      head_event    <= deliver_next_valid;
       promote_valid <= head_event && slot_speculative[head_event_slot] && slot_head[head_event_slot];
     end
   end
 
   always_ff @(posedge clk) begin
-    head_event_slot <= deliver_next_valid ? deliver_next : allocate_slot;
+    head_event_slot <= deliver_next;
     promote_record  <= slot_record[head_event_slot];
   end
 

@@ -113,7 +113,7 @@ module stress_tb;
   function automatic logic [63:0] buffer_address(input int number, input int index);
     logic [35:0] page;
     if (workload) begin
-      return {16'd0, 36'h1_0000 + 36'(number * 4096) + 36'(index / 64), 12'(index * 64)};
+      return {16'd0, 36'h1_0000 + 36'(number * 4104) + 36'(index / 64), 12'(index * 64)};
     end
     page = 36'h1_0000 + 36'(number * 64) + 36'((index / 3) % 40);
     if ((index % 53) == 7) begin
@@ -207,10 +207,10 @@ module stress_tb;
     // Beats of different reads interleave; each read's beats stay in order
     if (!host_cpl_valid || host_cpl_ready) begin
       host_cpl_valid <= 1'b0;
-      if ((current < 0) || (($urandom % 4) == 0)) begin
+      if ((current < 0) || (!workload && (($urandom % 4) == 0))) begin
         current = -1;
         for (int entry = 0; entry < pending.size(); entry++) begin
-          if ((pending[entry].due <= cycle) && (($urandom % 3) != 0)) begin
+          if ((pending[entry].due <= cycle) && (workload || (($urandom % 3) != 0))) begin
             current = entry;
             break;
           end
@@ -333,6 +333,75 @@ module stress_tb;
 
   int cancels = 0;
   int rereads = 0;
+  longint sample_cycles = 0;
+  longint sample_heads = 0;
+  longint sample_claims = 0;
+  longint sample_idle = 0;
+  longint sample_state [8];
+  longint sample_free_tags = 0;
+  longint sample_room_blocked = 0;
+  longint sample_beats = 0;
+  longint sample_stalls = 0;
+  longint sample_empty = 0;
+  longint sample_blocked = 0;
+  longint sample_table_beats = 0;
+
+  // Occupancy over the measured window
+  always @(posedge core_clk) begin
+    if ((total >= 2000) && (total < 10000)) begin
+      sample_cycles++;
+      if (dut.ready_head != '0) begin
+        sample_heads++;
+      end
+      if (dut.claim_accept) begin
+        sample_claims++;
+      end
+      if ((dut.ready_head != '0) && dut.write_phase && !dut.claim_valid) begin
+        sample_idle++;
+      end
+      if (!dut.u_desc_out.room) begin
+        sample_room_blocked++;
+      end
+      for (int slot = 0; slot < 256; slot++) begin
+        sample_state[dut.u_slot_table.slot_state[slot]]++;
+      end
+      sample_free_tags += dut.u_tag_table.free_count;
+      if (host_cpl_valid && host_cpl_ready) begin
+        sample_beats++;
+      end
+      if (host_cpl_valid && !host_cpl_ready) begin
+        sample_stalls++;
+      end
+      if ((total >= 5000) && (total < 5030) && $test$plusargs("trace")) begin
+        $display("t %0d valid %0d ready %0d W %0d fill %0d beat %0d push %0d pop %0d tag %0d", cycle, host_cpl_valid, host_cpl_ready,
+                 dut.write_phase, dut.u_cpl_rx.skid_fill, dut.u_cpl_rx.beat, dut.u_cpl_rx.push, dut.u_cpl_rx.pop, host_cpl_tag);
+      end
+      if (dut.write_phase && (dut.u_cpl_rx.skid_fill == 0)) begin
+        sample_empty++;
+      end
+      if (dut.write_phase && (dut.u_cpl_rx.skid_fill != 0) && !dut.u_cpl_rx.pop) begin
+        sample_blocked++;
+      end
+      if (host_cpl_valid && host_cpl_ready && (host_cpl_tag >= 8'd100)) begin
+        sample_table_beats++;
+      end
+    end
+  end
+
+  final begin
+    if (sample_cycles != 0) begin
+      $display("window: cycles with ready heads %0.2f, claims per cycle %0.3f, idle write cycles with heads %0d, room blocked %0d",
+               real'(sample_heads) / sample_cycles, real'(sample_claims) / sample_cycles, sample_idle, sample_room_blocked);
+      $display("window: mean slots free %0.1f data %0.1f lookup %0.1f miss %0.1f untranslated %0.1f ready %0.1f output %0.1f, free tags %0.1f",
+               real'(sample_state[0]) / sample_cycles, real'(sample_state[1]) / sample_cycles,
+               real'(sample_state[2]) / sample_cycles, real'(sample_state[3]) / sample_cycles,
+               real'(sample_state[4]) / sample_cycles, real'(sample_state[5]) / sample_cycles,
+               real'(sample_state[6]) / sample_cycles, real'(sample_free_tags) / sample_cycles);
+      $display("window: completion beats per cycle %0.3f, stalled beat cycles %0.3f", real'(sample_beats) / sample_cycles,
+               real'(sample_stalls) / sample_cycles);
+      $display("window: write cycles with empty skid %0d, head blocked %0d, high tags %0d, beats %0d", sample_empty, sample_blocked, sample_table_beats, sample_beats);
+    end
+  end
 
   always @(posedge core_clk) begin
     if (dut.cancel_done) begin
