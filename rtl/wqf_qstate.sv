@@ -97,8 +97,11 @@ module wqf_qstate
   // Stages
   operation_t                  stage_read;
   operation_t                  stage_data;
-  operation_t                  stage_apply;
-  operation_t                  stage_decide;
+  logic                        apply_valid;
+  logic [2:0]                  apply_op;
+  logic [QP_BITS-1:0]          apply_qp;
+  logic                        write_valid;
+  logic [QP_BITS-1:0]          write_qp;
   dynamic_word_t               data_word;
   logic [57:0]                 data_base;
   dynamic_word_t               apply_word;
@@ -195,19 +198,19 @@ module wqf_qstate
 
   // An operation waits while an older one of its QP is in the two stages
   // that the write stage cannot forward to, or while its macro is written.
-  function automatic logic blocked(input operation_t candidate);
+  function automatic logic blocked(input logic [QP_BITS-1:0] qp);
     logic hazard;
-    hazard = (stage_read.valid && (stage_read.qp == candidate.qp))
-          || (stage_data.valid && (stage_data.qp == candidate.qp))
-          || (decide_dynamic_write && (stage_decide.qp[0] == candidate.qp[0]))
-          || (decide_static_write && (stage_decide.qp[8] == candidate.qp[8]));
+    hazard = (stage_read.valid && (stage_read.qp == qp))
+          || (stage_data.valid && (stage_data.qp == qp))
+          || (decide_dynamic_write && (write_qp[0] == qp[0]))
+          || (decide_static_write && (write_qp[8] == qp[8]));
     return hazard;
   endfunction
 
-  assign blocked_cancel    = blocked(candidate_cancel);
-  assign blocked_writeback = blocked(candidate_writeback);
-  assign blocked_rx        = blocked(candidate_rx);
-  assign blocked_fetch     = blocked(candidate_fetch);
+  assign blocked_cancel    = blocked(candidate_cancel.qp);
+  assign blocked_writeback = blocked(candidate_writeback.qp);
+  assign blocked_rx        = blocked(candidate_rx.qp);
+  assign blocked_fetch     = blocked(candidate_fetch.qp);
 
   always_comb begin
     take_cancel    = 1'b0;
@@ -304,7 +307,7 @@ module wqf_qstate
   assign cancel_in_flight = cancel_op.valid
                           || (stage_read.valid && (stage_read.op == OP_CANCEL))
                           || (stage_data.valid && (stage_data.op == OP_CANCEL))
-                          || (stage_apply.valid && (stage_apply.op == OP_CANCEL));
+                          || (apply_valid && (apply_op == OP_CANCEL));
 
   // ---------------------------------------------------------------------------
   // Macros
@@ -319,17 +322,17 @@ module wqf_qstate
       dynamic_ce[macro]   = 1'b0;
       dynamic_we[macro]   = 1'b0;
       dynamic_addr[macro] = chosen.qp[8:1];
-      if (decide_static_write && (stage_decide.qp[8] == macro[0])) begin
+      if (decide_static_write && (write_qp[8] == macro[0])) begin
         static_ce[macro]   = 1'b1;
         static_we[macro]   = 1'b1;
-        static_addr[macro] = stage_decide.qp[7:0];
+        static_addr[macro] = write_qp[7:0];
       end else if (chosen.valid && (chosen.qp[8] == macro[0])) begin
         static_ce[macro] = 1'b1;
       end
-      if (decide_dynamic_write && (stage_decide.qp[0] == macro[0])) begin
+      if (decide_dynamic_write && (write_qp[0] == macro[0])) begin
         dynamic_ce[macro]   = 1'b1;
         dynamic_we[macro]   = 1'b1;
-        dynamic_addr[macro] = stage_decide.qp[8:1];
+        dynamic_addr[macro] = write_qp[8:1];
       end else if (chosen.valid && (chosen.qp[0] == macro[0])) begin
         dynamic_ce[macro] = 1'b1;
       end
@@ -372,7 +375,7 @@ module wqf_qstate
   always_comb begin
     read_word = dynamic_rdata[stage_read.qp[0]];
     read_base = static_rdata[stage_read.qp[8]][57:0];
-    if (stage_decide.valid && (stage_decide.qp == stage_read.qp)) begin
+    if (write_valid && (write_qp == stage_read.qp)) begin
       read_word = final_word;
       read_base = decide_word_base;
     end
@@ -382,11 +385,11 @@ module wqf_qstate
     if (!rst_n) begin
       stage_read.valid  <= 1'b0;
       stage_data.valid  <= 1'b0;
-      stage_apply.valid <= 1'b0;
+      apply_valid       <= 1'b0;
     end else begin
       stage_read.valid  <= chosen.valid;
       stage_data.valid  <= stage_read.valid;
-      stage_apply.valid <= stage_data.valid;
+      apply_valid       <= stage_data.valid;
     end
   end
 
@@ -475,14 +478,8 @@ module wqf_qstate
   assign rx_reject = stage_data.valid && apply_reject;
 
   always_ff @(posedge clk) begin
-    stage_apply.op       <= stage_data.op;
-    stage_apply.qp       <= stage_data.qp;
-    stage_apply.value    <= stage_data.value;
-    stage_apply.enable   <= stage_data.enable;
-    stage_apply.size_log <= stage_data.size_log;
-    stage_apply.base     <= stage_data.base;
-    stage_apply.count    <= stage_data.count;
-    stage_apply.tail     <= stage_data.tail;
+    apply_op             <= stage_data.op;
+    apply_qp             <= stage_data.qp;
     decide_posted        <= apply_word.producer - apply_word.fetch;
     decide_outstanding   <= apply_word.fetch - apply_word.deliver;
     decide_window_log    <= apply_word.window_log;
@@ -491,7 +488,7 @@ module wqf_qstate
     decide_base          <= apply_base;
   end
 
-  assign decide_valid = stage_apply.valid;
+  assign decide_valid = apply_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -514,21 +511,20 @@ module wqf_qstate
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_decide.valid   <= 1'b0;
+      write_valid          <= 1'b0;
       decide_static_write  <= 1'b0;
       decide_dynamic_write <= 1'b0;
       decide_issue         <= 1'b0;
     end else begin
-      stage_decide.valid   <= stage_apply.valid;
-      decide_static_write  <= stage_apply.valid && apply_stage_static;
-      decide_dynamic_write <= stage_apply.valid && (apply_stage_changes || decide_fetch);
+      write_valid          <= apply_valid;
+      decide_static_write  <= apply_valid && apply_stage_static;
+      decide_dynamic_write <= apply_valid && (apply_stage_changes || decide_fetch);
       decide_issue         <= decide_fetch;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_decide.op          <= stage_apply.op;
-    stage_decide.qp          <= stage_apply.qp;
+    write_qp                 <= apply_qp;
     decide_word              <= apply_stage_word;
     decide_word_base         <= apply_stage_base;
     decide_issue_speculative <= decide_speculative;
@@ -554,7 +550,7 @@ module wqf_qstate
 
   assign issue_valid       = decide_issue;
   assign issue_speculative = decide_issue_speculative;
-  assign issue_qp          = stage_decide.qp;
+  assign issue_qp          = write_qp;
   assign issue_index       = decide_word.fetch;
   assign issue_count       = decide_issue_count;
   assign issue_tail        = decide_word.tail;
@@ -580,9 +576,9 @@ module wqf_qstate
       if (pick_valid) begin
         eligible[pick_qp] <= 1'b0;
       end
-      if (stage_decide.valid) begin
-        eligible[stage_decide.qp] <= eligible_after;
-        demand[stage_decide.qp]   <= demand_after;
+      if (write_valid) begin
+        eligible[write_qp] <= eligible_after;
+        demand[write_qp]   <= demand_after;
       end
     end
   end
