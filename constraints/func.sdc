@@ -24,6 +24,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # Shift is off in functional use, so clock gates follow their enables and
 # scan inputs are not captured.
 set_case_analysis 0 [get_ports scan_en]
+# The scan flops' Liberty also checks SI without a condition on SE, which
+# the case analysis cannot turn off. Those checks would time each lockup
+# latch into the next clock tree as a crossing that never carries data in
+# this mode, so they are disabled here and timed in shift mode.
+set_disable_timing -from CLK -to SI [get_lib_cells {*/SDFH* */SDFL*}]
 
 # ---------------------------------------------------------------------------
 # Boundary drive and load

@@ -52,19 +52,24 @@ set aspect_ratio 1.6
 set row_height   0.270
 set site_width   0.054
 
-# The height is a multiple of 8 rows (2.16 um), so that a 42 um macro flush
-# with the north edge still has its pins on the M4 tracks.
+# The core height is a multiple of 8 rows (2.16 um), so that a 42 um macro
+# flush with the north edge still has its pins on the M4 tracks. The die adds
+# a margin of the same 2.16 um on every side, where the edge rails get their
+# vias, and has the 1.6 aspect ratio, which leaves the core slightly wider.
+set margin    2.16
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set height    [expr {round(sqrt($core_area / $aspect_ratio) / (8 * $row_height)) * 8 * $row_height}]
-set width     [expr {ceil($height * $aspect_ratio / $site_width) * $site_width}]
+set die_height [expr {$height + 2 * $margin}]
+set die_width  [expr {round($die_height * $aspect_ratio / $site_width) * $site_width}]
+set width      [expr {$die_width - 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area  [list 0 0 $width $height] \
-  -core_area [list 0 0 $width $height]
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-puts [format "OUTLINE %.3f x %.3f um, cells %.1f um2 (scan), macros %.1f um2, utilization %.1f%%" \
-  $width $height $cell_area $macro_area \
+puts [format "OUTLINE die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2 (scan), macros %.1f um2, utilization %.1f%%" \
+  $die_width $die_height $width $height $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 # ---------------------------------------------------------------------------
@@ -111,10 +116,11 @@ proc place_facing_pairs {names x_left y_bottom channel} {
   return $x
 }
 
+# x and y are taken from the core origin
 proc place_macro_at {name x y orientation} {
   set inst [$::block findInst $name]
   $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setLocation [expr {round(($x + $::margin) * $::dbu)}] [expr {round(($y + $::margin) * $::dbu)}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "MACRO %-36s %-2s %8.3f %8.3f %8.3f %8.3f" $name $orientation \
@@ -165,8 +171,9 @@ foreach first $placed {
 # The second-stage flops drive the output ports and are named after them.
 proc band {name x_low x_high y_low y_high patterns} {
   set region [odb::dbRegion_create $::block $name]
-  odb::dbBox_create $region [expr {round($x_low * $::dbu)}] [expr {round($y_low * $::dbu)}] \
-    [expr {round($x_high * $::dbu)}] [expr {round($y_high * $::dbu)}]
+  odb::dbBox_create $region \
+    [expr {round(($x_low + $::margin) * $::dbu)}] [expr {round(($y_low + $::margin) * $::dbu)}] \
+    [expr {round(($x_high + $::margin) * $::dbu)}] [expr {round(($y_high + $::margin) * $::dbu)}]
   $region setRegionType INCLUSIVE
   set count 0
   foreach inst [$::block getInsts] {
@@ -191,20 +198,21 @@ band passthru_second [expr {$width - 10.0}] $width 24.0 $height {u_passthru.*sec
 # Pins
 # ---------------------------------------------------------------------------
 
-# Pins are spread in bit order between two points of an edge, alternating
-# between two layers so that neighbours on one layer stay well apart.
+# Pins are spread in bit order between two points of an edge, given from
+# the core origin, alternating between two layers so that neighbours on one
+# layer stay well apart.
 proc spread_pins {names edge from to layers} {
   set count [llength $names]
   set step  [expr {($to - $from) / double($count)}]
   set index 0
   foreach name $names {
-    set along [expr {$from + ($index + 0.5) * $step}]
+    set along [expr {$::margin + $from + ($index + 0.5) * $step}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     switch $edge {
-      north { set location [list $along $::height] }
+      north { set location [list $along $::die_height] }
       south { set location [list $along 0] }
       west  { set location [list 0 $along] }
-      east  { set location [list $::width $along] }
+      east  { set location [list $::die_width $along] }
     }
     place_pin -pin_name $name -layer $layer -location $location \
       -pin_size {0.048 0.4} -force_to_die_boundary

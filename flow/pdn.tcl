@@ -64,28 +64,44 @@ pdngen
 # Bump feed points
 # ---------------------------------------------------------------------------
 
-# Sign-off feeds each rail at points on its M9 strap under each 16 um bump pad.
-set block  [ord::get_db_block]
-set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
-set width  [expr {[[$block getCoreArea] dx] / double($dbu)}]
-set height [expr {[[$block getCoreArea] dy] / double($dbu)}]
+# Sign-off feeds each rail at points on its M9 straps under each 16 um bump
+# pad. A bump stands where an M9 strap crosses an M8 strap of the same net.
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set sources [open $build/power_sources.toml w]
 puts $sources "\[power.sources\]"
-foreach {net first} [list VDD $bump_offset VSS [expr {2 * $bump_offset}]] {
+foreach net {VDD VSS} {
+  set columns {}
+  set rows    {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia]} continue
+      switch [[$shape getTechLayer] getName] {
+        M9 { lappend columns [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] [$shape yMax]] }
+        M8 { lappend rows [expr {([$shape yMin] + [$shape yMax]) / 2}] }
+      }
+    }
+  }
   set points {}
-  for {set x $first} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $first} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
+  set pads 0
+  foreach column [lsort -unique $columns] {
+    lassign $column x bottom top
+    foreach y [lsort -unique -integer $rows] {
+      incr pads
       foreach along {-8 -4 0 4 8} {
-        set point_y [expr {$y + $along}]
-        if {$point_y > 0 && $point_y < $height} {
-          lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+        set point_y [expr {$y + $along * $dbu}]
+        if {$point_y > $bottom && $point_y < $top} {
+          lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$point_y / double($dbu)}]]
         }
       }
     }
   }
+  if {$pads == 0} {
+    error "$net has no M9 and M8 straps to feed"
+  }
   puts $sources "$net = \[[join $points {, }]\]"
-  puts "BUMPS $net [expr {[llength $points] / 5}] pads, [llength $points] points"
+  puts "BUMPS $net $pads pads, [llength $points] points"
 }
 close $sources
 

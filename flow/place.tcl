@@ -8,6 +8,11 @@ set build $::env(BUILD_DIR)
 read_db $build/2_3_scan.odb
 read_kit_liberty SS
 read_sdc constraints/func.sdc
+
+# The flow leaves scan_en free, so that repair_design buffers its net. Its
+# timing is judged in shift mode at 10 ns, not against the functional clock.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ---------------------------------------------------------------------------

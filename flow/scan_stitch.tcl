@@ -91,6 +91,41 @@ set width  [expr {[$core dx] / double($dbu)}]
 set height [expr {[$core dy] / double($dbu)}]
 set passes [expr {max(2, 2 * round(sqrt($flop_count * $height / (768.0 * $width)) / 2))}]
 
+# The snake leaves zigzags where a pass holds uneven columns. Reversing any
+# stretch of up to 60 flops that shortens the chain removes most of them. A
+# change of clock tree counts as 30 um, the cost of its lockup latch.
+proc link {a b} {
+  lassign $a name_a input_a output_a tree_a falling_a xa ya
+  lassign $b name_b input_b output_b tree_b falling_b xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb) + ($tree_a eq $tree_b ? 0 : 30 * $::dbu)}]
+}
+
+proc shorten {order} {
+  set count [llength $order]
+  for {set round 0} {$round < 8} {incr round} {
+    set improved 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      set a [lindex $order $i]
+      set b [lindex $order [expr {$i + 1}]]
+      set ab [link $a $b]
+      set last [expr {min($count - 1, $i + 60)}]
+      for {set j [expr {$i + 2}]} {$j < $last} {incr j} {
+        set c [lindex $order $j]
+        set d [lindex $order [expr {$j + 1}]]
+        if {[link $a $c] + [link $b $d] < $ab + [link $c $d]} {
+          set order [concat [lrange $order 0 $i] [lreverse [lrange $order [expr {$i + 1}] $j]] \
+            [lrange $order [expr {$j + 1}] end]]
+          set b [lindex $order [expr {$i + 1}]]
+          set ab [link $a $b]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} break
+  }
+  return $order
+}
+
 set by_height [lsort -integer -index 6 $elements]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -111,7 +146,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Falling-edge flops go first. Behind a rising-edge flop of the same
   # clock they would take the bit in the same cycle and lose one.
   set falling [lsearch -all -inline -index 4 $order 1]
-  set rising  [lsearch -all -inline -index 4 $order 0]
+  set rising  [shorten [lsearch -all -inline -index 4 $order 0]]
   set order   [concat $falling $rising]
 
   # A chain must not end on a synchronizer's first stage, whose output would

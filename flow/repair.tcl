@@ -1,0 +1,44 @@
+# ---------------------------------------------------------------------------
+# repair.tcl   Design and setup repair at SS, then legalization
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] libs.tcl]
+set build $::env(BUILD_DIR)
+
+read_db $build/3_1_place.odb
+read_kit_liberty SS
+read_sdc constraints/func.sdc
+
+# The flow leaves scan_en free, so that repair_design buffers its net. Its
+# timing is judged in shift mode at 10 ns, not against the functional clock.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# ---------------------------------------------------------------------------
+# Slew, capacitance and fanout
+# ---------------------------------------------------------------------------
+
+repair_design
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Setup
+# ---------------------------------------------------------------------------
+
+repair_timing -setup -repair_tns 100
+
+# ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build/3_2_placed.odb
