@@ -51,7 +51,7 @@ module darter_wqf
   output logic                tdo
 );
 
-  localparam int GUARD_COUNT = 11;
+  localparam int GUARD_COUNT = 15;
 
   // ---------------------------------------------------------------------------
   // Signals
@@ -197,6 +197,7 @@ module darter_wqf
   logic [WAY_BITS-1:0]           fill_way;
   logic [1:0]                    fill_status;
   logic [SLOT_BITS-1:0]          fill_owner;
+  logic                          fill_owned;
   logic [SLOT_COUNT-1:0]         untranslated;
   logic                          reread_claim;
   logic [SLOT_BITS-1:0]          reread_slot;
@@ -532,6 +533,7 @@ module darter_wqf
     .fill_way          (fill_way),
     .fill_status       (fill_status),
     .fill_owner        (fill_owner),
+    .fill_owned        (fill_owned),
     .untranslated      (untranslated),
     .reread_valid      (reread_claim),
     .reread_slot       (reread_slot),
@@ -695,6 +697,7 @@ module darter_wqf
     .fill_way        (fill_way),
     .fill_status     (fill_status),
     .fill_owner      (fill_owner),
+    .fill_owned      (fill_owned),
     .untranslated    (untranslated),
     .reread_claim    (reread_claim),
     .reread_slot     (reread_slot),
@@ -707,8 +710,8 @@ module darter_wqf
     .output_way      (cache_way),
     .output_set      (cache_set),
     .cache_data      (cache_data),
-    .guard_valid     (guard_valid[10:5]),
-    .guard_slot      (guard_slot[10:5]),
+    .guard_valid     (guard_valid[14:5]),
+    .guard_slot      (guard_slot[14:5]),
     .reread          (reread)
   );
 

@@ -53,6 +53,7 @@ module wqf_slot_table
   input  logic [WAY_BITS-1:0]                 fill_way,
   input  logic [1:0]                          fill_status,
   input  logic [SLOT_BITS-1:0]                fill_owner,
+  input  logic                                fill_owned,
 
   output logic [SLOT_COUNT-1:0]               untranslated,
   input  logic                                reread_valid,
@@ -411,7 +412,7 @@ module wqf_slot_table
       if (fill_valid) begin
         for (int slot = 0; slot < SLOT_COUNT; slot++) begin
           if (slot_waits[slot] && (slot_miss[slot] == fill_register)) begin
-            if ((fill_status == STATUS_OK) || (SLOT_BITS'(slot) == fill_owner)) begin
+            if ((fill_status == STATUS_OK) || (fill_owned && (SLOT_BITS'(slot) == fill_owner))) begin
               slot_state[slot] <= SLOT_READY;
             end else begin
               slot_state[slot] <= SLOT_UNTRANS;
