@@ -1,0 +1,394 @@
+-- ---------------------------------------------------------------------------
+-- qstate_pipe.m   Queue-state read-modify-write pipeline, cycle by cycle
+-- ---------------------------------------------------------------------------
+
+const
+  QP_COUNT      : 2;
+  MACROS        : 1;
+  PI_MAX        : 3;
+  MAX_READ      : 2;
+  WINDOW_LOG    : 5;
+  RECORDS       : 3;
+  DOORBELL_STEP : 2;
+
+  -- Design rules under test. Each is set false only in a variant that
+  -- must fail, to show that the rule is needed.
+  BYPASS_MODIFY : true;
+  BYPASS_DATA   : true;
+  CANCEL_FENCE  : true;
+
+type
+  Qp        : 0..QP_COUNT-1;
+  Index     : 0..PI_MAX;
+  WindowLog : 0..WINDOW_LOG;
+  Size      : 0..MAX_READ;
+  Count     : 1..MAX_READ;
+  Step      : 1..DOORBELL_STEP;
+
+  OpKind    : enum { OP_NONE, OP_DOORBELL, OP_FETCH, OP_WRITEBACK, OP_CANCEL };
+
+  Word : record
+    pi   : Index;
+    fi   : Index;
+    di   : Index;
+    wlog : WindowLog;
+    tail : Index;
+  end;
+
+  Op : record
+    kind  : OpKind;
+    qp    : Qp;
+    value : Index;
+    count : Count;
+    size  : Size;
+    word  : Word;
+  end;
+
+  Fetch : record
+    first : Index;
+    count : Count;
+  end;
+
+  Cancel : record
+    valid : boolean;
+    qp    : Qp;
+    count : Count;
+    tail  : Index;
+  end;
+
+var
+  macro        : array [Qp] of Word;
+  stage_issue  : Op;
+  stage_data   : Op;
+  stage_write  : Op;
+  records      : array [Qp] of array [0..RECORDS-1] of Fetch;
+  record_count : array [Qp] of 0..RECORDS;
+  host_pi      : array [Qp] of Index;
+  cancel       : Cancel;
+  serial       : array [Qp] of Word;
+
+-- ---------------------------------------------------------------------------
+-- Helpers
+-- ---------------------------------------------------------------------------
+
+function port(q : Qp) : 0..MACROS-1;
+begin
+  return q % MACROS;
+end;
+
+function min(a : 0..PI_MAX+MAX_READ+32; b : 0..PI_MAX+MAX_READ+32) : 0..PI_MAX+MAX_READ+32;
+begin
+  if a < b then
+    return a;
+  endif;
+  return b;
+end;
+
+-- Largest read that the word allows, before tags and slots are counted
+function fetch_room(w : Word) : Size;
+var window : 0..32;
+begin
+  window := 1;
+  for k := 1 to WINDOW_LOG do
+    if k <= w.wlog then
+      window := window * 2;
+    endif;
+  endfor;
+  if w.fi < w.di | w.fi > w.pi | w.fi - w.di >= window then
+    return 0;
+  endif;
+  return min(MAX_READ, min(w.pi - w.fi, window - (w.fi - w.di)));
+end;
+
+function fetch_blocked() : boolean;
+begin
+  if !CANCEL_FENCE then
+    return false;
+  endif;
+  return cancel.valid
+    | (stage_issue.kind = OP_CANCEL)
+    | (stage_data.kind = OP_CANCEL);
+end;
+
+-- Word that the modify stage computes with, after the bypass
+function modify_word() : Word;
+begin
+  if BYPASS_MODIFY & stage_write.kind != OP_NONE then
+    if stage_write.qp = stage_data.qp then
+      return stage_write.word;
+    endif;
+  endif;
+  return stage_data.word;
+end;
+
+-- Size of the read that the op in the modify stage may issue
+function size_limit(o : Op; w : Word) : Size;
+begin
+  if o.kind = OP_FETCH then
+    if fetch_blocked() then
+      return 0;
+    endif;
+    return fetch_room(w);
+  endif;
+  if o.kind = OP_DOORBELL then
+    if fetch_blocked() | w.fi != w.di | o.value < w.fi then
+      return 0;
+    endif;
+    return min(MAX_READ, o.value - w.fi);
+  endif;
+  return 0;
+end;
+
+-- Serial result of one operation
+function apply(o : Op; w : Word; n : Size) : Word;
+var next : Word;
+begin
+  next := w;
+  switch o.kind
+    case OP_DOORBELL:
+      next.pi := o.value;
+    case OP_WRITEBACK:
+      next.di := o.value;
+    case OP_CANCEL:
+      next.fi   := w.fi - o.count;
+      next.tail := o.value;
+      if w.wlog > 0 then
+        next.wlog := w.wlog - 1;
+      endif;
+  endswitch;
+
+  if n > 0 then
+    if next.fi = next.di & next.wlog < WINDOW_LOG then
+      next.wlog := next.wlog + 1;
+    endif;
+    next.fi   := next.fi + n;
+    next.tail := next.fi;
+  endif;
+  return next;
+end;
+
+function busy(q : Qp) : boolean;
+begin
+  return (stage_issue.kind != OP_NONE & stage_issue.qp = q)
+    | (stage_data.kind != OP_NONE & stage_data.qp = q)
+    | (stage_write.kind != OP_NONE & stage_write.qp = q);
+end;
+
+procedure empty(var o : Op);
+begin
+  undefine o;
+  o.kind := OP_NONE;
+end;
+
+-- ---------------------------------------------------------------------------
+-- One core_clk cycle
+-- ---------------------------------------------------------------------------
+
+-- Each cycle the write stage writes its word, the modify stage computes
+-- with a read of n descriptors, and at most one new operation reads the
+-- macro. The entering operation and n are chosen by the environment.
+ruleset kind : OpKind; q : Qp; step : Step; n : Size do
+  rule "cycle"
+    -- entering operation
+    (kind = OP_NONE -> (q = 0 & step = 1))
+    & (kind != OP_DOORBELL -> step = 1)
+    & (kind = OP_DOORBELL -> host_pi[q] + step <= PI_MAX)
+    & (kind = OP_WRITEBACK -> record_count[q] > 0)
+    & (kind = OP_CANCEL -> (cancel.valid & cancel.qp = q))
+    & (kind != OP_NONE & stage_write.kind != OP_NONE
+       -> port(stage_write.qp) != port(q))
+    -- read size of the modify stage
+    & (stage_data.kind = OP_NONE -> n = 0)
+    & (stage_data.kind != OP_NONE -> n <= size_limit(stage_data, modify_word()))
+  ==>
+  var entering : Op;
+      result   : Op;
+  begin
+    -- Write stage
+    if stage_write.kind != OP_NONE then
+      macro[stage_write.qp] := stage_write.word;
+      if stage_write.size > 0 then
+        records[stage_write.qp][record_count[stage_write.qp]].first
+          := stage_write.word.fi - stage_write.size;
+        records[stage_write.qp][record_count[stage_write.qp]].count
+          := stage_write.size;
+        record_count[stage_write.qp] := record_count[stage_write.qp] + 1;
+      endif;
+    endif;
+
+    -- Bypass from the write stage to younger ops of the same QP
+    if stage_write.kind != OP_NONE then
+      if BYPASS_MODIFY & stage_data.kind != OP_NONE then
+        if stage_data.qp = stage_write.qp then
+          stage_data.word := stage_write.word;
+        endif;
+      endif;
+      if BYPASS_DATA & stage_issue.kind != OP_NONE then
+        if stage_issue.qp = stage_write.qp then
+          stage_issue.word := stage_write.word;
+        endif;
+      endif;
+    endif;
+
+    -- Modify stage
+    empty(result);
+    if stage_data.kind != OP_NONE then
+      assert stage_data.word = serial[stage_data.qp]
+        "operation read a stale queue-state word";
+      result := stage_data;
+      result.size := n;
+      result.word := apply(stage_data, stage_data.word, n);
+      serial[stage_data.qp] := result.word;
+    endif;
+
+    -- Entering operation and its macro read
+    empty(entering);
+    if kind != OP_NONE then
+      entering.kind := kind;
+      entering.qp   := q;
+      entering.size := 0;
+      entering.word := macro[q];
+      switch kind
+        case OP_DOORBELL:
+          host_pi[q] := host_pi[q] + step;
+          entering.value := host_pi[q];
+        case OP_WRITEBACK:
+          -- The oldest read of the QP has delivered its last descriptor
+          entering.value := records[q][0].first + records[q][0].count;
+          for k := 0 to RECORDS-2 do
+            if k + 1 < record_count[q] then
+              records[q][k] := records[q][k + 1];
+            endif;
+          endfor;
+          undefine records[q][record_count[q] - 1];
+          record_count[q] := record_count[q] - 1;
+        case OP_CANCEL:
+          entering.count := cancel.count;
+          entering.value := cancel.tail;
+          undefine cancel;
+          cancel.valid := false;
+      endswitch;
+    endif;
+
+    -- Advance
+    stage_write := result;
+    stage_data  := stage_issue;
+    stage_issue := entering;
+  endrule;
+endruleset;
+
+-- ---------------------------------------------------------------------------
+-- Cancel decision in the tag table
+-- ---------------------------------------------------------------------------
+
+-- The youngest speculative read of a QP is cancelled and its record
+-- leaves at once. The rewind reaches the queue state later as an operation.
+ruleset q : Qp do
+  rule "cancel decision"
+    !cancel.valid
+    & record_count[q] >= 2
+    & (stage_issue.kind != OP_CANCEL & stage_data.kind != OP_CANCEL
+       & stage_write.kind != OP_CANCEL)
+    & (CANCEL_FENCE -> stage_write.kind = OP_NONE | stage_write.size = 0)
+  ==>
+  var last : 0..RECORDS-1;
+  begin
+    last := record_count[q] - 1;
+    cancel.valid := true;
+    cancel.qp    := q;
+    cancel.count := records[q][last].count;
+    cancel.tail  := records[q][last].first;
+    undefine records[q][last];
+    record_count[q] := last;
+  endrule;
+endruleset;
+
+-- ---------------------------------------------------------------------------
+-- Reset
+-- ---------------------------------------------------------------------------
+
+startstate "reset"
+begin
+  for q : Qp do
+    macro[q].pi   := 0;
+    macro[q].fi   := 0;
+    macro[q].di   := 0;
+    macro[q].wlog := 0;
+    macro[q].tail := 0;
+    serial[q] := macro[q];
+    host_pi[q] := 0;
+    undefine records[q];
+    record_count[q] := 0;
+  endfor;
+  empty(stage_issue);
+  empty(stage_data);
+  empty(stage_write);
+  undefine cancel;
+  cancel.valid := false;
+endstartstate;
+
+-- ---------------------------------------------------------------------------
+-- Properties
+-- ---------------------------------------------------------------------------
+
+-- A QP with nothing in the pipeline holds the serial result in its macro
+function no_lost_update() : boolean;
+begin
+  for q : Qp do
+    if !busy(q) then
+      if macro[q] != serial[q] then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- At rest the word agrees with the tag table's reads of the QP
+function records_agree() : boolean;
+var w : Word;
+begin
+  for q : Qp do
+    if !busy(q) & !(cancel.valid & cancel.qp = q) then
+      w := macro[q];
+      if w.fi > w.pi | w.di > w.fi | w.tail != w.fi then
+        return false;
+      endif;
+      if record_count[q] = 0 then
+        if w.di != w.fi then
+          return false;
+        endif;
+      else
+        if records[q][0].first != w.di then
+          return false;
+        endif;
+        if records[q][record_count[q] - 1].first
+           + records[q][record_count[q] - 1].count != w.fi then
+          return false;
+        endif;
+        for k := 0 to RECORDS-2 do
+          if k + 1 < record_count[q] then
+            if records[q][k].first + records[q][k].count
+               != records[q][k + 1].first then
+              return false;
+            endif;
+          endif;
+        endfor;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function finished() : boolean;
+begin
+  return stage_issue.kind = OP_NONE
+    & stage_data.kind = OP_NONE
+    & stage_write.kind = OP_NONE
+    & !cancel.valid
+    & (forall q : Qp do macro[q].di = PI_MAX endforall);
+end;
+
+invariant "no lost update" no_lost_update();
+invariant "word agrees with reads" records_agree();
+liveness "pipeline drains and every posted descriptor is delivered" finished();
