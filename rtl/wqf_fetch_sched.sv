@@ -73,6 +73,8 @@ module wqf_fetch_sched
   logic [3:0]            room_window;
   logic [3:0]            room_ring;
   logic [3:0]            size;
+  logic [3:0]            size_demand;
+  logic [3:0]            room_slots;
   logic                  demand_read;
   logic [TAG_BITS-1:0]   tags_left;
   logic [5:0]            queue_left;
@@ -221,9 +223,13 @@ module wqf_fetch_sched
 
   assign wanted = decide_valid && decide_fetchable && (size != '0) && drain_done && !blocked;
 
+  // A demand read shrinks to the slots that are ready in the queue, and
+  // cancels a speculative read only when none is free at all
+  assign room_slots  = (queue_left >= 6'd8) ? 4'd8 : queue_left[3:0];
+  assign size_demand = (room_slots < size) ? room_slots : size;
+
   assign enough_demand = (tags_left != '0)
-                      && (queue_left >= 6'(size))
-                      && (slots_left >= (SLOT_BITS + 2)'(size))
+                      && (size_demand != '0)
                       && engine_free
                       && read_room;
 
@@ -235,10 +241,10 @@ module wqf_fetch_sched
                            && !stack_full;
 
   assign decide_fetch       = wanted && (demand_read ? enough_demand : enough_speculative);
-  assign decide_count       = size;
+  assign decide_count       = demand_read ? size_demand : size;
   assign decide_speculative = !demand_read;
   assign decide_line        = decide_base + 58'(decide_position);
-  assign cancel_wanted      = wanted && demand_read && (slots_left < (SLOT_BITS + 2)'(size)) && !stack_empty;
+  assign cancel_wanted      = wanted && demand_read && (slots_left == '0) && !stack_empty;
 
   // Window doubles after a demand read
   always_comb begin

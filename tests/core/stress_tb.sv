@@ -345,6 +345,9 @@ module stress_tb;
   longint sample_empty = 0;
   longint sample_blocked = 0;
   longint sample_table_beats = 0;
+  longint sample_snoop_full = 0;
+  longint sample_no_miss = 0;
+  longint sample_merged = 0;
 
   // Occupancy over the measured window
   always @(posedge core_clk) begin
@@ -371,6 +374,15 @@ module stress_tb;
       end
       if (host_cpl_valid && !host_cpl_ready) begin
         sample_stalls++;
+      end
+      if (dut.u_cpl_rx.write_accept && !dut.u_cpl_rx.write_error && !dut.u_cpl_rx.write_fault && !dut.snoop_room) begin
+        sample_snoop_full++;
+      end
+      if (dut.result_valid && !dut.result_hit && !dut.result_miss) begin
+        sample_no_miss++;
+      end
+      if (dut.result_valid && !dut.result_hit && dut.result_miss && !dut.tag_grant) begin
+        sample_merged++;
       end
       if ((total >= 5000) && (total < 5030) && $test$plusargs("trace")) begin
         $display("t %0d valid %0d ready %0d W %0d fill %0d beat %0d push %0d pop %0d tag %0d", cycle, host_cpl_valid, host_cpl_ready,
@@ -399,6 +411,7 @@ module stress_tb;
                real'(sample_state[6]) / sample_cycles, real'(sample_free_tags) / sample_cycles);
       $display("window: completion beats per cycle %0.3f, stalled beat cycles %0.3f", real'(sample_beats) / sample_cycles,
                real'(sample_stalls) / sample_cycles);
+      $display("window: snoops without room %0d, lookups without miss register %0d, merged %0d", sample_snoop_full, sample_no_miss, sample_merged);
       $display("window: write cycles with empty skid %0d, head blocked %0d, high tags %0d, beats %0d", sample_empty, sample_blocked, sample_table_beats, sample_beats);
     end
   end
