@@ -357,6 +357,7 @@ module darter_wqf
   wqf_qstate u_qstate (
     .clk                (core_clk),
     .rst_n              (core_rst),
+    .open               (macros_ready),
     .bist_cmd           (bist_cmd),
     .bist_fail          (macro_fail[3:0]),
     .rx_valid           (op_valid),

@@ -7,6 +7,7 @@ module wqf_qstate
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    open,
   input  wqf_bist_pkg::bist_cmd_t bist_cmd,
   output logic [3:0]              bist_fail,
 
@@ -212,12 +213,15 @@ module wqf_qstate
   assign blocked_rx        = blocked(candidate_rx.qp);
   assign blocked_fetch     = blocked(candidate_fetch.qp);
 
+  // Nothing enters while the macros are swept or tested
   always_comb begin
     take_cancel    = 1'b0;
     take_writeback = 1'b0;
     take_rx        = 1'b0;
     take_fetch     = 1'b0;
-    if (candidate_cancel.valid) begin
+    if (!open) begin
+      take_cancel = 1'b0;
+    end else if (candidate_cancel.valid) begin
       take_cancel = !blocked_cancel;
     end else if (candidate_writeback.valid && !blocked_writeback) begin
       take_writeback = 1'b1;

@@ -44,6 +44,7 @@ module stress_tb;
   // The workload run: 32 QPs with long rings, 395 ns of host latency, one
   // page every 64 descriptors and no faults
   bit           workload = 1'b0;
+  bit           reset_run = 1'b0;
   int           QPS = 24;
   int           latency_base = 60;
   int           latency_spread = 200;
@@ -427,6 +428,7 @@ module stress_tb;
 
   initial begin
     void'($urandom(7));
+    reset_run = $test$plusargs("core_reset");
     if ($test$plusargs("workload")) begin
       workload       = 1'b1;
       QPS            = 32;
@@ -439,42 +441,57 @@ module stress_tb;
     mac_rst_n  <= 1'b1;
     trst_n     <= 1'b1;
 
-    wait (host_rx_ready);
-    @(posedge core_clk);
-    send({8'h03, 56'd0}, 1'b0);
-    send(TABLE_BASE, 1'b1);
-    for (int number = 0; number < QPS; number++) begin
-      send({8'h02, 15'd0, 9'(qp_of(number)), 20'd0, 4'(size_log_of(number)), 7'd0, 1'b1}, 1'b0);
-      send(ring_base(number), 1'b1);
-    end
-    repeat (4200) @(posedge core_clk);
+    // With +core_reset the first round is cut short by a core reset while
+    // reads are outstanding; their completions must be dropped
+    for (int round = 0; round < (reset_run ? 2 : 1); round++) begin
+      bit cut;
+      cut = reset_run && (round == 0);
+      wait (host_rx_ready);
+      @(posedge core_clk);
+      send({8'h03, 56'd0}, 1'b0);
+      send(TABLE_BASE, 1'b1);
+      for (int number = 0; number < QPS; number++) begin
+        send({8'h02, 15'd0, 9'(qp_of(number)), 20'd0, 4'(size_log_of(number)), 7'd0, 1'b1}, 1'b0);
+        send(ring_base(number), 1'b1);
+      end
+      repeat (4200) @(posedge core_clk);
 
-    // Post in random steps up to a full ring
-    for (int step = 0; step < (workload ? 40 : RUN_CYCLES / 8); step++) begin
-      int number;
-      int room;
-      int amount;
-      number = $urandom % QPS;
-      room   = (1 << size_log_of(number)) - (posted[number] - delivered[number]);
-      if (workload) begin
-        for (int each = 0; each < QPS; each++) begin
-          for (int index = posted[each]; index < posted[each] + 400; index++) begin
-            ring_index[each][index % 4096] = index;
+      // Post in random steps up to a full ring
+      for (int step = 0; step < (workload ? 40 : cut ? RUN_CYCLES / 32 : RUN_CYCLES / 8); step++) begin
+        int number;
+        int room;
+        int amount;
+        number = $urandom % QPS;
+        room   = (1 << size_log_of(number)) - (posted[number] - delivered[number]);
+        if (workload) begin
+          for (int each = 0; each < QPS; each++) begin
+            for (int index = posted[each]; index < posted[each] + 400; index++) begin
+              ring_index[each][index % 4096] = index;
+            end
+            posted[each] = posted[each] + 400;
+            send({8'h01, 15'd0, 9'(qp_of(each)), 16'd0, 16'(posted[each])}, 1'b1);
           end
-          posted[each] = posted[each] + 400;
-          send({8'h01, 15'd0, 9'(qp_of(each)), 16'd0, 16'(posted[each])}, 1'b1);
+          break;
         end
-        break;
-      end
-      if (room > 0) begin
-        amount = 1 + ($urandom % room);
-        for (int index = posted[number]; index < posted[number] + amount; index++) begin
-          ring_index[number][index % (1 << size_log_of(number))] = index;
+        if (room > 0) begin
+          amount = 1 + ($urandom % room);
+          for (int index = posted[number]; index < posted[number] + amount; index++) begin
+            ring_index[number][index % (1 << size_log_of(number))] = index;
+          end
+          posted[number] = posted[number] + amount;
+          send({8'h01, 15'd0, 9'(qp_of(number)), 16'd0, 16'(posted[number])}, 1'b1);
         end
-        posted[number] = posted[number] + amount;
-        send({8'h01, 15'd0, 9'(qp_of(number)), 16'd0, 16'(posted[number])}, 1'b1);
+        repeat ($urandom % 12) @(posedge core_clk);
       end
-      repeat ($urandom % 12) @(posedge core_clk);
+      if (cut) begin
+        core_rst_n <= 1'b0;
+        repeat (5) @(posedge core_clk);
+        core_rst_n <= 1'b1;
+        for (int number = 0; number < QPS_MAX; number++) begin
+          posted[number]    = 0;
+          delivered[number] = 0;
+        end
+      end
     end
 
     fork
