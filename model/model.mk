@@ -12,7 +12,7 @@ MODELS := tag_slot qstate_pipe
 
 # Design rules that a variant switches off, and the error it must report
 tag_slot_RULES       := GEN_CHECK REALLOC_GUARD MISS_WAIT STACK_KEEPS
-qstate_pipe_RULES    := BYPASS_MODIFY BYPASS_DATA CANCEL_FENCE
+qstate_pipe_RULES    := BYPASS_MODIFY BYPASS_DATA HOLD CANCEL_FENCE
 
 EXPECT_GEN_CHECK     := invariant "buffer data" failed
 EXPECT_REALLOC_GUARD := invariant "buffer data" failed
@@ -20,6 +20,7 @@ EXPECT_MISS_WAIT     := invariant "buffer data" failed
 EXPECT_STACK_KEEPS   := cancel victim is not the last fetch of its QP
 EXPECT_BYPASS_MODIFY := operation read a stale queue-state word
 EXPECT_BYPASS_DATA   := operation read a stale queue-state word
+EXPECT_HOLD          := operation read a stale queue-state word
 EXPECT_CANCEL_FENCE  := invariant "word agrees with reads" failed
 
 MODEL_VARIANTS := $(foreach m,$(MODELS),$(addprefix $(m)_without_,$($(m)_RULES)))

@@ -15,6 +15,7 @@ const
   -- must fail, to show that the rule is needed.
   BYPASS_MODIFY : true;
   BYPASS_DATA   : true;
+  HOLD          : true;
   CANCEL_FENCE  : true;
 
 type
@@ -26,6 +27,8 @@ type
   Step      : 1..DOORBELL_STEP;
 
   OpKind    : enum { OP_NONE, OP_DOORBELL, OP_FETCH, OP_WRITEBACK, OP_CANCEL };
+  Form      : enum { FOUR_STAGE, FIVE_STAGE };
+  Stage     : 1..4;
 
   Word : record
     pi   : Index;
@@ -57,10 +60,9 @@ type
   end;
 
 var
+  form         : Form;
   macro        : array [Qp] of Word;
-  stage_issue  : Op;
-  stage_data   : Op;
-  stage_write  : Op;
+  pipe         : array [Stage] of Op;
   records      : array [Qp] of array [0..RECORDS-1] of Fetch;
   record_count : array [Qp] of 0..RECORDS;
   host_pi      : array [Qp] of Index;
@@ -100,25 +102,44 @@ begin
   return min(MAX_READ, min(w.pi - w.fi, window - (w.fi - w.di)));
 end;
 
+-- Stage 1 takes the macro data, stage 2 modifies, and the last stage
+-- writes. The five-stage form decides in stage 3.
+function write_stage() : Stage;
+begin
+  if form = FIVE_STAGE then
+    return 4;
+  endif;
+  return 3;
+end;
+
+-- Stages whose ops of the same QP hold a new op at the macro
+function hold_stages() : 0..2;
+begin
+  if form = FIVE_STAGE & HOLD then
+    return 2;
+  endif;
+  return 0;
+end;
+
 function fetch_blocked() : boolean;
 begin
   if !CANCEL_FENCE then
     return false;
   endif;
-  return cancel.valid
-    | (stage_issue.kind = OP_CANCEL)
-    | (stage_data.kind = OP_CANCEL);
+  return cancel.valid | pipe[1].kind = OP_CANCEL;
 end;
 
 -- Word that the modify stage computes with, after the bypass
 function modify_word() : Word;
+var w : Stage;
 begin
-  if BYPASS_MODIFY & stage_write.kind != OP_NONE then
-    if stage_write.qp = stage_data.qp then
-      return stage_write.word;
+  w := write_stage();
+  if form = FOUR_STAGE & BYPASS_MODIFY & pipe[w].kind != OP_NONE then
+    if pipe[w].qp = pipe[2].qp then
+      return pipe[w].word;
     endif;
   endif;
-  return stage_data.word;
+  return pipe[2].word;
 end;
 
 -- Size of the read that the op in the modify stage may issue
@@ -169,9 +190,27 @@ end;
 
 function busy(q : Qp) : boolean;
 begin
-  return (stage_issue.kind != OP_NONE & stage_issue.qp = q)
-    | (stage_data.kind != OP_NONE & stage_data.qp = q)
-    | (stage_write.kind != OP_NONE & stage_write.qp = q);
+  return exists k : Stage do pipe[k].kind != OP_NONE & pipe[k].qp = q endexists;
+end;
+
+function held(q : Qp) : boolean;
+begin
+  return exists k : Stage do
+    k <= hold_stages() & pipe[k].kind != OP_NONE & pipe[k].qp = q
+  endexists;
+end;
+
+function cancel_in_pipe() : boolean;
+begin
+  return exists k : Stage do pipe[k].kind = OP_CANCEL endexists;
+end;
+
+-- A read decided in the modify stage and not yet issued at the write stage
+function read_waiting() : boolean;
+begin
+  return exists k : Stage do
+    k >= 3 & pipe[k].kind != OP_NONE & pipe[k].size > 0
+  endexists;
 end;
 
 procedure empty(var o : Op);
@@ -187,6 +226,9 @@ end;
 -- Each cycle the write stage writes its word, the modify stage computes
 -- with a read of n descriptors, and at most one new operation reads the
 -- macro. The entering operation and n are chosen by the environment.
+-- The four-stage form bypasses the write stage's word into stages 1 and 2.
+-- The five-stage form holds a new op while an op of its QP is in stage 1
+-- or 2, and forwards the write stage's word into stage 1 only.
 ruleset kind : OpKind; q : Qp; step : Step; n : Size do
   rule "cycle"
     -- entering operation
@@ -195,50 +237,51 @@ ruleset kind : OpKind; q : Qp; step : Step; n : Size do
     & (kind = OP_DOORBELL -> host_pi[q] + step <= PI_MAX)
     & (kind = OP_WRITEBACK -> record_count[q] > 0)
     & (kind = OP_CANCEL -> (cancel.valid & cancel.qp = q))
-    & (kind != OP_NONE & stage_write.kind != OP_NONE
-       -> port(stage_write.qp) != port(q))
+    & (kind != OP_NONE -> !held(q))
+    & (kind != OP_NONE & pipe[write_stage()].kind != OP_NONE
+       -> port(pipe[write_stage()].qp) != port(q))
     -- read size of the modify stage
-    & (stage_data.kind = OP_NONE -> n = 0)
-    & (stage_data.kind != OP_NONE -> n <= size_limit(stage_data, modify_word()))
+    & (pipe[2].kind = OP_NONE -> n = 0)
+    & (pipe[2].kind != OP_NONE -> n <= size_limit(pipe[2], modify_word()))
   ==>
   var entering : Op;
       result   : Op;
+      writer   : Op;
   begin
     -- Write stage
-    if stage_write.kind != OP_NONE then
-      macro[stage_write.qp] := stage_write.word;
-      if stage_write.size > 0 then
-        records[stage_write.qp][record_count[stage_write.qp]].first
-          := stage_write.word.fi - stage_write.size;
-        records[stage_write.qp][record_count[stage_write.qp]].count
-          := stage_write.size;
-        record_count[stage_write.qp] := record_count[stage_write.qp] + 1;
+    writer := pipe[write_stage()];
+    if writer.kind != OP_NONE then
+      macro[writer.qp] := writer.word;
+      if writer.size > 0 then
+        records[writer.qp][record_count[writer.qp]].first := writer.word.fi - writer.size;
+        records[writer.qp][record_count[writer.qp]].count := writer.size;
+        record_count[writer.qp] := record_count[writer.qp] + 1;
       endif;
     endif;
 
     -- Bypass from the write stage to younger ops of the same QP
-    if stage_write.kind != OP_NONE then
-      if BYPASS_MODIFY & stage_data.kind != OP_NONE then
-        if stage_data.qp = stage_write.qp then
-          stage_data.word := stage_write.word;
+    if writer.kind != OP_NONE then
+      if form = FOUR_STAGE & BYPASS_MODIFY & pipe[2].kind != OP_NONE then
+        if pipe[2].qp = writer.qp then
+          pipe[2].word := writer.word;
         endif;
       endif;
-      if BYPASS_DATA & stage_issue.kind != OP_NONE then
-        if stage_issue.qp = stage_write.qp then
-          stage_issue.word := stage_write.word;
+      if BYPASS_DATA & pipe[1].kind != OP_NONE then
+        if pipe[1].qp = writer.qp then
+          pipe[1].word := writer.word;
         endif;
       endif;
     endif;
 
     -- Modify stage
     empty(result);
-    if stage_data.kind != OP_NONE then
-      assert stage_data.word = serial[stage_data.qp]
+    if pipe[2].kind != OP_NONE then
+      assert pipe[2].word = serial[pipe[2].qp]
         "operation read a stale queue-state word";
-      result := stage_data;
+      result := pipe[2];
       result.size := n;
-      result.word := apply(stage_data, stage_data.word, n);
-      serial[stage_data.qp] := result.word;
+      result.word := apply(pipe[2], pipe[2].word, n);
+      serial[pipe[2].qp] := result.word;
     endif;
 
     -- Entering operation and its macro read
@@ -271,9 +314,12 @@ ruleset kind : OpKind; q : Qp; step : Step; n : Size do
     endif;
 
     -- Advance
-    stage_write := result;
-    stage_data  := stage_issue;
-    stage_issue := entering;
+    if form = FIVE_STAGE then
+      pipe[4] := pipe[3];
+    endif;
+    pipe[3] := result;
+    pipe[2] := pipe[1];
+    pipe[1] := entering;
   endrule;
 endruleset;
 
@@ -287,9 +333,8 @@ ruleset q : Qp do
   rule "cancel decision"
     !cancel.valid
     & record_count[q] >= 2
-    & (stage_issue.kind != OP_CANCEL & stage_data.kind != OP_CANCEL
-       & stage_write.kind != OP_CANCEL)
-    & (CANCEL_FENCE -> stage_write.kind = OP_NONE | stage_write.size = 0)
+    & !cancel_in_pipe()
+    & (CANCEL_FENCE -> !read_waiting())
   ==>
   var last : 0..RECORDS-1;
   begin
@@ -307,8 +352,10 @@ endruleset;
 -- Reset
 -- ---------------------------------------------------------------------------
 
+ruleset f : Form do
 startstate "reset"
 begin
+  form := f;
   for q : Qp do
     macro[q].pi   := 0;
     macro[q].fi   := 0;
@@ -320,12 +367,13 @@ begin
     undefine records[q];
     record_count[q] := 0;
   endfor;
-  empty(stage_issue);
-  empty(stage_data);
-  empty(stage_write);
+  for k : Stage do
+    empty(pipe[k]);
+  endfor;
   undefine cancel;
   cancel.valid := false;
 endstartstate;
+endruleset;
 
 -- ---------------------------------------------------------------------------
 -- Properties
@@ -382,9 +430,7 @@ end;
 
 function finished() : boolean;
 begin
-  return stage_issue.kind = OP_NONE
-    & stage_data.kind = OP_NONE
-    & stage_write.kind = OP_NONE
+  return (forall k : Stage do pipe[k].kind = OP_NONE endforall)
     & !cancel.valid
     & (forall q : Qp do macro[q].di = PI_MAX endforall);
 end;
