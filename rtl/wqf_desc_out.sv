@@ -244,7 +244,7 @@ module wqf_desc_out
   end
 
   // An entry evicted since the slot became ready sends the slot back to
-  // translation; its QP waits, so ring order holds.
+  // translation. Its QP waits, so ring order holds.
   assign deliver_valid = push;
   assign deliver_slot  = stage_slot[3];
   assign retry_valid   = finish && !push;

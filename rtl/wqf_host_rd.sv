@@ -72,7 +72,7 @@ module wqf_host_rd
   // ---------------------------------------------------------------------------
 
   // The port register takes the next request in the edge that transfers the
-  // current one, so host_rd_ready reaches its load enable; translation reads
+  // current one, so host_rd_ready reaches its load enable. Translation reads
   // go first because descriptors wait on them.
   assign load        = open && (!host_rd_valid || host_rd_ready);
   assign load_table  = load && table_valid;

@@ -200,7 +200,7 @@ module wqf_host_rx
   // ---------------------------------------------------------------------------
 
   // A malformed packet here and a rejected one in the queue-state pipeline
-  // can fall in one cycle; the second is counted a cycle later.
+  // can fall in one cycle, and the second is counted a cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       errors_pending <= '0;

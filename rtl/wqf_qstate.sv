@@ -317,7 +317,7 @@ module wqf_qstate
   // Macros
   // ---------------------------------------------------------------------------
 
-  // Ring base and size by QP bit 8, dynamic words interleaved on QP bit 0
+  // Ring bases by QP bit 8, dynamic words interleaved on QP bit 0
   always_comb begin
     for (int macro = 0; macro < 2; macro++) begin
       static_ce[macro]    = 1'b0;
@@ -570,7 +570,7 @@ module wqf_qstate
                           && (outstanding_after < (16'd1 << decide_issue_window));
   assign demand_after      = outstanding_after == '0;
 
-  // A pick clears its QP until the fetch reaches this stage; a result of the
+  // A pick clears its QP until the fetch reaches this stage. A result of the
   // same QP in the same cycle is newer and wins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

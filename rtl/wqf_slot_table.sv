@@ -204,7 +204,7 @@ module wqf_slot_table
   assign engine_idle      = !engine_active && !fetch_valid && !head_event && !promote_valid;
 
   // The old tail links to the new first slot only while it is still
-  // waiting in its QP's list; a tail delivered this cycle does not count.
+  // waiting in its QP's list. A tail delivered in this cycle does not count.
   // A fetch that starts an empty list is no longer speculative.
   assign tail_valid = (slot_state[fetch_tail] != SLOT_FREE)
                     && (slot_qp[fetch_tail] == fetch_qp)
@@ -340,7 +340,7 @@ module wqf_slot_table
   // ---------------------------------------------------------------------------
 
   // A speculative slot that becomes a head promotes its fetch one cycle
-  // later; the cancel logic allows for that cycle. Only a delivery makes a
+  // later, and the cancel logic allows for that cycle. Only a delivery makes a
   // speculative slot the head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -195,7 +195,7 @@ module wqf_xlat
   // ---------------------------------------------------------------------------
 
   // Snoops come in write cycles and held rereads in read cycles, so they
-  // share the first port; retries from the output take the second.
+  // share the first port. Retries from the output take the second.
   assign snoop_room = queue_fill <= (POINTER + 1)'(DEPTH - 2);
   assign retry_room = queue_fill <= (POINTER + 1)'(DEPTH - 2);
 
@@ -335,7 +335,7 @@ module wqf_xlat
   end
 
   // A miss on a page that a miss register already reads waits for that
-  // register. Otherwise it needs a free register and a tag; without both the
+  // register. Otherwise it needs a free register and a tag, and without both the
   // slot is left untranslated and its row is read again later.
   always_comb begin
     miss_leaving = '0;
@@ -495,7 +495,7 @@ module wqf_xlat
     end
   end
 
-  // A fault is given to the slot whose miss read the table; slots that
+  // A fault is given to the slot whose miss read the table. Slots that
   // joined the register go back for a table read of their own.
   assign fill_valid    = (fill_write && write_phase) || fault_wake;
   assign fill_register = fill_write ? fill_miss : back;

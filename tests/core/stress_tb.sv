@@ -205,7 +205,7 @@ module stress_tb;
       end
     end
 
-    // Beats of different reads interleave; each read's beats stay in order
+    // Beats of different reads interleave, and each read's stay in order
     if (!host_cpl_valid || host_cpl_ready) begin
       host_cpl_valid <= 1'b0;
       if ((current < 0) || (!workload && (($urandom % 4) == 0))) begin
@@ -442,7 +442,7 @@ module stress_tb;
     trst_n     <= 1'b1;
 
     // With +core_reset the first round is cut short by a core reset while
-    // reads are outstanding; their completions must be dropped
+    // reads are outstanding, and their completions must be dropped
     for (int round = 0; round < (reset_run ? 2 : 1); round++) begin
       bit cut;
       cut = reset_run && (round == 0);
