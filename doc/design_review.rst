@@ -1,0 +1,94 @@
+=========================
+Darter-WQF design review
+=========================
+
+1 Findings
+==========
+
+The plan of Darter-WQF was worked through concrete cases before design work, to find faults that a failing case can show: area and pin counts against the floorplan, timing budgets, clock and power plans, and the design's own hazards. Every finding below was fixed in the specification, and each names the bench run (``test=...``) or flow check that covers it.
+
+The findings are listed below.
+
+====== ================================================ ======== ================================================ ==============================
+ID     Failing case                                     Severity Fix, or reason for none                          Covered by
+====== ================================================ ======== ================================================ ==============================
+DR-1   With 16 QPs, reads of 8, one miss in 8           High     The buffer budget counts the holding. The        ``test=workload``
+       descriptors and 400 ns, a miss holds every                two-cycle rate at 400 ns is stated up to one     (``desc_interval_cycles``,
+       later descriptor of its QP for another round              miss in 64, and the workload is 32 QPs, reads    ``host_latency_ns``), and the
+       trip, which needs about 320 slots and gives               of 8, 395 ns and one miss in 64.                 occupancy derivation of the
+       2.5 cycles per descriptor.                                                                                 Darter-WQF specification,
+                                                                                                                  section 5.1
+DR-2   16 QPs whose dynamic words share one macro       High     DI is written back once per read, a doorbell     ``test=workload``, whose 32 QPs
+       update DI at every delivery, which is 1.0                 on an idle QP issues its read from its own       share one parity, and the
+       access per cycle before any read, and the rate            queue-state read, and the dynamic words are      port costing of the
+       falls to one descriptor per 2.25 cycles.                  interleaved on QP bit 0.                         specification, section 5.3
+DR-3   QP 5 has reads A {0-7} (demand), B {8-15} and    High     A speculative read stays on the stack until its  Tag and slot protocol model
+       C {16}. C completes first and leaves the                  first descriptor becomes the head or it is       (out-of-order completion),
+       in-flight set, so a cancel takes B, and FI                cancelled. The victim is always its QP's last    ``test=cancel_slots``
+       rewinds past 8 or 16 is read twice, and slots             read, and its buffered data is freed too.
+       leak.
+DR-4   Tag T's slots 40-47 are cancelled and given to   High     Every slot carries a generation bit that flips   Tag and slot protocol model,
+       QP A while a beat of T waits in the skid for              at allocation. Events carry it and are dropped   ``test=cancel_slots`` (cancel
+       row 42 and a miss register waits on slot 40, so           on a mismatch.                                   with a skid entry, a lookup
+       T's data and translation leave as A's                                                                      and a miss wake-up pending)
+       descriptors.
+DR-5   With a cold cache after reset every              High     ``host_cpl_ready`` never depends on              ``test=cold_cache``
+       descriptor misses. Miss M+1 arrives before any            ``wqf_xlat``. A miss with no free register or
+       fill, and holding ``host_cpl_ready`` low blocks           tag marks its slot untranslated, and the row's
+       the table completions behind it, so no                    address is read again later.
+       register frees.
+DR-6   A read with tag 0 is outstanding at a core       High     Beats for tags not outstanding are dropped and   ``test=core_reset`` (reset with
+       reset. After the sweep tag 0 is reused, and the           counted. After ``core_rst_n`` alone no read is   reads outstanding, and an
+       old completion arrives first and is written as            issued for a drain of 4,096 cycles, and the      access in the first cycle
+       the new QP's descriptors.                                 host must complete within 4 us.                  after it ends)
+DR-7   With ``tck`` stopped and ``trst_n`` low at       Medium   The TAP has an asynchronous TRST*. The start     ``test=mbist`` (start during
+       power-up, the TAP flops start at random, and a            acts on an edge seen after the core reset, and   traffic), ``test=tap_reset``,
+       start bit of 1 runs March C- over live traffic.           the host ports are held from the start until     gate simulation from all ones
+       A start during traffic also leaves March data             the next core reset, which clears the macros
+       in the queue-state and cache macros.                      again.
+DR-8   Back-to-back beats meet alternating read slots.  Medium   The skid has four entries and ready falls when   ``test=cpl_backpressure``
+       The registered ``host_cpl_ready`` falls two               two are taken. Beats already granted then peak   (eight-beat completions back
+       edges late, and the fifth beat finds a full               at three.                                        to back while the output reads
+       two-entry skid.                                                                                            every other cycle)
+DR-9   With SDFH, SDFL and SDFH in placement order,     Medium   Falling-edge flops are stitched at the head of   ``scan shift simulation``
+       the SDFL takes its bit in the same cycle and              their chain.                                     through every chain of the
+       the chain shifts one bit short of its flop                                                                 final netlist
+       count.
+DR-10  After one pass-through beat and then idle, with  Medium   Only the data flops are gated. The valid flops   ``test=mac_reset`` (isolated
+       the valid flop behind a clock gate enabled by             run on the free clock.                           beats, and ``mac_rst_n`` in
+       valid, ``pt_out_valid`` stays high and the                                                                 mid-stream)
+       beat repeats.
+DR-11  The outline is set from the first synthesis,     Low      ``TAG_ENTRIES`` is chosen from the first         ``check_floorplan``
+       then ``TAG_ENTRIES`` moves from 128 to 64 or              synthesis, and the outline is sized from a       (utilization)
+       192 and utilization moves about 3.7 points                synthesis at that value. Macro area is 26% of
+       from 52%. Macro area was also given as 28% of             the core.
+       the core instead of 26%.
+DR-12  Slot s, generation 0, holds QP A's speculative   High     Each slot records which miss register it waits   Tag and slot protocol model,
+       descriptor while a miss register waits on it              for, cleared at cancel and at allocation, so a   ``test=cancel_slots``
+       for about 400 cycles. A is cancelled, QP B                fill wakes only the slots that wait for it now.
+       takes s as generation 1 and is cancelled in
+       flight, and QP C's demand read takes s as
+       generation 0 again. A's table read returns,
+       its event names s at generation 0 and matches,
+       and s becomes ready before C's data arrives.
+       The output reads A's stale row, whose address
+       matches the new cache entry, and A's
+       descriptor leaves as C's.
+====== ================================================ ======== ================================================ ==============================
+
+DR-12 came from a later reading of the plan, after the generation bit of DR-4 was in place. It shows that one generation bit cannot tell apart two allocations of a slot within one table read.
+
+2 Figures near their limits
+===========================
+
+Three figures of the plan were close enough to their limits to be measured at the first placement. They are listed below.
+
+=============================================== ============================ ============================== ==========================
+Figure                                          Estimate                     Limit                          Measured by
+=============================================== ============================ ============================== ==========================
+Cancel decision at SS with scan flops           0.84 ns, and 0.9 to 1.07 ns  1.0 ns                         Timing of the first
+                                                in the first estimate                                       placement
+Scan stitch wiring                              4 to 5% of routed signal     4%                             ``check_floorplan``
+                                                wirelength
+Descriptor rate at one miss in 64 and 395 ns    2.01 cycles (cycle model)    2.0 cycles                     ``test=workload``
+=============================================== ============================ ============================== ==========================

@@ -1,0 +1,155 @@
+=================================
+Darter-WQF integration notes
+=================================
+
+1 Block
+=======
+
+Darter-WQF is delivered as one hardened ASAP7 block, ``darter_wqf``, of about 262 x 164 um, which the two-port NIC places twice. These notes give what the chip needs to place it, clock and reset it, feed it, time it and test it. The ports and registers are specified in the Darter-WQF interface specification, and the structure, budgets and floorplan in the Darter-WQF specification.
+
+2 Hand-off views
+================
+
+The Makefile builds every view from a clean checkout of the block. The views are listed below.
+
+===================== ==========================================================================================
+View                  Contents
+===================== ==========================================================================================
+GDS                   The final layout, with the kit's SRAM macros merged
+LEF                   Outline, signal pins (M5 on the north and south edges, M4 on the east and west edges),
+                      obstructions on M1 to M7 over the core, and VDD and VSS pins on the M9 straps
+Liberty               One file for each corner (SS, TT and FF), each written in a session that holds only
+                      that corner, from constraints without a driving cell on the clock ports
+Netlist               The final netlist, with scan flops, lockup latches and the clock tree
+SPEF                  One file for each corner, extracted from the final layout
+SDC                   One file for each mode (``func``, ``shift`` and ``bist``)
+Scan chains           For each of the 16 chains: its ``scan_in`` and ``scan_out`` pins, the flops in shift
+                      order with the inversion parity of each, and the lockup latches with their clocks
+Pin order             Edge, order and position of every pin
+BIST and TAP results  Simulation of the memory test and the TAP on the final netlist
+===================== ==========================================================================================
+
+The Liberty views are written one corner at a time, because a session that holds several corners gives the fast view the slow clock-to-output and hides hold misses at the chip. They are written without a driving cell on the clock ports, because that cell's delay would otherwise be counted into every arc. The same views serve both copies, and flat timing of the chip reads the block's SPEF once for each instance.
+
+3 Placement
+===========
+
+The host interface pins are on the north edge, the descriptor pins on the south edge, the pass-through enters on the west edge and leaves on the east, and the scan and TAP pins are at the south end of the east edge. The block may be placed unrotated (R0) or mirrored (MX, MY or R180), as the chip's data flow needs. It must not be rotated by 90 degrees, because its M9 straps must run along the chip's bump columns. A mirror about the y axis (MY) moves the pass-through input to the east edge.
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid, so no chip signal may cross it. The chip connects power to the block only at its M9 straps (section 6).
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The clock pins are listed below. No clock is divided or forwarded across the boundary, so no port needs a clock or phase of its own.
+
+============ ====== ============= ===========================================================================
+Pin          Edge   Frequency     Source
+============ ====== ============= ===========================================================================
+``core_clk`` North  1.0 GHz       The host-interface clock. Both copies may share it.
+``mac_clk``  West   850 MHz       The clock of the MAC port whose receive bus passes through the copy.
+                                  Asynchronous to ``core_clk``.
+``tck``      East   50 MHz        The chip's test clock
+============ ====== ============= ===========================================================================
+
+In scan shift (``scan_mode`` = 1) all three clock pins must carry the same 100 MHz shift clock, with one waveform. The clock latency of each tree from its pin to the registers is to be measured by the sign-off timing of the final layout, and is given in the Liberty views.
+
+4.2 Port budgets
+----------------
+
+Every port is registered at the block edge. The block was closed against the external delays below, counted from the mean clock arrival at its port registers. The chip may spend up to that delay outside the block, from its launching register to an input pin or from an output pin to its capturing register.
+
+=============================================== ================ ==============================
+Ports                                           Clock            External delay, maximum
+=============================================== ================ ==============================
+``host_rx_*``, ``host_rd_*``, ``host_cpl_*``    ``core_clk``     450 ps in and out
+``desc_*``                                      ``core_clk``     400 ps in and out
+``pt_in_*``, ``pt_out_*``                       ``mac_clk``      550 ps in and out
+``scan_*``, ``tms``, ``tdi``, ``tdo``           Their clock      40% of the period
+=============================================== ================ ==============================
+
+The minimum external delay is 0 on every port, so the block holds every input for hold on its own. Flat timing of a hierarchy has read hold inside a block 4 to 6 ps worse than the block alone, and the block keeps that margin at its port registers. The margin is to be measured by the sign-off timing of the final layout.
+
+4.3 Resets
+----------
+
+The resets ``core_rst_n``, ``mac_rst_n`` and ``trst_n`` are asynchronous and active low. Each passes a two-flop synchronizer inside its domain, so the chip needs no synchronizer of its own, and each acts on its own domain alone. ``core_rst_n`` and ``mac_rst_n`` must stay low for at least three cycles of their running clock, because the domain sees the reset two edges after the pin falls. ``trst_n`` acts with ``tck`` stopped. The resets may be released in any order.
+
+5 Host drain requirement
+========================
+
+After ``core_rst_n`` alone, the block clears its macros in a sweep of 256 cycles and then waits a drain of 4,096 cycles, in which it accepts and drops completion beats and issues no host read. Tags are reused after the reset, so a beat of a read issued before it must never arrive after the drain. The host must therefore return or abandon every completion within 4 us of its request. If the chip cannot bound the host's completion time to 4 us, it must cancel the host's outstanding reads before it releases ``core_rst_n``.
+
+6 Power
+=======
+
+6.1 Feed
+--------
+
+The block has one supply domain, VDD and VSS at 0.7 V nominal. It is fed from bumps at a 50 um pitch for each rail, with the VSS bumps offset by 25 um in x. Its M9 straps, which are its supply pins, lie under the bump columns as listed below, in um from the block's south-west corner.
+
+======== ======================================== ====================================================
+Rail     M9 strap groups (x)                      Bump pad rows (y)
+======== ======================================== ====================================================
+VDD      25, 75, 125, 175, 225                    32, 82, 132
+VSS      50, 100, 150, 200, 250                   32, 82, 132
+======== ======================================== ====================================================
+
+Each group is four 2 um straps under a 16 um pad. The chip places its bumps, or its own metal from the bumps, over these groups, and the block's grid takes the current from there. The throughput workload draws about 67 mW (estimate), which is about 96 mA on each rail and about 6.4 mA for each of the 15 pads of a rail. The power is to be measured by the sign-off power check on the final netlist with the workload's activity.
+
+6.2 IR drop share
+-----------------
+
+In a hierarchy the drops of the levels add, so the IR-drop limit is shared between them. The block's share is the specification's 3% of the supply at 1.25 times peak load, which is 2.4% at the workload's own power, measured from the feed points on the block's M9 straps under each pad down to every cell. The block's drop is estimated at 0.48% at the workload's power, and is to be measured by the sign-off drop check of the final layout. The chip must budget its own drop in bumps, package and any metal between a bump and the block's M9 straps on top of the block's share.
+
+7 Two copies
+============
+
+The two-port NIC carries two copies, one for each port. Each copy passes its own port's MAC receive bus, on its own ``mac_clk`` and ``mac_rst_n``, and no signal runs between the copies. Each copy has its own bumps and draws its own power, so the NIC's estimate is twice the block's. Each copy has its own TAP and its own 16 scan chains.
+
+8 Scan and TAP
+==============
+
+The test pins are listed below.
+
+======================= ======== ==================================================================================
+Pins                    Dir      Use
+======================= ======== ==================================================================================
+``scan_mode``           in       1 for scan test, 0 in functional use and in memory test
+``scan_en``             in       1 to shift, 0 to capture and in functional use
+``scan_in[15:0]``       in       Chain inputs
+``scan_out[15:0]``      out      Chain outputs, 0 while ``scan_mode`` is 0
+``tck``                 in       Test clock
+``tms``, ``tdi``        in       IEEE 1149.1 mode select and data in
+``tdo``                 out      IEEE 1149.1 data out, changed on the falling edge of ``tck``, driven at all times
+``trst_n``              in       IEEE 1149.1 test reset, asynchronous, active low
+======================= ======== ==================================================================================
+
+Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` at 1. The chains invert, because the scan flop has only an inverting output, and the chain description gives the parity of each flop. A chain holds about 1,400 flops (estimate), and the lengths are to be measured from the chain description of the final netlist. The block places a lockup latch wherever one of its chains changes clock tree. Where the chip joins a block chain to a chain of its own on another clock tree, it places its own lockup latch at the join.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and IDCODE 0x10001001 in both copies. It has no boundary register, which the chip provides. On the chip's TAP chain the two copies stand as two devices in series, told apart by position. ``tdo`` has no enable, so the chip selects it in its own TAP chain. While ``scan_mode`` is 1 the TAP is held out of reset.
+
+The memory test is started and read through the TAP and runs on ``core_clk``, which must run throughout, for about 5,200 cycles. A core reset is needed after it before traffic resumes, because the test leaves March data in every macro. The pass result and ``mbist_cycles`` on the final netlist are to be measured by the bench run ``test=mbist`` in the gate simulation of the final netlist.
+
+9 Figures to be measured
+========================
+
+The figures that need runs are listed below with the run that gives each.
+
+================================== ===================== ===============================================================
+Figure                             Estimate              Run
+================================== ===================== ===============================================================
+Standard cells                     About 50,000          Synthesis at the chosen ``TAG_ENTRIES``
+Outline and utilization            262 x 164 um, 52%     ``check_floorplan`` on the placed design
+Power at the throughput workload   67 mW                 Sign-off power check, with ``test=workload`` activity
+Static IR drop                     0.48%                 Sign-off drop check of the final layout
+Clock latency of each tree         300 ps (``core_clk``) Sign-off timing of the final layout
+Hold margin at port registers      6 ps or more          Sign-off timing of the final layout
+Scan chain lengths                 About 1,400 flops     Chain description of the final netlist, ``scan shift
+                                                         simulation``
+Memory test cycles                 About 6,800           ``test=mbist`` on the final netlist
+Descriptor rate                    2.0 cycles            ``test=workload``
+================================== ===================== ===============================================================

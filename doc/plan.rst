@@ -1,0 +1,596 @@
+==========================
+Darter-WQF specification
+==========================
+
+1 Design
+========
+
+Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC. For each of 512 queue pairs (QPs) it reads posted descriptors from host memory ahead of use, translates the buffer address of each descriptor through a cache of host page-table entries, and delivers the descriptors to the NIC in ring order at one every two cycles. A 576-bit receive bus of a neighbouring MAC crosses the block from west to east through two register stages that the block owns.
+
+The block is one flat ASAP7 design, ``darter_wqf``, with scan, memory BIST and an IEEE 1149.1 TAP. What is seen at its ports and registers (packet formats, registers, reset behaviour at the ports and the outcome where requests meet) is given in the Darter-WQF interface specification. This document gives the structure behind the ports, its sizes and margins, its clocks, floorplan and test plan, and the specification's limits.
+
+The main figures of the block are listed below.
+
+============================ ================================================================
+Figure                       Value
+============================ ================================================================
+Queue pairs                  512
+Descriptor rate              One 64-byte descriptor every two ``core_clk`` cycles
+Host read latency            Up to 400 ns at that rate, with up to one translation miss in
+                             64 descriptors (section 5.1)
+Host read tags               ``TAG_ENTRIES``, 128 until the first synthesis sets it (64 to
+                             192 accepted)
+Prefetch buffer              256 descriptors
+Translation cache            1,024 entries, 4-way, 256 sets, 4 KB pages
+Clocks                       ``core_clk`` 1.0 GHz, ``mac_clk`` 850 MHz, ``tck`` 50 MHz
+Standard cells               About 50,000 (estimate until the first synthesis)
+Macros                       8 ``fakeram_256x64`` and 4 ``fakeram_256x128``
+Outline                      About 262 x 164 um, 1.6:1
+============================ ================================================================
+
+2 Operation
+===========
+
+2.1 Queue state and reads
+-------------------------
+
+Each QP has a ring base and size, a producer index PI set by doorbells, a fetch index FI, a deliver index DI and a window W of 1 to 32 descriptors. The fetch scheduler reads posted descriptors only (FI < PI) while FI - DI < W, in reads of 1 to 8 descriptors that never cross the end of the ring. It picks eligible QPs round-robin from the 512-bit eligible map kept by the queue-state unit.
+
+A doorbell on an idle QP does not wait for that pick. The queue-state read that the doorbell makes anyway goes straight to the scheduler, which issues the first read from it (section 5.4).
+
+The read that holds DI is a demand read. Every later read of the same QP is speculative until its first descriptor becomes the QP's head. W doubles after a demand read, since the QP ran dry, and halves after a cancelled speculative read.
+
+2.2 Tags, slots and cancels
+---------------------------
+
+A read takes a tag and one buffer slot for each descriptor when it is issued. The tag returns with the last beat of its completion. A slot returns when its descriptor leaves, or at once when its read is cancelled.
+
+Speculative reads are held back by the limits listed below.
+
+=================================== ======= ======================================================
+Limit                               Value   Purpose
+=================================== ======= ======================================================
+Tag reserve                         8       Speculative reads need more free tags than this, to
+                                            keep tags for demand and translation reads
+Slot reserve                        16      A speculative read must leave this many slots free,
+                                            so that a demand read seldom has to cancel
+Speculative records                 32      Reads on the speculative stack at one time
+=================================== ======= ======================================================
+
+When a demand read finds too few free slots, the youngest live speculative read in the block is cancelled. A read stays on the speculative stack from issue until its first descriptor becomes the head or it is cancelled, whether its data is still in flight or already buffered. The youngest entry is therefore always the last read of its QP, FI of that QP rewinds by the read's size, and no gap opens in the QP's ring order. The read's slots return to the free map in the same cycle, buffered data included. If its data is still in flight, its tag is marked cancelled and returns with the last beat, and that data is dropped at the intake. The decision takes one cycle in ``wqf_tag_table`` (section 5.5).
+
+Because slots free at once, a skid entry, a translation lookup or a miss register can still name a freed slot. Each slot carries a generation bit that flips at every allocation, every event that names a slot carries the generation it saw, and an event whose generation no longer matches is dropped where it would take effect. A slot that waits for a table read also records which miss register it waits for, and the record is cleared at cancel and at allocation. A fill then wakes only the slots that wait for it now. The generation bit alone is not enough, because a slot can be allocated twice during one table read.
+
+2.3 Completions, translation and output
+---------------------------------------
+
+The prefetch buffer gives one 512-bit access per cycle, and its accesses alternate between a write slot and a read slot. A completion beat that meets a read slot waits in a four-entry skid. The registered ``host_cpl_ready`` falls when two entries are taken, and the beats already granted then peak at three entries, one below the skid's size.
+
+Translation starts when a descriptor is written. ``wqf_cpl_rx`` snoops the buffer address field from the beat, and ``wqf_xlat`` looks it up in all four ways in the same write slot. A hit records the way in the slot and makes the slot ready. A miss takes one of 8 miss registers and a tag for a table read, and the slot becomes ready when the fill arrives. A miss that finds no free miss register or no free tag marks its slot untranslated, and ``wqf_xlat`` rereads that row's address later in a spare read slot. ``host_cpl_ready`` never depends on ``wqf_xlat``, because table-read completions share the bus with descriptor completions and would otherwise wait behind them.
+
+The output serves the ready head slots round-robin over slot positions. It reads the buffer row in a read slot and the recorded cache way two cycles later, also in a read slot, and checks the cache tag against the row's address. A mismatch means that the entry was evicted meanwhile, and the slot is read again and translated again. Rereads and tag mismatches are the only second reads of a row, and the counters report them.
+
+3 Units and memories
+====================
+
+3.1 Units
+---------
+
+Each unit is one module, and every unit and macro is at full size from the first synthesis. The units are listed below with the region of the floorplan that holds them (section 7.2).
+
+==================== ================================================================ ========= ==================
+Module               Function                                                         Clock     Region
+==================== ================================================================ ========= ==================
+``wqf_host_rx``      Doorbells and configuration packets from the 64-bit stream       core_clk  North-west band
+``wqf_qstate``       Read-modify-write pipeline over the queue-state macros, with     core_clk  West, under the
+                     bypass, and the 512-bit eligible map                                       queue-state macros
+``wqf_fetch_sched``  Round-robin pick, read sizing, window updates                    core_clk  West
+``wqf_tag_table``    ``TAG_ENTRIES`` tags, speculative stack, cancel decision         core_clk  West
+``wqf_slot_table``   State, generation and miss register of 256 slots, per-QP slot    core_clk  Centre
+                     lists, free map, ready-head map
+``wqf_host_rd``      Descriptor and table reads onto ``host_rd_*``                    core_clk  North-west band
+``wqf_cpl_rx``       Tag lookup, drop of cancelled data, skid, write slot, snoop      core_clk  North-east band
+``wqf_prefetch_buf`` Four 256x128 macros as one 256x512 array, slot schedule          core_clk  North-east
+``wqf_xlat``         Cache lookup, 8 miss registers, table reads, fills, rereads      core_clk  Centre-south
+``wqf_desc_out``     Round-robin output, buffer and cache reads, tag check, skid      core_clk  South-east
+``wqf_passthru``     Two 577-bit register stages, data flops gated by valid           mac_clk   West and east
+                                                                                                bands
+``wqf_mbist``        March C- controller for all 12 macros, clear sweep               core_clk  Centre
+``wqf_counters``     Four 16-bit event counters and their snapshot                    core_clk  Centre
+``wqf_tap``          IEEE 1149.1 controller, IDCODE, BYPASS and test registers        tck       East, south end
+==================== ================================================================ ========= ==================
+
+Macros, clock gates and synchronizers sit behind the wrappers ``wqf_sram_256x64``, ``wqf_sram_256x128``, ``wqf_clock_gate``, ``wqf_sync`` and ``wqf_reset_sync``. Each SRAM wrapper holds the BIST collar of its macro.
+
+3.2 Memories
+------------
+
+All macros are the kit's single-port ``fakeram_256x64`` (16.72 x 42 um) and ``fakeram_256x128`` (16.72 x 84 um). They read in one cycle, have no write mask, and have every pin on the left edge on M4. Their Liberty is typical only, so they carry a 10% derate at every corner, and every figure below that rests on their timing or power is an estimate. The groups are listed below.
+
+======================= ============== ===========================================================
+Group                   Macros         Contents
+======================= ============== ===========================================================
+Queue state, dynamic    2 x 256x64     Dynamic words, interleaved on QP bit 0 (row = QP[8:1])
+Queue state, ring base  2 x 256x64     Ring base addresses, split on QP bit 8 (row = QP[7:0])
+Prefetch buffer         4 x 256x128    One 512-bit row per slot, 128 bits in each macro
+Translation cache       4 x 256x64     One way per macro, 256 sets
+======================= ============== ===========================================================
+
+Every update of a queue-state word is a read and a write, since the macros have no write mask. The fields of the words are listed below.
+
+================== ============================================================================
+Word               Fields (bits)
+================== ============================================================================
+Dynamic            PI (16), FI (16), DI (16), log2 of W (3), tail slot (8), enable (1), log2 of
+                   the ring size (4)
+Ring base          Base address bits 63:6 (58)
+Cache entry        Valid (1), tag VPN[35:8] (28), frame number (35)
+Buffer row         The 64-byte descriptor as it arrived
+================== ============================================================================
+
+The cache is organised as a set-associative cache with the set taken from the low bits of the page number, as in Chen and Cai, "Design of on-chip Cache for CPU", section 2. Which way a fill replaces is free.
+
+4 Limits and workload
+=====================
+
+The throughput workload is the specification's reference traffic. It has 32 QPs with long posted rings, reads of eight descriptors, a host latency of 395 ns from request to first beat, one translation miss in 64 descriptors, and the pass-through bus toggling every cycle. Its power, with 1.5 mW for each SRAM, is the peak load for the power grid. The testbench prints each figure on a ``FIGURE`` line, and the specification's limits on them are listed below.
+
+========================= ======================================================== ===========
+Figure                    Measured as                                              Limit
+========================= ======================================================== ===========
+``desc_interval_cycles``  Cycles per descriptor over the workload's steady window  2.0 at most
+``host_latency_ns``       Shortest request-to-first-beat latency in that window    390 at least
+``doorbell_read_cycles``  The workload's first doorbell on an idle block to its    8 at most
+                          first host read
+``mbist_cycles``          TAP start to TAP readout of a passing test               50,000 at most
+========================= ======================================================== ===========
+
+The specification's limits on the implementation are listed below.
+
+==================================== =========================================================
+Target                               Limit
+==================================== =========================================================
+Timing                               Setup and hold clean in ``func``, ``shift`` and ``bist``
+                                     at SS and FF
+Static IR drop                       3% per rail at 1.25 times peak load, which is 2.4% at the
+                                     workload's own power
+SLVT cells                           25% of all cells at most
+Scan                                 16 chains through every flop, lengths within 10 flops
+Scan stitching                       Under 4% of routed signal wirelength
+Memory test                          March test of every macro through the TAP passes on the
+                                     final netlist
+Outline                              1.6:1, long side west to east, 52% starting utilization
+Signal layers                        M1 to M7
+==================================== =========================================================
+
+No port accepts a transfer while the logic behind it is in reset (section 6.3).
+
+5 Sizes and margins
+===================
+
+5.1 Prefetch buffer occupancy
+-----------------------------
+
+The buffer must hold every descriptor from the issue of its read until it leaves. With host latency L cycles and about 15 cycles of internal pipeline (request register, intake, skid, write, lookup, ready marking and output), Little's law gives 0.5 x (L + 15) descriptors in flight at one descriptor every two cycles, 207 at L = 400.
+
+Descriptors leave in ring order within a QP, so a translation miss holds not only its own descriptor for a table read (about L + 15 cycles) but also every later descriptor of its QP that arrives meanwhile. With 32 QPs at one descriptor every two cycles, each QP delivers one descriptor every 64 cycles, so about (L + 15) / 64 later descriptors wait behind a miss. The j-th of them waits L + 15 - 62 j cycles more than it would have, since the held run then leaves one every two cycles. At L = 400 one miss adds 415 + (353 + 291 + 229 + 167 + 105 + 43) = 1,603 descriptor-cycles, and misses arrive every 2 x 64 = 128 cycles at one miss in 64 descriptors, which adds 1,603 / 128 = 12.5 descriptors. The closed form for each miss rate is listed below. It assumes misses on different pages, a table read as long as a descriptor read, and a held run that leaves at the full output rate once its fill arrives.
+
+========== ========= ====== ====== ======
+Misses     In flight Held   Total  Spare
+========== ========= ====== ====== ======
+None       207.5     0.0    207.5  48.5
+1 in 128   207.5     6.3    213.8  42.2
+1 in 64    207.5     12.5   220.0  36.0
+1 in 32    207.5     25.0   232.5  23.5
+1 in 16    207.5     50.1   257.6  -1.6
+1 in 8     207.5     100.2  307.7  -51.7
+========== ========= ====== ====== ======
+
+By this count the occupancy stays under 256 up to one miss in 32 descriptors, and at the specification's condition of one miss in 64 it leaves 36 slots. The closed form leaves out the pace of the write slots, the round-robin order of the output, and the speculative reads that fill the spare slots and are cancelled again. A cycle model adds them. It runs the rules of section 2 with the workload's 32 QPs, reads of 8, 128 tags, the three limits of section 2.2, misses at every 64th descriptor of each QP with the QPs' phases staggered, and beats written one every two cycles. Its results at L = 400 with 256 slots are listed below, with the smallest of 256, 288, 320 and 384 slots that gives two cycles per descriptor within 0.1%.
+
+========== ========== ========== ============= ==============
+Misses     Cycles per Mean       Cancels per   Slots for two
+           descriptor occupancy  1,000         cycles
+========== ========== ========== ============= ==============
+None       2.000      252.5      0.0           256
+1 in 128   2.000      246.3      0.4           256
+1 in 64    2.016      244.2      1.5           288
+1 in 32    2.104      242.9      2.0           320
+1 in 16    2.332      241.0      2.2           384
+1 in 8     2.749      236.7      0.0           384
+========== ========== ========== ============= ==============
+
+Both tables are generated by ``scripts/buffer_occupancy.py``. The gap between them comes from the pace of the write slots, which hold the later beats of a read in the skid, and from the speculative reads, which keep the occupancy near the slot reserve whatever the miss rate. With misses, the model's mean occupancy stays under 256 (244 at one miss in 64), yet at that rate the output finds no ready head in about one read slot in 125. The model puts the workload at 2.011 cycles per descriptor at 395 ns (estimate), 0.5% over the limit, and reaches two cycles at one miss in 64 only with 288 slots.
+
+The two-cycle rate at 400 ns is stated up to one miss in 64 descriptors, where the closed form leaves 36 slots and the cycle model sits within 1% of the limit. This is the block's main throughput risk, and the workload run (``desc_interval_cycles``) decides it. The rate beyond one miss in 64 is a measured figure, not a promise.
+
+5.2 Tags and host latency
+-------------------------
+
+A read of N descriptors holds its tag for about L + 15 cycles, and at one descriptor every two cycles a new read is needed every 2N cycles. Reads of 8 therefore keep (L + 15) / 16 tags in use, about 26 at L = 395. Table reads add one tag for each miss for about L + 15 cycles, which at one miss in 128 cycles is about 3.2, so about 4 more. The workload thus needs about 30 tags, and the tag reserve of 8 keeps a further 8 free for demand and table reads.
+
+With one-descriptor reads each tag carries one descriptor per host round trip, and the tolerated latency is about TAG_ENTRIES x 2 cycles (2 x TAG_ENTRIES - 15 by the same count). Longer reads raise the tag bound until the buffer bound of section 5.1 (2 x 256 - 15 = 497 cycles without misses) takes over. The tolerated latency in cycles is listed below for the accepted range of ``TAG_ENTRIES``.
+
+============ ============== ============== ==============
+Read size    64 tags        128 tags       192 tags
+============ ============== ============== ==============
+1            113            241            369
+2            241            497 (buffer)   497 (buffer)
+4 and 8      497 (buffer)   497 (buffer)   497 (buffer)
+============ ============== ============== ==============
+
+``TAG_ENTRIES`` is 128 until the first synthesis sets it. It is then set, within 64 to 192, to the value that brings the cell count nearest 50,000, and the outline is sized from a synthesis at that value (section 7.1).
+
+5.3 Port costing
+----------------
+
+Every single-port macro and every bus is costed below in accesses per descriptor, and in accesses per cycle at one descriptor every two cycles. The queue-state rows assume one doorbell for every read of 8, an upper bound for long posted rings, and all busy QPs on one macro (one parity for the dynamic words, one half for the ring bases). The cache row for a single way assumes the worst case, in which every output read falls on that way.
+
+=============================== ================================================ ========== ========= ======
+Port                            Accesses                                         Per        Per       Spare
+                                                                                 descriptor cycle
+=============================== ================================================ ========== ========= ======
+Queue state, dynamic word       Doorbell read and write (0.25), read and write   0.75       0.375     63%
+                                at read issue (0.25), DI write-back once per
+                                read (0.25)
+Queue state, ring base          Read at read issue (0.125)                       0.125      0.063     94%
+Prefetch buffer (one port)      Write (1) and read (1)                           2.0        1.0       0
+Translation cache, average way  Lookup (1), output read (0.25), fill (1/256)     1.25       0.63      37%
+Translation cache, worst way    Lookup (1), output read (1), fill elsewhere      2.0        1.0       0
+Completion bus                  Descriptor beat (1), table-read beat (1/64)      1.016      0.508     49%
+Host read requests              Descriptor read (1/8), table read (1/64)         0.141      0.070     93%
+=============================== ================================================ ========== ========= ======
+
+A doorbell on an idle QP issues its read from its own queue-state read, and its write covers both, so that case costs one read and one write instead of two of each. Spreading the QPs over both parities halves the dynamic-word load to 0.19 per cycle.
+
+The buffer port is fully used at the target rate by design, and the alternation of write and read slots keeps it at exactly one access per cycle. The worst cache way is also at one access per cycle, which a fixed phase rule allows: lookups use the cycles of write slots, output way reads use the cycles of read slots, and a fill takes a read-slot cycle in which the output reads another way, or a write-slot cycle with no lookup. A reread needs a spare read slot for the buffer row and a write-slot cycle without a lookup, and at the full rate neither exists, so rereads run only in gaps and the testbench reports their count.
+
+5.4 Doorbell path
+-----------------
+
+A doorbell on an idle QP must issue its first host read within 8 cycles of the doorbell beat's transfer, when no other request waits, tags and slots are free and the drain time has passed. The path runs from the queue-state read straight into the scheduler's read register, without waiting for the eligible map and the round-robin pick. What each edge registers is listed below, with the transfer edge as edge 0.
+
+====== ==========================================================================================
+Edge   Registered at the edge
+====== ==========================================================================================
+0      The doorbell beat, in the intake's input register (``host_rx_valid`` and ``host_rx_ready``
+       both 1)
+1      The decoded doorbell (QP and PI), with a queue-state read request
+2      The read address of the QP's dynamic word and ring base, in the queue-state macros
+3      The idle check (FI = DI) and the read size, min(8, PI - FI, W, descriptors to the ring's
+       end), from the read data that returned 0.24 ns after edge 2
+4      The tag and the slots, from the registered free-tag candidate and the free map, and the
+       address, base + 64 x (FI mod ring size)
+5      The request register, with ``host_rd_valid`` 1 from this edge
+====== ==========================================================================================
+
+The path takes 5 cycles against the limit of 8. One of the 3 spare cycles can take an extra pipeline stage wherever timing needs it, for example after the queue-state read data.
+
+5.5 Cancel decision timing
+--------------------------
+
+The cancel decision must fit one ``core_clk`` cycle at SS with scan flops. The youngest live speculative read is the top of the age-ordered stack, a register, so no priority search sits on the path. Its record gives the victim's tag. The 9-bit victim (tag and valid) is broadcast to every tag entry and every slot, each compares it with its own tag (a one-hot match), the 128 tag matches are OR-reduced through a tree of depth log2(128) = 7, and the slot free map and tag state take their next values. The budget below uses LVT cells from the SS Liberty at about 25 ps input slew and 2 fF load, wires at 0.17 fF and 32 ohm per um, and ``SDFHx1`` flops (clock to QN 76 ps, setup 31 ps). It is an estimate until the first placement.
+
+========================================================== ======= ========
+Step                                                       Levels  ps
+========================================================== ======= ========
+Stack top register, clock to output                        1       76
+Victim record read (32 records, decode and AND-OR tree)    7       190
+Broadcast of 9 bits to 128 tag entries and 256 slots,      3       115
+about 100 um
+One-hot match at each entry (XNOR2, NAND4, NOR2)           3       100
+OR-reduction over 128 tag entries                          7       190
+Free map and tag state next value (AOI21, INV)             2       45
+Cells and wires                                            23      716
+Late derate, 5%                                                    36
+Setup of the capture flop                                          31
+Setup uncertainty                                                  30
+Clock skew, launch to capture (estimate)                           30
+Total                                                              843
+Slack at 1,000 ps                                                  157
+========================================================== ======= ========
+
+The same path in RVT cells comes to about 1.1 ns (clock to QN 101 ps, gates about 35% slower), so it must stay in LVT. The tag table alone gave a worst path of 490 ps after synthesis, without wires or the broadcast to the slots. A completion beat for the victim in the cancel cycle is dropped, not written. Its tag compare hangs off the victim at about 450 ps and gates the buffer's write enable, well inside the cycle.
+
+If the placed path misses, the victim is registered and the cancel takes effect one cycle later. The first cycle then holds only the stack read (about 370 ps with derate, setup, uncertainty and skew), and the second runs from it through the broadcast, the match, the reduction and the free-map write (about 640 ps with derate, setup, uncertainty and skew). The same-cycle rule is kept by comparing completion beats with the registered victim in the cycle in which the cancel takes effect. A beat of the victim in the cycle before is written and then freed with its slot. If the victim's first descriptor became the head in the cycle between, the cancel is dropped and a new victim is taken. A demand read that needs a cancel then waits one cycle longer.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The three clocks are independent in functional use. They are listed below.
+
+============ ===== ================== ============ =============================== ============================
+Clock        Side  Functional period  Shift period Domain                          Sinks (estimate)
+============ ===== ================== ============ =============================== ============================
+``core_clk`` North 1.000 ns           10 ns        Everything but the two below    About 21,000 flops and
+                                                                                   12 macros
+``mac_clk``  West  1.176 ns (850 MHz) 10 ns        ``wqf_passthru``                1,156 flops and 16 clock
+                                                                                   gates
+``tck``      East  20 ns              10 ns        ``wqf_tap``                     About 150 flops
+============ ===== ================== ============ =============================== ============================
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock in every mode. The slow corner is SS (0.63 V, 100 C), and hold is also checked at FF.
+
+6.2 Synchronizers
+-----------------
+
+The only functional crossings are between ``tck`` and ``core_clk``. The pass-through never interacts with the core. Every synchronizer is a ``wqf_sync`` or ``wqf_reset_sync`` of two flops with nothing between them, whose reasoning is that of Shirriff, "Here be dragons: Preventing static damage, latchup, and metastability in the 386", section Metastability. The crossings are listed below.
+
+============================== ============ ============ =========================================
+Signal                         From         To           Scheme
+============================== ============ ============ =========================================
+``core_rst_n``                 Pin          core_clk     Two flops, assertion and release
+``mac_rst_n``                  Pin          mac_clk      Two flops, assertion and release
+``trst_n``                     Pin          tck          Asserted at once, released through two
+                                                         flops
+Memory test start              tck          core_clk     Two flops, then a rising edge seen after
+                                                         the core reset
+Counter snapshot request       tck          core_clk     Two flops, then a rising edge
+Memory test done               core_clk     tck          Two flops
+Snapshot acknowledge           core_clk     tck          Two flops
+Fail bits (12), snapshot (64)  core_clk     tck          Held while done or acknowledge is 1, and
+                                                         read only then
+============================== ============ ============ =========================================
+
+No scan chain ends on the first stage of a synchronizer.
+
+6.3 Resets
+----------
+
+In ``core_clk`` and ``mac_clk`` every register is a flop with a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. These two domains enter reset two edges after their pin falls and leave it two edges after the pin rises. The TAP keeps the asynchronous TRST* that IEEE 1149.1 requires, so that it resets with ``tck`` stopped. Its flops are ``DFFASRHQNx1`` with a scan multiplexer in front, and ``scan_mode`` holds their reset off during shift. Each reset acts on its own domain alone, as listed below.
+
+============== ======================================================================= ==============================
+Reset          In its own domain                                                       Other domains
+============== ======================================================================= ==============================
+``core_rst_n`` Every core register is reset and a memory test stops. A sweep of 256    Pass-through and TAP keep
+               cycles then writes zero to every row of all 12 macros. A drain of       running. MBIST_STATUS reads 0
+               4,096 cycles follows, in which completion beats are accepted and        until the next test.
+               dropped and no host read is issued.
+``mac_rst_n``  The valid flops of both stages clear, ``pt_out_valid`` is 0 and beats   Core and TAP keep running.
+               at ``pt_in`` are dropped. The gated data flops keep their values.
+``trst_n``     The TAP goes to Test-Logic-Reset, selects IDCODE and clears             A memory test that has started
+               MBIST_CTRL.                                                             runs to its end. The falling
+                                                                                       start level starts nothing.
+============== ======================================================================= ==============================
+
+The drain time protects tags from stale completions. A read issued before a core reset keeps its tag number at the host, and once the sweep ends the same tag can be issued to a new read, so a late beat of the old read would be taken for the new one. The drain is set from the host's longest completion time, which is an integration requirement. The host must return or abandon every completion within 4 us of its request. At 1.0 GHz that is 4,000 cycles, and the drain is 4,096 cycles, the next power of two. A read issued before the reset was issued before the pin fell, so at least 2 + 256 + 4,096 cycles pass between it and the first new read, and no stale beat can meet a reused tag.
+
+No port accepts a transfer while the logic behind it is in reset. The ports are listed below with what holds them off.
+
+======================================= ============ ========================================================
+Ports                                   Domain       While the domain is in reset
+======================================= ============ ========================================================
+``host_rx_*``                           core_clk     ``host_rx_ready`` 0, also through the sweep
+``host_cpl_*``                          core_clk     ``host_cpl_ready`` 0, also through the sweep
+``host_rd_*``                           core_clk     ``host_rd_valid`` 0, also through the sweep and drain
+``desc_*``                              core_clk     ``desc_valid`` 0
+``pt_in_*``, ``pt_out_*``               mac_clk      Beats at ``pt_in`` dropped, ``pt_out_valid`` 0
+``tms``, ``tdi``, ``tdo``               tck          TMS ignored until two ``tck`` edges after release
+======================================= ============ ========================================================
+
+From a memory test start until the next core reset, ``host_rx_ready``, ``host_cpl_ready``, ``host_rd_valid`` and ``desc_valid`` are held at 0, because the test owns every macro and leaves March data in them. The start acts only on a rising edge seen after the core reset, so a value left at power-up never starts a test.
+
+6.4 Modes
+---------
+
+Three modes are signed off, each with its own constraints, as listed below.
+
+========== ================= ====================================================== =====================================
+Mode       Constraints       Clocks                                                 Case analysis
+========== ================= ====================================================== =====================================
+``func``   ``func.sdc``      1.000, 1.176 and 20 ns, asynchronous groups with       ``scan_mode`` = 0, ``scan_en`` = 0
+                             bounded crossings
+``shift``  ``shift.sdc``     All three at 10 ns with one waveform, timed together   ``scan_mode`` = 1
+``bist``   ``bist.sdc``      As ``func``                                            As ``func``, and the MBIST select
+                                                                                    register output = 1
+========== ================= ====================================================== =====================================
+
+6.5 Clock trees
+---------------
+
+``core_clk`` enters at the north edge and is built on M5 with large buffers, for an insertion delay of about 300 ps (estimate). The macros' clock pins are taken off the tree before it is built and hung on it afterwards on an early branch. The offset of that branch is sized from the macros' 50 ps hold and 0.22 ns clock to output, as listed below for a direct flop-to-macro path at FF and a macro-to-flop path at SS.
+
+================================================= =========================================================
+Check                                             Budget
+================================================= =========================================================
+Hold into a macro at FF, no offset                Flop clock to QN about 32 ps (30 ps derated) against 50 ps
+                                                  hold and 10 ps uncertainty, which is 30 ps short on every
+                                                  one of about 1,150 macro inputs
+Hold with the macros 40 ps early                  30 + 40 = 70 ps against 60 ps, 10 ps to spare
+Setup into a macro at SS, 40 ps early             80 ps clock to QN, 55 ps setup (derated), 30 ps
+                                                  uncertainty and the 40 ps offset leave 795 ps of path
+Macro to flop at SS, 40 ps early                  240 ps clock to output (derated) less 40 ps leaves 739 ps
+                                                  of path after setup and uncertainty
+Macro to macro                                    240 + 55 + 30 ps leave 675 ps, the offset cancels
+================================================= =========================================================
+
+The early branch is therefore planned at 40 ps (plus or minus 10 ps) ahead of the flops' mean arrival, and the flops on port paths stay within the sign-off's port skew bar of that mean.
+
+``mac_clk`` enters at the west edge and drives both pass-through bands, about 230 um apart. Both bands hold port registers, so their arrivals must agree within the port skew bar. The trunk runs on M6 from the west pin to the middle of the block and splits there into two branches of equal length, one to each band. The data of stage 1 reaches stage 2 over the same 230 um with repeaters in about 150 ps (estimate), well inside 1.176 ns, and the wire keeps hold safe.
+
+``tck`` enters at the east edge and drives the TAP at the south end of that edge, a small tree. ``tdo`` is driven on the falling edge.
+
+In shift the three clocks share one waveform and are timed together, so every path between trees becomes a timed path. The scan links between trees pass lockup latches, which give half a period. The functional crossing paths, which are false in ``func``, are timed in ``shift`` with the whole difference in insertion delay between the trees (about 300 ps for ``core_clk`` against far less for ``tck``). The ``tck`` and ``mac_clk`` trees are therefore built toward the insertion delay of ``core_clk``, and the rest is repaired with delay cells in ``shift``. Shift hold across the three trees is expected to close last.
+
+7 Floorplan and power
+=====================
+
+7.1 Outline
+-----------
+
+The outline is a 1.6:1 rectangle with its long side west to east, sized so that macros and synthesized standard cells with scan flops fill 52% of the core. The areas behind it are listed below.
+
+===================================================== =========== ==========
+Item                                                  Area (um2)  Core share
+===================================================== =========== ==========
+Core, 262 x 164 um                                    42,968      100%
+Macros, 8 x 16.72 x 42 um                             5,618       13.1%
+Macros, 4 x 16.72 x 84 um                             5,618       13.1%
+Standard cells with scan flops, to reach 52%          11,107      25.9%
+Left free                                             20,625      48.0%
+===================================================== =========== ==========
+
+The macros take 11,236 um2, about 26% of the core. The 11,107 um2 left for standard cells is an average of 0.22 um2 over 50,000 cells, which about 21,000 ``SDFHx1`` flops (0.36 um2 each) and 29,000 other cells averaging 0.12 um2 would fill (estimate). The outline is final only once it is sized from a synthesis at the chosen ``TAG_ENTRIES``, because moving ``TAG_ENTRIES`` from 128 to 64 or 192 shifts utilization by about 3.7 points.
+
+7.2 Regions and macros
+----------------------
+
+Data flows north to south. Host requests and completions pass the north edge, and descriptors leave at the south. The pass-through crosses west to east at right angles to it. The regions follow that flow, as listed below, with coordinates in um from the core's south-west corner.
+
+============================================ ============================ ======================================================
+Region                                       Place (x, y)                 Reason
+============================================ ============================ ======================================================
+Pass-through stage 1 and its clock gates     0 to 10, full height         Under the ``pt_in`` pins
+Host intake and read requests                10 to 135, 144 to 164        Under the ``host_rx`` and ``host_rd`` pins
+Queue-state macros                           24 to 123, 102 to 144        Next to the intake and the read requests
+Queue state, scheduler, tag table            10 to 100, 56 to 102         Under the queue-state macros, toward the slot table
+Completion intake                            138 to 240, 140 to 164       Under the ``host_cpl`` pins, above the buffer
+Prefetch buffer                              138 to 237, 56 to 140        Under the completion intake
+Slot table and MBIST controller              100 to 138, 56 to 102        Centre, between the tag table, buffer, cache and output
+Translation cache and ``wqf_xlat``           10 to 135, 0 to 56           Centre-south, west of the output
+Descriptor output                            138 to 240, 0 to 56          Under the buffer, over the ``desc`` pins
+Pass-through stage 2 and its clock gates     240 to 250, full height      Beside the ``pt_out`` pins
+TAP and scan-port logic                      250 to 262, 0 to 40          Beside the TAP and scan pins
+============================================ ============================ ======================================================
+
+Each macro group stands as two facing pairs. In a pair the west macro is mirrored (MY) so that its pins face east, the east macro is unmirrored (R0) with its pins facing west, and a channel of 16 um between them holds the logic that drives both. The two pairs of a group stand back to back. The macros are listed below by their south-west corners.
+
+========================== ====== ===================== ======== ======== ===========
+Macro                      Side   Master                x        y        Orientation
+========================== ====== ===================== ======== ======== ===========
+Queue state, pair 1        West   ``fakeram_256x64``    24.00    101.79   MY
+Queue state, pair 1        East   ``fakeram_256x64``    56.72    101.79   R0
+Queue state, pair 2        West   ``fakeram_256x64``    73.44    101.79   MY
+Queue state, pair 2        East   ``fakeram_256x64``    106.16   101.79   R0
+Prefetch buffer, pair 1    West   ``fakeram_256x128``   138.00   55.89    MY
+Prefetch buffer, pair 1    East   ``fakeram_256x128``   170.72   55.89    R0
+Prefetch buffer, pair 2    West   ``fakeram_256x128``   187.44   55.89    MY
+Prefetch buffer, pair 2    East   ``fakeram_256x128``   220.16   55.89    R0
+Translation cache, pair 1  West   ``fakeram_256x64``    36.00    0.00     MY
+Translation cache, pair 1  East   ``fakeram_256x64``    68.72    0.00     R0
+Translation cache, pair 2  West   ``fakeram_256x64``    85.44    0.00     MY
+Translation cache, pair 2  East   ``fakeram_256x64``    118.16   0.00     R0
+========================== ====== ===================== ======== ======== ===========
+
+The dynamic-word macros form queue-state pair 1, whose channel holds the read-modify-write pipeline, and the ring-base macros form pair 2. The script finds the macros by query and snaps these places to the manufacturing grid and the row grid. Every macro is either flush with the core edge or at least 14 um from it, because shorter rows get no taps. The translation cache is flush with the south edge, and the others stand 20 um or more from every edge. The macros block M1 to M4 only, so the pass-through's middle segment flies over them on M6 and the completion bus descends over the buffer on M5 and M7.
+
+7.3 Pins
+--------
+
+Pins are spread along their edge in bit order under the logic that takes them, on M5 on the north and south edges and on M4 on the east and west edges. Both layers have a track pitch of 0.048 um, and a pin needs two tracks at least, so that a free track lies between neighbours. The pins of each edge are listed below against the span that they use.
+
+====== ======= ================================================= ====== =========== ======= ========
+Edge   Length  Pins                                              Count  Span (um)   Tracks  Tracks a
+       (um)                                                                                 pin
+====== ======= ================================================= ====== =========== ======= ========
+North  262     ``host_rx_*``, ``host_rd_*``, ``core_clk``,       146    10 to 135   2,604   17.8
+               ``core_rst_n``
+North  262     ``host_cpl_*``                                    524    138 to 240  2,125   4.1
+South  262     ``desc_*``                                        578    138 to 240  2,125   3.7
+East   164     ``pt_out_*``                                      577    40 to 162   2,541   4.4
+East   164     ``scan_*``, ``tck``, ``tms``, ``tdi``, ``tdo``,   39     2 to 38     750     19.2
+               ``trst_n``
+West   164     ``pt_in_*``, ``mac_clk``, ``mac_rst_n``           579    2 to 162    3,333   5.8
+====== ======= ================================================= ====== =========== ======= ========
+
+The edges carry 670 pins on the north, 578 on the south, 616 on the east and 579 on the west. The tightest span, the descriptor pins, has 3.7 tracks a pin against the 2 needed, so every edge fits with room to spare.
+
+7.4 Power estimate
+------------------
+
+The power grid is sized from an estimate of the throughput workload's power at the typical corner (0.7 V), since sign-off reads the drop there. The estimate takes its energies from the TT Liberty and is listed below.
+
+=================================== ============================================================== ========
+Part                                Basis                                                          mW
+=================================== ============================================================== ========
+Macros                              12 x 1.5 mW, the specification's figure                        18.0
+``core_clk`` tree and flop clocks   21,000 flops x 1.7 fJ a cycle (0.77 fJ internal, 1.5 fF of     36.1
+                                    pin and wire, 30% for the tree) at 1 GHz, with no credit for
+                                    clock gating
+Core flops and logic                0.1 transitions a cycle on flops, 0.12 on 29,000 other cells,  3.4
+                                    0.4 to 0.9 fJ a transition
+Pass-through                        577 bits toggling every cycle at 850 MHz, 15.7 fJ a bit        9.4
+                                    (230 um of wire with repeaters), and 1,156 flop clocks
+Leakage                             50,000 cells, typical corner                                   0.3
+Total                                                                                              67
+=================================== ============================================================== ========
+
+The total is about 67 mW, 1.56 W/mm2 over the core and 96 mA on each rail. It is an estimate, and the sign-off power check on the final netlist with the workload's activity replaces it.
+
+7.5 Power grid and IR drop
+--------------------------
+
+The grid is listed below. The bumps stand at a 50 um pitch for each rail, with the VSS bumps offset by 25 um in x, and the M9 straps lie under the bump columns. Sign-off feeds each rail at points on the M9 straps under each 16 um bump pad.
+
+========== =========== ============ ======================= =====================================================
+Layer      Direction   Width (um)   Pitch for each net (um) Notes
+========== =========== ============ ======================= =====================================================
+M1, M2     Horizontal  0.018        0.54                    Rails along the cell rows
+M5         Vertical    0.12         5.4                     Also over the macros, joined to their M4 pins
+M6         Horizontal  0.288        5.4
+M7         Vertical    0.48         10.8                    About 11% of the M7 tracks
+M8         Horizontal  2.0          10.0                    No signals on M8
+M9         Vertical    4 x 2.0      50                      Four straps under each bump column, VDD at x = 25 +
+                                                            50 k, VSS at x = 50 + 50 k
+========== =========== ============ ======================= =====================================================
+
+The limit is 3% of the supply at 1.25 times peak load, which is 2.4% (16.8 mV) at the workload's own power. The drop of each layer is estimated with the workload's current spread evenly (2.23 A/mm2) and each segment fed at both ends, which gives i r L\ :sup:`2` / 8 for a strap of resistance r per um that carries i per um over a span L, plus the vias at each crossing. The results are listed below.
+
+================================== =============================================================== ======= ======
+Layer                              Span and load                                                   mV      Share
+================================== =============================================================== ======= ======
+M1 and M2 rails                    5.4 um between M5 straps, 0.54 um of cells a rail               0.12    4%
+Via stack from rail to M5          One cut on V2, V3 and V4 (46 ohm), 6.5 uA a crossing            0.30    9%
+M5 and V5                          5.4 um between M6 straps                                        0.55    17%
+M6 and V6                          10.8 um between M7 straps                                       0.50    15%
+M7 and V7                          10 um between M8 straps                                         0.38    12%
+M8 and V8                          34 um between M9 groups                                         0.66    20%
+M9                                 34 um between bump pads, 50 um of cells a group                 0.81    24%
+Total                                                                                              3.3     100%
+================================== =============================================================== ======= ======
+
+The estimated drop is 3.3 mV, 0.48% of 0.7 V and a fifth of the 16.8 mV limit. Even scaled by 1.25 it is 0.6% against 3%. The estimate leaves out crowding at the feed points and the pass-through bands, which run at about twice the average density, and the sign-off drop check measures the real figure.
+
+8 Test
+======
+
+8.1 Scan chains
+---------------
+
+Every flop is on one of 16 chains, whose lengths differ by at most 10 flops. With about 22,000 flops (estimate) a chain holds about 1,400, so one load takes about 14 us at 100 MHz. The chains are stitched by placement order in 16 horizontal strips about 10 um tall. Each chain starts at its ``scan_in`` pin on the east edge, runs west along the upper half of its strip and returns east along the lower half to its ``scan_out`` pin, so it crosses both pass-through bands.
+
+A lockup latch (``DLLx1``) clocked by the launching clock is placed wherever a chain changes clock tree. A chain therefore has three (east band to core, core to west band, west band to core), and a chain through the TAP region one more. Falling-edge ``tck`` flops are scan flops of their own edge and are stitched at the head of their chain, ahead of every rising-edge flop, because a rising-to-falling link in one cycle would lose a bit.
+
+Scan insertion is a script of the project on the database, because ``scan_replace`` fails on ASAP7. It swaps ``DFFHQNx*`` for ``SDFHx*`` after the floorplan and stitches after global placement. ``SDFHx1`` has only a QN output, so the chains invert, and the chain description gives the parity of each flop. The stitch wiring must stay under 4% of routed signal wirelength, and it was estimated at 4 to 5%, so it is measured at the first placement.
+
+8.2 Memory BIST
+---------------
+
+``wqf_mbist`` runs March C- (10 operations a word) with a solid and a checkerboard background on all 12 macros at once, which takes 2 x 10 x 256 = 5,120 cycles plus about 80 cycles between elements, about 5,200 ``core_clk`` cycles. The TAP sequence around it is costed below at 20 ``core_clk`` cycles for each ``tck`` cycle.
+
+============================================================== ======== ==============
+Step                                                           tck      core_clk
+============================================================== ======== ==============
+Select MBIST_CTRL and set bit 0 (IR scan and 2-bit DR scan)    17       340
+Start synchronizer and edge detection                                   3
+March C-, two backgrounds                                               5,200
+Done synchronizer into ``tck``                                 2        40
+One poll of MBIST_STATUS, as late as a whole poll period       31       620
+Readout of MBIST_STATUS (IR scan and 14-bit DR scan)           31       620
+Total                                                                   6,823
+============================================================== ======== ==============
+
+The test thus fits the specification's limit of 50,000 cycles with about 86% to spare. A second testbench, with a faulty macro model, shows that the test fails.
+
+8.3 TAP
+-------
+
+The TAP has a 4-bit instruction register and no boundary register, which the chip provides. Its instructions and data registers are given in the Darter-WQF interface specification. It starts the memory test and the counter snapshot, and reads their results, through the synchronizers of section 6.2.
+
+9 Protocol verification
+=======================
+
+.. include:: protocol_models.rst
