@@ -1,6 +1,6 @@
 The tag and slot protocol and the queue-state pipeline are checked by two Murphi models, ``model/tag_slot.m`` and ``model/qstate_pipe.m``, at the smallest sizes at which requests meet on one tag, slot or queue-state word. ``make model`` translates each model with rumur (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it on 4 threads under a limit of 300 seconds. The target fails on an error, a failed invariant or assertion, a state from which the work cannot finish, or the time limit. It is run outside CI.
 
-Each design rule that a model depends on is a constant in the model. The target also builds one variant of the model for each rule, with that rule switched off, and requires the variant to fail with a stated error. This keeps each counterexample of section 9.4 reproducible and shows that each rule is needed.
+Each design rule that a model depends on is a constant in the model. The target also builds one variant of the model for each rule, with that rule switched off, and requires the variant to fail with a stated error. This keeps each counterexample of section 9.5 reproducible and shows that each rule is needed.
 
 9.1 Results
 -----------
@@ -10,11 +10,12 @@ The passing runs gave the figures below on the development machine. Run times va
 ================= ============================================== ============ ==========
 Model             Size                                           States       Run time
 ================= ============================================== ============ ==========
-``tag_slot``      2 QPs (3 and 2 descriptors posted), 3 tags,    2,049,834    167 s
+``tag_slot``      2 QPs (3 and 2 descriptors posted), 3 tags,    2,049,834    172 s
                   4 slots, reads of 1 or 2, stack of 3, skid
                   of 1, lookup queue of 1, 1 miss register
-``qstate_pipe``   2 QPs on one macro, PI up to 3, reads of 1     327,344      15 s
-                  or 2, W of 1 to 32, 3 reads per QP, 4 stages
+``qstate_pipe``   2 QPs on one macro, PI up to 3, reads of 1     640,966      32 s
+                  or 2, W of 1 to 32, 3 reads per QP, four-
+                  and five-stage forms
 ================= ============================================== ============ ==========
 
 Each variant fails as listed below. A variant runs on one thread, so its trace is the shortest and is the same on every run.
@@ -27,9 +28,10 @@ Variant (rule off)              Error reported                                  
 ``tag_slot`` MISS_WAIT          Invariant "buffer data"                                  107,304
 ``tag_slot`` STACK_KEEPS        Assertion "cancel victim is not the last fetch of its    548
                                 QP"
-``qstate_pipe`` BYPASS_MODIFY   Assertion "operation read a stale queue-state word"      539
-``qstate_pipe`` BYPASS_DATA     Assertion "operation read a stale queue-state word"      1,196
-``qstate_pipe`` CANCEL_FENCE    Invariant "word agrees with reads"                       80,709
+``qstate_pipe`` BYPASS_MODIFY   Assertion "operation read a stale queue-state word"      654
+``qstate_pipe`` BYPASS_DATA     Assertion "operation read a stale queue-state word"      1,767
+``qstate_pipe`` HOLD            Assertion "operation read a stale queue-state word"      1,798
+``qstate_pipe`` CANCEL_FENCE    Invariant "word agrees with reads"                       131,684
 =============================== ======================================================== ========
 
 9.2 Tag and slot protocol model
@@ -64,6 +66,20 @@ Deadlock                         From every reachable state, all posted descript
 
 The model steps the pipeline one ``core_clk`` cycle at a time over the word of each QP (PI, FI, DI, W and the tail). In each cycle the write stage writes its word, the modify stage computes a result, the data stage takes the word read in the previous cycle, and at most one new operation reads the macro. A read and a write of one macro never share a cycle, and the write wins the port. The entering operation is a doorbell, a fetch request, the write-back of DI for the oldest read of a QP, or a pending cancel. A fetch request or a doorbell on an idle QP issues a read of up to the allowed size from its modify stage, and the read is recorded in the tag table in its write cycle. W doubles with each demand read and halves with each cancel. The tag table can decide a cancel of a QP's last speculative read between any two cycles.
 
+Two forms of the pipeline are checked in one run, as listed below. The five-stage form is the one in ``wqf_qstate``.
+
+============ =========================================== ===================================================
+Form         Stages                                      Same-QP hazard
+============ =========================================== ===================================================
+Four-stage   Read, data, modify, write                   The write stage's word replaces the word of a
+                                                         younger operation of its QP in the modify and data
+                                                         stages
+Five-stage   Read, data, modify, decide, write           A new operation waits while one of its QP is in the
+                                                         data or modify stage, and the write stage's word
+                                                         replaces the word of a younger operation in the
+                                                         data stage
+============ =========================================== ===================================================
+
 The checks are listed below.
 
 ================================ ================================================================
@@ -83,7 +99,7 @@ Deadlock                         From every reachable state the pipeline can dra
 9.4 Rules for the RTL
 ---------------------
 
-The rules below are the ones the models needed. Rules 2, 3, 4, 5, 9 and 10 each have a variant that fails without them.
+The rules below are the ones the models needed. Rules 2, 3, 4, 5 and 10 each have a variant that fails without them, and rule 9 has one for its hold and one for each bypass.
 
 1. A read takes its tag and all its slots in its issue cycle, and its slots are linked to the tail of its QP's list in ring order.
 2. Every allocation flips the slot's generation bit. A skid entry, a lookup and a reread carry the generation they saw, and take effect only when the slot is allocated and the generations are equal. Otherwise they are dropped.
@@ -93,7 +109,7 @@ The rules below are the ones the models needed. Rules 2, 3, 4, 5, 9 and 10 each 
 6. A cancel frees the victim's slots in its own cycle and marks the tag of a read still in flight as cancelled. A beat of a cancelled tag is dropped, a beat of the victim in the cancel cycle included, and the last beat frees the tag.
 7. When a tag frees, any stack reference to it is cleared in the same cycle, because the tag can be reissued in the next cycle and a later cancel would then mark the new read.
 8. A write into a slot already written, a lookup result for a slot that is not looking up, and a fill for a slot that is not waiting for it never occur, and the RTL asserts them.
-9. An operation that read its QP's word before an older operation of the same QP wrote it must not use the macro word. The word of the operation in the write stage replaces the word of a younger operation of its QP in the modify stage (one behind) and in the data stage (two behind). A pipeline that holds the younger operation until the write instead meets this rule as well.
+9. An operation that read its QP's word before an older operation of the same QP wrote it must not use the macro word. Each such operation either waits before its read or takes the older operation's word from the write stage before it modifies. In the five-stage form a new operation waits while an operation of its QP is in the data or modify stage, and an operation in the data stage takes the word of the write stage (three behind). In the four-stage form the write stage's word goes to the modify stage (one behind) and to the data stage (two behind).
 10. From a cancel decision until the cancel operation has passed the modify stage, no operation issues a read. A cancel is decided only when no read decided in a modify stage still waits to issue.
 11. Doorbells carry PI and write-backs carry DI as absolute values, and the doorbell read, the idle check (FI = DI) and the window update use the word after the bypass of rule 9.
 
@@ -130,7 +146,7 @@ At full size the bench holds the write slots with back-to-back completions so th
 5. QP 1 issues demand read {1} into slot 1 (generation 1). It is written, and its lookup misses with no free miss register, so the slot is marked untranslated.
 6. The table read of step 2 returns. Its register names slot 1 at generation 1, and the slot would leave with the translation of QP 0's descriptor 2.
 
-The shortest trace frees the slot once by a cancel and once by a delivery. The review's case, with two cancels, is the same fault, and the passing run covers both. At full size the bench takes all 8 miss registers with slow table reads before step 5.
+The shortest trace frees the slot once by a cancel and once by a delivery. The design review's case frees the slot by two cancels. It is the same fault, and rule 3 removes both. At full size the bench takes all 8 miss registers with slow table reads before step 5.
 
 **STACK_KEEPS off (DR-3).** Bench case ``test=cancel_slots``.
 
@@ -149,7 +165,12 @@ The shortest trace frees the slot once by a cancel and once by a delivery. The r
 1. Cycle 1, a doorbell of QP 0 reads the word. Cycle 3, a second doorbell of QP 0 reads it.
 2. Cycle 4, the first doorbell writes while the second takes the word read in cycle 3 into its data stage, and computes from it in cycle 5.
 
-In the traces the doorbells issue no read, and only the stale word shows the fault. At full size the first doorbell finds the QP idle and issues a read, so a stale word would make the second doorbell issue the same read again. The bench case sends doorbells, and write-backs from short reads, to one idle QP one and two cycles apart, and checks that no descriptor is read twice and none is skipped.
+In the traces the doorbells issue no read, and only the stale word shows the fault. The BYPASS_MODIFY and BYPASS_DATA traces are in the four-stage form. At full size the first doorbell finds the QP idle and issues a read, so a stale word would make the second doorbell issue the same read again. The bench case sends doorbells, and write-backs from short reads, to one idle QP one and two cycles apart, and checks that no descriptor is read twice and none is skipped.
+
+**HOLD off.** Bench case ``test=qstate_bypass`` (to be added).
+
+1. Five-stage form. Cycle 1, a doorbell of QP 0 reads the word. Cycle 2, a second doorbell of QP 0 reads it.
+2. Cycle 5, the first doorbell writes. The second computed in cycle 4 from the word read in cycle 2.
 
 **CANCEL_FENCE off.** Bench case ``test=cancel_fence`` (to be added).
 
@@ -171,4 +192,4 @@ Both models are untimed between the events they name, except that the pipeline m
 * The cache itself. A lookup hits or misses freely, and eviction, the tag check at the output and its reread are not modelled. With one miss register, misses on one page never share a register, and read-ahead of the next page is not modelled.
 * The write-back queue. A write-back enters the pipeline in the cycle its read completes, at any time after the read issues.
 * The one-cycle cancel decision is one atomic step, and the registered-victim form of section 5.5 is not modelled.
-* The pipeline model has four stages and bypasses. A pipeline with more stages, or one that holds a younger operation instead of bypassing, is covered only through rule 9, not by this run.
+* The pipeline model checks the four-stage and five-stage forms of section 9.3 and no other. The five-stage form decides a read in its modify stage, one stage earlier than ``wqf_qstate``, and its cancel fence follows rule 10 rather than the scheduler's own signals.
