@@ -11,15 +11,18 @@ BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 BENCH_TOP     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.split()[0].split("=",1)[1] for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-BENCH_MODELS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
-FAULT_MODELS  := tb/models/fakeram_256x64_stuck.v tb/models/fakeram_256x128.v
+# Kit cells that the RTL instantiates (clock gates, TAP flops)
+KIT_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+BENCH_MODELS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $(KIT_CELLS)
+FAULT_MODELS  := tb/models/fakeram_256x64_stuck.v tb/models/fakeram_256x128.v $(KIT_CELLS)
 
 # Faulty 256x64 macros: every instance named u_macro, so all eight queue-state
 # and cache macros fail (MBIST_STATUS bits 1-4 and 9-12) and no buffer macro.
 FAULT_ARGS    := +test=mbist +stuck_macro=u_macro +mbist_fail_mask=f0f
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
+                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
                    -j $(BENCH_THREADS) -O1 --top-module $(BENCH_TOP) -Irtl
 
 .PHONY: bench mbist-fault

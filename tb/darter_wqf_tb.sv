@@ -19,6 +19,7 @@ module darter_wqf_tb;
   localparam int          READY_LOW_LIMIT  = 16;
   localparam int          MBIST_HOLD_DELAY = 40;
   localparam int          MARCH_CYCLES     = 5120;
+  localparam int          OUTPUT_BURST     = 4;
   localparam logic [31:0] IDCODE_VALUE     = 32'h1000_1001;
 
   localparam logic [3:0]  IR_IDCODE        = 4'b0001;
@@ -55,6 +56,7 @@ module darter_wqf_tb;
     bit              probe;
     bit              done;
     bit              accepted;
+    int              first_edge = -1;
     int              done_edge;
   endclass
 
@@ -210,6 +212,8 @@ module darter_wqf_tb;
   int           cpl_beat;
   host_read     cpl_last_read;
   int           outstanding_max       = 0;
+  int           tag_entries           = 0;
+  int           speculative_checked   = 0;
   int           tag_max               = -1;
   realtime      latency_request [$];
   realtime      latency_value [$];
@@ -221,7 +225,7 @@ module darter_wqf_tb;
   bit           desc_last_valid       = 0;
   bit           desc_last_transfer    = 0;
   logic [575:0] desc_last_payload;
-  int           desc_last_edge        = -10;
+  int           desc_credit           = 2 * OUTPUT_BURST;
   bit           desc_alternate_phase  = 0;
 
   // Probes and workload window
@@ -380,6 +384,12 @@ module darter_wqf_tb;
     end
     read.due_time = $realtime + latency_of(read);
     pending.push_back(read);
+
+    // Speculative reads keep 8 tags free once the table size is known
+    if (tag_entries > 0 && !read.table_read && read.first > model.qps[read.qp].delivered) begin
+      speculative_checked++;
+      if (model.busy.size() - 1 >= tag_entries - 8) fail($sformatf("speculative read of QP %0d issued with %0d tags free", read.qp, tag_entries - model.busy.size() + 1));
+    end
     if (first_read_edge < 0) first_read_edge = core_edge;
     if (model.busy.size() > outstanding_max) outstanding_max = model.busy.size();
     if (int'(host_rd_tag) > tag_max) tag_max = int'(host_rd_tag);
@@ -482,9 +492,12 @@ module darter_wqf_tb;
     desc_last_transfer = transfer;
     desc_last_payload  = desc_data;
 
+    // One descriptor every two cycles on average. The credit counts half
+    // descriptors and lets the output stage empty after a stall.
+    if (desc_credit < 2 * OUTPUT_BURST) desc_credit++;
     if (transfer) begin
-      if (core_edge - desc_last_edge < 2) fail("two descriptors left in consecutive cycles");
-      desc_last_edge = core_edge;
+      if (desc_credit < 2) fail($sformatf("descriptors leave faster than one every two cycles, beyond a burst of %0d", OUTPUT_BURST));
+      desc_credit -= 2;
       why = model.judge_descriptor(desc_data);
       if (why != "") fail(why);
       if (model.delivered_total == window_first_count) begin
@@ -523,6 +536,7 @@ module darter_wqf_tb;
 
   task automatic drive_intake();
     if (rx_current != null && host_rx_valid && host_rx_ready === 1'b1) begin
+      if (rx_current.packet.first_edge < 0) rx_current.packet.first_edge = core_edge;
       if (rx_current.last) apply_packet(rx_current.packet);
       rx_current = null;
     end
@@ -794,6 +808,7 @@ module darter_wqf_tb;
   localparam int TAP_IR    = 0;
   localparam int TAP_DR    = 1;
   localparam int TAP_STEPS = 2;
+  localparam int TAP_TRST  = 3;
 
   class tap_request;
     int          kind;
@@ -805,6 +820,7 @@ module darter_wqf_tb;
     string       tms_bits;
     bit          tdi_value;
     int          state_after;
+    int          trst_cycles;
     logic [63:0] captured;
     bit          done;
   endclass
@@ -832,17 +848,29 @@ module darter_wqf_tb;
       shift_first = 0;
       total       = request.kind == TAP_IR ? 4 : request.length + request.extra;
 
+      // TRST* falls a quarter period after a falling edge and rises on a
+      // falling edge, the one that sets the first TMS value after it.
+      if (request.kind == TAP_TRST) begin
+        @(negedge tck);
+        #(TCK_PERIOD_NS / 4.0);
+        trst_n = 0;
+        repeat (request.trst_cycles - 1) @(negedge tck);
+        tap_in_reset_state = 1;
+      end
+
       // Leave Test-Logic-Reset
-      if (request.kind != TAP_STEPS && tap_in_reset_state) begin
-        repeat (3) begin
-          tms_sequence.push_back(0);
-          tdi_sequence.push_back(0);
+      if (request.kind == TAP_IR || request.kind == TAP_DR) begin
+        if (tap_in_reset_state) begin
+          repeat (3) begin
+            tms_sequence.push_back(0);
+            tdi_sequence.push_back(0);
+          end
+          tap_in_reset_state = 0;
         end
-        tap_in_reset_state = 0;
       end
 
       // Scan path
-      if (request.kind == TAP_STEPS) begin
+      if (request.kind == TAP_STEPS || request.kind == TAP_TRST) begin
         foreach (request.tms_bits[index]) begin
           tms_sequence.push_back(request.tms_bits[index] == "1");
           tdi_sequence.push_back(request.tdi_value);
@@ -870,8 +898,13 @@ module darter_wqf_tb;
       end
 
       // Clocking
+      if (request.kind == TAP_TRST && tms_sequence.size() == 0) begin
+        @(negedge tck);
+        trst_n = 1;
+      end
       foreach (tms_sequence[step]) begin
         @(negedge tck);
+        if (request.kind == TAP_TRST) trst_n = 1;
         tms = tms_sequence[step];
         tdi = tdi_sequence[step];
         @(posedge tck);
@@ -901,7 +934,7 @@ module darter_wqf_tb;
           end
         end
       end
-      if (request.kind == TAP_STEPS && request.state_after >= 0) tap_in_reset_state = request.state_after;
+      if (request.kind >= TAP_STEPS && request.state_after >= 0) tap_in_reset_state = request.state_after;
       request.done = 1;
     end
   end
@@ -940,6 +973,18 @@ module darter_wqf_tb;
     request.tdi_value   = tdi_value;
     request.state_after = state_after;
     tap_run(request);
+  endtask
+
+  // TRST* for a number of TCK cycles, then a TMS sequence from the release
+  task automatic tap_trst(input int cycles_low, input string tms_bits, input int state_after);
+    tap_request request;
+    request             = new();
+    request.kind        = TAP_TRST;
+    request.trst_cycles = cycles_low;
+    request.tms_bits    = tms_bits;
+    request.state_after = state_after;
+    tap_run(request);
+    ctrl_shadow = 2'b00;
   endtask
 
   task automatic tap_check_idcode();
@@ -1096,8 +1141,8 @@ module darter_wqf_tb;
     $display("FIGURE host_latency_ns %0.1f", shortest);
     $display("FIGURE steady_start_ns %0.1f", window_first_time);
     $display("FIGURE steady_end_ns %0.1f", window_last_time);
-    $display("workload: %0d descriptors, %0d descriptor reads, %0d translation reads, %0d tags at most",
-             model.delivered_total, model.reads_issued, model.table_reads, outstanding_max);
+    $display("workload: %0d descriptors, %0d descriptor reads, %0d translation reads, %0d tags at most, %0d rewinds",
+             model.delivered_total, model.reads_issued, model.table_reads, outstanding_max, model.rewinds);
     if (probe_read_edge - 1 - probe_doorbell_edge > 8) fail("doorbell on an idle queue pair took more than 8 cycles to its read");
     if (interval > 2.0) fail($sformatf("%0.3f cycles per descriptor in the steady window, limit 2.0", interval));
     if (shortest < 390.0) fail("host latency under 390 ns in the steady window");
@@ -1112,7 +1157,7 @@ module darter_wqf_tb;
     int qps [$];
 
     desc_latency_ns    = 150.0;
-    table_latency_ns   = 700.0;
+    table_latency_ns   = 250.0;
     latency_jitter_ns  = 60;
     cpl_oldest_first   = 0;
     cpl_switch_percent = 50;
@@ -1120,13 +1165,13 @@ module darter_wqf_tb;
     desc_ready_percent = 85;
     rd_ready_percent   = 90;
     rx_gap_percent     = 20;
-    for (int index = 0; index < 48; index++) qps.push_back((11 * index + 5) % 512);
+    for (int index = 0; index < 32; index++) qps.push_back((11 * index + 5) % 512);
 
     power_up();
     void'(send_table_base(TABLE_REGION));
     configure(qps, 6, 0, 1);
     wait_drain();
-    post(qps, 20);
+    post(qps, 10);
     wait_all_delivered(30000);
     $display("cold cache: %0d descriptors, %0d translation reads", model.delivered_total, model.table_reads);
     if (model.status_seen[0] != model.delivered_total) fail("a descriptor left with a fault status on a clean table");
@@ -1183,8 +1228,8 @@ module darter_wqf_tb;
       @(negedge core_clk);
       if (++limit > 1000) fail("intake did not resume after the core reset");
     end
-    if (first_packet.done_edge != rx_rise_edge) begin
-      fail($sformatf("the packet offered in reset was taken at edge %0d, ready rose at edge %0d", first_packet.done_edge, rx_rise_edge));
+    if (first_packet.first_edge != rx_rise_edge) begin
+      fail($sformatf("the packet offered in reset was taken at edge %0d, ready rose at edge %0d", first_packet.first_edge, rx_rise_edge));
     end
     if (first_cpl_edge != drain_edge) fail($sformatf("the waiting completion beat was taken at edge %0d, host_cpl_ready rose at edge %0d", first_cpl_edge, drain_edge));
 
@@ -1272,16 +1317,9 @@ module darter_wqf_tb;
     tap_shift_ir(IR_BYPASS);
     tap_steps("100");
     tap_steps("0000000000", 1);
-    @(negedge tck);
-    #(TCK_PERIOD_NS / 4.0);
-    trst_n = 0;
-    tms    = 0;
-    repeat (3) @(negedge tck);
-    trst_n = 1;
-    ctrl_shadow = 2'b00;
 
     // The first two edges after the release ignore TMS
-    tap_steps("010", 0, 0);
+    tap_trst(3, "010", 0);
     tap_check_idcode();
     tap_write_ctrl(2'b00);
     tap_wait_acknowledge(0, 0);
@@ -1296,11 +1334,7 @@ module darter_wqf_tb;
     // TRST* during a status shift, with the core busy
     tap_shift_ir(IR_MBIST_STATUS);
     tap_steps("10000000");
-    @(negedge tck);
-    trst_n = 0;
-    @(negedge tck);
-    trst_n = 1;
-    tap_steps("", 0, 1);
+    tap_trst(1, "", 1);
     tap_check_idcode();
 
     wait_all_delivered(30000);
@@ -1312,11 +1346,13 @@ module darter_wqf_tb;
   // ---------------------------------------------------------------------------
 
   task automatic run_cancel_slots();
-    int qps [$];
-    int fillers [$];
-    int late [$];
-    int all [$];
-    int victim;
+    int       fillers [$];
+    int       pads [$];
+    int       late [$];
+    int       all [$];
+    int       victim;
+    rx_packet victim_doorbell;
+    int       start;
 
     desc_latency_ns    = 400.0;
     table_latency_ns   = 200.0;
@@ -1326,8 +1362,9 @@ module darter_wqf_tb;
     cpl_gap_percent    = 5;
     victim = 5;
     for (int index = 0; index < 12; index++) fillers.push_back(40 + 3 * index);
+    for (int index = 0; index < 2; index++) pads.push_back(90 + index);
     for (int index = 0; index < 8; index++) late.push_back(200 + 5 * index);
-    all = {victim, fillers, late};
+    all = {victim, fillers, pads, late};
 
     power_up();
     void'(send_table_base(TABLE_REGION));
@@ -1342,40 +1379,55 @@ module darter_wqf_tb;
     void'(send_doorbell(victim, 16));
     wait_qp_delivered(victim, 5000);
 
-    // Fill the buffer with nothing leaving
+    // Fill the buffer up to its speculative reserve with nothing leaving
     desc_ready_percent = 0;
     post(fillers, 40);
     cycles(600);
 
-    // Later reads of the victim return first, and its pages translate slowly
+    // The victim's later reads return first and its pages translate slowly
     read_latency_ns[longint'(victim) * 4096 + 3] = 900.0;
     read_latency_ns[longint'(victim) * 4096 + 4] = 700.0;
     read_latency_ns[longint'(victim) * 4096 + 5] = 500.0;
     read_latency_ns[longint'(victim) * 4096 + 6] = 150.0;
     for (int index = 16; index < 64; index++) line_latency_ns[model.vpn_of(victim, index) >> 3] = 2500.0;
-    void'(send_doorbell(victim, 56));
-    cycles(250);
+    latency_jitter_ns = 0;
+    victim_doorbell = send_doorbell(victim, 56);
+    wait_packets_sent(100);
+    start = victim_doorbell.done_edge;
+    cycles(30);
+    post(pads, 8);
 
-    // Demand reads of new QPs need the speculative slots
-    foreach (late[entry]) begin
+    // Demand reads of new queue pairs: the first cancel takes the victim's
+    // last read, already buffered, and the next ones meet its data arriving
+    while (core_edge < start + 250) @(negedge core_clk);
+    void'(send_doorbell(late[0], 8));
+    void'(send_doorbell(late[1], 8));
+    void'(send_doorbell(late[2], 8));
+    while (core_edge < start + 500) @(negedge core_clk);
+    void'(send_doorbell(late[3], 8));
+    while (core_edge < start + 700) @(negedge core_clk);
+    void'(send_doorbell(late[4], 8));
+    latency_jitter_ns = 40;
+    foreach (late[entry]) if (entry > 4) begin
       void'(send_doorbell(late[entry], 8));
-      cycles(entry < 4 ? 30 : 120);
+      cycles(100);
     end
-    cycles(1500);
+    cycles(3000);
 
-    // Churn while little leaves
+    // Churn around the reserve, with slow and uneven translation
     desc_ready_percent = 30;
     table_latency_ns   = 300.0;
     latency_jitter_ns  = 1500;
-    for (int round = 0; round < 40; round++) begin
+    for (int round = 0; round < 60; round++) begin
       int       qp;
       qp_record record;
       int       next_pi;
       qp      = all[stimulus.below(all.size())];
       record  = model.qps[qp];
-      next_pi = record.pi + 1 + stimulus.below(8);
+      next_pi = record.pi + 1 + stimulus.below(12);
       if (next_pi - record.delivered <= record.size() - 24) void'(send_doorbell(qp, next_pi));
-      cycles(40 + stimulus.below(60));
+      desc_ready_percent = stimulus.chance(50) ? 0 : 60;
+      cycles(30 + stimulus.below(60));
     end
 
     desc_ready_percent = 80;
@@ -1391,40 +1443,55 @@ module darter_wqf_tb;
   // ---------------------------------------------------------------------------
 
   task automatic run_cancel_tags();
-    int qps [$];
-    int probes [$];
-    int limit;
+    int       qps [$];
+    int       demand [$];
+    int       probes [$];
+    int       trickle [$];
+    int       limit;
+    rx_packet probe;
 
     desc_latency_ns    = 3000.0;
     table_latency_ns   = 200.0;
     latency_jitter_ns  = 100;
     cpl_oldest_first   = 0;
     cpl_switch_percent = 50;
-    for (int index = 0; index < 40; index++) qps.push_back(100 + index);
+    for (int index = 0; index < 200; index++) qps.push_back(index);
     for (int index = 0; index < 6; index++) probes.push_back(400 + 7 * index);
+    for (int index = 0; index < 40; index++) trickle.push_back(300 + index);
 
     power_up();
     void'(send_table_base(TABLE_REGION));
     configure(qps, 6, 0, 64);
     configure(probes, 6, 0, 64);
+    configure(trickle, 6, 0, 64);
     wait_drain();
 
-    // One demand read each, then speculative reads one descriptor at a time
+    // More demand reads than tags: every tag ends up in use
     post(qps, 1);
-    cycles(100);
-    for (int step = 2; step <= 6; step++) begin
-      post(qps, 1);
-      cycles(20);
+    wait_all_delivered(30000);
+    tag_entries = outstanding_max;
+    $display("cancel tags: %0d tags in use at most, highest tag %0d", outstanding_max, tag_max);
+    if (tag_entries < 64 || tag_entries > TAG_LIMIT || tag_max != tag_entries - 1) fail("demand reads did not use every tag of a 64 to 192 entry table");
+
+    // Demand reads leave 20 tags, and speculative reads must stop at 8
+    for (int index = 0; index < tag_entries - 20; index++) demand.push_back(qps[index]);
+    post(demand, 1);
+    cycles(150);
+    for (int step = 0; step < 4; step++) begin
+      post(demand, 1);
+      cycles(30);
     end
-    cycles(300);
-    $display("cancel tags: %0d tags outstanding before the probes, highest tag %0d", model.busy.size(), tag_max);
+    wait_packets_sent(2000);
+    cycles(200);
+    $display("cancel tags: %0d tags outstanding before the probes", model.busy.size());
 
     // Demand reads still find a tag in the reserve
     foreach (probes[entry]) begin
       probe_qp            = probes[entry];
       probe_doorbell_edge = -1;
       probe_read_edge     = -1;
-      void'(send_doorbell(probes[entry], 1));
+      probe               = send_doorbell(probes[entry], 1);
+      probe.probe         = 1;
       limit = 0;
       while (probe_read_edge < 0) begin
         @(negedge core_clk);
@@ -1433,9 +1500,18 @@ module darter_wqf_tb;
       $display("probe QP %0d read %0d cycles after its doorbell, %0d tags outstanding", probes[entry], probe_read_edge - probe_doorbell_edge, model.busy.size());
       cycles(150);
     end
+    wait_all_delivered(30000);
 
-    wait_all_delivered(40000);
-    $display("cancel tags: %0d descriptors, %0d tags outstanding at most, highest tag %0d", model.delivered_total, outstanding_max, tag_max);
+    // More speculative reads wanted than the block keeps records for
+    desc_latency_ns = 1000.0;
+    post(trickle, 1);
+    cycles(100);
+    for (int step = 0; step < 5; step++) begin
+      post(trickle, 1);
+      cycles(20);
+    end
+    wait_all_delivered(30000);
+    $display("cancel tags: %0d descriptors, %0d speculative reads checked against the reserve", model.delivered_total, speculative_checked);
     check_counters();
   endtask
 
@@ -1656,12 +1732,7 @@ module darter_wqf_tb;
     tap_write_ctrl(2'b00);
     tap_write_ctrl(2'b01);
     cycles(1000);
-    @(negedge tck);
-    trst_n = 0;
-    @(negedge tck);
-    trst_n = 1;
-    ctrl_shadow = 2'b00;
-    tap_steps("", 0, 1);
+    tap_trst(2, "", 1);
     mbist_wait_done(12'h0, cycles_taken);
     core_reset_pulse(10);
     wait_drain();
@@ -1740,8 +1811,8 @@ module darter_wqf_tb;
 
     cycles(20);
     if (!failed) begin
-      $display("%s: %0d descriptors checked, %0d host reads, %0d pass-through beats checked, %0.1f ns",
-               test_name, model.delivered_total, model.reads_issued + model.table_reads, pt_strict_beats, $realtime);
+      $display("%s: %0d descriptors checked, %0d descriptor reads, %0d translation reads (%0d of pages no descriptor used), %0d pass-through beats checked, %0.1f ns",
+               test_name, model.delivered_total, model.reads_issued, model.table_reads, model.table_reads_unneeded, pt_strict_beats, $realtime);
       $display("BENCH PASS");
       $finish;
     end

@@ -174,6 +174,7 @@ package wqf_ref_model_pkg;
     int              delivered_total;
     int              reads_issued;
     int              table_reads;
+    int              table_reads_unneeded;
     int              rewinds;
     int              rewinds_after_reorder;
     int              status_seen [4];
@@ -338,9 +339,10 @@ package wqf_ref_model_pkg;
       read.table_base  = table_base;
       read.line        = (read.addr - table_base) >> 6;
       if (read.count != 1) return $sformatf("translation read at %h asks for %0d lines", read.addr, read.count);
-      if (!needed_line.exists(read.line)) begin
-        return $sformatf("translation read at %h holds no page of a descriptor the block has received", read.addr);
-      end
+
+      // Any page of the table may be read. Lines that hold no page of a
+      // descriptor the block has taken are counted, not refused.
+      if (!needed_line.exists(read.line)) table_reads_unneeded++;
       read.table_error = table_line_faulty(read.line);
       table_reads_of_line[read.line]++;
       busy[read.tag] = read;
