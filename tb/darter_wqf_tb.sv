@@ -1363,7 +1363,7 @@ module darter_wqf_tb;
     victim = 5;
     for (int index = 0; index < 12; index++) fillers.push_back(40 + 3 * index);
     for (int index = 0; index < 2; index++) pads.push_back(90 + index);
-    for (int index = 0; index < 8; index++) late.push_back(200 + 5 * index);
+    for (int index = 0; index < 16; index++) late.push_back(200 + 5 * index);
     all = {victim, fillers, pads, late};
 
     power_up();

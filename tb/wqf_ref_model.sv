@@ -151,6 +151,7 @@ package wqf_ref_model_pkg;
     longint unsigned seed;
     qp_record        qps [QPS];
     longint unsigned table_base;
+    int              table_epoch;
     int              next_serial;
 
     // Translation faults that the tests plant
@@ -200,6 +201,7 @@ package wqf_ref_model_pkg;
       busy.delete();
       for (int qp = 0; qp < QPS; qp++) qps[qp].clear();
       table_base = 0;
+      table_epoch++;
       needed_line.delete();
       table_reads_of_line.delete();
       dropped       = 0;
@@ -243,8 +245,10 @@ package wqf_ref_model_pkg;
     // Host table
     // -------------------------------------------------------------------------
 
+    // The host rewrites its table at every core reset, so that a cache entry
+    // that survived the sweep would translate wrongly.
     function longint unsigned frame_of(longint unsigned vpn);
-      return mix64(seed ^ vpn ^ 64'h7777_0000) & ((64'd1 << 35) - 1);
+      return mix64(seed ^ vpn ^ (longint'(table_epoch) << 40) ^ 64'h7777_0000) & ((64'd1 << 35) - 1);
     endfunction
 
     // Bits outside valid and frame carry noise, which the block must ignore
