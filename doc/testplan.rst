@@ -60,9 +60,9 @@ Run                   What it does and checks                                   
                       base is 0 and old QPs are disabled after the reset.
 ``mac_reset``         Three ``mac_rst_n`` pulses in mid-stream with isolated beats, the beat   10.2, DR-10
                       on the third edge after the release must pass, the core runs on.
-``tap_reset``         Register lengths, BYPASS codes, TRST* in mid-shift with TMS ignored on   9.1, 10.3
-                      the first two edges, five TMS-high clocks in mid-shift, IDCODE after
-                      each, MBIST_CTRL cleared, the core runs on.
+``tap_reset``         Register lengths, BYPASS codes, shifts through Pause, TRST* in mid-shift 9.1, 10.3
+                      with TMS ignored on the first two edges, five TMS-high clocks in
+                      mid-shift, IDCODE after each, MBIST_CTRL cleared, the core runs on.
 ``cancel_slots``      A QP with a window of 32 whose later reads return first, slow            4.2, 11, DR-3,
                       translation of its pages, demand reads that run the buffer dry, then     DR-4, DR-12
                       churn around the slot reserve. At least one cancel, order and content
@@ -70,10 +70,12 @@ Run                   What it does and checks                                   
 ``cancel_tags``       Demand reads beyond the tag table find its size. Speculative reads must  4.2, 4.4
                       keep 8 tags free, and demand reads of new QPs must issue within 100
                       cycles. Then more speculative reads than the block keeps records for.
-``errors``            Statuses 1, 2 (invalid entry, twice on one page, and VA above 48 bits)   3, 5, 6.2, 9.3
-                      and 3, unknown tags, bad opcodes and lengths, rejected QP_CONFIG,
-                      ring overrun and wrap, disabled QPs, repeated doorbells, a new table
-                      base. Every counter exact, the snapshot held while acknowledged.
+``errors``            Statuses 1, 2 (invalid entry, twice on one page, and VA above 48 bits)   3, 5, 6.2, 9.3,
+                      and 3, unknown tags, bad opcodes and lengths, rejected QP_CONFIG,        11
+                      ring overrun and wrap, a read cut at the ring end, disabled QPs,
+                      repeated doorbells, a new table base. Every counter exact, the
+                      snapshot held while acknowledged. Then two faults on one page in one
+                      read, and cache entries evicted while their descriptors wait.
 ``mbist``             A start bit set in reset starts nothing, a start during traffic holds    9.2, 10.3, DR-7
                       the host ports, fail bits 0 and stable, at least 5,120 cycles, a
                       start bit held through a core reset starts nothing, traffic again,

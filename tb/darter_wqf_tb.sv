@@ -810,6 +810,9 @@ module darter_wqf_tb;
   localparam int TAP_STEPS = 2;
   localparam int TAP_TRST  = 3;
 
+  // Exit1 to Pause, stay, Exit2, back to Shift
+  localparam bit  PAUSE_PATH [4] = '{0, 0, 1, 0};
+
   class tap_request;
     int          kind;
     logic [3:0]  code;
@@ -821,6 +824,7 @@ module darter_wqf_tb;
     bit          tdi_value;
     int          state_after;
     int          trst_cycles;
+    int          pause_at = -1;
     logic [63:0] captured;
     bit          done;
   endclass
@@ -834,7 +838,7 @@ module darter_wqf_tb;
     bit         tms_sequence [$];
     bit         tdi_sequence [$];
     bit         tdo_sequence [$];
-    int         shift_first;
+    int         bit_step [$];
     int         update_step;
     int         total;
 
@@ -845,7 +849,6 @@ module darter_wqf_tb;
       tdi_sequence.delete();
       tdo_sequence.delete();
       update_step = -1;
-      shift_first = 0;
       total       = request.kind == TAP_IR ? 4 : request.length + request.extra;
 
       // TRST* falls a quarter period after a falling edge and rises on a
@@ -881,14 +884,22 @@ module darter_wqf_tb;
         tms_sequence.push_back(0);
         tms_sequence.push_back(0);
         while (tdi_sequence.size() < tms_sequence.size()) tdi_sequence.push_back(0);
-        shift_first = tms_sequence.size();
 
         // The extra bits go in first, so they come out behind the captured
-        // value and show the register length.
+        // value and show the register length. A pause leaves the shift
+        // through Exit1, Pause and Exit2 and comes back to it.
+        bit_step.delete();
         for (int bit_index = 0; bit_index < total; bit_index++) begin
-          tms_sequence.push_back(bit_index == total - 1);
+          bit_step.push_back(tms_sequence.size());
+          tms_sequence.push_back(bit_index == total - 1 || bit_index == request.pause_at);
           if (request.kind == TAP_IR) tdi_sequence.push_back(request.code[bit_index]);
           else tdi_sequence.push_back(bit_index < request.extra ? noise.next() & 1 : request.value[bit_index - request.extra]);
+          if (bit_index == request.pause_at && bit_index != total - 1) begin
+            foreach (PAUSE_PATH[index]) begin
+              tms_sequence.push_back(PAUSE_PATH[index]);
+              tdi_sequence.push_back(noise.next() & 1);
+            end
+          end
         end
         update_step = tms_sequence.size();
         tms_sequence.push_back(1);
@@ -919,17 +930,17 @@ module darter_wqf_tb;
       // Checks on what came out
       if (request.kind == TAP_IR) begin
         for (int bit_index = 0; bit_index < 4; bit_index++) begin
-          if (tdo_sequence[shift_first + bit_index] !== (bit_index == 0)) begin
-            fail($sformatf("tdo bit %0d of the instruction capture is %b", bit_index, tdo_sequence[shift_first + bit_index]));
+          if (tdo_sequence[bit_step[bit_index]] !== (bit_index == 0)) begin
+            fail($sformatf("tdo bit %0d of the instruction capture is %b", bit_index, tdo_sequence[bit_step[bit_index]]));
           end
         end
       end else if (request.kind == TAP_DR) begin
         request.captured = 0;
         for (int bit_index = 0; bit_index < total; bit_index++) begin
-          if ($isunknown(tdo_sequence[shift_first + bit_index])) fail("tdo is unknown during a shift");
+          if ($isunknown(tdo_sequence[bit_step[bit_index]])) fail("tdo is unknown during a shift");
           if (bit_index < request.length) begin
-            request.captured[bit_index] = tdo_sequence[shift_first + bit_index];
-          end else if (tdo_sequence[shift_first + bit_index] !== tdi_sequence[shift_first + bit_index - request.length]) begin
+            request.captured[bit_index] = tdo_sequence[bit_step[bit_index]];
+          end else if (tdo_sequence[bit_step[bit_index]] !== tdi_sequence[bit_step[bit_index - request.length]]) begin
             fail($sformatf("data register of %0d bits is not %0d bits long", request.length, request.length));
           end
         end
@@ -944,15 +955,17 @@ module darter_wqf_tb;
     while (!request.done) @(posedge tck);
   endtask
 
-  task automatic tap_shift_ir(input logic [3:0] code);
+  task automatic tap_shift_ir(input logic [3:0] code, input int pause_at = -1);
     tap_request request;
-    request      = new();
-    request.kind = TAP_IR;
-    request.code = code;
+    request          = new();
+    request.kind     = TAP_IR;
+    request.code     = code;
+    request.pause_at = pause_at;
     tap_run(request);
   endtask
 
-  task automatic tap_shift_dr(input int length, input logic [63:0] value, input int extra, output logic [63:0] captured, input bit note_update = 0);
+  task automatic tap_shift_dr(input int length, input logic [63:0] value, input int extra, output logic [63:0] captured,
+                              input bit note_update = 0, input int pause_at = -1);
     tap_request request;
     request             = new();
     request.kind        = TAP_DR;
@@ -960,6 +973,7 @@ module darter_wqf_tb;
     request.value       = value;
     request.extra       = extra;
     request.note_update = note_update;
+    request.pause_at    = pause_at;
     tap_run(request);
     captured = request.captured;
   endtask
@@ -1292,7 +1306,8 @@ module darter_wqf_tb;
   // ---------------------------------------------------------------------------
 
   task automatic run_tap_reset();
-    int qps [$];
+    int          qps [$];
+    logic [63:0] captured;
 
     desc_latency_ns = 250.0;
     for (int index = 0; index < 8; index++) qps.push_back(40 * index + 7);
@@ -1308,8 +1323,9 @@ module darter_wqf_tb;
     tap_check_bypass(IR_BYPASS);
     tap_check_bypass(4'b0000);
     tap_check_bypass(4'b0110);
-    tap_shift_ir(IR_IDCODE);
-    tap_check_idcode();
+    tap_shift_ir(IR_IDCODE, 1);
+    tap_shift_dr(32, 64'(noise.next()), 8, captured, 0, 13);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE reads %h after a pause in the shift", captured[31:0]));
     tap_write_ctrl(2'b10);
     tap_write_ctrl(2'b10);
 
@@ -1527,7 +1543,7 @@ module darter_wqf_tb;
 
     desc_latency_ns  = 120.0;
     table_latency_ns = 120.0;
-    for (int qp = 10; qp < 18; qp++) qps.push_back(qp);
+    for (int qp = 10; qp < 30; qp++) if (qp != 18 && qp != 20) qps.push_back(qp);
 
     power_up();
     void'(send_table_base(TABLE_REGION));
@@ -1614,6 +1630,13 @@ module darter_wqf_tb;
     void'(send_doorbell(10, 32));
     wait_qp_delivered(10, 3000);
 
+    // A read that stops at the ring end
+    void'(send_doorbell(10, 44));
+    wait_qp_delivered(10, 3000);
+    cycles(50);
+    void'(send_doorbell(10, 52));
+    wait_qp_delivered(10, 3000);
+
     // Disabled queue pairs
     void'(send_doorbell(30, 1));
     void'(send_config(18, 6, 1, ring_base(18, 0)));
@@ -1649,6 +1672,32 @@ module darter_wqf_tb;
     if (second_read !== first_read) fail("counter snapshot changed while the acknowledge was high");
     tap_write_ctrl(2'b00);
     check_counters(0);
+
+    // Two descriptors of one faulty page in one read each get the fault
+    page = VPN_BASE + 64'h7_2000;
+    model.invalid_vpn[page]     = 1;
+    model.table_error_vpn[page + 64'h1000] = 1;
+    model.va_override[model.key(19, 0)] = (page << 12) | 64'h010;
+    model.va_override[model.key(19, 1)] = (page << 12) | 64'h020;
+    model.va_override[model.key(19, 2)] = ((page + 64'h1000) << 12) | 64'h030;
+    model.va_override[model.key(19, 3)] = ((page + 64'h1000) << 12) | 64'h040;
+    void'(send_doorbell(19, 4));
+    wait_qp_delivered(19, 3000);
+
+    // Entries evicted while their descriptors wait at the output
+    page = VPN_BASE + 64'h7_4000;
+    desc_ready_percent = 0;
+    model.va_override[model.key(21, 0)] = (page << 12) | 64'h050;
+    void'(send_doorbell(21, 1));
+    cycles(600);
+    for (int qp = 22; qp < 30; qp++) begin
+      model.va_override[model.key(qp, 0)] = ((page + 64'd256 * longint'(qp - 21)) << 12) | 64'h060;
+      void'(send_doorbell(qp, 1));
+    end
+    cycles(1500);
+    desc_ready_percent = 100;
+    wait_all_delivered(5000);
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
