@@ -72,7 +72,8 @@ Run                   What it does and checks                                   
                       cycles. Then more speculative reads than the block keeps records for.
 ``errors``            Statuses 1, 2 (invalid entry, twice on one page, and VA above 48 bits)   3, 5, 6.2, 9.3,
                       and 3, unknown tags, bad opcodes and lengths, rejected QP_CONFIG,        11
-                      ring overrun and wrap, a read cut at the ring end, disabled QPs,
+                      ring overrun idle and with the ring fully fetched, ring wrap, a read
+                      cut at the ring end, disabled QPs,
                       repeated doorbells, a new table base. Every counter exact, the
                       snapshot held while acknowledged. Then two faults on one page in one
                       read, and cache entries evicted while their descriptors wait.

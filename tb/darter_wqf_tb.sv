@@ -1637,6 +1637,18 @@ module darter_wqf_tb;
     void'(send_doorbell(10, 52));
     wait_qp_delivered(10, 3000);
 
+    // Overrun by one while the whole ring is fetched and none delivered
+    cycles(50);
+    desc_ready_percent = 0;
+    void'(send_doorbell(10, 68));
+    while (model.qps[10].read_end < 68 || !model.all_read_data_arrived(10)) @(negedge core_clk);
+    cycles(20);
+    void'(send_doorbell(10, 69));
+    wait_packets_sent(100);
+    cycles(50);
+    desc_ready_percent = 100;
+    wait_qp_delivered(10, 3000);
+
     // Disabled queue pairs
     void'(send_doorbell(30, 1));
     void'(send_config(18, 6, 1, ring_base(18, 0)));

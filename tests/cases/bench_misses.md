@@ -14,3 +14,10 @@ Runs of `make -f tb/bench.mk bench` that fail on the RTL, with the rule of the D
 - Run: `+test=cancel_tags`, stops at 20,995 ns on the RTL assertion `!(push && stack_full)` of `wqf_tag_table`.
 - Case: after the tag phases, 40 idle QPs each post one descriptor, then five more one at a time 20 cycles apart, with 1,000 ns host latency. Each QP's second and later reads are speculative, so more than 32 speculative reads are wanted at once.
 - Rule: section 4.2 allows the block to hold speculative reads back but not to lose track of one. The plan limits the speculative stack to 32 records, so a speculative read must wait while the stack is full. Built with `--no-assert`, the same run passes every port check, so the fault shows only through the assertion.
+
+## errors: doorbell overrun accepted while the ring is fetched
+
+- Run: `+test=errors`, fails at 8,242.5 ns with "QP 10 index 52 delivered before its read data arrived".
+- Case: QP 10 has a ring of 16 and DI 52, written back long before. With `desc_ready` at 0, a doorbell posts PI 68 and the block fetches indices 52 to 67. A doorbell with PI 69 follows at 8,190.5 ns, so PI - DI is 17.
+- Seen: the doorbell is not rejected. At 8,198.5 ns the block reads one line at ring position 4 (index 68), the line of index 52, which has not left yet. The bench takes that read as a second read of index 52, and the descriptor that leaves at 8,242.5 ns does not carry its data.
+- Rule: section 3.2, a doorbell is rejected and counted when (PI - DI) mod 65,536 exceeds the ring size. Here no delivery is pending, so DI is exact and PI 69 must be refused.
