@@ -184,7 +184,7 @@ Bits           Field
 575:548        0
 ============== ======================================================================
 
-Descriptors of one QP leave in index order, with no gap and no repeat, whatever the order of their completions and translations. The order across QPs is free. The block serves the QPs whose next descriptor is ready in round-robin order over buffer slots, so a QP with a ready descriptor waits for at most 255 others. At most one descriptor leaves every two cycles.
+Descriptors of one QP leave in index order, with no gap and no repeat, whatever the order of their completions and translations. The order across QPs is free. The block serves the QPs whose next descriptor is ready in round-robin order over buffer slots, so a QP with a ready descriptor waits for at most 255 others. The prefetch buffer gives one row every two cycles, so descriptors leave at most one every two cycles on average. After ``desc_ready`` has been low, the output register and its skid can release up to four back to back.
 
 8 Pass-through
 ==============

@@ -1,0 +1,38 @@
+# ---------------------------------------------------------------------------
+# Makefile   Build, test and sign-off targets of darter_wqf
+# ---------------------------------------------------------------------------
+
+SHELL  := /bin/bash
+CONFIG := signoff/darter_wqf.toml
+
+.PHONY: all ci check signoff signoff-lock signoff-bench signoff-early
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Fragments
+# ---------------------------------------------------------------------------
+
+include flow/flow.mk
+include tb/bench.mk
+include model/model.mk
+include tests/unit/unit.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+signoff-lock:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function
+
+signoff-early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB)
+
+signoff: place
+	signoff run $(CONFIG)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+ci: signoff-lock place signoff-early check-floorplan
