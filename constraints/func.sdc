@@ -98,18 +98,21 @@ set_output_delay {*}$tck_edge -min 0    [get_ports tdo]
 # Resets
 # ---------------------------------------------------------------------------
 
-# Each reset is asynchronous and enters a two-flop synchronizer (trst_n also
-# clears the TAP at once). The zero input delay only gives the path a start.
-# Bound its wire to about one fast clock period and drop hold, which has no
-# meaning for an asynchronous input.
+# Each reset is asynchronous and enters a two-flop synchronizer. The zero
+# input delay only gives its path a start. Its wire is bounded to about one
+# period of the fast clocks, and hold is dropped, which has no meaning for an
+# asynchronous input.
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# mac_rst_n is bounded the same way, to one mac_clk period.
 set_input_delay {*}$mac_edge 0 [get_ports mac_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports mac_rst_n]
 set_false_path -hold -from [get_ports mac_rst_n]
 
+# trst_n also clears the TAP at once. It gets the same 1 ns bound, far
+# inside the tck period, to keep the wire short.
 set_input_delay {*}$tck_edge 0 [get_ports trst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]

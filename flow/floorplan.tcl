@@ -253,10 +253,17 @@ spread_pins [lrange $pt_in 0 288] west 2.0 [expr {$middle - 2.0}] $west
 spread_pins {mac_clk mac_rst_n} west [expr {$middle - 1.0}] [expr {$middle + 1.0}] {M4}
 spread_pins [lrange $pt_in 289 end] west [expr {$middle + 2.0}] [expr {$height - 2.0}] $west
 
-# East: TAP and scan at the south end, pass-through output above them
-spread_pins {tck trst_n tms tdi tdo} east 2.0 6.0 $west
-spread_pins [concat scan_en scan_mode [bus scan_in 16] [bus scan_out 16]] east 6.0 20.0 $west
-spread_pins [concat pt_out_valid [bus pt_out_data 576]] east 24.0 [expr {$height - 2.0}] $west
+# East: TAP at the south end, pass-through output above it on M6. Each
+# chain's scan pins stand on M4 at the height of its strip, since the chains
+# are stitched in 16 horizontal strips of equal flop count.
+spread_pins {tck trst_n tms tdi tdo} east 2.0 6.0 {M4}
+spread_pins {scan_en scan_mode} east 6.0 8.0 {M4}
+spread_pins [concat pt_out_valid [bus pt_out_data 576]] east 24.0 [expr {$height - 2.0}] {M6}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set middle [expr {($chain + 0.5) * $height / 16}]
+  spread_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] east \
+    [expr {$middle - 0.5}] [expr {$middle + 0.5}] {M4}
+}
 
 # ---------------------------------------------------------------------------
 # Taps

@@ -71,13 +71,19 @@ $(BUILD_DIR)/2_3_scan.odb: $(BUILD_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan_swap.tcl
 # ---------------------------------------------------------------------------
 
 .PHONY: place
-place: $(PLACED_ODB)
+place: $(PLACED_ODB) $(BUILD_DIR)/timing_func.txt $(BUILD_DIR)/timing_shift.txt $(BUILD_DIR)/timing_bist.txt
 
 $(BUILD_DIR)/3_1_place.odb: $(BUILD_DIR)/2_3_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(SDC_FILES)
 	$(call stage,place,3_1_place)
 
 $(PLACED_ODB): $(BUILD_DIR)/3_1_place.odb $(FLOW_DIR)/repair.tcl $(SDC_FILES)
 	$(call stage,repair,3_2_placed)
+
+# Placed timing of each mode, two threads each so that all three run at once
+$(BUILD_DIR)/timing_%.txt: $(PLACED_ODB) $(FLOW_DIR)/report_timing.tcl
+	cd $(PROJECT_DIR) && MODE=$* openroad -exit -no_init -threads 2 $(FLOW_DIR)/report_timing.tcl \
+	  > $(BUILD_DIR)/logs/report_$*.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/report_$*.log; exit 1; }
+	cat $@
 
 # ---------------------------------------------------------------------------
 # Checks

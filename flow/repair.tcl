@@ -37,8 +37,20 @@ repair_timing -setup -repair_tns 100
 
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# Threshold-voltage mix, against the 25% SLVT limit
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr counts $vt
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "CELLS %d, LVT %d, RVT %d, SLVT %d (%.1f%%)" $total \
+  [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
 
 write_db $build/3_2_placed.odb

@@ -26,7 +26,7 @@ foreach clock {core_clk mac_clk tck} {
   set worst [find_timing_paths -path_group $clock -group_path_count 1 -sort_by_slack]
   set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
   set failing [find_timing_paths -path_group $clock -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    -endpoint_path_count 1 -slack_max -0.001 -sort_by_slack]
   set tns 0.0
   set units [dict create]
   foreach path $failing {

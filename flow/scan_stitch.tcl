@@ -92,8 +92,9 @@ set height [expr {[$core dy] / double($dbu)}]
 set passes [expr {max(2, 2 * round(sqrt($flop_count * $height / (768.0 * $width)) / 2))}]
 
 # The snake leaves zigzags where a pass holds uneven columns. Reversing any
-# stretch of up to 60 flops that shortens the chain removes most of them. A
-# change of clock tree counts as 30 um, the cost of its lockup latch.
+# stretch of up to 400 flops, half a chain, that shortens it removes most of
+# them and lets neighbouring passes trade flops. A change of clock tree
+# counts as 30 um, the cost of its lockup latch.
 proc link {a b} {
   lassign $a name_a input_a output_a tree_a falling_a xa ya
   lassign $b name_b input_b output_b tree_b falling_b xb yb
@@ -102,13 +103,13 @@ proc link {a b} {
 
 proc shorten {order} {
   set count [llength $order]
-  for {set round 0} {$round < 8} {incr round} {
+  for {set round 0} {$round < 4} {incr round} {
     set improved 0
     for {set i 0} {$i < $count - 2} {incr i} {
       set a [lindex $order $i]
       set b [lindex $order [expr {$i + 1}]]
       set ab [link $a $b]
-      set last [expr {min($count - 1, $i + 60)}]
+      set last [expr {min($count - 1, $i + 400)}]
       for {set j [expr {$i + 2}]} {$j < $last} {incr j} {
         set c [lindex $order $j]
         set d [lindex $order [expr {$j + 1}]]

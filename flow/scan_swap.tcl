@@ -117,6 +117,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+global_connect
+
 dict for {master count} $swapped {
   puts "SWAP $master $count"
 }
