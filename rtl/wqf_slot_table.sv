@@ -504,6 +504,14 @@ module wqf_slot_table
       assert (!(fetch_valid && engine_active));
       assert (!(fetch_valid && (5'(fetch_count) > queue_fill)));
       assert (!(cancel_done && (fetch_valid || engine_active)));
+      assert (!(write_valid && (slot_gen[write_slot] == write_gen)
+                && (slot_state[write_slot] != SLOT_FREE) && (slot_state[write_slot] != SLOT_DATA)));
+      assert (!(result_valid && (slot_gen[result_slot] == result_gen)
+                && (slot_state[result_slot] != SLOT_FREE) && (slot_state[result_slot] != SLOT_LOOKUP)));
+      for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+        assert (!(fill_valid && slot_waits[slot] && (slot_miss[slot] == fill_register)
+                  && (slot_state[slot] != SLOT_MISS)));
+      end
     end
   end
 

@@ -334,7 +334,7 @@ module wqf_tag_table
     if (rst_n) begin
       assert (!(push && pop));
       assert (!(issue_valid && !tag_free[low_candidate[INDEX_WIDTH-1:0]]));
-      assert (!(push && stack_full));
+      assert (!(push && (depth == (RECORD_BITS + 1)'(RECORD_COUNT))));
     end
   end
 
