@@ -22,7 +22,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The scan flops are still unstitched here, so the chains can follow the
 # placement rather than the other way round.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+remove_buffers
+
+# One timing-driven iteration, which only weights nets and undoes its
+# repairs. Each iteration rebuffers the whole netlist, about 40 minutes at
+# 150,000 cells, and repair.tcl buffers the placed netlist once instead.
+global_placement -timing_driven -keep_resize_below_overflow 0 \
+  -timing_driven_net_reweight_overflow {30} \
+  -density 0.60 -pad_left 1 -pad_right 1
 
 # ---------------------------------------------------------------------------
 # Scan chains

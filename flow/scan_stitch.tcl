@@ -260,6 +260,7 @@ foreach inst [$block getInsts] {
         odb::dbNet_destroy $net
       }
       odb::dbInst_destroy $inst
+      break
     }
   }
 }
