@@ -233,9 +233,10 @@ module darter_wqf
   logic [35:0]                   retry_page;
   logic                          retry_lookup;
   logic                          retry_room;
-  logic                          writeback_valid;
-  logic [QP_BITS-1:0]            writeback_qp;
-  logic [15:0]                   writeback_deliver;
+  logic                          delivered_valid;
+  logic [QP_BITS-1:0]            delivered_qp;
+  logic [15:0]                   delivered_next;
+  logic                          delivered_last;
   logic                          xlat_fault;
 
   // ---------------------------------------------------------------------------
@@ -372,9 +373,10 @@ module darter_wqf
     .request_valid      (request_valid),
     .request_qp         (request_qp),
     .request_accept     (request_accept),
-    .writeback_valid    (writeback_valid),
-    .writeback_qp       (writeback_qp),
-    .writeback_deliver  (writeback_deliver),
+    .delivered_valid    (delivered_valid),
+    .delivered_qp       (delivered_qp),
+    .delivered_next     (delivered_next),
+    .delivered_last     (delivered_last),
     .cancel_done        (cancel_done),
     .cancel_qp          (cancel_qp),
     .cancel_count       (cancel_count),
@@ -750,9 +752,10 @@ module darter_wqf
     .retry_page        (retry_page),
     .retry_lookup      (retry_lookup),
     .retry_room        (retry_room),
-    .writeback_valid   (writeback_valid),
-    .writeback_qp      (writeback_qp),
-    .writeback_deliver (writeback_deliver),
+    .delivered_valid   (delivered_valid),
+    .delivered_qp      (delivered_qp),
+    .delivered_next    (delivered_next),
+    .delivered_last    (delivered_last),
     .fault             (xlat_fault),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),

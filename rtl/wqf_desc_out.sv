@@ -43,10 +43,11 @@ module wqf_desc_out
   output logic                   retry_lookup,
   input  logic                   retry_room,
 
-  // DI write-back
-  output logic                   writeback_valid,
-  output logic [QP_BITS-1:0]     writeback_qp,
-  output logic [15:0]            writeback_deliver,
+  // Every descriptor that left, for DI
+  output logic                   delivered_valid,
+  output logic [QP_BITS-1:0]     delivered_qp,
+  output logic [15:0]            delivered_next,
+  output logic                   delivered_last,
   output logic                   fault,
 
   output logic                   desc_valid,
@@ -299,7 +300,7 @@ module wqf_desc_out
   end
 
   // ---------------------------------------------------------------------------
-  // Write-back
+  // Delivered descriptors
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -319,9 +320,10 @@ module wqf_desc_out
     end
   end
 
-  assign writeback_valid   = left && left_last;
-  assign writeback_qp      = left_qp;
-  assign writeback_deliver = left_index + 16'd1;
+  assign delivered_valid = left;
+  assign delivered_qp    = left_qp;
+  assign delivered_next  = left_index + 16'd1;
+  assign delivered_last  = left_last;
   assign fault             = left && ((left_status == STATUS_TRANSLATION_FAULT)
                                    || (left_status == STATUS_TABLE_READ_ERROR));
 

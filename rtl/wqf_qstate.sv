@@ -27,10 +27,11 @@ module wqf_qstate
   input  logic [QP_BITS-1:0]      request_qp,
   output logic                    request_accept,
 
-  // Write-back of DI when the last descriptor of a read leaves
-  input  logic                    writeback_valid,
-  input  logic [QP_BITS-1:0]      writeback_qp,
-  input  logic [15:0]             writeback_deliver,
+  // Descriptors that left, with DI written back after the last of a read
+  input  logic                    delivered_valid,
+  input  logic [QP_BITS-1:0]      delivered_qp,
+  input  logic [15:0]             delivered_next,
+  input  logic                    delivered_last,
 
   // Cancelled fetch to rewind
   input  logic                    cancel_done,
@@ -83,9 +84,18 @@ module wqf_qstate
     logic [57:0]          base;
     logic [3:0]           count;
     logic [SLOT_BITS-1:0] tail;
+    logic [2:0]           lag;
   } operation_t;
 
+  // Descriptors delivered since the last write-back of each QP
+  logic [2:0]                  delivered_count [QP_COUNT];
+  logic [QP_BITS:0]            count_clear;
+  logic                        count_write;
+  logic [QP_BITS-1:0]          count_qp;
+  logic [2:0]                  count_value;
+
   // Write-back queue
+  logic                        writeback_valid;
   logic [QP_BITS-1:0]          writeback_queue_qp      [WRITEBACK_DEPTH];
   logic [15:0]                 writeback_queue_deliver [WRITEBACK_DEPTH];
   logic [1:0]                  writeback_read;
@@ -156,8 +166,8 @@ module wqf_qstate
   logic [57:0]                 read_base;
 
   // Apply stage
+  logic [15:0]                 deliver_exact;
   logic [15:0]                 doorbell_span;
-  logic [15:0]                 doorbell_limit;
   logic [12:0]                 ring_size;
   logic                        doorbell_reject;
   logic                        config_reject;
@@ -181,6 +191,7 @@ module wqf_qstate
     candidate_writeback.op       = OP_WRITEBACK;
     candidate_writeback.qp       = writeback_queue_qp[writeback_read];
     candidate_writeback.value    = writeback_queue_deliver[writeback_read];
+    candidate_writeback.lag      = '0;
 
     candidate_rx          = '0;
     candidate_rx.valid    = rx_valid;
@@ -190,12 +201,17 @@ module wqf_qstate
     candidate_rx.enable   = rx_enable;
     candidate_rx.size_log = rx_size_log;
     candidate_rx.base     = rx_base;
+    candidate_rx.lag      = delivered_count[rx_qp];
 
     candidate_fetch       = '0;
     candidate_fetch.valid = request_valid;
     candidate_fetch.op    = OP_FETCH;
     candidate_fetch.qp    = request_qp;
   end
+
+  // The delivered count taken with a doorbell counts from the newest
+  // write-back, so an intake operation waits until every write-back ahead of
+  // it has entered the pipeline.
 
   // An operation waits while an older one of its QP is in the two stages
   // that the write stage cannot forward to, or while its macro is written.
@@ -210,7 +226,7 @@ module wqf_qstate
 
   assign blocked_cancel    = blocked(candidate_cancel.qp);
   assign blocked_writeback = blocked(candidate_writeback.qp);
-  assign blocked_rx        = blocked(candidate_rx.qp);
+  assign blocked_rx        = blocked(candidate_rx.qp) || (writeback_fill != '0) || writeback_valid;
   assign blocked_fetch     = blocked(candidate_fetch.qp);
 
   // Nothing enters while the macros are swept or tested
@@ -259,8 +275,34 @@ module wqf_qstate
   end
 
   // ---------------------------------------------------------------------------
+  // Delivered count
+  // ---------------------------------------------------------------------------
+
+  // The array is cleared one entry a cycle after reset, long before the
+  // drain time lets any descriptor be read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_clear <= '0;
+    end else if (!count_clear[QP_BITS]) begin
+      count_clear <= count_clear + (QP_BITS + 1)'(1);
+    end
+  end
+
+  assign count_write = delivered_valid || !count_clear[QP_BITS];
+  assign count_qp    = count_clear[QP_BITS] ? delivered_qp : count_clear[QP_BITS-1:0];
+  assign count_value = (delivered_last || !count_clear[QP_BITS]) ? 3'd0 : delivered_count[delivered_qp] + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (count_write) begin
+      delivered_count[count_qp] <= count_value;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Write-back queue
   // ---------------------------------------------------------------------------
+
+  assign writeback_valid = delivered_valid && delivered_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -276,8 +318,8 @@ module wqf_qstate
 
   always_ff @(posedge clk) begin
     if (writeback_valid) begin
-      writeback_queue_qp[writeback_write]      <= writeback_qp;
-      writeback_queue_deliver[writeback_write] <= writeback_deliver;
+      writeback_queue_qp[writeback_write]      <= delivered_qp;
+      writeback_queue_deliver[writeback_write] <= delivered_next;
     end
   end
 
@@ -305,6 +347,7 @@ module wqf_qstate
       cancel_op.base     <= '0;
       cancel_op.count    <= cancel_count;
       cancel_op.tail     <= cancel_prev_tail;
+      cancel_op.lag      <= '0;
     end
   end
 
@@ -406,6 +449,7 @@ module wqf_qstate
     stage_read.base     <= chosen.base;
     stage_read.count    <= chosen.count;
     stage_read.tail     <= chosen.tail;
+    stage_read.lag      <= chosen.lag;
     stage_data.op       <= stage_read.op;
     stage_data.qp       <= stage_read.qp;
     stage_data.value    <= stage_read.value;
@@ -414,6 +458,7 @@ module wqf_qstate
     stage_data.base     <= stage_read.base;
     stage_data.count    <= stage_read.count;
     stage_data.tail     <= stage_read.tail;
+    stage_data.lag      <= stage_read.lag;
     if (stage_read.valid) begin
       data_word <= read_word;
       data_base <= read_base;
@@ -424,14 +469,12 @@ module wqf_qstate
   // Apply
   // ---------------------------------------------------------------------------
 
-  assign ring_size      = 13'd1 << data_word.size_log;
-  assign doorbell_span  = stage_data.value - data_word.deliver;
-
-  // DI in the macro lags the port by the descriptors of the read being
-  // delivered, at most seven, so a doorbell of a QP with reads outstanding
-  // is allowed that much further.
-  assign doorbell_limit  = 16'(ring_size) + ((data_word.fetch != data_word.deliver) ? 16'd7 : 16'd0);
-  assign doorbell_reject = !data_word.enable || (doorbell_span > doorbell_limit);
+  // DI in the word lags the port by the descriptors of the oldest read that
+  // have already left, which the doorbell brought with it.
+  assign ring_size       = 13'd1 << data_word.size_log;
+  assign deliver_exact   = data_word.deliver + ((data_word.fetch != data_word.deliver) ? 16'(stage_data.lag) : 16'd0);
+  assign doorbell_span   = stage_data.value - deliver_exact;
+  assign doorbell_reject = !data_word.enable || (doorbell_span > 16'(ring_size));
   assign config_reject   = (data_word.fetch != data_word.deliver)
                         || (stage_data.enable && ((stage_data.size_log < 4'd4) || (stage_data.size_log > 4'd12)));
 

@@ -4,7 +4,7 @@
 #
 # Run from the repository root: make -f tests/core/smoke.mk
 
-SMOKE_BUILD := build/core/smoke
+SMOKE_BUILD := build/core2/smoke
 SMOKE_SEQ   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SMOKE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
