@@ -214,19 +214,19 @@ module darter_wqf
   logic                          claim_valid;
   logic [SLOT_BITS-1:0]          claim_slot;
   logic                          claim_accept;
-  logic [QP_BITS-1:0]            claim_qp;
-  logic [INDEX_BITS-1:0]         claim_index;
   logic [1:0]                    claim_status;
   logic [WAY_BITS-1:0]           claim_way;
-  logic                          claim_last;
-  logic                          claim_gen;
+  logic [SLOT_BITS-1:0]          finish_slot;
+  logic [QP_BITS-1:0]            finish_qp;
+  logic [INDEX_BITS-1:0]         finish_index;
+  logic                          finish_last;
+  logic                          finish_gen;
   logic                          buffer_read;
   logic [SLOT_BITS-1:0]          buffer_slot;
   logic                          cache_read;
   logic [WAY_BITS-1:0]           cache_way;
   logic [7:0]                    cache_set;
   logic                          deliver_valid;
-  logic [SLOT_BITS-1:0]          deliver_slot;
   logic                          retry_valid;
   logic [SLOT_BITS-1:0]          retry_slot;
   logic                          retry_gen;
@@ -546,16 +546,15 @@ module darter_wqf
     .claim_valid       (claim_valid),
     .claim_slot        (claim_slot),
     .claim_accept      (claim_accept),
-    .claim_qp          (claim_qp),
-    .claim_index       (claim_index),
     .claim_status      (claim_status),
     .claim_way         (claim_way),
-    .claim_last        (claim_last),
-    .claim_gen         (claim_gen),
+    .finish_slot       (finish_slot),
+    .finish_qp         (finish_qp),
+    .finish_index      (finish_index),
+    .finish_last       (finish_last),
+    .finish_gen        (finish_gen),
     .deliver_valid     (deliver_valid),
-    .deliver_slot      (deliver_slot),
     .retry_valid       (retry_valid),
-    .retry_slot        (retry_slot),
     .retry_lookup      (retry_lookup),
     .cancel_done       (cancel_done),
     .cancel_record     (cancel_record),
@@ -731,12 +730,13 @@ module darter_wqf
     .claim_valid       (claim_valid),
     .claim_slot        (claim_slot),
     .claim_accept      (claim_accept),
-    .claim_qp          (claim_qp),
-    .claim_index       (claim_index),
     .claim_status      (claim_status),
     .claim_way         (claim_way),
-    .claim_last        (claim_last),
-    .claim_gen         (claim_gen),
+    .finish_slot       (finish_slot),
+    .finish_qp         (finish_qp),
+    .finish_index      (finish_index),
+    .finish_last       (finish_last),
+    .finish_gen        (finish_gen),
     .buffer_read       (buffer_read),
     .buffer_slot       (buffer_slot),
     .buffer_data       (read_data),
@@ -745,7 +745,6 @@ module darter_wqf
     .cache_set         (cache_set),
     .cache_data        (cache_data),
     .deliver_valid     (deliver_valid),
-    .deliver_slot      (deliver_slot),
     .retry_valid       (retry_valid),
     .retry_slot        (retry_slot),
     .retry_gen         (retry_gen),

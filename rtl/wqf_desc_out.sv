@@ -15,12 +15,15 @@ module wqf_desc_out
   output logic                   claim_valid,
   output logic [SLOT_BITS-1:0]   claim_slot,
   input  logic                   claim_accept,
-  input  logic [QP_BITS-1:0]     claim_qp,
-  input  logic [INDEX_BITS-1:0]  claim_index,
   input  logic [1:0]             claim_status,
   input  logic [WAY_BITS-1:0]    claim_way,
-  input  logic                   claim_last,
-  input  logic                   claim_gen,
+
+  // Slot fields, read as the descriptor finishes
+  output logic [SLOT_BITS-1:0]   finish_slot,
+  input  logic [QP_BITS-1:0]     finish_qp,
+  input  logic [INDEX_BITS-1:0]  finish_index,
+  input  logic                   finish_last,
+  input  logic                   finish_gen,
 
   // Buffer row
   output logic                   buffer_read,
@@ -35,7 +38,6 @@ module wqf_desc_out
 
   // Slot release
   output logic                   deliver_valid,
-  output logic [SLOT_BITS-1:0]   deliver_slot,
   output logic                   retry_valid,
   output logic [SLOT_BITS-1:0]   retry_slot,
   output logic                   retry_gen,
@@ -79,12 +81,8 @@ module wqf_desc_out
   // Pipeline, one stage a cycle from the claim
   logic [3:0]            stage_valid;
   logic [SLOT_BITS-1:0]  stage_slot   [4];
-  logic [QP_BITS-1:0]    stage_qp     [4];
-  logic [INDEX_BITS-1:0] stage_index  [4];
   logic [1:0]            stage_status [4];
   logic [WAY_BITS-1:0]   stage_way    [4];
-  logic [3:0]            stage_last;
-  logic [3:0]            stage_gen;
   logic [511:0]          row;
   logic [63:0]           address;
   logic [63:0]           entry;
@@ -195,20 +193,12 @@ module wqf_desc_out
 
   always_ff @(posedge clk) begin
     stage_slot[0]   <= claim_slot;
-    stage_qp[0]     <= claim_qp;
-    stage_index[0]  <= claim_index;
     stage_status[0] <= claim_status;
     stage_way[0]    <= claim_way;
-    stage_last[0]   <= claim_last;
-    stage_gen[0]    <= claim_gen;
     for (int stage = 1; stage < 4; stage++) begin
       stage_slot[stage]   <= stage_slot[stage - 1];
-      stage_qp[stage]     <= stage_qp[stage - 1];
-      stage_index[stage]  <= stage_index[stage - 1];
       stage_status[stage] <= stage_status[stage - 1];
       stage_way[stage]    <= stage_way[stage - 1];
-      stage_last[stage]   <= stage_last[stage - 1];
-      stage_gen[stage]    <= stage_gen[stage - 1];
     end
     if (stage_valid[1]) begin
       row <= buffer_data;
@@ -229,15 +219,16 @@ module wqf_desc_out
 
   assign entry      = cache_data[stage_way[3]];
   assign translated = entry[63] && (entry[62:35] == address[47:20]);
-  assign finish     = stage_valid[3];
+  assign finish      = stage_valid[3];
+  assign finish_slot = stage_slot[3];
   assign push       = finish && ((stage_status[3] != STATUS_OK) || translated);
 
   always_comb begin
-    pushed.last                              = stage_last[3];
+    pushed.last                              = finish_last;
     pushed.data                              = '0;
     pushed.data[511:0]                       = row;
-    pushed.data[DESC_QP_LSB +: QP_BITS]      = stage_qp[3];
-    pushed.data[DESC_INDEX_LSB +: 16]        = stage_index[3];
+    pushed.data[DESC_QP_LSB +: QP_BITS]      = finish_qp;
+    pushed.data[DESC_INDEX_LSB +: 16]        = finish_index;
     pushed.data[DESC_STATUS_LSB +: 2]        = stage_status[3];
     if (stage_status[3] == STATUS_OK) begin
       pushed.data[DESC_ADDR_LSB +: 64] = {17'd0, entry[34:0], address[11:0]};
@@ -247,10 +238,9 @@ module wqf_desc_out
   // An entry evicted since the slot became ready sends the slot back to
   // translation. Its QP waits, so ring order holds.
   assign deliver_valid = push;
-  assign deliver_slot  = stage_slot[3];
   assign retry_valid   = finish && !push;
   assign retry_slot    = stage_slot[3];
-  assign retry_gen     = stage_gen[3];
+  assign retry_gen     = finish_gen;
   assign retry_page    = address[47:12];
   assign retry_lookup  = retry_room;
 

@@ -65,17 +65,16 @@ module wqf_slot_table
   input  logic                                claim_valid,
   input  logic [SLOT_BITS-1:0]                claim_slot,
   output logic                                claim_accept,
-  output logic [QP_BITS-1:0]                  claim_qp,
-  output logic [INDEX_BITS-1:0]               claim_index,
   output logic [1:0]                          claim_status,
   output logic [WAY_BITS-1:0]                 claim_way,
-  output logic                                claim_last,
-  output logic                                claim_gen,
 
+  input  logic [SLOT_BITS-1:0]                finish_slot,
+  output logic [QP_BITS-1:0]                  finish_qp,
+  output logic [INDEX_BITS-1:0]               finish_index,
+  output logic                                finish_last,
+  output logic                                finish_gen,
   input  logic                                deliver_valid,
-  input  logic [SLOT_BITS-1:0]                deliver_slot,
   input  logic                                retry_valid,
-  input  logic [SLOT_BITS-1:0]                retry_slot,
   input  logic                                retry_lookup,
 
   input  logic                                cancel_done,
@@ -89,20 +88,26 @@ module wqf_slot_table
 
   localparam int QUEUE_DEPTH = 16;
 
-  // Per-slot state
-  logic [2:0]             slot_state  [SLOT_COUNT];
+  // Slot flags. A slot that is busy and has none of ready, untranslated and
+  // waiting holds no data yet, waits for a lookup, or is being output.
+  logic [SLOT_COUNT-1:0]  slot_busy;
   logic [SLOT_COUNT-1:0]  slot_gen;
+  logic [SLOT_COUNT-1:0]  slot_ready;
+  logic [SLOT_COUNT-1:0]  slot_untranslated;
+  logic [SLOT_COUNT-1:0]  slot_waits;
+  logic [SLOT_COUNT-1:0]  slot_head;
+  logic [SLOT_COUNT-1:0]  slot_linked;
+  logic [SLOT_COUNT-1:0]  slot_speculative;
+
+  // The way of a translated slot, the status of a faulted one, or the miss
+  // register that a waiting slot needs
+  logic [2:0]             slot_detail [SLOT_COUNT];
+  logic [SLOT_BITS-1:0]   slot_link   [SLOT_COUNT];
+
+  // Written at allocation only
   logic [QP_BITS-1:0]     slot_qp     [SLOT_COUNT];
   logic [INDEX_BITS-1:0]  slot_index  [SLOT_COUNT];
-  logic [1:0]             slot_status [SLOT_COUNT];
-  logic [WAY_BITS-1:0]    slot_way    [SLOT_COUNT];
   logic [SLOT_COUNT-1:0]  slot_last;
-  logic [SLOT_COUNT-1:0]  slot_waits;
-  logic [MISS_BITS-1:0]   slot_miss   [SLOT_COUNT];
-  logic [SLOT_BITS-1:0]   slot_link   [SLOT_COUNT];
-  logic [SLOT_COUNT-1:0]  slot_linked;
-  logic [SLOT_COUNT-1:0]  slot_head;
-  logic [SLOT_COUNT-1:0]  slot_speculative;
   logic [RECORD_BITS-1:0] slot_record [SLOT_COUNT];
 
   // Free slots, and the queue of slots ready for allocation
@@ -139,28 +144,53 @@ module wqf_slot_table
   logic                   refill_guarded;
   logic                   refill;
 
+  // Events
   logic                   write_take;
+  logic                   write_ready;
+  logic [2:0]             write_detail;
   logic                   result_take;
+  logic [2:0]             result_detail;
   logic                   reread_take;
   logic                   claim_take;
   logic                   deliver_next_valid;
   logic [SLOT_BITS-1:0]   deliver_next;
+  logic                   fill_ok;
+  logic [2:0]             fill_detail;
   logic                   head_event;
   logic [SLOT_BITS-1:0]   head_event_slot;
-  logic [SLOT_COUNT-1:0]  cancel_free;
+
+  // Decoded events, one bit a slot
+  logic [SLOT_COUNT-1:0]  at_allocate;
+  logic [SLOT_COUNT-1:0]  at_link;
+  logic [SLOT_COUNT-1:0]  at_write;
+  logic [SLOT_COUNT-1:0]  at_result;
+  logic [SLOT_COUNT-1:0]  at_reread;
+  logic [SLOT_COUNT-1:0]  at_claim;
+  logic [SLOT_COUNT-1:0]  at_finish;
+  logic [SLOT_COUNT-1:0]  at_next;
+  logic [SLOT_COUNT-1:0]  at_owner;
+  logic [SLOT_COUNT-1:0]  fill_match;
+  logic [SLOT_COUNT-1:0]  fill_ready;
   logic [SLOT_COUNT-1:0]  broadcast_match;
+  logic [SLOT_COUNT-1:0]  cancel_free;
+  logic [SLOT_COUNT-1:0]  delivered;
 
   // ---------------------------------------------------------------------------
   // Maps
   // ---------------------------------------------------------------------------
 
+  assign ready_head   = slot_busy & slot_head & slot_ready;
+  assign untranslated = slot_busy & slot_untranslated;
+
+  // Cancel and promotion never share a cycle, so they share the compare
   for (genvar slot = 0; slot < SLOT_COUNT; slot++) begin : g_map
-    assign ready_head[slot]      = slot_head[slot] & (slot_state[slot] == SLOT_READY);
-    assign untranslated[slot]    = slot_state[slot] == SLOT_UNTRANS;
-    assign broadcast_match[slot] = slot_speculative[slot]
+    assign broadcast_match[slot] = slot_busy[slot] & slot_speculative[slot]
                                  & (slot_record[slot] == (promote_valid ? promote_record : cancel_record));
-    assign cancel_free[slot]     = cancel_done & broadcast_match[slot];
+    assign fill_match[slot]      = fill_valid & slot_busy[slot] & slot_waits[slot]
+                                 & (slot_detail[slot] == 3'(fill_register));
   end
+
+  assign cancel_free = cancel_done ? broadcast_match : '0;
 
   // ---------------------------------------------------------------------------
   // Free queue refill
@@ -206,9 +236,9 @@ module wqf_slot_table
   // The old tail links to the new first slot only while it is still
   // waiting in its QP's list. A tail delivered in this cycle does not count.
   // A fetch that starts an empty list is no longer speculative.
-  assign tail_valid = (slot_state[fetch_tail] != SLOT_FREE)
+  assign tail_valid = slot_busy[fetch_tail]
                     && (slot_qp[fetch_tail] == fetch_qp)
-                    && !(deliver_valid && (deliver_slot == fetch_tail));
+                    && !(deliver_valid && (finish_slot == fetch_tail));
 
   assign fetch_linked = tail_valid;
 
@@ -312,28 +342,53 @@ module wqf_slot_table
   assign walk_next = slot_link[walk_slot];
   assign walk_gen  = slot_gen[walk_slot];
 
-  assign write_accept = write_valid && (slot_state[write_slot] == SLOT_DATA)
-                      && (slot_gen[write_slot] == write_gen);
+  assign write_accept = write_valid && slot_busy[write_slot] && (slot_gen[write_slot] == write_gen);
   assign write_take   = write_accept;
+  assign write_ready  = write_error || write_fault;
+  assign write_detail = {1'b1, write_error ? STATUS_COMPLETION_ERROR : STATUS_TRANSLATION_FAULT};
 
-  assign result_take  = result_valid && (slot_state[result_slot] == SLOT_LOOKUP)
-                      && (slot_gen[result_slot] == result_gen);
+  assign result_take   = result_valid && slot_busy[result_slot] && (slot_gen[result_slot] == result_gen);
+  assign result_detail = result_hit ? {1'b0, result_way} : 3'(result_register);
 
-  assign reread_accept = reread_valid && (slot_state[reread_slot] == SLOT_UNTRANS);
+  assign reread_accept = reread_valid && untranslated[reread_slot];
   assign reread_take   = reread_accept;
   assign reread_gen    = slot_gen[reread_slot];
 
-  assign claim_accept = claim_valid && (slot_state[claim_slot] == SLOT_READY) && slot_head[claim_slot];
+  assign claim_accept = claim_valid && ready_head[claim_slot];
   assign claim_take   = claim_accept;
-  assign claim_qp     = slot_qp[claim_slot];
-  assign claim_index  = slot_index[claim_slot];
-  assign claim_status = slot_status[claim_slot];
-  assign claim_way    = slot_way[claim_slot];
-  assign claim_last   = slot_last[claim_slot];
-  assign claim_gen    = slot_gen[claim_slot];
+  assign claim_status = slot_detail[claim_slot][2] ? slot_detail[claim_slot][1:0] : STATUS_OK;
+  assign claim_way    = slot_detail[claim_slot][1:0];
 
-  assign deliver_next_valid = deliver_valid && slot_linked[deliver_slot];
-  assign deliver_next       = slot_link[deliver_slot];
+  assign finish_qp    = slot_qp[finish_slot];
+  assign finish_index = slot_index[finish_slot];
+  assign finish_last  = slot_last[finish_slot];
+  assign finish_gen   = slot_gen[finish_slot];
+
+  assign deliver_next_valid = deliver_valid && slot_linked[finish_slot];
+  assign deliver_next       = slot_link[finish_slot];
+
+  // A fault is kept by the slot whose miss read the table. Slots that
+  // joined the register go back for a table read of their own.
+  assign fill_ok     = fill_status == STATUS_OK;
+  assign fill_detail = fill_ok ? {1'b0, fill_way} : {1'b1, fill_status};
+  assign fill_ready  = fill_match & ((fill_ok || !fill_owned) ? {SLOT_COUNT{fill_ok}} : at_owner);
+
+  // ---------------------------------------------------------------------------
+  // Decode
+  // ---------------------------------------------------------------------------
+
+  // The link port also restores the old tail at a cancel, which never
+  // falls in a cycle of allocation.
+  assign at_allocate = allocate ? (SLOT_COUNT'(1) << allocate_slot) : '0;
+  assign at_link     = (link_valid || cancel_done) ? (SLOT_COUNT'(1) << (cancel_done ? cancel_prev_tail : link_slot)) : '0;
+  assign at_write    = write_take ? (SLOT_COUNT'(1) << write_slot) : '0;
+  assign at_result   = result_take ? (SLOT_COUNT'(1) << result_slot) : '0;
+  assign at_reread   = reread_take ? (SLOT_COUNT'(1) << reread_slot) : '0;
+  assign at_claim    = claim_take ? (SLOT_COUNT'(1) << claim_slot) : '0;
+  assign at_finish   = (deliver_valid || retry_valid) ? (SLOT_COUNT'(1) << finish_slot) : '0;
+  assign at_next     = deliver_next_valid ? (SLOT_COUNT'(1) << deliver_next) : '0;
+  assign at_owner    = SLOT_COUNT'(1) << fill_owner;
+  assign delivered   = deliver_valid ? at_finish : '0;
 
   // ---------------------------------------------------------------------------
   // Promotion
@@ -348,7 +403,8 @@ module wqf_slot_table
       promote_valid <= 1'b0;
     end else begin
       head_event    <= deliver_next_valid;
-      promote_valid <= head_event && slot_speculative[head_event_slot] && slot_head[head_event_slot];
+      promote_valid <= head_event && slot_busy[head_event_slot] && slot_speculative[head_event_slot]
+                    && slot_head[head_event_slot];
     end
   end
 
@@ -358,131 +414,63 @@ module wqf_slot_table
   end
 
   // ---------------------------------------------------------------------------
-  // Slot state
+  // Slot flags
   // ---------------------------------------------------------------------------
 
-  // Later statements win: the cancel frees a slot whatever else happens to
-  // it in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_map         <= '1;
-      slot_gen         <= '0;
-      slot_waits       <= '0;
-      slot_linked      <= '0;
-      slot_head        <= '0;
-      slot_speculative <= '0;
-      for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-        slot_state[slot] <= SLOT_FREE;
-      end
+      free_map          <= '1;
+      slot_busy         <= '0;
+      slot_gen          <= '0;
+      slot_ready        <= '0;
+      slot_untranslated <= '0;
+      slot_waits        <= '0;
     end else begin
-      if (refill) begin
-        free_map[refill_slot] <= 1'b0;
-      end
+      free_map          <= (free_map & ~(refill ? (SLOT_COUNT'(1) << refill_slot) : '0)) | delivered | cancel_free;
+      slot_busy         <= (slot_busy | at_allocate) & ~delivered & ~cancel_free;
+      slot_gen          <= slot_gen ^ at_allocate;
+      slot_ready        <= (slot_ready & ~at_allocate & ~at_claim)
+                         | (write_ready ? at_write : '0)
+                         | (result_hit ? at_result : '0)
+                         | fill_ready;
+      slot_untranslated <= (slot_untranslated & ~at_allocate & ~at_reread)
+                         | ((write_ready || write_lookup) ? '0 : at_write)
+                         | ((result_hit || result_miss) ? '0 : at_result)
+                         | (fill_match & ~fill_ready)
+                         | ((retry_valid && !retry_lookup) ? at_finish : '0);
+      slot_waits        <= (slot_waits & ~at_allocate & ~fill_match)
+                         | (result_miss && !result_hit ? at_result : '0);
+    end
+  end
 
-      // Buffer write
-      if (write_take) begin
-        if (write_error) begin
-          slot_state[write_slot]  <= SLOT_READY;
-          slot_status[write_slot] <= STATUS_COMPLETION_ERROR;
-        end else if (write_fault) begin
-          slot_state[write_slot]  <= SLOT_READY;
-          slot_status[write_slot] <= STATUS_TRANSLATION_FAULT;
-        end else if (write_lookup) begin
-          slot_state[write_slot] <= SLOT_LOOKUP;
-        end else begin
-          slot_state[write_slot] <= SLOT_UNTRANS;
-        end
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      if (at_write[slot] && write_ready) begin
+        slot_detail[slot] <= write_detail;
+      end else if (at_result[slot]) begin
+        slot_detail[slot] <= result_detail;
+      end else if (fill_match[slot]) begin
+        slot_detail[slot] <= fill_detail;
       end
+    end
+  end
 
-      // Lookup result
-      if (result_take) begin
-        if (result_hit) begin
-          slot_state[result_slot] <= SLOT_READY;
-          slot_way[result_slot]   <= result_way;
-        end else if (result_miss) begin
-          slot_state[result_slot] <= SLOT_MISS;
-          slot_waits[result_slot] <= 1'b1;
-          slot_miss[result_slot]  <= result_register;
-        end else begin
-          slot_state[result_slot] <= SLOT_UNTRANS;
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_head        <= '0;
+      slot_linked      <= '0;
+      slot_speculative <= '0;
+    end else begin
+      slot_head        <= (slot_head & ~at_allocate) | (allocate_head ? at_allocate : '0) | at_next;
+      slot_linked      <= (slot_linked & ~at_allocate & ~(cancel_done ? at_link : '0)) | (cancel_done ? '0 : at_link);
+      slot_speculative <= (slot_speculative & ~at_allocate & ~(promote_valid ? broadcast_match : '0))
+                        | (allocate_speculative ? at_allocate : '0);
+    end
+  end
 
-      // Fill wakes the slots that wait for its miss register
-      if (fill_valid) begin
-        for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-          if (slot_waits[slot] && (slot_miss[slot] == fill_register)) begin
-            if ((fill_status == STATUS_OK) || (fill_owned && (SLOT_BITS'(slot) == fill_owner))) begin
-              slot_state[slot] <= SLOT_READY;
-            end else begin
-              slot_state[slot] <= SLOT_UNTRANS;
-            end
-            slot_way[slot]    <= fill_way;
-            slot_status[slot] <= fill_status;
-            slot_waits[slot]  <= 1'b0;
-          end
-        end
-      end
-
-      // Reread of an untranslated row
-      if (reread_take) begin
-        slot_state[reread_slot] <= SLOT_LOOKUP;
-      end
-
-      // Output
-      if (claim_take) begin
-        slot_state[claim_slot] <= SLOT_OUTPUT;
-      end
-      if (retry_valid) begin
-        slot_state[retry_slot] <= retry_lookup ? SLOT_LOOKUP : SLOT_UNTRANS;
-      end
-      if (deliver_valid) begin
-        slot_state[deliver_slot]       <= SLOT_FREE;
-        slot_head[deliver_slot]        <= 1'b0;
-        slot_linked[deliver_slot]      <= 1'b0;
-        free_map[deliver_slot]         <= 1'b1;
-      end
-      if (deliver_next_valid) begin
-        slot_head[deliver_next] <= 1'b1;
-      end
-
-      // Allocation
-      if (link_valid) begin
-        slot_link[link_slot]   <= allocate_slot;
-        slot_linked[link_slot] <= 1'b1;
-      end
-      if (allocate) begin
-        slot_state[allocate_slot]       <= SLOT_DATA;
-        slot_gen[allocate_slot]         <= ~slot_gen[allocate_slot];
-        slot_waits[allocate_slot]       <= 1'b0;
-        slot_linked[allocate_slot]      <= 1'b0;
-        slot_head[allocate_slot]        <= allocate_head;
-        slot_speculative[allocate_slot] <= allocate_speculative;
-        slot_status[allocate_slot]      <= STATUS_OK;
-      end
-
-      // Promotion
-      if (promote_valid) begin
-        for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-          if (broadcast_match[slot]) begin
-            slot_speculative[slot] <= 1'b0;
-          end
-        end
-      end
-
-      // Cancel
-      if (cancel_done) begin
-        slot_linked[cancel_prev_tail] <= 1'b0;
-        for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-          if (cancel_free[slot]) begin
-            slot_state[slot]       <= SLOT_FREE;
-            slot_waits[slot]       <= 1'b0;
-            slot_head[slot]        <= 1'b0;
-            slot_speculative[slot] <= 1'b0;
-            free_map[slot]         <= 1'b1;
-          end
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (link_valid) begin
+      slot_link[link_slot] <= allocate_slot;
     end
   end
 
@@ -504,14 +492,9 @@ module wqf_slot_table
       assert (!(fetch_valid && engine_active));
       assert (!(fetch_valid && (5'(fetch_count) > queue_fill)));
       assert (!(cancel_done && (fetch_valid || engine_active)));
-      assert (!(write_valid && (slot_gen[write_slot] == write_gen)
-                && (slot_state[write_slot] != SLOT_FREE) && (slot_state[write_slot] != SLOT_DATA)));
-      assert (!(result_valid && (slot_gen[result_slot] == result_gen)
-                && (slot_state[result_slot] != SLOT_FREE) && (slot_state[result_slot] != SLOT_LOOKUP)));
-      for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-        assert (!(fill_valid && slot_waits[slot] && (slot_miss[slot] == fill_register)
-                  && (slot_state[slot] != SLOT_MISS)));
-      end
+      assert (!(write_take && (slot_ready[write_slot] || slot_untranslated[write_slot] || slot_waits[write_slot])));
+      assert (!(result_take && (slot_ready[result_slot] || slot_untranslated[result_slot] || slot_waits[result_slot])));
+      assert (!(deliver_valid && retry_valid));
     end
   end
 

@@ -350,6 +350,16 @@ module stress_tb;
   longint sample_no_miss = 0;
   longint sample_merged = 0;
 
+  // Slot class: free, busy without data or in lookup or output, waiting for a
+  // fill, untranslated, ready
+  function automatic int slot_class(input int slot);
+    if (!dut.u_slot_table.slot_busy[slot]) return 0;
+    if (dut.u_slot_table.slot_ready[slot]) return 4;
+    if (dut.u_slot_table.slot_untranslated[slot]) return 3;
+    if (dut.u_slot_table.slot_waits[slot]) return 2;
+    return 1;
+  endfunction
+
   // Occupancy over the measured window
   always @(posedge core_clk) begin
     if ((total >= 2000) && (total < 10000)) begin
@@ -367,7 +377,7 @@ module stress_tb;
         sample_room_blocked++;
       end
       for (int slot = 0; slot < 256; slot++) begin
-        sample_state[dut.u_slot_table.slot_state[slot]]++;
+        sample_state[slot_class(slot)]++;
       end
       sample_free_tags += dut.u_tag_table.free_count;
       if (host_cpl_valid && host_cpl_ready) begin
@@ -405,11 +415,10 @@ module stress_tb;
     if (sample_cycles != 0) begin
       $display("window: cycles with ready heads %0.2f, claims per cycle %0.3f, idle write cycles with heads %0d, room blocked %0d",
                real'(sample_heads) / sample_cycles, real'(sample_claims) / sample_cycles, sample_idle, sample_room_blocked);
-      $display("window: mean slots free %0.1f data %0.1f lookup %0.1f miss %0.1f untranslated %0.1f ready %0.1f output %0.1f, free tags %0.1f",
+      $display("window: mean slots free %0.1f busy %0.1f miss %0.1f untranslated %0.1f ready %0.1f, free tags %0.1f",
                real'(sample_state[0]) / sample_cycles, real'(sample_state[1]) / sample_cycles,
                real'(sample_state[2]) / sample_cycles, real'(sample_state[3]) / sample_cycles,
-               real'(sample_state[4]) / sample_cycles, real'(sample_state[5]) / sample_cycles,
-               real'(sample_state[6]) / sample_cycles, real'(sample_free_tags) / sample_cycles);
+               real'(sample_state[4]) / sample_cycles, real'(sample_free_tags) / sample_cycles);
       $display("window: completion beats per cycle %0.3f, stalled beat cycles %0.3f", real'(sample_beats) / sample_cycles,
                real'(sample_stalls) / sample_cycles);
       $display("window: snoops without room %0d, lookups without miss register %0d, merged %0d", sample_snoop_full, sample_no_miss, sample_merged);
@@ -506,7 +515,7 @@ module stress_tb;
           int counts [8];
           int heads;
           for (int slot = 0; slot < 256; slot++) begin
-            counts[dut.u_slot_table.slot_state[slot]]++;
+            counts[slot_class(slot)]++;
             heads += dut.u_slot_table.slot_head[slot];
           end
           $display("slots by state %p heads %0d free_total %0d queue %0d", counts, heads,
