@@ -197,7 +197,6 @@ module darter_wqf
   logic [WAY_BITS-1:0]           fill_way;
   logic [1:0]                    fill_status;
   logic [SLOT_BITS-1:0]          fill_owner;
-  logic                          fill_owned;
   logic [SLOT_COUNT-1:0]         untranslated;
   logic                          reread_claim;
   logic [SLOT_BITS-1:0]          reread_slot;
@@ -536,7 +535,6 @@ module darter_wqf
     .fill_way          (fill_way),
     .fill_status       (fill_status),
     .fill_owner        (fill_owner),
-    .fill_owned        (fill_owned),
     .untranslated      (untranslated),
     .reread_valid      (reread_claim),
     .reread_slot       (reread_slot),
@@ -699,7 +697,6 @@ module darter_wqf
     .fill_way        (fill_way),
     .fill_status     (fill_status),
     .fill_owner      (fill_owner),
-    .fill_owned      (fill_owned),
     .untranslated    (untranslated),
     .reread_claim    (reread_claim),
     .reread_slot     (reread_slot),

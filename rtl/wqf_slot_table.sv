@@ -53,7 +53,6 @@ module wqf_slot_table
   input  logic [WAY_BITS-1:0]                 fill_way,
   input  logic [1:0]                          fill_status,
   input  logic [SLOT_BITS-1:0]                fill_owner,
-  input  logic                                fill_owned,
 
   output logic [SLOT_COUNT-1:0]               untranslated,
   input  logic                                reread_valid,
@@ -159,6 +158,18 @@ module wqf_slot_table
   logic                   head_event;
   logic [SLOT_BITS-1:0]   head_event_slot;
 
+  // Slot numbers decoded once for each port
+  logic [SLOT_COUNT-1:0]  select_tail;
+  logic [SLOT_COUNT-1:0]  select_walk;
+  logic [SLOT_COUNT-1:0]  select_write;
+  logic [SLOT_COUNT-1:0]  select_result;
+  logic [SLOT_COUNT-1:0]  select_reread;
+  logic [SLOT_COUNT-1:0]  select_claim;
+  logic [SLOT_COUNT-1:0]  select_finish;
+  logic [SLOT_COUNT-1:0]  select_head;
+  logic [2:0]             claim_detail;
+  logic [RECORD_BITS-1:0] head_record;
+
   // Decoded events, one bit a slot
   logic [SLOT_COUNT-1:0]  at_allocate;
   logic [SLOT_COUNT-1:0]  at_link;
@@ -174,6 +185,46 @@ module wqf_slot_table
   logic [SLOT_COUNT-1:0]  broadcast_match;
   logic [SLOT_COUNT-1:0]  cancel_free;
   logic [SLOT_COUNT-1:0]  delivered;
+
+  // ---------------------------------------------------------------------------
+  // Port decode
+  // ---------------------------------------------------------------------------
+
+  // Reads are AND-OR trees over a one-hot select, which maps to about half
+  // the cells of an indexed multiplexer.
+  function automatic logic [SLOT_COUNT-1:0] decode(input logic [SLOT_BITS-1:0] slot);
+    logic [SLOT_COUNT-1:0] select;
+    for (int entry = 0; entry < SLOT_COUNT; entry++) begin
+      select[entry] = slot == SLOT_BITS'(entry);
+    end
+    return select;
+  endfunction
+
+  assign select_tail   = decode(fetch_tail);
+  assign select_walk   = decode(walk_slot);
+  assign select_write  = decode(write_slot);
+  assign select_result = decode(result_slot);
+  assign select_reread = decode(reread_slot);
+  assign select_claim  = decode(claim_slot);
+  assign select_finish = decode(finish_slot);
+  assign select_head   = decode(head_event_slot);
+
+  always_comb begin
+    walk_next    = '0;
+    deliver_next = '0;
+    claim_detail = '0;
+    finish_qp    = '0;
+    finish_index = '0;
+    finish_last  = 1'b0;
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      walk_next    |= select_walk[slot] ? slot_link[slot] : '0;
+      deliver_next |= select_finish[slot] ? slot_link[slot] : '0;
+      claim_detail |= select_claim[slot] ? slot_detail[slot] : '0;
+      finish_qp    |= select_finish[slot] ? slot_qp[slot] : '0;
+      finish_index |= select_finish[slot] ? slot_index[slot] : '0;
+      finish_last  |= select_finish[slot] & slot_last[slot];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Maps
@@ -236,9 +287,14 @@ module wqf_slot_table
   // The old tail links to the new first slot only while it is still
   // waiting in its QP's list. A tail delivered in this cycle does not count.
   // A fetch that starts an empty list is no longer speculative.
-  assign tail_valid = slot_busy[fetch_tail]
-                    && (slot_qp[fetch_tail] == fetch_qp)
-                    && !(deliver_valid && (finish_slot == fetch_tail));
+  always_comb begin
+    logic [QP_BITS-1:0] tail_qp;
+    tail_qp = '0;
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      tail_qp |= select_tail[slot] ? slot_qp[slot] : '0;
+    end
+    tail_valid = |(select_tail & slot_busy & ~(deliver_valid ? select_finish : '0)) && (tail_qp == fetch_qp);
+  end
 
   assign fetch_linked = tail_valid;
 
@@ -339,39 +395,34 @@ module wqf_slot_table
   // Event checks
   // ---------------------------------------------------------------------------
 
-  assign walk_next = slot_link[walk_slot];
-  assign walk_gen  = slot_gen[walk_slot];
+  assign walk_gen = |(select_walk & slot_gen);
 
-  assign write_accept = write_valid && slot_busy[write_slot] && (slot_gen[write_slot] == write_gen);
+  assign write_accept = write_valid && |(select_write & slot_busy & (write_gen ? slot_gen : ~slot_gen));
   assign write_take   = write_accept;
   assign write_ready  = write_error || write_fault;
   assign write_detail = {1'b1, write_error ? STATUS_COMPLETION_ERROR : STATUS_TRANSLATION_FAULT};
 
-  assign result_take   = result_valid && slot_busy[result_slot] && (slot_gen[result_slot] == result_gen);
+  assign result_take   = result_valid && |(select_result & slot_busy & (result_gen ? slot_gen : ~slot_gen));
   assign result_detail = result_hit ? {1'b0, result_way} : 3'(result_register);
 
-  assign reread_accept = reread_valid && untranslated[reread_slot];
+  assign reread_accept = reread_valid && |(select_reread & untranslated);
   assign reread_take   = reread_accept;
-  assign reread_gen    = slot_gen[reread_slot];
+  assign reread_gen    = |(select_reread & slot_gen);
 
-  assign claim_accept = claim_valid && ready_head[claim_slot];
+  assign claim_accept = claim_valid && |(select_claim & ready_head);
   assign claim_take   = claim_accept;
-  assign claim_status = slot_detail[claim_slot][2] ? slot_detail[claim_slot][1:0] : STATUS_OK;
-  assign claim_way    = slot_detail[claim_slot][1:0];
+  assign claim_status = claim_detail[2] ? claim_detail[1:0] : STATUS_OK;
+  assign claim_way    = claim_detail[1:0];
 
-  assign finish_qp    = slot_qp[finish_slot];
-  assign finish_index = slot_index[finish_slot];
-  assign finish_last  = slot_last[finish_slot];
-  assign finish_gen   = slot_gen[finish_slot];
+  assign finish_gen = |(select_finish & slot_gen);
 
-  assign deliver_next_valid = deliver_valid && slot_linked[finish_slot];
-  assign deliver_next       = slot_link[finish_slot];
+  assign deliver_next_valid = deliver_valid && |(select_finish & slot_linked);
 
   // A fault is kept by the slot whose miss read the table. Slots that
   // joined the register go back for a table read of their own.
   assign fill_ok     = fill_status == STATUS_OK;
   assign fill_detail = fill_ok ? {1'b0, fill_way} : {1'b1, fill_status};
-  assign fill_ready  = fill_match & ((fill_ok || !fill_owned) ? {SLOT_COUNT{fill_ok}} : at_owner);
+  assign fill_ready  = fill_match & (fill_ok ? '1 : at_owner);
 
   // ---------------------------------------------------------------------------
   // Decode
@@ -379,15 +430,15 @@ module wqf_slot_table
 
   // The link port also restores the old tail at a cancel, which never
   // falls in a cycle of allocation.
-  assign at_allocate = allocate ? (SLOT_COUNT'(1) << allocate_slot) : '0;
-  assign at_link     = (link_valid || cancel_done) ? (SLOT_COUNT'(1) << (cancel_done ? cancel_prev_tail : link_slot)) : '0;
-  assign at_write    = write_take ? (SLOT_COUNT'(1) << write_slot) : '0;
-  assign at_result   = result_take ? (SLOT_COUNT'(1) << result_slot) : '0;
-  assign at_reread   = reread_take ? (SLOT_COUNT'(1) << reread_slot) : '0;
-  assign at_claim    = claim_take ? (SLOT_COUNT'(1) << claim_slot) : '0;
-  assign at_finish   = (deliver_valid || retry_valid) ? (SLOT_COUNT'(1) << finish_slot) : '0;
-  assign at_next     = deliver_next_valid ? (SLOT_COUNT'(1) << deliver_next) : '0;
-  assign at_owner    = SLOT_COUNT'(1) << fill_owner;
+  assign at_allocate = allocate ? decode(allocate_slot) : '0;
+  assign at_link     = (link_valid || cancel_done) ? decode(cancel_done ? cancel_prev_tail : link_slot) : '0;
+  assign at_write    = write_take ? select_write : '0;
+  assign at_result   = result_take ? select_result : '0;
+  assign at_reread   = reread_take ? select_reread : '0;
+  assign at_claim    = claim_take ? select_claim : '0;
+  assign at_finish   = (deliver_valid || retry_valid) ? select_finish : '0;
+  assign at_next     = deliver_next_valid ? decode(deliver_next) : '0;
+  assign at_owner    = decode(fill_owner);
   assign delivered   = deliver_valid ? at_finish : '0;
 
   // ---------------------------------------------------------------------------
@@ -403,14 +454,20 @@ module wqf_slot_table
       promote_valid <= 1'b0;
     end else begin
       head_event    <= deliver_next_valid;
-      promote_valid <= head_event && slot_busy[head_event_slot] && slot_speculative[head_event_slot]
-                    && slot_head[head_event_slot];
+      promote_valid <= head_event && |(select_head & slot_busy & slot_speculative & slot_head);
+    end
+  end
+
+  always_comb begin
+    head_record = '0;
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      head_record |= select_head[slot] ? slot_record[slot] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     head_event_slot <= deliver_next;
-    promote_record  <= slot_record[head_event_slot];
+    promote_record  <= head_record;
   end
 
   // ---------------------------------------------------------------------------
@@ -426,7 +483,7 @@ module wqf_slot_table
       slot_untranslated <= '0;
       slot_waits        <= '0;
     end else begin
-      free_map          <= (free_map & ~(refill ? (SLOT_COUNT'(1) << refill_slot) : '0)) | delivered | cancel_free;
+      free_map          <= (free_map & ~(refill ? decode(refill_slot) : '0)) | delivered | cancel_free;
       slot_busy         <= (slot_busy | at_allocate) & ~delivered & ~cancel_free;
       slot_gen          <= slot_gen ^ at_allocate;
       slot_ready        <= (slot_ready & ~at_allocate & ~at_claim)

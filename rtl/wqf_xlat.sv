@@ -59,7 +59,6 @@ module wqf_xlat
   output logic [WAY_BITS-1:0]      fill_way,
   output logic [1:0]               fill_status,
   output logic [SLOT_BITS-1:0]     fill_owner,
-  output logic                     fill_owned,
 
   // Rereads of untranslated rows
   input  logic [SLOT_COUNT-1:0]    untranslated,
@@ -84,9 +83,8 @@ module wqf_xlat
   output logic                     reread
 );
 
-  localparam int DEPTH       = 8;
-  localparam int POINTER     = $clog2(DEPTH);
-  localparam int AHEAD_COUNT = 8;
+  localparam int DEPTH   = 8;
+  localparam int POINTER = $clog2(DEPTH);
 
   typedef enum logic [1:0] {
     REREAD_IDLE,
@@ -100,17 +98,11 @@ module wqf_xlat
   logic [DEPTH-1:0]       queue_gen;
   logic [35:0]            queue_page [DEPTH];
   logic [DEPTH-1:0]       queue_valid;
-  logic [DEPTH-1:0]       queue_ahead;
   logic [POINTER-1:0]     queue_read;
   logic [POINTER-1:0]     queue_write;
   logic [POINTER:0]       queue_fill;
   logic                   push_first;
   logic                   push_second;
-  logic                   push_ahead;
-  logic                   second_ahead;
-  logic [SLOT_BITS-1:0]   second_slot;
-  logic                   second_gen;
-  logic [35:0]            second_page;
   logic [SLOT_BITS-1:0]   first_slot;
   logic                   first_gen;
   logic [35:0]            first_page;
@@ -118,8 +110,6 @@ module wqf_xlat
 
   // Lookup pipeline
   logic                   look_read;
-  logic                   look_ahead;
-  logic                   done_ahead;
   logic [SLOT_BITS-1:0]   look_slot;
   logic                   look_gen;
   logic [35:0]            look_page;
@@ -142,8 +132,6 @@ module wqf_xlat
   logic [TAG_BITS-1:0]    miss_tag   [MISS_COUNT];
   logic [SLOT_BITS-1:0]   miss_owner [MISS_COUNT];
   logic [MISS_COUNT-1:0]  miss_leaving;
-  logic [MISS_COUNT-1:0]  miss_owned;
-  logic                   miss_spare;
   logic                   merge_found;
   logic [MISS_BITS-1:0]   merge;
   logic                   miss_free_found;
@@ -172,16 +160,6 @@ module wqf_xlat
   logic [7:0]             way_addr [4];
   logic [63:0]            way_wdata;
 
-  // Translation read-ahead
-  logic                   ahead_valid;
-  logic [35:0]            ahead_page;
-  logic [AHEAD_COUNT-1:0] ahead_open;
-  logic [35:0]            ahead_pages [AHEAD_COUNT];
-  logic [AHEAD_COUNT-1:0] ahead_match;
-  logic [2:0]             ahead_next;
-  logic                   ahead_chain;
-  logic                   ahead_record;
-
   // Reread
   reread_t                reread_state;
   logic                   candidate_found;
@@ -203,12 +181,7 @@ module wqf_xlat
   assign first_slot  = snoop_valid ? snoop_slot : reread_slot;
   assign first_gen   = snoop_valid ? snoop_gen : hold_gen;
   assign first_page  = snoop_valid ? snoop_page : hold_page;
-  assign push_ahead   = !retry_valid && ahead_valid && ((queue_fill + (POINTER + 1)'(push_first)) < (POINTER + 1)'(DEPTH - 1));
-  assign push_second  = (retry_valid && retry_room) || push_ahead;
-  assign second_ahead = !retry_valid;
-  assign second_slot  = retry_slot;
-  assign second_gen   = retry_gen;
-  assign second_page  = retry_valid ? retry_page : ahead_page;
+  assign push_second = retry_valid && retry_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -234,16 +207,14 @@ module wqf_xlat
 
   always_ff @(posedge clk) begin
     if (push_first) begin
-      queue_slot[queue_write]  <= first_slot;
-      queue_gen[queue_write]   <= first_gen;
-      queue_page[queue_write]  <= first_page;
-      queue_ahead[queue_write] <= 1'b0;
+      queue_slot[queue_write] <= first_slot;
+      queue_gen[queue_write]  <= first_gen;
+      queue_page[queue_write] <= first_page;
     end
     if (push_second) begin
-      queue_slot[queue_write + POINTER'(push_first)]  <= second_slot;
-      queue_gen[queue_write + POINTER'(push_first)]   <= second_gen;
-      queue_page[queue_write + POINTER'(push_first)]  <= second_page;
-      queue_ahead[queue_write + POINTER'(push_first)] <= second_ahead;
+      queue_slot[queue_write + POINTER'(push_first)] <= retry_slot;
+      queue_gen[queue_write + POINTER'(push_first)]  <= retry_gen;
+      queue_page[queue_write + POINTER'(push_first)] <= retry_page;
     end
   end
 
@@ -310,10 +281,9 @@ module wqf_xlat
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      look_slot  <= queue_slot[queue_read];
-      look_gen   <= queue_gen[queue_read];
-      look_page  <= queue_page[queue_read];
-      look_ahead <= queue_ahead[queue_read];
+      look_slot <= queue_slot[queue_read];
+      look_gen  <= queue_gen[queue_read];
+      look_page <= queue_page[queue_read];
     end
   end
 
@@ -327,8 +297,7 @@ module wqf_xlat
     if (look_read) begin
       done_slot <= look_slot;
       done_gen  <= look_gen;
-      done_page  <= look_page;
-      done_ahead <= look_ahead;
+      done_page <= look_page;
       look_hit  <= |way_hit;
       look_way  <= way_hit[3] ? 2'd3 : way_hit[2] ? 2'd2 : way_hit[1] ? 2'd1 : 2'd0;
     end
@@ -352,19 +321,10 @@ module wqf_xlat
     end
   end
 
-  // A read-ahead keeps one miss register back for the descriptors
-  always_comb begin
-    miss_spare = 1'b0;
-    for (int miss = 0; miss < MISS_COUNT; miss++) begin
-      if (!miss_busy[miss] && (MISS_BITS'(miss) != miss_free)) begin
-        miss_spare = 1'b1;
-      end
-    end
-  end
-  assign tag_request     = look_done && !look_hit && !merge_found && miss_free_found && (!done_ahead || miss_spare);
+  assign tag_request     = look_done && !look_hit && !merge_found && miss_free_found;
   assign tag_miss        = miss_free;
 
-  assign result_valid    = look_done && !done_ahead;
+  assign result_valid    = look_done;
   assign result_slot     = done_slot;
   assign result_gen      = done_gen;
   assign result_hit      = look_hit;
@@ -428,7 +388,6 @@ module wqf_xlat
       miss_page[miss_free] <= done_page;
       miss_tag[miss_free]   <= tag_value;
       miss_owner[miss_free] <= done_slot;
-      miss_owned[miss_free] <= !done_ahead;
       miss_sent[miss_free] <= 1'b0;
       miss_back[miss_free] <= 1'b0;
     end
@@ -500,53 +459,7 @@ module wqf_xlat
   assign fill_valid    = (fill_write && write_phase) || fault_wake;
   assign fill_register = fill_write ? fill_miss : back;
   assign fill_owner    = miss_owner[back];
-  assign fill_owned    = miss_owned[back];
 
-  // ---------------------------------------------------------------------------
-  // Translation read-ahead
-  // ---------------------------------------------------------------------------
-
-  // A descriptor that misses, or that first uses a page read ahead, has the
-  // next page looked up too, so that buffers laid out in page order find it
-  // cached. Read-aheads wake no slot, and their faults are dropped.
-  always_comb begin
-    for (int entry = 0; entry < AHEAD_COUNT; entry++) begin
-      ahead_match[entry] = ahead_open[entry] && (ahead_pages[entry] == done_page);
-    end
-  end
-
-  assign ahead_chain  = look_done && !done_ahead && ((|ahead_match) || tag_grant);
-  assign ahead_record = look_done && done_ahead && tag_grant;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ahead_valid <= 1'b0;
-      ahead_open  <= '0;
-      ahead_next  <= '0;
-    end else begin
-      if (ahead_chain) begin
-        ahead_valid <= 1'b1;
-      end else if (push_ahead) begin
-        ahead_valid <= 1'b0;
-      end
-      if (look_done && !done_ahead) begin
-        ahead_open <= ahead_open & ~ahead_match;
-      end
-      if (ahead_record) begin
-        ahead_open[ahead_next] <= 1'b1;
-        ahead_next             <= ahead_next + 3'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ahead_chain) begin
-      ahead_page <= done_page + 36'd1;
-    end
-    if (ahead_record) begin
-      ahead_pages[ahead_next] <= done_page;
-    end
-  end
   assign fill_way      = fill_target;
   assign fill_status   = fill_write ? STATUS_OK
                        : miss_error[back] ? STATUS_TABLE_READ_ERROR : STATUS_TRANSLATION_FAULT;
@@ -628,10 +541,10 @@ module wqf_xlat
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      guard_valid[entry] = queue_valid[entry] && !queue_ahead[entry];
+      guard_valid[entry] = queue_valid[entry];
       guard_slot[entry]  = queue_slot[entry];
     end
-    guard_valid[DEPTH]     = (look_read && !look_ahead) || (look_done && !done_ahead);
+    guard_valid[DEPTH]     = look_read || look_done;
     guard_slot[DEPTH]      = look_read ? look_slot : done_slot;
     guard_valid[DEPTH + 1] = reread_state != REREAD_IDLE;
     guard_slot[DEPTH + 1]  = reread_slot;

@@ -44,6 +44,13 @@ module stress_tb;
   // The workload run: 32 QPs with long rings, 395 ns of host latency, one
   // page every 64 descriptors and no faults
   bit           workload = 1'b0;
+  // With +bench the workload takes the top-level testbench's layout: QPs
+  // 8n + 2, 128 descriptors each, a page every 64 descriptors staggered by
+  // 2n, and page numbers 525 apart
+  bit           bench = 1'b0;
+  int           post_count = 400;
+  int           window_first = 2000;
+  int           window_last = 10000;
   bit           reset_run = 1'b0;
   int           QPS = 24;
   int           latency_base = 60;
@@ -97,7 +104,7 @@ module stress_tb;
   // ---------------------------------------------------------------------------
 
   function automatic int qp_of(input int number);
-    return number * 37 % 512;
+    return bench ? 8 * number + 2 : number * 37 % 512;
   endfunction
 
   function automatic int size_log_of(input int number);
@@ -113,6 +120,9 @@ module stress_tb;
   // of range
   function automatic logic [63:0] buffer_address(input int number, input int index);
     logic [35:0] page;
+    if (bench) begin
+      return {16'd0, 36'h1_2340_0000 + 36'((index + 2 * number) / 64) * 36'd525 + 36'(qp_of(number)), 12'(index * 64)};
+    end
     if (workload) begin
       return {16'd0, 36'h1_0000 + 36'(number * 4104) + 36'(index / 64), 12'(index * 64)};
     end
@@ -308,11 +318,11 @@ module stress_tb;
         status_count[desc_data[545:544]] = status_count[desc_data[545:544]] + 1;
         delivered[number] = delivered[number] + 1;
         total = total + 1;
-        if (total == 2000) begin
+        if (total == window_first) begin
           window_start = cycle;
         end
-        if (total == 10000) begin
-          $display("FIGURE desc_interval_cycles %0.3f", real'(cycle - window_start) / 8000.0);
+        if (total == window_last) begin
+          $display("FIGURE desc_interval_cycles %0.3f", real'(cycle - window_start) / real'(window_last - window_first));
         end
       end
     end
@@ -322,14 +332,19 @@ module stress_tb;
   // Stimulus
   // ---------------------------------------------------------------------------
 
+  // The beat is driven and ready is sampled at falling edges, where ready
+  // holds the value that the rising edge between them transfers with
   task automatic send(input logic [63:0] data, input logic last);
-    host_rx_valid <= 1'b1;
-    host_rx_data  <= data;
-    host_rx_last  <= last;
+    logic ready_seen;
+    @(negedge core_clk);
+    host_rx_valid = 1'b1;
+    host_rx_data  = data;
+    host_rx_last  = last;
     do begin
-      @(posedge core_clk);
-    end while (!host_rx_ready);
-    host_rx_valid <= 1'b0;
+      ready_seen = host_rx_ready;
+      @(negedge core_clk);
+    end while (!ready_seen);
+    host_rx_valid = 1'b0;
   endtask
 
   int cancels = 0;
@@ -349,6 +364,12 @@ module stress_tb;
   longint sample_snoop_full = 0;
   longint sample_no_miss = 0;
   longint sample_merged = 0;
+  longint sample_retries = 0;
+  longint sample_retry_full = 0;
+  longint sample_reread_claims = 0;
+  longint sample_fills = 0;
+  longint sample_no_claim = 0;
+  longint sample_claim_lost = 0;
 
   // Slot class: free, busy without data or in lookup or output, waiting for a
   // fill, untranslated, ready
@@ -362,7 +383,7 @@ module stress_tb;
 
   // Occupancy over the measured window
   always @(posedge core_clk) begin
-    if ((total >= 2000) && (total < 10000)) begin
+    if ((total >= window_first) && (total < window_last)) begin
       sample_cycles++;
       if (dut.ready_head != '0) begin
         sample_heads++;
@@ -408,6 +429,20 @@ module stress_tb;
       if (host_cpl_valid && host_cpl_ready && (host_cpl_tag >= 8'd100)) begin
         sample_table_beats++;
       end
+      if (dut.retry_valid) begin
+        sample_retries++;
+        if (!dut.retry_lookup) sample_retry_full++;
+      end
+      if (dut.reread_claim && dut.reread_accept) begin
+        sample_reread_claims++;
+      end
+      if (dut.fill_valid) begin
+        sample_fills++;
+      end
+      if (dut.write_phase && !dut.claim_accept) begin
+        sample_no_claim++;
+        if (dut.ready_head != '0) sample_claim_lost++;
+      end
     end
   end
 
@@ -423,6 +458,8 @@ module stress_tb;
                real'(sample_stalls) / sample_cycles);
       $display("window: snoops without room %0d, lookups without miss register %0d, merged %0d", sample_snoop_full, sample_no_miss, sample_merged);
       $display("window: write cycles with empty skid %0d, head blocked %0d, high tags %0d, beats %0d", sample_empty, sample_blocked, sample_table_beats, sample_beats);
+      $display("window: retries %0d (untranslated %0d), reread claims %0d, fills %0d, write cycles without claim %0d (with a ready head %0d)",
+               sample_retries, sample_retry_full, sample_reread_claims, sample_fills, sample_no_claim, sample_claim_lost);
     end
   end
 
@@ -438,7 +475,13 @@ module stress_tb;
   initial begin
     void'($urandom(7));
     reset_run = $test$plusargs("core_reset");
-    if ($test$plusargs("workload")) begin
+    bench = $test$plusargs("bench");
+    if (bench) begin
+      post_count   = 128;
+      window_first = 614;
+      window_last  = 3481;
+    end
+    if ($test$plusargs("workload") || bench) begin
       workload       = 1'b1;
       QPS            = 32;
       latency_base   = 395;
@@ -474,10 +517,10 @@ module stress_tb;
         room   = (1 << size_log_of(number)) - (posted[number] - delivered[number]);
         if (workload) begin
           for (int each = 0; each < QPS; each++) begin
-            for (int index = posted[each]; index < posted[each] + 400; index++) begin
+            for (int index = posted[each]; index < posted[each] + post_count; index++) begin
               ring_index[each][index % 4096] = index;
             end
-            posted[each] = posted[each] + 400;
+            posted[each] = posted[each] + post_count;
             send({8'h01, 15'd0, 9'(qp_of(each)), 16'd0, 16'(posted[each])}, 1'b1);
           end
           break;
@@ -527,6 +570,18 @@ module stress_tb;
                    dut.u_cpl_rx.skid_fill, current, pending.size() ? pending[0].due : 0, cycle);
           $display("cancel pending %0d in flight %0d reread state %0d queue %0d", dut.u_fetch_sched.cancel_pending,
                    dut.cancel_in_flight, dut.u_xlat.reread_state, dut.u_xlat.queue_fill);
+        end
+        begin
+          wqf_pkg::dynamic_word_t word;
+          for (int number = 0; number < QPS; number++) begin
+            if (delivered[number] != posted[number]) begin
+              word = qp_of(number) % 2 ? dut.u_qstate.g_macro[1].u_dynamic.u_macro.mem[qp_of(number) / 2]
+                                       : dut.u_qstate.g_macro[0].u_dynamic.u_macro.mem[qp_of(number) / 2];
+              $display("QP %0d word PI %0d FI %0d DI %0d W %0d tail %0d enable %0d size %0d eligible %0d count %0d", qp_of(number),
+                       word.producer, word.fetch, word.deliver, word.window_log, word.tail, word.enable, word.size_log,
+                       dut.eligible[qp_of(number)], dut.u_qstate.delivered_count[qp_of(number)]);
+            end
+          end
         end
         $display("ERROR timeout");
         errors = errors + 1;
