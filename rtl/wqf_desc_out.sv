@@ -70,9 +70,11 @@ module wqf_desc_out
   logic                  summary_valid;
   logic [SLOT_BITS-1:0]  pointer;
   logic [GROUPS-1:0]     group_any;
-  logic [GROUPS-1:0]     group_after;
-  logic [4:0]            group_first       [GROUPS];
-  logic [4:0]            group_first_after [GROUPS];
+  logic [GROUPS-1:0]     group_later;
+  logic [4:0]            group_first [GROUPS];
+  logic                  own_after;
+  logic [4:0]            own_first_after;
+  logic [2:0]            own_group;
   logic                  pick_found;
   logic [SLOT_BITS-1:0]  pick;
   logic [2:0]            in_flight;
@@ -124,45 +126,47 @@ module wqf_desc_out
     end
   end
 
+  // Every group keeps its first member. Only the pointer's own group needs
+  // the members after the pointer, because later groups come after it whole.
   always_ff @(posedge clk) begin
+    logic [31:0] after;
     for (int group = 0; group < GROUPS; group++) begin
-      logic [31:0] bits;
-      logic [31:0] after;
-      bits  = ready_head[group * 32 +: 32];
-      after = '0;
-      if (3'(group) > pointer[7:5]) begin
-        after = bits;
-      end else if (3'(group) == pointer[7:5]) begin
-        after = bits & ~((32'd2 << pointer[4:0]) - 32'd1);
-      end
-      group_any[group]         <= |bits;
-      group_after[group]       <= |after;
-      group_first[group]       <= '0;
-      group_first_after[group] <= '0;
+      group_any[group]   <= |ready_head[group * 32 +: 32];
+      group_later[group] <= (3'(group) > pointer[7:5]) && (|ready_head[group * 32 +: 32]);
+      group_first[group] <= '0;
       for (int bit_index = 31; bit_index >= 0; bit_index--) begin
-        if (bits[bit_index]) begin
+        if (ready_head[group * 32 + bit_index]) begin
           group_first[group] <= 5'(bit_index);
         end
-        if (after[bit_index]) begin
-          group_first_after[group] <= 5'(bit_index);
-        end
+      end
+    end
+    after           = ready_head[pointer[7:5] * 32 +: 32] & ~((32'd2 << pointer[4:0]) - 32'd1);
+    own_group       <= pointer[7:5];
+    own_after       <= |after;
+    own_first_after <= '0;
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      if (after[bit_index]) begin
+        own_first_after <= 5'(bit_index);
       end
     end
   end
 
   always_comb begin
     pick_found = 1'b0;
-    pick       = '0;
+    pick  = '0;
     for (int group = GROUPS - 1; group >= 0; group--) begin
       if (group_any[group]) begin
         pick_found = 1'b1;
-        pick       = {3'(group), group_first[group]};
+        pick  = {3'(group), group_first[group]};
       end
     end
     for (int group = GROUPS - 1; group >= 0; group--) begin
-      if (group_after[group]) begin
-        pick = {3'(group), group_first_after[group]};
+      if (group_later[group]) begin
+        pick = {3'(group), group_first[group]};
       end
+    end
+    if (own_after) begin
+      pick = {own_group, own_first_after};
     end
   end
 

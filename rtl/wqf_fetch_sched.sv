@@ -60,9 +60,11 @@ module wqf_fetch_sched
   logic [QP_BITS-1:0]    pointer;
   logic                  summary_valid;
   logic [GROUPS-1:0]     group_any;
-  logic [GROUPS-1:0]     group_after;
-  logic [4:0]            group_first       [GROUPS];
-  logic [4:0]            group_first_after [GROUPS];
+  logic [GROUPS-1:0]     group_later;
+  logic [4:0]            group_first [GROUPS];
+  logic                  own_after;
+  logic [4:0]            own_first_after;
+  logic [GROUP_BITS-1:0] own_group;
   logic                  summarize;
   logic                  pick_found;
   logic [QP_BITS-1:0]    pick_next;
@@ -122,28 +124,27 @@ module wqf_fetch_sched
     end
   end
 
+  // Every group keeps its first member. Only the pointer's own group needs
+  // the members after the pointer, because later groups come after it whole.
   always_ff @(posedge clk) begin
+    logic [31:0] after;
     for (int group = 0; group < GROUPS; group++) begin
-      logic [31:0] bits;
-      logic [31:0] after;
-      bits  = candidates[group * 32 +: 32];
-      after = '0;
-      if (GROUP_BITS'(group) > pointer[QP_BITS-1:5]) begin
-        after = bits;
-      end else if (GROUP_BITS'(group) == pointer[QP_BITS-1:5]) begin
-        after = bits & ~((32'd2 << pointer[4:0]) - 32'd1);
-      end
-      group_any[group]         <= |bits;
-      group_after[group]       <= |after;
-      group_first[group]       <= '0;
-      group_first_after[group] <= '0;
+      group_any[group]   <= |candidates[group * 32 +: 32];
+      group_later[group] <= (GROUP_BITS'(group) > pointer[QP_BITS-1:5]) && (|candidates[group * 32 +: 32]);
+      group_first[group] <= '0;
       for (int bit_index = 31; bit_index >= 0; bit_index--) begin
-        if (bits[bit_index]) begin
+        if (candidates[group * 32 + bit_index]) begin
           group_first[group] <= 5'(bit_index);
         end
-        if (after[bit_index]) begin
-          group_first_after[group] <= 5'(bit_index);
-        end
+      end
+    end
+    after           = candidates[pointer[QP_BITS-1:5] * 32 +: 32] & ~((32'd2 << pointer[4:0]) - 32'd1);
+    own_group       <= pointer[QP_BITS-1:5];
+    own_after       <= |after;
+    own_first_after <= '0;
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      if (after[bit_index]) begin
+        own_first_after <= 5'(bit_index);
       end
     end
   end
@@ -158,9 +159,12 @@ module wqf_fetch_sched
       end
     end
     for (int group = GROUPS - 1; group >= 0; group--) begin
-      if (group_after[group]) begin
-        pick_next = {GROUP_BITS'(group), group_first_after[group]};
+      if (group_later[group]) begin
+        pick_next = {GROUP_BITS'(group), group_first[group]};
       end
+    end
+    if (own_after) begin
+      pick_next = {own_group, own_first_after};
     end
   end
 
