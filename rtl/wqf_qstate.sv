@@ -87,12 +87,17 @@ module wqf_qstate
     logic [2:0]           lag;
   } operation_t;
 
-  // Descriptors delivered since the last write-back of each QP
-  logic [2:0]                  delivered_count [QP_COUNT];
-  logic [QP_BITS:0]            count_clear;
+  // Descriptors delivered since the last write-back of each QP, four QPs
+  // to a row so that every row write is one clock-gated group
+  localparam int COUNT_ROWS = QP_COUNT / 4;
+
+  logic [3:0][2:0]             count_row [COUNT_ROWS];
+  logic [7:0]                  count_clear;
   logic                        count_write;
-  logic [QP_BITS-1:0]          count_qp;
-  logic [2:0]                  count_value;
+  logic [6:0]                  count_address;
+  logic [3:0][2:0]             count_data;
+  logic [3:0][2:0]             delivered_row;
+  logic [3:0][2:0]             rx_row;
 
   // Write-back queue
   logic                        writeback_valid;
@@ -201,7 +206,7 @@ module wqf_qstate
     candidate_rx.enable   = rx_enable;
     candidate_rx.size_log = rx_size_log;
     candidate_rx.base     = rx_base;
-    candidate_rx.lag      = delivered_count[rx_qp];
+    candidate_rx.lag      = rx_row[rx_qp[1:0]];
 
     candidate_fetch       = '0;
     candidate_fetch.valid = request_valid;
@@ -278,23 +283,39 @@ module wqf_qstate
   // Delivered count
   // ---------------------------------------------------------------------------
 
-  // The array is cleared one entry a cycle after reset, long before the
-  // drain time lets any descriptor be read.
+  // The array is cleared one row a cycle after reset, long before the drain
+  // time lets any descriptor be read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_clear <= '0;
-    end else if (!count_clear[QP_BITS]) begin
-      count_clear <= count_clear + (QP_BITS + 1)'(1);
+    end else if (!count_clear[7]) begin
+      count_clear <= count_clear + 8'd1;
     end
   end
 
-  assign count_write = delivered_valid || !count_clear[QP_BITS];
-  assign count_qp    = count_clear[QP_BITS] ? delivered_qp : count_clear[QP_BITS-1:0];
-  assign count_value = (delivered_last || !count_clear[QP_BITS]) ? 3'd0 : delivered_count[delivered_qp] + 3'd1;
+  always_comb begin
+    delivered_row = '0;
+    rx_row        = '0;
+    for (int row = 0; row < COUNT_ROWS; row++) begin
+      delivered_row |= (delivered_qp[QP_BITS-1:2] == 7'(row)) ? count_row[row] : '0;
+      rx_row        |= (rx_qp[QP_BITS-1:2] == 7'(row)) ? count_row[row] : '0;
+    end
+  end
+
+  always_comb begin
+    count_data = delivered_row;
+    count_data[delivered_qp[1:0]] = delivered_last ? 3'd0 : delivered_row[delivered_qp[1:0]] + 3'd1;
+    if (!count_clear[7]) begin
+      count_data = '0;
+    end
+  end
+
+  assign count_write   = delivered_valid || !count_clear[7];
+  assign count_address = count_clear[7] ? delivered_qp[QP_BITS-1:2] : count_clear[6:0];
 
   always_ff @(posedge clk) begin
     if (count_write) begin
-      delivered_count[count_qp] <= count_value;
+      count_row[count_address] <= count_data;
     end
   end
 

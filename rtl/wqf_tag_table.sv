@@ -82,7 +82,6 @@ module wqf_tag_table
   logic [RECORD_BITS-1:0]  victim;
   logic                    victim_live;
   logic [TAG_BITS-1:0]     victim_tag;
-  logic                    beat_known;
   logic [1:0]              beat_state;
   logic                    beat_victim;
   logic                    beat_frees;
@@ -94,6 +93,9 @@ module wqf_tag_table
   logic [TAG_ENTRIES-1:0]  still_free;
   logic [RECORD_COUNT-1:0] record_open;
   logic [1:0]              allocations;
+  logic [TAG_ENTRIES-1:0]  select_beat;
+  logic [RECORD_COUNT-1:0] select_victim;
+  logic [1:0]              beat_entry_state;
 
   // ---------------------------------------------------------------------------
   // Allocation
@@ -168,25 +170,46 @@ module wqf_tag_table
 
   // Promotion wins over a cancel in the same cycle, because the youngest
   // record may be the one whose first descriptor has just become the head.
-  assign victim      = order[0];
-  assign pop         = cancel_request & ~promote_valid & (depth != '0);
-  assign victim_live = record_live[victim];
-  assign victim_tag  = record_tag[victim];
+  // Victim record fields through a one-hot AND-OR tree
+  assign victim = order[0];
+  assign pop    = cancel_request & ~promote_valid & (depth != '0);
 
-  assign cancel_done      = pop;
-  assign cancel_record    = victim;
-  assign cancel_qp        = record_qp[victim];
-  assign cancel_count     = record_count[victim];
-  assign cancel_prev_tail = record_prev_tail[victim];
+  always_comb begin
+    victim_live      = 1'b0;
+    victim_tag       = '0;
+    cancel_qp        = '0;
+    cancel_count     = '0;
+    cancel_prev_tail = '0;
+    for (int index = 0; index < RECORD_COUNT; index++) begin
+      select_victim[index] = victim == RECORD_BITS'(index);
+      victim_live         |= select_victim[index] & record_live[index];
+      victim_tag          |= select_victim[index] ? record_tag[index] : '0;
+      cancel_qp           |= select_victim[index] ? record_qp[index] : '0;
+      cancel_count        |= select_victim[index] ? record_count[index] : '0;
+      cancel_prev_tail    |= select_victim[index] ? record_prev_tail[index] : '0;
+    end
+  end
+
+  assign cancel_done   = pop;
+  assign cancel_record = victim;
 
   // ---------------------------------------------------------------------------
   // Completion beat
   // ---------------------------------------------------------------------------
 
-  assign beat_known  = beat_tag < TAG_BITS'(TAG_ENTRIES);
-  assign beat_state  = beat_known ? tag_state[beat_tag[INDEX_WIDTH-1:0]] : TAG_FREE;
+  // A tag at or above TAG_ENTRIES selects no entry and reads as free
+  always_comb begin
+    beat_entry_state = TAG_FREE;
+    beat_slot        = '0;
+    for (int index = 0; index < TAG_ENTRIES; index++) begin
+      select_beat[index] = beat_tag == TAG_BITS'(index);
+      beat_entry_state  |= select_beat[index] ? tag_state[index] : TAG_FREE;
+      beat_slot         |= select_beat[index] ? tag_pointer[index] : '0;
+    end
+  end
+
+  assign beat_state  = beat_entry_state;
   assign beat_victim = pop & victim_live & (victim_tag == beat_tag);
-  assign beat_slot   = tag_pointer[beat_tag[INDEX_WIDTH-1:0]];
   assign beat_miss   = beat_slot[MISS_BITS-1:0];
 
   assign beat_descriptor = beat_valid & (beat_state == TAG_READ) & ~beat_victim;
