@@ -370,6 +370,7 @@ module stress_tb;
   longint sample_fills = 0;
   longint sample_no_claim = 0;
   longint sample_claim_lost = 0;
+  longint sample_head_class [5];
 
   // Slot class: free, busy without data or in lookup or output, waiting for a
   // fill, untranslated, ready
@@ -440,6 +441,11 @@ module stress_tb;
         sample_fills++;
       end
       if (dut.write_phase && !dut.claim_accept) begin
+        for (int slot = 0; slot < 256; slot++) begin
+          if (dut.u_slot_table.slot_busy[slot] && dut.u_slot_table.slot_head[slot]) begin
+            sample_head_class[slot_class(slot)]++;
+          end
+        end
         sample_no_claim++;
         if (dut.ready_head != '0) sample_claim_lost++;
       end
@@ -460,6 +466,8 @@ module stress_tb;
       $display("window: write cycles with empty skid %0d, head blocked %0d, high tags %0d, beats %0d", sample_empty, sample_blocked, sample_table_beats, sample_beats);
       $display("window: retries %0d (untranslated %0d), reread claims %0d, fills %0d, write cycles without claim %0d (with a ready head %0d)",
                sample_retries, sample_retry_full, sample_reread_claims, sample_fills, sample_no_claim, sample_claim_lost);
+      $display("window: heads in write cycles without claim: busy %0d, waiting for a fill %0d, untranslated %0d, ready %0d",
+               sample_head_class[1], sample_head_class[2], sample_head_class[3], sample_head_class[4]);
     end
   end
 
