@@ -16,9 +16,12 @@ NETLIST_SYNTH  ?= $(NETLIST_FLOW)/synth/1_synth.v
 NETLIST_STEM    := $(basename $(notdir $(NETLIST_ODB)))
 NETLIST_WRITTEN := $(NETLIST_BUILD)/$(NETLIST_STEM).v
 
-# Four-state run: the netlist written from the database unless another is named
-NETLIST_X        ?= $(NETLIST_WRITTEN)
+# Both simulations take the netlist written from the database unless another
+# is named, such as the synthesized one for the four-state run
+NETLIST_VERILOG  ?= $(NETLIST_WRITTEN)
+NETLIST_X        ?= $(NETLIST_VERILOG)
 NETLIST_X_CYCLES ?= 3000
+NETLIST_SCAN_RUN := $(NETLIST_BUILD)/$(basename $(notdir $(NETLIST_VERILOG)))
 NETLIST_X_RUN    := $(NETLIST_BUILD)/$(basename $(notdir $(NETLIST_X)))_x
 
 # ---------------------------------------------------------------------------
@@ -30,7 +33,7 @@ NETLIST_COMB  := $(addprefix $(NETLIST_KIT)/asap7sc7p5t_,AO_RVT_TT_201020.v INVB
                    OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
 NETLIST_SEQ   := $(NETLIST_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 NETLIST_RAMS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
-NETLIST_TWINS := tests/netlist/seq_cells.sv
+NETLIST_TWINS ?= tests/netlist/seq_cells.sv
 
 NETLIST_IVERILOG  := iverilog -g2012 -Wno-timescale
 NETLIST_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(NETLIST_THREADS) \
@@ -85,13 +88,13 @@ netlist-cells: $(NETLIST_BUILD)/cells/seq_cells.vvp
 # Scan shift
 # ---------------------------------------------------------------------------
 
-NETLIST_SCAN := $(NETLIST_BUILD)/$(NETLIST_STEM)/scan
+NETLIST_SCAN := $(NETLIST_SCAN_RUN)/scan
 
-$(NETLIST_BUILD)/$(NETLIST_STEM)/netlist.v: $(NETLIST_WRITTEN)
+$(NETLIST_SCAN_RUN)/netlist.v: $(NETLIST_VERILOG)
 	mkdir -p $(dir $@)
 	$(call netlist_rvt,$<,$@)
 
-$(NETLIST_SCAN)/Vscan_shift_tb: tests/netlist/scan_shift_tb.sv $(NETLIST_BUILD)/$(NETLIST_STEM)/netlist.v $(NETLIST_TWINS)
+$(NETLIST_SCAN)/Vscan_shift_tb: tests/netlist/scan_shift_tb.sv $(NETLIST_SCAN_RUN)/netlist.v $(NETLIST_TWINS)
 	mkdir -p $(NETLIST_SCAN)
 	$(NETLIST_VERILATOR) --top-module scan_shift_tb -Mdir $(NETLIST_SCAN) $^ $(NETLIST_COMB) $(NETLIST_RAMS) \
 	  > $(NETLIST_SCAN)/build.log 2>&1 || { grep -m 20 Error $(NETLIST_SCAN)/build.log; exit 1; }
