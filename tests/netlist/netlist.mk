@@ -17,10 +17,12 @@ NETLIST_STEM    := $(basename $(notdir $(NETLIST_ODB)))
 NETLIST_WRITTEN := $(NETLIST_BUILD)/$(NETLIST_STEM).v
 
 # Both simulations take the netlist written from the database unless another
-# is named, such as the synthesized one for the four-state run
+# is named, such as the synthesized one for the four-state run. That run ends
+# after the 4,096-cycle drain time that follows the sweep, when host reads
+# may start.
 NETLIST_VERILOG  ?= $(NETLIST_WRITTEN)
 NETLIST_X        ?= $(NETLIST_VERILOG)
-NETLIST_X_CYCLES ?= 3000
+NETLIST_X_CYCLES ?= 4600
 NETLIST_SCAN_RUN := $(NETLIST_BUILD)/$(basename $(notdir $(NETLIST_VERILOG)))
 NETLIST_X_RUN    := $(NETLIST_BUILD)/$(basename $(notdir $(NETLIST_X)))_x
 

@@ -159,7 +159,7 @@ module reset_x_tb;
 
   initial begin
     if (!$value$plusargs("core_cycles=%d", core_cycles)) begin
-      core_cycles = 3000;
+      core_cycles = 4600;
     end
 
     // scan_out is gated by scan_mode and must be known from the start
