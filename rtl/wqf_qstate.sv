@@ -98,6 +98,9 @@ module wqf_qstate
   logic [3:0][2:0]             count_data;
   logic [3:0][2:0]             delivered_row;
   logic [3:0][2:0]             rx_row;
+  logic                        pending_write;
+  logic [6:0]                  pending_address;
+  logic [3:0][2:0]             pending_row;
 
   // Write-back queue
   logic                        writeback_valid;
@@ -293,12 +296,21 @@ module wqf_qstate
     end
   end
 
+  // A row is written a cycle after it is computed, to keep the read, the
+  // increment and the wide write apart, so both reads take the row still
+  // waiting to be written.
   always_comb begin
     delivered_row = '0;
     rx_row        = '0;
     for (int row = 0; row < COUNT_ROWS; row++) begin
       delivered_row |= (delivered_qp[QP_BITS-1:2] == 7'(row)) ? count_row[row] : '0;
       rx_row        |= (rx_qp[QP_BITS-1:2] == 7'(row)) ? count_row[row] : '0;
+    end
+    if (pending_write && (pending_address == delivered_qp[QP_BITS-1:2])) begin
+      delivered_row = pending_row;
+    end
+    if (pending_write && (pending_address == rx_qp[QP_BITS-1:2])) begin
+      rx_row = pending_row;
     end
   end
 
@@ -314,8 +326,18 @@ module wqf_qstate
   assign count_address = count_clear[7] ? delivered_qp[QP_BITS-1:2] : count_clear[6:0];
 
   always_ff @(posedge clk) begin
-    if (count_write) begin
-      count_row[count_address] <= count_data;
+    if (!rst_n) begin
+      pending_write <= 1'b0;
+    end else begin
+      pending_write <= count_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_address <= count_address;
+    pending_row     <= count_data;
+    if (pending_write) begin
+      count_row[pending_address] <= pending_row;
     end
   end
 
