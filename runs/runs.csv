@@ -1,3 +1,6 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,date,note
 synth_full_size,synth,-505,-2753422,,,,30056,fba9484,2026-12-20,speed script; 132984 logic and 145979 cells; WNS and TNS without wires
 synth_full_size_area,synth,-1824,-9205778,,,,29933,fba9484,2026-12-20,ABC_AREA = 1; 135322 logic and 146668 cells; not kept
+synth_rtl_a4dbabd,synth,,,,,,30294,a4dbabd,2026-12-20,speed script; 134015 logic and 146719 cells; SLVT 11.8%
+place_notd_fba9484,place,-3474,-11777642,,,,,fba9484,2026-12-20,wirelength-only placement; after repair_design; HPWL 1130 mm; not kept
+place_fba9484,place,-2622,-11082546,,,,,fba9484,2026-12-20,timing-driven placement; repair_design only; func core_clk; HPWL 1164 mm; 158668 cells; SLVT 6.0%; floorplan check 72 of 72
