@@ -13,7 +13,6 @@ link_design darter_wqf
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
-set lib   [lindex [[ord::get_db] getLibs] 0]
 
 # ---------------------------------------------------------------------------
 # Outline

@@ -29,7 +29,10 @@ estimate_parasitics -placement
 # Setup
 # ---------------------------------------------------------------------------
 
-repair_timing -setup -repair_tns 100
+# Only the worst 5% of failing endpoints get repaired after the worst path.
+# With every endpoint, the first pass over 13,800 endpoints had not ended
+# after 40 minutes at 160,000 cells.
+repair_timing -setup -repair_tns 5 -skip_last_gasp
 
 # ---------------------------------------------------------------------------
 # Legalization

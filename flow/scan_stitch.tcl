@@ -7,10 +7,6 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count 16
 
-proc location {inst} {
-  return [$inst getLocation]
-}
-
 # Clock port and inversion count of a clock pin, traced back through clock
 # gates, buffers and inverters. Gated branches belong to their root.
 proc clock_root {iterm} {
@@ -73,7 +69,7 @@ foreach inst [$block getInsts] {
   }
   lassign [clock_root [$inst findITerm CLK]] tree inversions
   set falling [expr {([string match SDFL* $master] + $inversions) % 2}]
-  lassign [location $inst] x y
+  lassign [$inst getLocation] x y
   lappend elements [list $name $scan_input [$inst findITerm QN] $tree $falling $x $y]
 }
 set flop_count [llength $elements]
