@@ -2,6 +2,8 @@
 # netlist.mk   Project checks of the darter_wqf netlist and database
 # ---------------------------------------------------------------------------
 
+NETLIST_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+
 FLOW_HOME ?= /opt/orfs/flow
 
 NETLIST_FLOW    ?= build/darter_wqf
@@ -58,7 +60,14 @@ endef
 
 .PHONY: netlist-checks netlist-cells netlist-scan-shift netlist-reset-x netlist-targets netlist-database
 
-netlist-checks: netlist-scan-shift netlist-reset-x netlist-targets
+# Every check runs even when an earlier one fails
+netlist-checks:
+	@failed=""; \
+	for target in netlist-scan-shift netlist-reset-x netlist-targets; do \
+	  $(MAKE) --no-print-directory -f $(NETLIST_MAKEFILE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "NETLIST_CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "NETLIST_CHECKS PASS"
 
 netlist-database:
 	@test -n "$(NETLIST_ODB)" || { echo "FAIL no stitched database in $(NETLIST_FLOW)"; exit 1; }
