@@ -192,10 +192,18 @@ module wqf_slot_table
 
   // Reads are AND-OR trees over a one-hot select, which maps to about half
   // the cells of an indexed multiplexer.
+  // Each half of the slot number is decoded to 16 lines first, so that no
+  // bit of it drives all 256 compares.
   function automatic logic [SLOT_COUNT-1:0] decode(input logic [SLOT_BITS-1:0] slot);
+    logic [15:0]           low;
+    logic [15:0]           high;
     logic [SLOT_COUNT-1:0] select;
+    for (int line = 0; line < 16; line++) begin
+      low[line]  = slot[3:0] == 4'(line);
+      high[line] = slot[7:4] == 4'(line);
+    end
     for (int entry = 0; entry < SLOT_COUNT; entry++) begin
-      select[entry] = slot == SLOT_BITS'(entry);
+      select[entry] = low[entry % 16] & high[entry / 16];
     end
     return select;
   endfunction
