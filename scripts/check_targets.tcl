@@ -119,6 +119,34 @@ proc scan_loads {net from} {
   return $loads
 }
 
+# Centre-line length of a routed wire. The decoder repeats the junction
+# point at the start of every branch.
+set decoder [odb::dbWireDecoder]
+
+proc wire_length {wire} {
+  $::decoder begin $wire
+  set length 0
+  set previous {}
+  while {1} {
+    set opcode [$::decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                         $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$::decoder getPoint] x y
+      if {$previous ne ""} {
+        lassign $previous x0 y0
+        set length [expr {$length + abs($x - $x0) + abs($y - $y0)}]
+      }
+      set previous [list $x $y]
+    }
+  }
+  return $length
+}
+
 proc output_net {inst} {
   foreach pin {QN Q} {
     set iterm [$inst findITerm $pin]
@@ -419,7 +447,7 @@ foreach net [$block getNets] {
     incr unrouted
   } else {
     incr routed
-    set wire_length [expr {$wire_length + [$wire getLength]}]
+    set wire_length [expr {$wire_length + [wire_length $wire]}]
   }
   set x1 Inf; set y1 Inf; set x2 -Inf; set y2 -Inf
   foreach pin $pins {

@@ -104,4 +104,4 @@ The bypassed lockup latch still shifts correctly in the zero-delay scan run. Onl
 - Shift is simulated without delays, so hold between clock trees and the lockup latches' effect are left to sign-off's shift-mode timing. Capture cycles and the change of `scan_en` are not simulated.
 - The scan run uses the project's models of the sequential cells. Their agreement with the kit rests on the Icarus comparison of single cells.
 - The four-state run has no traffic and does not start the memory test. Data outputs (`host_rd_addr`, `desc_data`, `pt_out_data`) are not judged.
-- The routed branch of the stitch check has not run, because no routed database exists yet. It counts stitch links pin to pin against routed wire, so the router's detours on stitch branches are not counted.
+- No routed database exists yet. The routed branch of the stitch check has run only on a copy of `3_1_place.odb` with one L-shaped wire on every net (7.26% of 704,916 um), and on one with a single routed net, which fails as partly routed. It counts stitch links pin to pin against routed wire, so the router's detours on stitch branches are not counted.
