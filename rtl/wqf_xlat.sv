@@ -146,6 +146,7 @@ module wqf_xlat
   logic                   fill_read;
   logic                   fill_choose;
   logic                   fill_write;
+  logic                   fill_go;
   logic [MISS_BITS-1:0]   fill_miss;
   logic [WAY_BITS-1:0]    fill_target;
   logic [WAY_BITS-1:0]    victim;
@@ -223,10 +224,12 @@ module wqf_xlat
   // ---------------------------------------------------------------------------
 
   // Write cycles belong to lookups and fills, read cycles to the output.
-  // A fill takes two write cycles, one to read the set and one to write it.
+  // A fill reads the set in a write cycle and writes its way in a later read
+  // cycle in which the output reads another way, so that it costs one lookup.
   assign fill_read = write_phase && back_found && !fill_choose && !fill_write
                   && miss_entry_valid[back] && !miss_error[back];
-  assign pop       = write_phase && !fill_read && !fill_write && (queue_fill != '0);
+  assign fill_go   = fill_write && !write_phase && !(output_read && (output_way == fill_target));
+  assign pop       = write_phase && !fill_read && (queue_fill != '0);
 
   always_comb begin
     way_wdata = {1'b1, miss_page[fill_miss][35:8], miss_frame[fill_miss]};
@@ -235,16 +238,16 @@ module wqf_xlat
       way_we[way]   = 1'b0;
       way_addr[way] = queue_page[queue_read][7:0];
       if (write_phase) begin
-        if (fill_write) begin
-          way_ce[way]   = WAY_BITS'(way) == fill_target;
-          way_we[way]   = 1'b1;
-          way_addr[way] = miss_page[fill_miss][7:0];
-        end else if (fill_read) begin
+        if (fill_read) begin
           way_ce[way]   = 1'b1;
           way_addr[way] = miss_page[back][7:0];
         end else if (pop) begin
           way_ce[way] = 1'b1;
         end
+      end else if (fill_go && (WAY_BITS'(way) == fill_target)) begin
+        way_ce[way]   = 1'b1;
+        way_we[way]   = 1'b1;
+        way_addr[way] = miss_page[fill_miss][7:0];
       end else begin
         way_ce[way]   = output_read && (WAY_BITS'(way) == output_way);
         way_addr[way] = output_set;
@@ -377,7 +380,7 @@ module wqf_xlat
       if (tag_grant) begin
         miss_busy[miss_free] <= 1'b1;
       end
-      if (fill_write || fault_wake) begin
+      if (fill_go || fault_wake) begin
         miss_busy[fill_write ? fill_miss : back] <= 1'b0;
       end
     end
@@ -438,7 +441,7 @@ module wqf_xlat
       fill_choose <= fill_read;
       if (fill_choose) begin
         fill_write <= 1'b1;
-      end else if (fill_write && write_phase) begin
+      end else if (fill_go) begin
         fill_write <= 1'b0;
         victim     <= victim + 2'd1;
       end
@@ -456,7 +459,7 @@ module wqf_xlat
 
   // A fault is given to the slot whose miss read the table. Slots that
   // joined the register go back for a table read of their own.
-  assign fill_valid    = (fill_write && write_phase) || fault_wake;
+  assign fill_valid    = fill_go || fault_wake;
   assign fill_register = fill_write ? fill_miss : back;
   assign fill_owner    = miss_owner[back];
 
