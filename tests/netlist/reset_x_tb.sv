@@ -221,7 +221,11 @@ module reset_x_tb;
       $display("NOTE host_rx_ready rose %0d core cycles after core_rst_n", ready_cycle - release_cycle);
     end
     $display("RESET_X %s", failures == 0 ? "PASS" : "FAIL");
-    $finish;
+    if (failures == 0) begin
+      $finish;
+    end else begin
+      $fatal(1, "reset x failed");
+    end
   end
 
 endmodule

@@ -265,7 +265,7 @@ module scan_shift_tb;
     read_description(path);
     if (errors != 0) begin
       $display("SCAN_SHIFT FAIL");
-      $finish;
+      $fatal(1, "chain description not read");
     end
 
     longest = 0;
@@ -321,7 +321,11 @@ module scan_shift_tb;
     end
     $display("%0d chains, %0d cycles, %0d failed", CHAINS, cycles, failures);
     $display("SCAN_SHIFT %s", (failures == 0) ? "PASS" : "FAIL");
-    $finish;
+    if (failures == 0) begin
+      $finish;
+    end else begin
+      $fatal(1, "scan shift failed");
+    end
   end
 
 endmodule

@@ -131,7 +131,11 @@ module seq_cells_tb;
     end
     $display("%0d cells, %0d samples each, %0d differ from the kit", CELLS, compared[0], failures);
     $display("SEQ_CELLS %s", failures == 0 ? "PASS" : "FAIL");
-    $finish;
+    if (failures == 0) begin
+      $finish;
+    end else begin
+      $fatal(1, "seq cells failed");
+    end
   end
 
 endmodule
