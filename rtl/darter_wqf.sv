@@ -5,7 +5,7 @@
 module darter_wqf
   import wqf_pkg::*;
 #(
-  parameter int TAG_ENTRIES = 128
+  parameter int TAG_ENTRIES = 64
 ) (
   input  logic                core_clk,
   input  logic                core_rst_n,

@@ -7,7 +7,7 @@
 // Scan chains are stitched after placement, so the RTL leaves scan_in open
 lint_off -rule UNUSEDSIGNAL -file "*rtl/darter_wqf.sv" -match "*'scan_in'*"
 
-// Tags above TAG_ENTRIES are never issued, so the top tag bit is unused at 128
+// Tags at or above TAG_ENTRIES are never issued, so the upper tag bits go unused
 lint_off -rule UNUSEDSIGNAL -file "*rtl/wqf_tag_table.sv" -match "*'walk_tag'*"
 
 // A reread needs only the page of the buffer address, and a table entry

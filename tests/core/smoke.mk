@@ -4,7 +4,7 @@
 #
 # Run from the repository root: make -f tests/core/smoke.mk
 
-SMOKE_BUILD := build/core2/smoke
+SMOKE_BUILD ?= build/core3/smoke
 SMOKE_SEQ   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SMOKE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -12,7 +12,7 @@ SMOKE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 smoke:
 	mkdir -p $(SMOKE_BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  --timescale 1ns/1ps --top-module smoke_tb -Mdir $(SMOKE_BUILD) \
 	  tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $(SMOKE_SEQ) \
 	  $(SMOKE_RTL) tests/core/smoke_tb.sv
@@ -22,7 +22,7 @@ smoke:
 
 stress:
 	mkdir -p $(SMOKE_BUILD)_stress
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  --timescale 1ns/1ps --top-module stress_tb -Mdir $(SMOKE_BUILD)_stress \
 	  tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $(SMOKE_SEQ) \
 	  $(SMOKE_RTL) tests/core/stress_tb.sv
