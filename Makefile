@@ -17,6 +17,7 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 include tests/unit/unit.mk
+include tests/netlist/netlist.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -28,8 +29,9 @@ signoff-lock:
 signoff-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB)
 
+# The project's own netlist checks follow the command, whatever its verdict.
 signoff: place
-	signoff run $(CONFIG)
+	signoff run $(CONFIG); status=$$?; $(MAKE) netlist-checks && exit $$status
 
 # ---------------------------------------------------------------------------
 # Continuous integration
