@@ -137,6 +137,7 @@ module darter_wqf
   logic [QP_BITS-1:0]            cancel_qp;
   logic [3:0]                    cancel_count;
   logic [SLOT_BITS-1:0]          cancel_prev_tail;
+  logic                          promote_next;
   logic                          promote_valid;
   logic [RECORD_BITS-1:0]        promote_record;
   logic [GUARD_COUNT-1:0]        guard_valid;
@@ -488,6 +489,7 @@ module darter_wqf
     .cancel_qp         (cancel_qp),
     .cancel_count      (cancel_count),
     .cancel_prev_tail  (cancel_prev_tail),
+    .promote_next      (promote_next),
     .promote_valid     (promote_valid),
     .promote_record    (promote_record)
   );
@@ -558,6 +560,7 @@ module darter_wqf
     .cancel_record     (cancel_record),
     .cancel_prev_tail  (cancel_prev_tail),
     .cancel_count      (cancel_count),
+    .promote_next      (promote_next),
     .promote_valid     (promote_valid),
     .promote_record    (promote_record)
   );

@@ -81,6 +81,7 @@ module wqf_slot_table
   input  logic [SLOT_BITS-1:0]                cancel_prev_tail,
   input  logic [3:0]                          cancel_count,
 
+  output logic                                promote_next,
   output logic                                promote_valid,
   output logic [RECORD_BITS-1:0]              promote_record
 );
@@ -138,10 +139,35 @@ module wqf_slot_table
   logic                   tail_valid;
   logic                   promote_engine;
 
+  // Allocation registered here and written to its slot in the next cycle
+  logic                   written_valid;
+  logic [SLOT_BITS-1:0]   written_slot;
+  logic [QP_BITS-1:0]     written_qp;
+  logic [INDEX_BITS-1:0]  written_index;
+  logic                   written_last;
+  logic                   written_speculative;
+  logic [RECORD_BITS-1:0] written_record;
+  logic                   written_head;
+  logic                   written_linked;
+  logic [SLOT_BITS-1:0]   written_link;
+  logic                   written_promoted;
+  logic                   tail_written;
+  logic                   link_bypass;
+
+  // Cancel registered here and applied to the slots in the next cycle
+  logic                   cancel_active;
+  logic [SLOT_BITS-1:0]   cancel_tail;
+  logic [3:0]             cancel_slots;
+  logic [RECORD_BITS-1:0] broadcast_record;
+
   logic                   refill_found;
   logic [SLOT_BITS-1:0]   refill_slot;
   logic                   refill_guarded;
   logic                   refill;
+  logic [SLOT_COUNT-1:0]  refill_select;
+  logic [SLOT_COUNT-1:0]  refill_others;
+  logic                   candidate_found;
+  logic [SLOT_BITS-1:0]   candidate_slot;
 
   // Events
   logic                   write_take;
@@ -232,6 +258,9 @@ module wqf_slot_table
       finish_index |= select_finish[slot] ? slot_index[slot] : '0;
       finish_last  |= select_finish[slot] & slot_last[slot];
     end
+    if (link_bypass) begin
+      deliver_next = written_slot;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -244,26 +273,43 @@ module wqf_slot_table
   // Cancel and promotion never share a cycle, so they share the compare
   for (genvar slot = 0; slot < SLOT_COUNT; slot++) begin : g_map
     assign broadcast_match[slot] = slot_busy[slot] & slot_speculative[slot]
-                                 & (slot_record[slot] == (promote_valid ? promote_record : cancel_record));
+                                 & (slot_record[slot] == broadcast_record);
     assign fill_match[slot]      = fill_valid & slot_busy[slot] & slot_waits[slot]
                                  & (slot_detail[slot] == 3'(fill_register));
   end
 
-  assign cancel_free = cancel_done ? broadcast_match : '0;
+  assign cancel_free = cancel_active ? broadcast_match : '0;
 
   // ---------------------------------------------------------------------------
   // Free queue refill
   // ---------------------------------------------------------------------------
 
+  // The candidate is registered, and the next search skips it whether or
+  // not it is taken, so that the search never waits for the guard check.
+  assign refill_select = decode(refill_slot);
+  assign refill_others = free_map & ~(refill_found ? refill_select : '0);
+
   always_comb begin
-    refill_found = 1'b0;
-    refill_slot  = '0;
+    candidate_found = 1'b0;
+    candidate_slot  = '0;
     for (int slot = SLOT_COUNT - 1; slot >= 0; slot--) begin
-      if (free_map[slot]) begin
-        refill_found = 1'b1;
-        refill_slot  = SLOT_BITS'(slot);
+      if (refill_others[slot]) begin
+        candidate_found = 1'b1;
+        candidate_slot  = SLOT_BITS'(slot);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_found <= 1'b0;
+    end else begin
+      refill_found <= candidate_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refill_slot <= candidate_slot;
   end
 
   // A slot still named by a skid entry, lookup or reread stays out of the
@@ -290,18 +336,26 @@ module wqf_slot_table
   assign free_count       = free_total;
   assign engine_free      = !(fetch_valid && (fetch_count > 4'd1))
                           && !(engine_active && (engine_remaining > 4'd1));
-  assign engine_idle      = !engine_active && !fetch_valid && !head_event && !promote_valid;
+  assign engine_idle      = !engine_active && !fetch_valid && !written_valid && !head_event && !promote_valid;
 
   // The old tail links to the new first slot only while it is still
   // waiting in its QP's list. A tail delivered in this cycle does not count.
-  // A fetch that starts an empty list is no longer speculative.
+  // A fetch that starts an empty list is no longer speculative. A tail
+  // still in the write register is not in the table yet, and cannot have
+  // left.
+  assign tail_written = written_valid && (written_slot == fetch_tail);
+
   always_comb begin
     logic [QP_BITS-1:0] tail_qp;
     tail_qp = '0;
     for (int slot = 0; slot < SLOT_COUNT; slot++) begin
       tail_qp |= select_tail[slot] ? slot_qp[slot] : '0;
     end
-    tail_valid = |(select_tail & slot_busy & ~(deliver_valid ? select_finish : '0)) && (tail_qp == fetch_qp);
+    if (tail_written) begin
+      tail_valid = written_qp == fetch_qp;
+    end else begin
+      tail_valid = |(select_tail & slot_busy & ~(deliver_valid ? select_finish : '0)) && (tail_qp == fetch_qp);
+    end
   end
 
   assign fetch_linked = tail_valid;
@@ -369,6 +423,62 @@ module wqf_slot_table
   end
 
   // ---------------------------------------------------------------------------
+  // Write register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_valid  <= 1'b0;
+      written_linked <= 1'b0;
+    end else begin
+      written_valid  <= allocate;
+      written_linked <= link_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      written_slot        <= allocate_slot;
+      written_qp          <= allocate_qp;
+      written_index       <= allocate_index;
+      written_last        <= allocate_last;
+      written_speculative <= allocate_speculative;
+      written_record      <= allocate_record;
+      written_head        <= allocate_head;
+      written_link        <= link_slot;
+    end
+  end
+
+  // A promotion in the write cycle misses the slot in the broadcast
+  assign written_promoted = promote_valid && (promote_record == written_record);
+
+  // The tail that the written slot links to can leave in the write cycle,
+  // and the written slot is then the next head.
+  assign link_bypass = written_linked && (finish_slot == written_link);
+
+  // ---------------------------------------------------------------------------
+  // Cancel register
+  // ---------------------------------------------------------------------------
+
+  // The tag table decides the cancel, and the slots free one cycle later. No
+  // allocation falls in either cycle, and the tag table holds a cancel back
+  // while a promotion is due, so the broadcast serves one of them a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cancel_active <= 1'b0;
+    end else begin
+      cancel_active <= cancel_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cancel_done) begin
+      cancel_tail  <= cancel_prev_tail;
+      cancel_slots <= cancel_count;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Queue
   // ---------------------------------------------------------------------------
 
@@ -395,7 +505,7 @@ module wqf_slot_table
       free_total <= free_total
                   - (fetch_valid ? (SLOT_BITS + 1)'(fetch_count) : '0)
                   + (SLOT_BITS + 1)'(deliver_valid)
-                  + (cancel_done ? (SLOT_BITS + 1)'(cancel_count) : '0);
+                  + (cancel_active ? (SLOT_BITS + 1)'(cancel_slots) : '0);
     end
   end
 
@@ -424,7 +534,7 @@ module wqf_slot_table
 
   assign finish_gen = |(select_finish & slot_gen);
 
-  assign deliver_next_valid = deliver_valid && |(select_finish & slot_linked);
+  assign deliver_next_valid = deliver_valid && (|(select_finish & slot_linked) || link_bypass);
 
   // A fault is kept by the slot whose miss read the table. Slots that
   // joined the register go back for a table read of their own.
@@ -438,8 +548,8 @@ module wqf_slot_table
 
   // The link port also restores the old tail at a cancel, which never
   // falls in a cycle of allocation.
-  assign at_allocate = allocate ? decode(allocate_slot) : '0;
-  assign at_link     = (link_valid || cancel_done) ? decode(cancel_done ? cancel_prev_tail : link_slot) : '0;
+  assign at_allocate = written_valid ? decode(written_slot) : '0;
+  assign at_link     = (written_linked || cancel_active) ? decode(cancel_active ? cancel_tail : written_link) : '0;
   assign at_write    = write_take ? select_write : '0;
   assign at_result   = result_take ? select_result : '0;
   assign at_reread   = reread_take ? select_reread : '0;
@@ -474,9 +584,12 @@ module wqf_slot_table
   end
 
   always_ff @(posedge clk) begin
-    head_event_slot <= deliver_next;
-    promote_record  <= head_record;
+    head_event_slot  <= deliver_next;
+    broadcast_record <= cancel_done ? cancel_record : head_record;
   end
+
+  assign promote_next   = head_event;
+  assign promote_record = broadcast_record;
 
   // ---------------------------------------------------------------------------
   // Slot flags
@@ -491,7 +604,7 @@ module wqf_slot_table
       slot_untranslated <= '0;
       slot_waits        <= '0;
     end else begin
-      free_map          <= (free_map & ~(refill ? decode(refill_slot) : '0)) | delivered | cancel_free;
+      free_map          <= (free_map & ~(refill ? refill_select : '0)) | delivered | cancel_free;
       slot_busy         <= (slot_busy | at_allocate) & ~delivered & ~cancel_free;
       slot_gen          <= slot_gen ^ at_allocate;
       slot_ready        <= (slot_ready & ~at_allocate & ~at_claim)
@@ -526,25 +639,25 @@ module wqf_slot_table
       slot_linked      <= '0;
       slot_speculative <= '0;
     end else begin
-      slot_head        <= (slot_head & ~at_allocate) | (allocate_head ? at_allocate : '0) | at_next;
-      slot_linked      <= (slot_linked & ~at_allocate & ~(cancel_done ? at_link : '0)) | (cancel_done ? '0 : at_link);
+      slot_head        <= (slot_head & ~at_allocate) | (written_head ? at_allocate : '0) | at_next;
+      slot_linked      <= (slot_linked & ~at_allocate & ~(cancel_active ? at_link : '0)) | (cancel_active ? '0 : at_link);
       slot_speculative <= (slot_speculative & ~at_allocate & ~(promote_valid ? broadcast_match : '0))
-                        | (allocate_speculative ? at_allocate : '0);
+                        | ((written_speculative && !written_promoted) ? at_allocate : '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (link_valid) begin
-      slot_link[link_slot] <= allocate_slot;
+    if (written_linked) begin
+      slot_link[written_link] <= written_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (allocate) begin
-      slot_qp[allocate_slot]     <= allocate_qp;
-      slot_index[allocate_slot]  <= allocate_index;
-      slot_last[allocate_slot]   <= allocate_last;
-      slot_record[allocate_slot] <= allocate_record;
+    if (written_valid) begin
+      slot_qp[written_slot]     <= written_qp;
+      slot_index[written_slot]  <= written_index;
+      slot_last[written_slot]   <= written_last;
+      slot_record[written_slot] <= written_record;
     end
   end
 
@@ -556,7 +669,8 @@ module wqf_slot_table
     if (rst_n) begin
       assert (!(fetch_valid && engine_active));
       assert (!(fetch_valid && (5'(fetch_count) > queue_fill)));
-      assert (!(cancel_done && (fetch_valid || engine_active)));
+      assert (!(cancel_done && (fetch_valid || engine_active || written_valid)));
+      assert (!(cancel_active && (fetch_valid || written_valid || promote_valid)));
       assert (!(write_take && (slot_ready[write_slot] || slot_untranslated[write_slot] || slot_waits[write_slot])));
       assert (!(result_take && (slot_ready[result_slot] || slot_untranslated[result_slot] || slot_waits[result_slot])));
       assert (!(deliver_valid && retry_valid));

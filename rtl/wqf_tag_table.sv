@@ -48,6 +48,7 @@ module wqf_tag_table
   output logic [3:0]             cancel_count,
   output logic [SLOT_BITS-1:0]   cancel_prev_tail,
 
+  input  logic                   promote_next,
   input  logic                   promote_valid,
   input  logic [RECORD_BITS-1:0] promote_record
 );
@@ -168,11 +169,13 @@ module wqf_tag_table
   // Cancel decision
   // ---------------------------------------------------------------------------
 
-  // Promotion wins over a cancel in the same cycle, because the youngest
-  // record may be the one whose first descriptor has just become the head.
-  // Victim record fields through a one-hot AND-OR tree
+  // Promotion wins over a cancel in the same cycle and in the cycle before,
+  // because the youngest record may be the one whose first descriptor has
+  // just become the head, and because the slot table applies the cancel one
+  // cycle late on the compare that the promotion uses. A cancel held back
+  // here is requested again by the next demand read.
   assign victim = order[0];
-  assign pop    = cancel_request & ~promote_valid & (depth != '0);
+  assign pop    = cancel_request & ~promote_valid & ~promote_next & (depth != '0);
 
   always_comb begin
     victim_live      = 1'b0;
