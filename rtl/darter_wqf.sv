@@ -220,7 +220,6 @@ module darter_wqf
   logic [QP_BITS-1:0]            finish_qp;
   logic [INDEX_BITS-1:0]         finish_index;
   logic                          finish_last;
-  logic                          finish_gen;
   logic                          buffer_read;
   logic [SLOT_BITS-1:0]          buffer_slot;
   logic                          cache_read;
@@ -552,7 +551,8 @@ module darter_wqf
     .finish_qp         (finish_qp),
     .finish_index      (finish_index),
     .finish_last       (finish_last),
-    .finish_gen        (finish_gen),
+    .release_slot      (retry_slot),
+    .release_gen       (retry_gen),
     .deliver_valid     (deliver_valid),
     .retry_valid       (retry_valid),
     .retry_lookup      (retry_lookup),
@@ -736,7 +736,6 @@ module darter_wqf
     .finish_qp         (finish_qp),
     .finish_index      (finish_index),
     .finish_last       (finish_last),
-    .finish_gen        (finish_gen),
     .buffer_read       (buffer_read),
     .buffer_slot       (buffer_slot),
     .buffer_data       (read_data),
@@ -747,7 +746,6 @@ module darter_wqf
     .deliver_valid     (deliver_valid),
     .retry_valid       (retry_valid),
     .retry_slot        (retry_slot),
-    .retry_gen         (retry_gen),
     .retry_page        (retry_page),
     .retry_lookup      (retry_lookup),
     .retry_room        (retry_room),

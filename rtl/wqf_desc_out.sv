@@ -23,7 +23,6 @@ module wqf_desc_out
   input  logic [QP_BITS-1:0]     finish_qp,
   input  logic [INDEX_BITS-1:0]  finish_index,
   input  logic                   finish_last,
-  input  logic                   finish_gen,
 
   // Buffer row
   output logic                   buffer_read,
@@ -40,7 +39,6 @@ module wqf_desc_out
   output logic                   deliver_valid,
   output logic                   retry_valid,
   output logic [SLOT_BITS-1:0]   retry_slot,
-  output logic                   retry_gen,
   output logic [35:0]            retry_page,
   output logic                   retry_lookup,
   input  logic                   retry_room,
@@ -91,6 +89,10 @@ module wqf_desc_out
   logic                  translated;
   logic                  finish;
   logic                  push;
+  logic                  check_valid;
+  logic                  check_pass;
+  logic [SLOT_BITS-1:0]  check_slot;
+  logic [35:0]           check_page;
   entry_t                pushed;
 
   // Output queue and port
@@ -240,12 +242,29 @@ module wqf_desc_out
   end
 
   // An entry evicted since the slot became ready sends the slot back to
-  // translation. Its QP waits, so ring order holds.
-  assign deliver_valid = push;
-  assign retry_valid   = finish && !push;
-  assign retry_slot    = stage_slot[3];
-  assign retry_gen     = finish_gen;
-  assign retry_page    = address[47:12];
+  // translation. Its QP waits, so ring order holds. The slot table hears of
+  // the check a cycle after the output queue, so that the macro read and the
+  // tag compare stay out of its update.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      check_pass <= push;
+      check_slot <= stage_slot[3];
+      check_page <= address[47:12];
+    end
+  end
+
+  assign deliver_valid = check_valid && check_pass;
+  assign retry_valid   = check_valid && !check_pass;
+  assign retry_slot    = check_slot;
+  assign retry_page    = check_page;
   assign retry_lookup  = retry_room;
 
   // ---------------------------------------------------------------------------

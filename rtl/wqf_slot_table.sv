@@ -71,7 +71,8 @@ module wqf_slot_table
   output logic [QP_BITS-1:0]                  finish_qp,
   output logic [INDEX_BITS-1:0]               finish_index,
   output logic                                finish_last,
-  output logic                                finish_gen,
+  input  logic [SLOT_BITS-1:0]                release_slot,
+  output logic                                release_gen,
   input  logic                                deliver_valid,
   input  logic                                retry_valid,
   input  logic                                retry_lookup,
@@ -170,13 +171,10 @@ module wqf_slot_table
   logic [SLOT_BITS-1:0]   candidate_slot;
 
   // Events
-  logic                   write_take;
   logic                   write_ready;
   logic [2:0]             write_detail;
   logic                   result_take;
   logic [2:0]             result_detail;
-  logic                   reread_take;
-  logic                   claim_take;
   logic                   deliver_next_valid;
   logic [SLOT_BITS-1:0]   deliver_next;
   logic                   fill_ok;
@@ -192,6 +190,7 @@ module wqf_slot_table
   logic [SLOT_COUNT-1:0]  select_reread;
   logic [SLOT_COUNT-1:0]  select_claim;
   logic [SLOT_COUNT-1:0]  select_finish;
+  logic [SLOT_COUNT-1:0]  select_release;
   logic [SLOT_COUNT-1:0]  select_head;
   logic [2:0]             claim_detail;
   logic [RECORD_BITS-1:0] head_record;
@@ -241,6 +240,7 @@ module wqf_slot_table
   assign select_reread = decode(reread_slot);
   assign select_claim  = decode(claim_slot);
   assign select_finish = decode(finish_slot);
+  assign select_release = decode(release_slot);
   assign select_head   = decode(head_event_slot);
 
   always_comb begin
@@ -252,7 +252,7 @@ module wqf_slot_table
     finish_last  = 1'b0;
     for (int slot = 0; slot < SLOT_COUNT; slot++) begin
       walk_next    |= select_walk[slot] ? slot_link[slot] : '0;
-      deliver_next |= select_finish[slot] ? slot_link[slot] : '0;
+      deliver_next |= select_release[slot] ? slot_link[slot] : '0;
       claim_detail |= select_claim[slot] ? slot_detail[slot] : '0;
       finish_qp    |= select_finish[slot] ? slot_qp[slot] : '0;
       finish_index |= select_finish[slot] ? slot_index[slot] : '0;
@@ -354,7 +354,7 @@ module wqf_slot_table
     if (tail_written) begin
       tail_valid = written_qp == fetch_qp;
     end else begin
-      tail_valid = |(select_tail & slot_busy & ~(deliver_valid ? select_finish : '0)) && (tail_qp == fetch_qp);
+      tail_valid = |(select_tail & slot_busy & ~(deliver_valid ? select_release : '0)) && (tail_qp == fetch_qp);
     end
   end
 
@@ -454,7 +454,7 @@ module wqf_slot_table
 
   // The tail that the written slot links to can leave in the write cycle,
   // and the written slot is then the next head.
-  assign link_bypass = written_linked && (finish_slot == written_link);
+  assign link_bypass = written_linked && (release_slot == written_link);
 
   // ---------------------------------------------------------------------------
   // Cancel register
@@ -516,7 +516,6 @@ module wqf_slot_table
   assign walk_gen = |(select_walk & slot_gen);
 
   assign write_accept = write_valid && |(select_write & slot_busy & (write_gen ? slot_gen : ~slot_gen));
-  assign write_take   = write_accept;
   assign write_ready  = write_error || write_fault;
   assign write_detail = {1'b1, write_error ? STATUS_COMPLETION_ERROR : STATUS_TRANSLATION_FAULT};
 
@@ -524,17 +523,15 @@ module wqf_slot_table
   assign result_detail = result_hit ? {1'b0, result_way} : 3'(result_register);
 
   assign reread_accept = reread_valid && |(select_reread & untranslated);
-  assign reread_take   = reread_accept;
   assign reread_gen    = |(select_reread & slot_gen);
 
   assign claim_accept = claim_valid && |(select_claim & ready_head);
-  assign claim_take   = claim_accept;
   assign claim_status = claim_detail[2] ? claim_detail[1:0] : STATUS_OK;
   assign claim_way    = claim_detail[1:0];
 
-  assign finish_gen = |(select_finish & slot_gen);
+  assign release_gen = |(select_release & slot_gen);
 
-  assign deliver_next_valid = deliver_valid && (|(select_finish & slot_linked) || link_bypass);
+  assign deliver_next_valid = deliver_valid && (|(select_release & slot_linked) || link_bypass);
 
   // A fault is kept by the slot whose miss read the table. Slots that
   // joined the register go back for a table read of their own.
@@ -550,12 +547,14 @@ module wqf_slot_table
   // falls in a cycle of allocation.
   assign at_allocate = written_valid ? decode(written_slot) : '0;
   assign at_link     = (written_linked || cancel_active) ? decode(cancel_active ? cancel_tail : written_link) : '0;
-  assign at_write    = write_take ? select_write : '0;
-  assign at_result   = result_take ? select_result : '0;
-  assign at_reread   = reread_take ? select_reread : '0;
-  assign at_claim    = claim_take ? select_claim : '0;
-  assign at_finish   = (deliver_valid || retry_valid) ? select_finish : '0;
-  assign at_next     = deliver_next_valid ? decode(deliver_next) : '0;
+  // Each slot checks its own event, so that no reduction over the table
+  // sits in front of the flag update.
+  assign at_write    = write_valid ? (select_write & slot_busy & (write_gen ? slot_gen : ~slot_gen)) : '0;
+  assign at_result   = result_valid ? (select_result & slot_busy & (result_gen ? slot_gen : ~slot_gen)) : '0;
+  assign at_reread   = reread_valid ? (select_reread & untranslated) : '0;
+  assign at_claim    = claim_valid ? (select_claim & ready_head) : '0;
+  assign at_finish   = (deliver_valid || retry_valid) ? select_release : '0;
+  assign at_next     = head_event ? select_head : '0;
   assign at_owner    = decode(fill_owner);
   assign delivered   = deliver_valid ? at_finish : '0;
 
@@ -563,16 +562,19 @@ module wqf_slot_table
   // Promotion
   // ---------------------------------------------------------------------------
 
-  // A speculative slot that becomes a head promotes its fetch one cycle
-  // later, and the cancel logic allows for that cycle. Only a delivery makes a
-  // speculative slot the head.
+  // The next slot of a delivered one is registered and becomes the head a
+  // cycle later. A speculative slot that becomes a head promotes its fetch
+  // one cycle after that, and the cancel logic allows for both cycles. Only
+  // a delivery makes a speculative slot the head. A slot that a cancel frees
+  // in the marking cycle promotes nothing.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_event    <= 1'b0;
       promote_valid <= 1'b0;
     end else begin
       head_event    <= deliver_next_valid;
-      promote_valid <= head_event && |(select_head & slot_busy & slot_speculative & slot_head);
+      promote_valid <= head_event && |(select_head & slot_busy & slot_speculative)
+                    && !(cancel_active && (head_record == broadcast_record));
     end
   end
 
@@ -671,7 +673,7 @@ module wqf_slot_table
       assert (!(fetch_valid && (5'(fetch_count) > queue_fill)));
       assert (!(cancel_done && (fetch_valid || engine_active || written_valid)));
       assert (!(cancel_active && (fetch_valid || written_valid || promote_valid)));
-      assert (!(write_take && (slot_ready[write_slot] || slot_untranslated[write_slot] || slot_waits[write_slot])));
+      assert (!(write_accept && (slot_ready[write_slot] || slot_untranslated[write_slot] || slot_waits[write_slot])));
       assert (!(result_take && (slot_ready[result_slot] || slot_untranslated[result_slot] || slot_waits[result_slot])));
       assert (!(deliver_valid && retry_valid));
     end
