@@ -37,11 +37,12 @@ set_disable_timing -from CLK -to SI [get_lib_cells {*/SDFH* */SDFL*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
 
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
 # ---------------------------------------------------------------------------
 # Host interface, north, core_clk
 # ---------------------------------------------------------------------------
-
-source /opt/signoff/sdc.tcl
 
 set core_edge [at_mean_arrival core_clk]
 set host_in   [get_ports {host_rx_valid host_rx_data[*] host_rx_last host_rd_ready

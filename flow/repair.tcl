@@ -29,10 +29,10 @@ estimate_parasitics -placement
 # Setup
 # ---------------------------------------------------------------------------
 
-# Only the worst 5% of failing endpoints get repaired after the worst path.
-# With every endpoint, the first pass over 13,800 endpoints had not ended
-# after 40 minutes at 160,000 cells.
-repair_timing -setup -repair_tns 5 -skip_last_gasp
+# Threshold swaps, sizing and pin swaps only, on the worst 5% of failing
+# endpoints. The buffering moves had not finished the first endpoint after
+# 40 minutes at 160,000 cells, and sizing runs about 100 moves a minute.
+repair_timing -setup -sequence vt_swap,sizeup,swap -repair_tns 5 -skip_last_gasp
 
 # ---------------------------------------------------------------------------
 # Legalization

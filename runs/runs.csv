@@ -4,3 +4,5 @@ synth_full_size_area,synth,-1824,-9205778,,,,29933,fba9484,2026-12-20,ABC_AREA =
 synth_rtl_a4dbabd,synth,,,,,,30294,a4dbabd,2026-12-20,speed script; 134015 logic and 146719 cells; SLVT 11.8%
 place_notd_fba9484,place,-3474,-11777642,,,,,fba9484,2026-12-20,wirelength-only placement; after repair_design; HPWL 1130 mm; not kept
 place_fba9484,place,-2622,-11082546,,,,,fba9484,2026-12-20,timing-driven placement; repair_design only; func core_clk; HPWL 1164 mm; 158668 cells; SLVT 6.0%; floorplan check 72 of 72
+synth_rtl_7b61614,synth,,,,,,27917,7b61614,2026-12-20,speed script; 103441 logic and 113005 cells; SLVT 10.7%; ABC 658 s
+place_repair_fba9484,place,-1630,-8691794,,,,,fba9484,2026-12-20,vt_swap sizeup swap on 5% of endpoints; func core_clk; mac_clk +63.6; shift +1959; bist -1630; SLVT 7.3%; floorplan check 72 of 72
