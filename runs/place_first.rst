@@ -115,6 +115,39 @@ The floorplan check passed all 72 items on this database. The chains
 measure 50.8 mm against 1,439 mm of legalized HPWL, 3.5%, to be set
 against routed wirelength later.
 
-Not run here: ``repair_timing`` to completion (it had not finished its first
-pass on 13,812 endpoints after 30 minutes), hold at FF, and the fast
-corner.
+After setup repair
+------------------
+
+With ``repair_timing`` by threshold swap, sizing and pin swap on the worst
+5% of endpoints (see the setup repair record), the same placement gave the
+following, with 158,668 cells of which 7.3% SLVT.
+
+.. list-table:: Placed timing after setup repair, SS
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk`` WNS / TNS (ps)
+     - ``mac_clk`` WNS (ps)
+     - ``tck`` WNS (ps)
+   * - func
+     - -1,630 / -8,691,794
+     - +63.6
+     - 0.0 (latch borrow)
+   * - shift
+     - +1,959
+     - +3,007
+     - 0.0 (latch borrow)
+   * - bist
+     - -1,630 / -8,561,459
+     - +63.6
+     - 0.0 (latch borrow)
+
+``mac_clk`` meets its bound of -59 ps and ``core_clk`` misses its bound of
+-50 ps by 1.58 ns. The worst families are unchanged in kind: the skid read
+pointer into the slot status (-1,630 ps), ``u_desc_out.group_any`` into
+its own stage index and into the slot state (-1,630 ps), and the
+``issue_tail`` registers into the enables of the slot table's clock gates
+(-1,627 ps). The floorplan check again passed all 72 items.
+
+Not run here: hold at FF and the fast corner, which come after the clock
+tree.
