@@ -227,6 +227,7 @@ module darter_wqf
   logic [7:0]                    cache_set;
   logic                          deliver_valid;
   logic                          retry_valid;
+  logic                          squash_valid;
   logic [SLOT_BITS-1:0]          retry_slot;
   logic                          retry_gen;
   logic [35:0]                   retry_page;
@@ -555,6 +556,7 @@ module darter_wqf
     .release_gen       (retry_gen),
     .deliver_valid     (deliver_valid),
     .retry_valid       (retry_valid),
+    .squash_valid      (squash_valid),
     .retry_lookup      (retry_lookup),
     .cancel_done       (cancel_done),
     .cancel_record     (cancel_record),
@@ -745,6 +747,7 @@ module darter_wqf
     .cache_data        (cache_data),
     .deliver_valid     (deliver_valid),
     .retry_valid       (retry_valid),
+    .squash_valid      (squash_valid),
     .retry_slot        (retry_slot),
     .retry_page        (retry_page),
     .retry_lookup      (retry_lookup),

@@ -38,6 +38,7 @@ module wqf_desc_out
   // Slot release
   output logic                   deliver_valid,
   output logic                   retry_valid,
+  output logic                   squash_valid,
   output logic [SLOT_BITS-1:0]   retry_slot,
   output logic [35:0]            retry_page,
   output logic                   retry_lookup,
@@ -80,6 +81,9 @@ module wqf_desc_out
 
   // Pipeline, one stage a cycle from the claim
   logic [3:0]            stage_valid;
+  logic [3:0]            stage_squash;
+  logic [2:0]            retry_hold;
+  logic                  retrying;
   logic [SLOT_BITS-1:0]  stage_slot   [4];
   logic [1:0]            stage_status [4];
   logic [WAY_BITS-1:0]   stage_way    [4];
@@ -91,6 +95,7 @@ module wqf_desc_out
   logic                  push;
   logic                  check_valid;
   logic                  check_pass;
+  logic                  check_squash;
   logic [SLOT_BITS-1:0]  check_slot;
   logic [35:0]           check_page;
   entry_t                pushed;
@@ -172,7 +177,7 @@ module wqf_desc_out
     end
   end
 
-  assign claim_valid = summary_valid && pick_found && room;
+  assign claim_valid = summary_valid && pick_found && room && (retry_hold == '0);
   assign claim_slot  = pick;
 
   always_ff @(posedge clk) begin
@@ -189,10 +194,14 @@ module wqf_desc_out
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= '0;
-      in_flight   <= '0;
+      stage_valid  <= '0;
+      stage_squash <= '0;
+      retry_hold   <= '0;
+      in_flight    <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:0], claim_accept};
+      stage_valid  <= {stage_valid[2:0], claim_accept};
+      stage_squash <= {stage_squash[2:0] | {3{retrying}}, retrying};
+      retry_hold   <= retrying ? 3'd6 : retry_hold - 3'(retry_hold != '0);
       in_flight   <= in_flight + 3'(claim_accept) - 3'(finish);
     end
   end
@@ -227,7 +236,14 @@ module wqf_desc_out
   assign translated = entry[63] && (entry[62:35] == address[47:20]);
   assign finish      = stage_valid[3];
   assign finish_slot = stage_slot[3];
-  assign push       = finish && ((stage_status[3] != STATUS_OK) || translated);
+  assign push       = finish && !stage_squash[3] && ((stage_status[3] != STATUS_OK) || translated);
+
+  // A descriptor that fails its check may have marked the next slot of its
+  // list as the head at its claim, and that slot may have marked its own
+  // next one. Every later claim still in the pipeline is therefore sent back
+  // unchanged, and claims wait six cycles, until the slot table has taken
+  // back the marks of all of them.
+  assign retrying   = finish && !stage_squash[3] && !push;
 
   always_comb begin
     pushed.last                              = finish_last;
@@ -242,9 +258,10 @@ module wqf_desc_out
   end
 
   // An entry evicted since the slot became ready sends the slot back to
-  // translation. Its QP waits, so ring order holds. The slot table hears of
-  // the check a cycle after the output queue, so that the macro read and the
-  // tag compare stay out of its update.
+  // translation, and a claim sent back returns the slot to ready. Its QP
+  // waits, so ring order holds. The slot table hears of the check a cycle
+  // after the output queue, so that the macro read and the tag compare stay
+  // out of its update.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
@@ -255,14 +272,16 @@ module wqf_desc_out
 
   always_ff @(posedge clk) begin
     if (finish) begin
-      check_pass <= push;
+      check_pass   <= push;
+      check_squash <= stage_squash[3];
       check_slot <= stage_slot[3];
       check_page <= address[47:12];
     end
   end
 
   assign deliver_valid = check_valid && check_pass;
-  assign retry_valid   = check_valid && !check_pass;
+  assign retry_valid   = check_valid && !check_pass && !check_squash;
+  assign squash_valid  = check_valid && check_squash;
   assign retry_slot    = check_slot;
   assign retry_page    = check_page;
   assign retry_lookup  = retry_room;

@@ -75,6 +75,7 @@ module wqf_slot_table
   output logic                                release_gen,
   input  logic                                deliver_valid,
   input  logic                                retry_valid,
+  input  logic                                squash_valid,
   input  logic                                retry_lookup,
 
   input  logic                                cancel_done,
@@ -175,8 +176,13 @@ module wqf_slot_table
   logic [2:0]             write_detail;
   logic                   result_take;
   logic [2:0]             result_detail;
+  logic                   release_linked;
   logic                   deliver_next_valid;
   logic [SLOT_BITS-1:0]   deliver_next;
+  logic                   claim_linked;
+  logic [SLOT_BITS-1:0]   claim_next;
+  logic                   claim_marks;
+  logic                   revoke;
   logic                   fill_ok;
   logic [2:0]             fill_detail;
   logic                   head_event;
@@ -204,6 +210,8 @@ module wqf_slot_table
   logic [SLOT_COUNT-1:0]  at_claim;
   logic [SLOT_COUNT-1:0]  at_finish;
   logic [SLOT_COUNT-1:0]  at_next;
+  logic [SLOT_COUNT-1:0]  at_revoke;
+  logic [SLOT_COUNT-1:0]  at_squash;
   logic [SLOT_COUNT-1:0]  at_owner;
   logic [SLOT_COUNT-1:0]  fill_match;
   logic [SLOT_COUNT-1:0]  fill_ready;
@@ -246,6 +254,8 @@ module wqf_slot_table
   always_comb begin
     walk_next    = '0;
     deliver_next = '0;
+    claim_next   = '0;
+    claim_linked = 1'b0;
     claim_detail = '0;
     finish_qp    = '0;
     finish_index = '0;
@@ -253,6 +263,8 @@ module wqf_slot_table
     for (int slot = 0; slot < SLOT_COUNT; slot++) begin
       walk_next    |= select_walk[slot] ? slot_link[slot] : '0;
       deliver_next |= select_release[slot] ? slot_link[slot] : '0;
+      claim_next   |= select_claim[slot] ? slot_link[slot] : '0;
+      claim_linked |= select_claim[slot] & slot_linked[slot];
       claim_detail |= select_claim[slot] ? slot_detail[slot] : '0;
       finish_qp    |= select_finish[slot] ? slot_qp[slot] : '0;
       finish_index |= select_finish[slot] ? slot_index[slot] : '0;
@@ -531,7 +543,9 @@ module wqf_slot_table
 
   assign release_gen = |(select_release & slot_gen);
 
-  assign deliver_next_valid = deliver_valid && (|(select_release & slot_linked) || link_bypass);
+  assign release_linked     = |(select_release & slot_linked) || link_bypass;
+  assign deliver_next_valid = deliver_valid && release_linked;
+  assign claim_marks        = claim_accept && claim_linked;
 
   // A fault is kept by the slot whose miss read the table. Slots that
   // joined the register go back for a table read of their own.
@@ -547,6 +561,7 @@ module wqf_slot_table
   // falls in a cycle of allocation.
   assign at_allocate = written_valid ? decode(written_slot) : '0;
   assign at_link     = (written_linked || cancel_active) ? decode(cancel_active ? cancel_tail : written_link) : '0;
+
   // Each slot checks its own event, so that no reduction over the table
   // sits in front of the flag update.
   assign at_write    = write_valid ? (select_write & slot_busy & (write_gen ? slot_gen : ~slot_gen)) : '0;
@@ -555,6 +570,8 @@ module wqf_slot_table
   assign at_claim    = claim_valid ? (select_claim & ready_head) : '0;
   assign at_finish   = (deliver_valid || retry_valid) ? select_release : '0;
   assign at_next     = head_event ? select_head : '0;
+  assign at_revoke   = revoke ? select_head : '0;
+  assign at_squash   = squash_valid ? select_release : '0;
   assign at_owner    = decode(fill_owner);
   assign delivered   = deliver_valid ? at_finish : '0;
 
@@ -562,17 +579,21 @@ module wqf_slot_table
   // Promotion
   // ---------------------------------------------------------------------------
 
-  // The next slot of a delivered one is registered and becomes the head a
-  // cycle later. A speculative slot that becomes a head promotes its fetch
-  // one cycle after that, and the cancel logic allows for both cycles. Only
-  // a delivery makes a speculative slot the head. A slot that a cancel frees
-  // in the marking cycle promotes nothing.
+  // The next slot in a list becomes the head a cycle after its predecessor
+  // is claimed, or after the predecessor leaves when the link came later.
+  // A retry takes the mark back, and the output holds its claims until then.
+  // A speculative slot that becomes a head promotes its fetch one cycle
+  // later, and the cancel logic allows for both cycles. A slot that a cancel
+  // frees in the marking cycle promotes nothing, and a second mark of a slot
+  // finds it promoted already.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_event    <= 1'b0;
+      revoke        <= 1'b0;
       promote_valid <= 1'b0;
     end else begin
-      head_event    <= deliver_next_valid;
+      head_event    <= claim_marks || deliver_next_valid;
+      revoke        <= (retry_valid || squash_valid) && release_linked;
       promote_valid <= head_event && |(select_head & slot_busy & slot_speculative)
                     && !(cancel_active && (head_record == broadcast_record));
     end
@@ -586,7 +607,7 @@ module wqf_slot_table
   end
 
   always_ff @(posedge clk) begin
-    head_event_slot  <= deliver_next;
+    head_event_slot  <= claim_valid ? claim_next : deliver_next;
     broadcast_record <= cancel_done ? cancel_record : head_record;
   end
 
@@ -610,6 +631,7 @@ module wqf_slot_table
       slot_busy         <= (slot_busy | at_allocate) & ~delivered & ~cancel_free;
       slot_gen          <= slot_gen ^ at_allocate;
       slot_ready        <= (slot_ready & ~at_allocate & ~at_claim)
+                         | at_squash
                          | (write_ready ? at_write : '0)
                          | (result_hit ? at_result : '0)
                          | fill_ready;
@@ -641,7 +663,7 @@ module wqf_slot_table
       slot_linked      <= '0;
       slot_speculative <= '0;
     end else begin
-      slot_head        <= (slot_head & ~at_allocate) | (written_head ? at_allocate : '0) | at_next;
+      slot_head        <= (slot_head & ~at_allocate & ~at_revoke) | (written_head ? at_allocate : '0) | at_next;
       slot_linked      <= (slot_linked & ~at_allocate & ~(cancel_active ? at_link : '0)) | (cancel_active ? '0 : at_link);
       slot_speculative <= (slot_speculative & ~at_allocate & ~(promote_valid ? broadcast_match : '0))
                         | ((written_speculative && !written_promoted) ? at_allocate : '0);
@@ -676,6 +698,8 @@ module wqf_slot_table
       assert (!(write_accept && (slot_ready[write_slot] || slot_untranslated[write_slot] || slot_waits[write_slot])));
       assert (!(result_take && (slot_ready[result_slot] || slot_untranslated[result_slot] || slot_waits[result_slot])));
       assert (!(deliver_valid && retry_valid));
+      assert (!(claim_valid && (deliver_valid || retry_valid || squash_valid)));
+      assert (!(squash_valid && (deliver_valid || retry_valid)));
     end
   end
 
