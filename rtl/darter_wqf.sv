@@ -168,7 +168,7 @@ module darter_wqf
   logic                          write_error;
   logic                          write_fault;
   logic [511:0]                  write_data;
-  logic                          write_accept;
+  logic                          write_fresh;
   logic                          snoop_valid;
   logic [SLOT_BITS-1:0]          snoop_slot;
   logic                          snoop_gen;
@@ -521,10 +521,10 @@ module darter_wqf
     .write_valid       (write_valid),
     .write_slot        (write_slot),
     .write_gen         (write_gen),
+    .write_fresh       (write_fresh),
     .write_error       (write_error),
     .write_fault       (write_fault),
     .write_lookup      (snoop_room),
-    .write_accept      (write_accept),
     .result_valid      (result_valid),
     .result_slot       (result_slot),
     .result_gen        (result_gen),
@@ -627,10 +627,10 @@ module darter_wqf
     .write_valid     (write_valid),
     .write_slot      (write_slot),
     .write_gen       (write_gen),
+    .write_fresh     (write_fresh),
     .write_error     (write_error),
     .write_fault     (write_fault),
     .write_data      (write_data),
-    .write_accept    (write_accept),
     .snoop_valid     (snoop_valid),
     .snoop_slot      (snoop_slot),
     .snoop_gen       (snoop_gen),

@@ -45,10 +45,10 @@ module wqf_cpl_rx
   output logic                   write_valid,
   output logic [SLOT_BITS-1:0]   write_slot,
   output logic                   write_gen,
+  output logic                   write_fresh,
   output logic                   write_error,
   output logic                   write_fault,
   output logic [511:0]           write_data,
-  input  logic                   write_accept,
 
   // Lookup of the snooped buffer address
   output logic                   snoop_valid,
@@ -201,8 +201,9 @@ module wqf_cpl_rx
     end
   end
 
-  // The generation of the newest entry is read in the cycle after its push,
-  // and a write in that cycle takes it straight from the slot table.
+  // The generation of the newest entry is read in the cycle after its push.
+  // A write in that cycle is of the slot whose generation is being read, so
+  // it matches by definition, and only the lookup takes the generation.
   assign head_walking = walking && (walking_entry == skid_read);
   assign pop          = write_phase && (skid_fill != '0);
 
@@ -210,14 +211,17 @@ module wqf_cpl_rx
 
   assign write_valid = pop;
   assign write_slot  = skid_slot[skid_read];
-  assign write_gen   = head_walking ? walk_gen : skid_gen[skid_read];
+  assign write_gen   = skid_gen[skid_read];
+  assign write_fresh = head_walking;
   assign write_error = skid_error[skid_read];
   assign write_fault = head_address[63:48] != '0;
   assign write_data  = skid_data[skid_read];
 
-  assign snoop_valid = write_accept && !write_error && !write_fault;
+  // A write that the slot table drops still starts its lookup, and the
+  // result is dropped on its generation.
+  assign snoop_valid = pop && !write_error && !write_fault;
   assign snoop_slot  = write_slot;
-  assign snoop_gen   = write_gen;
+  assign snoop_gen   = head_walking ? walk_gen : skid_gen[skid_read];
   assign snoop_page  = head_address[47:12];
 
   // ---------------------------------------------------------------------------
@@ -229,8 +233,8 @@ module wqf_cpl_rx
       guard_valid[entry] = skid_valid[entry];
       guard_slot[entry]  = skid_slot[entry];
     end
-    guard_valid[DEPTH] = push;
-    guard_slot[DEPTH]  = slot_now;
+    guard_valid[DEPTH] = walking;
+    guard_slot[DEPTH]  = walking_slot;
   end
 
   always_ff @(posedge clk) begin

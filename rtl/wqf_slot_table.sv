@@ -35,10 +35,10 @@ module wqf_slot_table
   input  logic                                write_valid,
   input  logic [SLOT_BITS-1:0]                write_slot,
   input  logic                                write_gen,
+  input  logic                                write_fresh,
   input  logic                                write_error,
   input  logic                                write_fault,
   input  logic                                write_lookup,
-  output logic                                write_accept,
 
   input  logic                                result_valid,
   input  logic [SLOT_BITS-1:0]                result_slot,
@@ -172,6 +172,7 @@ module wqf_slot_table
   logic [SLOT_BITS-1:0]   candidate_slot;
 
   // Events
+  logic                   write_accept;
   logic                   write_ready;
   logic [2:0]             write_detail;
   logic                   result_take;
@@ -527,7 +528,7 @@ module wqf_slot_table
 
   assign walk_gen = |(select_walk & slot_gen);
 
-  assign write_accept = write_valid && |(select_write & slot_busy & (write_gen ? slot_gen : ~slot_gen));
+  assign write_accept = |at_write;
   assign write_ready  = write_error || write_fault;
   assign write_detail = {1'b1, write_error ? STATUS_COMPLETION_ERROR : STATUS_TRANSLATION_FAULT};
 
@@ -564,7 +565,7 @@ module wqf_slot_table
 
   // Each slot checks its own event, so that no reduction over the table
   // sits in front of the flag update.
-  assign at_write    = write_valid ? (select_write & slot_busy & (write_gen ? slot_gen : ~slot_gen)) : '0;
+  assign at_write    = write_valid ? (select_write & slot_busy & (write_fresh ? '1 : write_gen ? slot_gen : ~slot_gen)) : '0;
   assign at_result   = result_valid ? (select_result & slot_busy & (result_gen ? slot_gen : ~slot_gen)) : '0;
   assign at_reread   = reread_valid ? (select_reread & untranslated) : '0;
   assign at_claim    = claim_valid ? (select_claim & ready_head) : '0;

@@ -78,6 +78,11 @@ module wqf_tag_table
   logic [RECORD_BITS:0]    depth;
 
   logic                    push;
+  logic [RECORD_BITS-1:0]  push_record;
+  logic [QP_BITS-1:0]      push_qp;
+  logic [3:0]              push_count;
+  logic [SLOT_BITS-1:0]    push_prev_tail;
+  logic [TAG_BITS-1:0]     push_tag;
   logic                    xlat_take;
   logic                    pop;
   logic [RECORD_BITS-1:0]  victim;
@@ -102,7 +107,6 @@ module wqf_tag_table
   // Allocation
   // ---------------------------------------------------------------------------
 
-  assign push      = issue_valid & issue_speculative;
   assign xlat_take = xlat_request & high_candidate_valid
                    & (free_count >= TAG_BITS'(2 + int'(issue_valid)));
 
@@ -111,8 +115,9 @@ module wqf_tag_table
   assign xlat_grant   = xlat_take;
   assign xlat_tag     = high_candidate;
   assign free_tags    = free_count;
-  // One place is kept back for a push already in the issue stage
-  assign stack_full   = depth >= (RECORD_BITS + 1)'(RECORD_COUNT - 1);
+  // Places are kept back for a push in the issue stage and one in the push
+  // register
+  assign stack_full   = depth >= (RECORD_BITS + 1)'(RECORD_COUNT - 2);
   assign stack_empty  = depth == '0;
 
   always_comb begin
@@ -129,10 +134,34 @@ module wqf_tag_table
   // wait one cycle, which keeps the path from the beat out of the encoders.
   assign still_free = tag_free & ~taken;
 
+  // A speculative issue is pushed from a register a cycle later, because
+  // whether it joins the stack comes from the slot table's tail check. Its
+  // record stays out of the candidates until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push <= 1'b0;
+    end else begin
+      push <= issue_valid && issue_speculative;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      push_record    <= record_candidate;
+      push_qp        <= issue_qp;
+      push_count     <= issue_count;
+      push_prev_tail <= issue_prev_tail;
+      push_tag       <= low_candidate;
+    end
+  end
+
   always_comb begin
     record_open = ~record_valid;
-    if (push) begin
+    if (issue_valid) begin
       record_open[record_candidate] = 1'b0;
+    end
+    if (push) begin
+      record_open[push_record] = 1'b0;
     end
   end
 
@@ -289,18 +318,18 @@ module wqf_tag_table
         record_valid[victim] <= 1'b0;
       end
       if (push) begin
-        record_valid[record_candidate] <= 1'b1;
-        record_live[record_candidate]  <= 1'b1;
+        record_valid[push_record] <= 1'b1;
+        record_live[push_record]  <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      record_qp[record_candidate]        <= issue_qp;
-      record_count[record_candidate]     <= issue_count;
-      record_prev_tail[record_candidate] <= issue_prev_tail;
-      record_tag[record_candidate]       <= low_candidate;
+      record_qp[push_record]        <= push_qp;
+      record_count[push_record]     <= push_count;
+      record_prev_tail[push_record] <= push_prev_tail;
+      record_tag[push_record]       <= push_tag;
     end
   end
 
@@ -344,7 +373,7 @@ module wqf_tag_table
     for (int index = 0; index < RECORD_COUNT; index++) begin
       if (push) begin
         if (!(|remove_at) || remove_up[index]) begin
-          order[index] <= (index == 0) ? record_candidate : order[(index + RECORD_COUNT - 1) % RECORD_COUNT];
+          order[index] <= (index == 0) ? push_record : order[(index + RECORD_COUNT - 1) % RECORD_COUNT];
         end
       end else if (pop || remove_down[index]) begin
         order[index] <= order[(index + 1) % RECORD_COUNT];

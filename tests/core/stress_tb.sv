@@ -408,7 +408,7 @@ module stress_tb;
       if (host_cpl_valid && !host_cpl_ready) begin
         sample_stalls++;
       end
-      if (dut.u_cpl_rx.write_accept && !dut.u_cpl_rx.write_error && !dut.u_cpl_rx.write_fault && !dut.snoop_room) begin
+      if (dut.u_slot_table.write_accept && !dut.u_cpl_rx.write_error && !dut.u_cpl_rx.write_fault && !dut.snoop_room) begin
         sample_snoop_full++;
       end
       if (dut.result_valid && !dut.result_hit && !dut.result_miss) begin
