@@ -95,8 +95,14 @@ module wqf_tag_table
   logic [RECORD_COUNT-1:0] remove_at;
   logic [RECORD_COUNT-1:0] remove_down;
   logic [RECORD_COUNT-1:0] remove_up;
-  logic [TAG_ENTRIES-1:0]  taken;
-  logic [TAG_ENTRIES-1:0]  still_free;
+  logic [TAG_ENTRIES-1:0]  after_issue;
+  logic [TAG_ENTRIES-1:0]  after_both;
+  logic [TAG_BITS-1:0]     low_kept;
+  logic [TAG_BITS-1:0]     low_next;
+  logic [TAG_BITS-1:0]     high_kept;
+  logic                    high_kept_valid;
+  logic [TAG_BITS-1:0]     high_next;
+  logic                    high_next_valid;
   logic [RECORD_COUNT-1:0] record_open;
   logic [1:0]              allocations;
   logic [TAG_ENTRIES-1:0]  select_beat;
@@ -120,19 +126,49 @@ module wqf_tag_table
   assign stack_full   = depth >= (RECORD_BITS + 1)'(RECORD_COUNT - 2);
   assign stack_empty  = depth == '0;
 
+  // Candidates exclude this cycle's allocations, and tags freed this cycle
+  // wait one cycle, which keeps the path from the beat out of the encoders.
+  // Both candidates are searched with and without the current high one, and
+  // the translation's take only selects, to keep its miss decision out of
+  // the encoders.
   always_comb begin
-    taken = '0;
+    after_issue = tag_free;
     if (issue_valid) begin
-      taken[low_candidate[INDEX_WIDTH-1:0]] = 1'b1;
+      after_issue[low_candidate[INDEX_WIDTH-1:0]] = 1'b0;
     end
-    if (xlat_take) begin
-      taken[high_candidate[INDEX_WIDTH-1:0]] = 1'b1;
+    after_both = after_issue;
+    after_both[high_candidate[INDEX_WIDTH-1:0]] = 1'b0;
+  end
+
+  always_comb begin
+    low_kept = '0;
+    low_next = '0;
+    for (int index = TAG_ENTRIES - 1; index >= 0; index--) begin
+      if (after_issue[index]) begin
+        low_kept = TAG_BITS'(index);
+      end
+      if (after_both[index]) begin
+        low_next = TAG_BITS'(index);
+      end
     end
   end
 
-  // Candidates exclude this cycle's allocations, and tags freed this cycle
-  // wait one cycle, which keeps the path from the beat out of the encoders.
-  assign still_free = tag_free & ~taken;
+  always_comb begin
+    high_kept       = '0;
+    high_kept_valid = 1'b0;
+    high_next       = '0;
+    high_next_valid = 1'b0;
+    for (int index = 0; index < TAG_ENTRIES; index++) begin
+      if (after_issue[index]) begin
+        high_kept       = TAG_BITS'(index);
+        high_kept_valid = 1'b1;
+      end
+      if (after_both[index]) begin
+        high_next       = TAG_BITS'(index);
+        high_next_valid = 1'b1;
+      end
+    end
+  end
 
   // A speculative issue is pushed from a register a cycle later, because
   // whether it joins the stack comes from the slot table's tail check. Its
@@ -172,20 +208,10 @@ module wqf_tag_table
       high_candidate_valid <= 1'b1;
       record_candidate     <= '0;
     end else begin
-      low_candidate        <= '0;
-      high_candidate       <= '0;
-      high_candidate_valid <= |still_free;
+      low_candidate        <= xlat_take ? low_next : low_kept;
+      high_candidate       <= xlat_take ? high_next : high_kept;
+      high_candidate_valid <= xlat_take ? high_next_valid : high_kept_valid;
       record_candidate     <= '0;
-      for (int index = TAG_ENTRIES - 1; index >= 0; index--) begin
-        if (still_free[index]) begin
-          low_candidate <= TAG_BITS'(index);
-        end
-      end
-      for (int index = 0; index < TAG_ENTRIES; index++) begin
-        if (still_free[index]) begin
-          high_candidate <= TAG_BITS'(index);
-        end
-      end
       for (int index = RECORD_COUNT - 1; index >= 0; index--) begin
         if (record_open[index]) begin
           record_candidate <= RECORD_BITS'(index);

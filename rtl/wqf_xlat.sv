@@ -141,6 +141,9 @@ module wqf_xlat
   logic                   back_found;
   logic [MISS_BITS-1:0]   back;
   logic [63:0]            return_entry;
+  logic                   request_load;
+  logic [57:0]            request_line;
+  logic [TAG_BITS-1:0]    request_tag;
 
   // Fill
   logic                   fill_read;
@@ -163,6 +166,8 @@ module wqf_xlat
 
   // Reread
   reread_t                reread_state;
+  logic [7:0]             untranslated_any;
+  logic [4:0]             untranslated_first [8];
   logic                   candidate_found;
   logic [SLOT_BITS-1:0]   candidate;
   logic                   hold_gen;
@@ -362,9 +367,29 @@ module wqf_xlat
     end
   end
 
-  assign table_valid = send_found;
-  assign table_line  = table_base + 58'(miss_page[send][35:3]);
-  assign table_tag   = miss_tag[send];
+  // The table read waits in a register for the host read port. Its register
+  // counts as sent from the load, so that the next one can be chosen.
+  assign request_load = send_found && (!table_valid || table_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_valid <= 1'b0;
+    end else if (request_load) begin
+      table_valid <= 1'b1;
+    end else if (table_ready) begin
+      table_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      request_line <= table_base + 58'(miss_page[send][35:3]);
+      request_tag  <= miss_tag[send];
+    end
+  end
+
+  assign table_line = request_line;
+  assign table_tag  = request_tag;
 
   assign return_entry = return_data[64 * miss_page[return_miss][2:0] +: 64];
 
@@ -394,7 +419,7 @@ module wqf_xlat
       miss_sent[miss_free] <= 1'b0;
       miss_back[miss_free] <= 1'b0;
     end
-    if (table_valid && table_ready) begin
+    if (request_load) begin
       miss_sent[send] <= 1'b1;
     end
     if (return_valid) begin
@@ -471,13 +496,28 @@ module wqf_xlat
   // Reread
   // ---------------------------------------------------------------------------
 
+  // The candidate is found in two registered steps, first in each group of
+  // 32 slots and then among the groups. The slot table checks it again at
+  // the claim.
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 8; group++) begin
+      untranslated_any[group]   <= |untranslated[group * 32 +: 32];
+      untranslated_first[group] <= '0;
+      for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+        if (untranslated[group * 32 + bit_index]) begin
+          untranslated_first[group] <= 5'(bit_index);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     candidate_found <= 1'b0;
     candidate       <= '0;
-    for (int slot = SLOT_COUNT - 1; slot >= 0; slot--) begin
-      if (untranslated[slot]) begin
+    for (int group = 7; group >= 0; group--) begin
+      if (untranslated_any[group]) begin
         candidate_found <= 1'b1;
-        candidate       <= SLOT_BITS'(slot);
+        candidate       <= {3'(group), untranslated_first[group]};
       end
     end
   end
