@@ -180,6 +180,19 @@ module wqf_qstate
   logic                        doorbell_reject;
   logic                        config_reject;
   logic                        apply_reject;
+  logic [15:0]                 posted_word;
+  logic [15:0]                 posted_doorbell;
+  logic [15:0]                 posted_cancel;
+  logic [15:0]                 outstanding_word;
+  logic [15:0]                 outstanding_writeback;
+  logic [15:0]                 outstanding_cancel;
+  logic [12:0]                 position_mask;
+  logic [12:0]                 position_word;
+  logic [12:0]                 position_cancel;
+  logic [15:0]                 apply_posted;
+  logic [15:0]                 apply_outstanding;
+  logic [12:0]                 apply_position;
+  logic [12:0]                 apply_ring_room;
 
   // Write stage
   logic [15:0]                 posted_after;
@@ -567,14 +580,60 @@ module wqf_qstate
 
   assign rx_reject = stage_data.valid && apply_reject;
 
+  // Counts for the scheduler
+  // Each outcome is computed from the stage's word and selected by the
+  // operation, so that the doorbell check only drives the select.
+  assign posted_word           = data_word.producer - data_word.fetch;
+  assign posted_doorbell       = stage_data.value - data_word.fetch;
+  assign posted_cancel         = posted_word + 16'(stage_data.count);
+  assign outstanding_word      = data_word.fetch - data_word.deliver;
+  assign outstanding_writeback = data_word.fetch - stage_data.value;
+  assign outstanding_cancel    = outstanding_word - 16'(stage_data.count);
+  assign position_mask         = ring_size - 13'd1;
+  assign position_word         = 13'(data_word.fetch) & position_mask;
+  assign position_cancel       = (position_word - 13'(stage_data.count)) & position_mask;
+
+  always_comb begin
+    apply_posted      = posted_word;
+    apply_outstanding = outstanding_word;
+    apply_position    = position_word;
+    apply_ring_room   = ring_size - position_word;
+    case (stage_data.op)
+      OP_DOORBELL: begin
+        if (!doorbell_reject) begin
+          apply_posted = posted_doorbell;
+        end
+      end
+      OP_CONFIG: begin
+        if (!config_reject && stage_data.enable) begin
+          apply_posted      = '0;
+          apply_outstanding = '0;
+          apply_position    = '0;
+          apply_ring_room   = 13'd1 << stage_data.size_log;
+        end
+      end
+      OP_WRITEBACK: begin
+        apply_outstanding = outstanding_writeback;
+      end
+      OP_CANCEL: begin
+        apply_posted      = posted_cancel;
+        apply_outstanding = outstanding_cancel;
+        apply_position    = position_cancel;
+        apply_ring_room   = ring_size - position_cancel;
+      end
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     apply_op             <= stage_data.op;
     apply_qp             <= stage_data.qp;
-    decide_posted        <= apply_word.producer - apply_word.fetch;
-    decide_outstanding   <= apply_word.fetch - apply_word.deliver;
+    decide_posted        <= apply_posted;
+    decide_outstanding   <= apply_outstanding;
     decide_window_log    <= apply_word.window_log;
-    decide_ring_room     <= (13'd1 << apply_word.size_log) - (13'(apply_word.fetch) & ((13'd1 << apply_word.size_log) - 13'd1));
-    decide_position      <= 13'(apply_word.fetch) & ((13'd1 << apply_word.size_log) - 13'd1);
+    decide_ring_room     <= apply_ring_room;
+    decide_position      <= apply_position;
     decide_base          <= apply_base;
   end
 
