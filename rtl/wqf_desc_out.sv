@@ -66,7 +66,6 @@ module wqf_desc_out
   } entry_t;
 
   // Pick
-  logic                  summary_valid;
   logic [SLOT_BITS-1:0]  pointer;
   logic [GROUPS-1:0]     group_any;
   logic [GROUPS-1:0]     group_later;
@@ -76,13 +75,15 @@ module wqf_desc_out
   logic [2:0]            own_group;
   logic                  pick_found;
   logic [SLOT_BITS-1:0]  pick;
+  logic                  pick_valid;
+  logic [SLOT_BITS-1:0]  pick_slot;
   logic [2:0]            in_flight;
   logic                  room;
 
   // Pipeline, one stage a cycle from the claim
   logic [3:0]            stage_valid;
   logic [3:0]            stage_squash;
-  logic [2:0]            retry_hold;
+  logic [3:0]            retry_hold;
   logic                  retrying;
   logic [SLOT_BITS-1:0]  stage_slot   [4];
   logic [1:0]            stage_status [4];
@@ -120,18 +121,12 @@ module wqf_desc_out
   // Round-robin pick over ready heads
   // ---------------------------------------------------------------------------
 
-  // Summaries are taken in read cycles and the pick is made in the write
-  // cycle after, so that the buffer read falls in the next read cycle. The
-  // claim needs a place for its descriptor among those not yet sent.
+  // Summaries are taken in write cycles, without the slot claimed in that
+  // cycle, and the pick is made and registered in the read cycle after. The
+  // claim in the next write cycle starts from that register, and its buffer
+  // read falls in the read cycle after it. The claim needs a place for its
+  // descriptor among those not yet sent.
   assign room = (3'(in_flight) + 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(desc_valid)) < 3'(CAPACITY);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      summary_valid <= 1'b0;
-    end else begin
-      summary_valid <= open && !write_phase;
-    end
-  end
 
   // Every group keeps its first member. Only the pointer's own group needs
   // the members after the pointer, because later groups come after it whole.
@@ -177,14 +172,28 @@ module wqf_desc_out
     end
   end
 
-  assign claim_valid = summary_valid && pick_found && room && (retry_hold == '0);
-  assign claim_slot  = pick;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= open && !write_phase && pick_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!write_phase) begin
+      pick_slot <= pick;
+    end
+  end
+
+  assign claim_valid = pick_valid && room && (retry_hold == '0);
+  assign claim_slot  = pick_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= SLOT_BITS'(SLOT_COUNT - 1);
     end else if (claim_accept) begin
-      pointer <= pick;
+      pointer <= pick_slot;
     end
   end
 
@@ -201,7 +210,7 @@ module wqf_desc_out
     end else begin
       stage_valid  <= {stage_valid[2:0], claim_accept};
       stage_squash <= {stage_squash[2:0] | {3{retrying}}, retrying};
-      retry_hold   <= retrying ? 3'd6 : retry_hold - 3'(retry_hold != '0);
+      retry_hold   <= retrying ? 4'd8 : retry_hold - 4'(retry_hold != '0);
       in_flight   <= in_flight + 3'(claim_accept) - 3'(finish);
     end
   end
@@ -241,8 +250,8 @@ module wqf_desc_out
   // A descriptor that fails its check may have marked the next slot of its
   // list as the head at its claim, and that slot may have marked its own
   // next one. Every later claim still in the pipeline is therefore sent back
-  // unchanged, and claims wait six cycles, until the slot table has taken
-  // back the marks of all of them.
+  // unchanged, and claims wait eight cycles, until the summaries no longer
+  // hold the marks that the slot table takes back.
   assign retrying   = finish && !stage_squash[3] && !push;
 
   always_comb begin

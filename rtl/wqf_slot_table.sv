@@ -100,6 +100,7 @@ module wqf_slot_table
   logic [SLOT_COUNT-1:0]  slot_head;
   logic [SLOT_COUNT-1:0]  slot_linked;
   logic [SLOT_COUNT-1:0]  slot_speculative;
+  logic [SLOT_COUNT-1:0]  head_ready;
 
   // The way of a translated slot, the status of a faulted one, or the miss
   // register that a waiting slot needs
@@ -168,6 +169,8 @@ module wqf_slot_table
   logic                   refill;
   logic [SLOT_COUNT-1:0]  refill_select;
   logic [SLOT_COUNT-1:0]  refill_others;
+  logic [7:0]             free_any;
+  logic [4:0]             free_first [8];
   logic                   candidate_found;
   logic [SLOT_BITS-1:0]   candidate_slot;
 
@@ -280,7 +283,9 @@ module wqf_slot_table
   // Maps
   // ---------------------------------------------------------------------------
 
-  assign ready_head   = slot_busy & slot_head & slot_ready;
+  // The output's summary leaves out the slot claimed in this cycle
+  assign head_ready   = slot_busy & slot_head & slot_ready;
+  assign ready_head   = head_ready & ~(claim_valid ? select_claim : '0);
   assign untranslated = slot_busy & slot_untranslated;
 
   // Cancel and promotion never share a cycle, so they share the compare
@@ -297,18 +302,33 @@ module wqf_slot_table
   // Free queue refill
   // ---------------------------------------------------------------------------
 
-  // The candidate is registered, and the next search skips it whether or
-  // not it is taken, so that the search never waits for the guard check.
+  // The search runs in two registered steps, first in each group of 32
+  // slots and then among the groups, and the candidate is registered. The
+  // group step skips the candidate and the one coming up, whether or not
+  // they are taken, so that the search never waits for the guard check.
   assign refill_select = decode(refill_slot);
-  assign refill_others = free_map & ~(refill_found ? refill_select : '0);
+  assign refill_others = free_map & ~(refill_found ? refill_select : '0)
+                       & ~(candidate_found ? decode(candidate_slot) : '0);
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 8; group++) begin
+      free_any[group]   <= |refill_others[group * 32 +: 32];
+      free_first[group] <= '0;
+      for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+        if (refill_others[group * 32 + bit_index]) begin
+          free_first[group] <= 5'(bit_index);
+        end
+      end
+    end
+  end
 
   always_comb begin
     candidate_found = 1'b0;
     candidate_slot  = '0;
-    for (int slot = SLOT_COUNT - 1; slot >= 0; slot--) begin
-      if (refill_others[slot]) begin
+    for (int group = 7; group >= 0; group--) begin
+      if (free_any[group]) begin
         candidate_found = 1'b1;
-        candidate_slot  = SLOT_BITS'(slot);
+        candidate_slot  = {3'(group), free_first[group]};
       end
     end
   end
@@ -538,7 +558,7 @@ module wqf_slot_table
   assign reread_accept = reread_valid && |(select_reread & untranslated);
   assign reread_gen    = |(select_reread & slot_gen);
 
-  assign claim_accept = claim_valid && |(select_claim & ready_head);
+  assign claim_accept = claim_valid && |(select_claim & head_ready);
   assign claim_status = claim_detail[2] ? claim_detail[1:0] : STATUS_OK;
   assign claim_way    = claim_detail[1:0];
 
@@ -568,7 +588,7 @@ module wqf_slot_table
   assign at_write    = write_valid ? (select_write & slot_busy & (write_fresh ? '1 : write_gen ? slot_gen : ~slot_gen)) : '0;
   assign at_result   = result_valid ? (select_result & slot_busy & (result_gen ? slot_gen : ~slot_gen)) : '0;
   assign at_reread   = reread_valid ? (select_reread & untranslated) : '0;
-  assign at_claim    = claim_valid ? (select_claim & ready_head) : '0;
+  assign at_claim    = claim_valid ? (select_claim & head_ready) : '0;
   assign at_finish   = (deliver_valid || retry_valid) ? select_release : '0;
   assign at_next     = head_event ? select_head : '0;
   assign at_revoke   = revoke ? select_head : '0;
