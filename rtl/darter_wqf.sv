@@ -152,6 +152,7 @@ module darter_wqf
   logic                          beat_unknown;
   logic [SLOT_BITS-1:0]          beat_slot;
   logic [MISS_BITS-1:0]          beat_miss;
+  logic [2:0]                    beat_word;
   logic                          walk_valid;
   logic [TAG_BITS-1:0]           walk_tag;
   logic [SLOT_BITS-1:0]          walk_slot;
@@ -160,6 +161,7 @@ module darter_wqf
   logic                          walk_gen;
   logic                          return_valid;
   logic [MISS_BITS-1:0]          return_miss;
+  logic [2:0]                    return_word;
   logic                          return_error;
   logic [511:0]                  return_data;
   logic                          write_valid;
@@ -187,6 +189,7 @@ module darter_wqf
   logic [MISS_BITS-1:0]          result_register;
   logic                          tag_request;
   logic [MISS_BITS-1:0]          tag_miss;
+  logic [2:0]                    tag_word;
   logic                          tag_grant;
   logic [TAG_BITS-1:0]           tag_value;
   logic                          table_valid;
@@ -467,6 +470,7 @@ module darter_wqf
     .issue_record      (issue_record),
     .xlat_request      (tag_request),
     .xlat_miss         (tag_miss),
+    .xlat_word         (tag_word),
     .xlat_grant        (tag_grant),
     .xlat_tag          (tag_value),
     .free_tags         (free_tags),
@@ -480,6 +484,7 @@ module darter_wqf
     .beat_unknown      (beat_unknown),
     .beat_slot         (beat_slot),
     .beat_miss         (beat_miss),
+    .beat_word         (beat_word),
     .walk_valid        (walk_valid),
     .walk_tag          (walk_tag),
     .walk_slot         (walk_slot),
@@ -614,6 +619,7 @@ module darter_wqf
     .beat_unknown    (beat_unknown),
     .beat_slot       (beat_slot),
     .beat_miss       (beat_miss),
+    .beat_word       (beat_word),
     .walk_valid      (walk_valid),
     .walk_tag        (walk_tag),
     .walk_slot       (walk_slot),
@@ -622,6 +628,7 @@ module darter_wqf
     .walk_gen        (walk_gen),
     .table_valid     (return_valid),
     .table_miss      (return_miss),
+    .table_word      (return_word),
     .table_error     (return_error),
     .table_data      (return_data),
     .write_valid     (write_valid),
@@ -687,6 +694,7 @@ module darter_wqf
     .result_register (result_register),
     .tag_request     (tag_request),
     .tag_miss        (tag_miss),
+    .tag_word        (tag_word),
     .tag_grant       (tag_grant),
     .tag_value       (tag_value),
     .table_valid     (table_valid),
@@ -695,6 +703,7 @@ module darter_wqf
     .table_ready     (table_ready),
     .return_valid    (return_valid),
     .return_miss     (return_miss),
+    .return_word     (return_word),
     .return_error    (return_error),
     .return_data     (return_data),
     .fill_valid      (fill_valid),

@@ -26,6 +26,7 @@ module wqf_cpl_rx
   input  logic                   beat_unknown,
   input  logic [SLOT_BITS-1:0]   beat_slot,
   input  logic [MISS_BITS-1:0]   beat_miss,
+  input  logic [2:0]             beat_word,
 
   // Walk to the next slot of the read
   output logic                   walk_valid,
@@ -38,6 +39,7 @@ module wqf_cpl_rx
   // Table read data
   output logic                   table_valid,
   output logic [MISS_BITS-1:0]   table_miss,
+  output logic [2:0]             table_word,
   output logic                   table_error,
   output logic [511:0]           table_data,
 
@@ -138,6 +140,7 @@ module wqf_cpl_rx
 
   assign table_valid = beat_table;
   assign table_miss  = beat_miss;
+  assign table_word  = beat_word;
   assign table_error = cpl_err;
   assign table_data  = cpl_data;
 

@@ -21,6 +21,7 @@ module wqf_tag_table
 
   input  logic                   xlat_request,
   input  logic [MISS_BITS-1:0]   xlat_miss,
+  input  logic [2:0]             xlat_word,
   output logic                   xlat_grant,
   output logic [TAG_BITS-1:0]    xlat_tag,
 
@@ -36,6 +37,7 @@ module wqf_tag_table
   output logic                   beat_unknown,
   output logic [SLOT_BITS-1:0]   beat_slot,
   output logic [MISS_BITS-1:0]   beat_miss,
+  output logic [2:0]             beat_word,
 
   input  logic                   walk_valid,
   input  logic [TAG_BITS-1:0]    walk_tag,
@@ -269,6 +271,7 @@ module wqf_tag_table
   assign beat_state  = beat_entry_state;
   assign beat_victim = pop & victim_live & (victim_tag == beat_tag);
   assign beat_miss   = beat_slot[MISS_BITS-1:0];
+  assign beat_word   = beat_slot[MISS_BITS +: 3];
 
   assign beat_descriptor = beat_valid & (beat_state == TAG_READ) & ~beat_victim;
   assign beat_table      = beat_valid & (beat_state == TAG_XLAT);
@@ -319,7 +322,7 @@ module wqf_tag_table
       tag_pointer[low_candidate[INDEX_WIDTH-1:0]] <= issue_first_slot;
     end
     if (xlat_take) begin
-      tag_pointer[high_candidate[INDEX_WIDTH-1:0]] <= SLOT_BITS'(xlat_miss);
+      tag_pointer[high_candidate[INDEX_WIDTH-1:0]] <= SLOT_BITS'({xlat_word, xlat_miss});
     end
   end
 

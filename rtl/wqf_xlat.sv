@@ -38,6 +38,7 @@ module wqf_xlat
   // Tags for table reads
   output logic                     tag_request,
   output logic [MISS_BITS-1:0]     tag_miss,
+  output logic [2:0]               tag_word,
   input  logic                     tag_grant,
   input  logic [TAG_BITS-1:0]      tag_value,
 
@@ -50,6 +51,7 @@ module wqf_xlat
   // Table read data
   input  logic                     return_valid,
   input  logic [MISS_BITS-1:0]     return_miss,
+  input  logic [2:0]               return_word,
   input  logic                     return_error,
   input  logic [511:0]             return_data,
 
@@ -120,6 +122,10 @@ module wqf_xlat
   logic                   done_gen;
   logic [35:0]            done_page;
   logic [3:0]             way_hit;
+  logic [MISS_COUNT-1:0]  look_match;
+  logic [MISS_COUNT-1:0]  done_match;
+  logic                   done_same;
+  logic [MISS_BITS-1:0]   done_same_register;
 
   // Miss registers
   logic [MISS_COUNT-1:0]  miss_busy;
@@ -301,13 +307,25 @@ module wqf_xlat
     end
   end
 
+  // The page is compared with the miss registers a cycle ahead. A register
+  // taken in that cycle is left out of the compare, and joins only when it
+  // was taken for the same page.
+  always_comb begin
+    for (int miss = 0; miss < MISS_COUNT; miss++) begin
+      look_match[miss] = (miss_page[miss] == look_page) && !(tag_grant && (miss_free == MISS_BITS'(miss)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (look_read) begin
-      done_slot <= look_slot;
-      done_gen  <= look_gen;
-      done_page <= look_page;
-      look_hit  <= |way_hit;
-      look_way  <= way_hit[3] ? 2'd3 : way_hit[2] ? 2'd2 : way_hit[1] ? 2'd1 : 2'd0;
+      done_slot          <= look_slot;
+      done_gen           <= look_gen;
+      done_page          <= look_page;
+      done_match         <= look_match;
+      done_same          <= tag_grant && (done_page == look_page);
+      done_same_register <= miss_free;
+      look_hit           <= |way_hit;
+      look_way           <= way_hit[3] ? 2'd3 : way_hit[2] ? 2'd2 : way_hit[1] ? 2'd1 : 2'd0;
     end
   end
 
@@ -315,14 +333,19 @@ module wqf_xlat
   // register. Otherwise it needs a free register and a tag, and without both the
   // slot is left untranslated and its row is read again later.
   always_comb begin
+    logic [MISS_COUNT-1:0] joinable;
     miss_leaving = '0;
     if (fill_valid) begin
       miss_leaving[fill_register] = 1'b1;
     end
+    joinable = done_match;
+    if (done_same) begin
+      joinable[done_same_register] = 1'b1;
+    end
     merge_found = 1'b0;
     merge       = '0;
     for (int miss = MISS_COUNT - 1; miss >= 0; miss--) begin
-      if (miss_busy[miss] && !miss_leaving[miss] && (miss_page[miss] == done_page)) begin
+      if (miss_busy[miss] && !miss_leaving[miss] && joinable[miss]) begin
         merge_found = 1'b1;
         merge       = MISS_BITS'(miss);
       end
@@ -331,6 +354,7 @@ module wqf_xlat
 
   assign tag_request     = look_done && !look_hit && !merge_found && miss_free_found;
   assign tag_miss        = miss_free;
+  assign tag_word        = done_page[2:0];
 
   assign result_valid    = look_done;
   assign result_slot     = done_slot;
@@ -391,7 +415,9 @@ module wqf_xlat
   assign table_line = request_line;
   assign table_tag  = request_tag;
 
-  assign return_entry = return_data[64 * miss_page[return_miss][2:0] +: 64];
+  // The tag keeps the entry's place in the line, so that the beat selects
+  // its entry without reading the miss register's page
+  assign return_entry = return_data[64 * return_word +: 64];
 
   // Faults are not cached, so a bad entry or a failed table read wakes its
   // slot without touching the cache.
