@@ -101,6 +101,7 @@ module darter_wqf
   logic [12:0]                   decide_ring_room;
   logic [12:0]                   decide_position;
   logic [57:0]                   decide_base;
+  logic [57:13]                  decide_base_up;
   logic                          decide_fetch;
   logic [3:0]                    decide_count;
   logic                          decide_speculative;
@@ -393,6 +394,7 @@ module darter_wqf
     .decide_ring_room   (decide_ring_room),
     .decide_position    (decide_position),
     .decide_base        (decide_base),
+    .decide_base_up     (decide_base_up),
     .decide_fetch       (decide_fetch),
     .decide_count       (decide_count),
     .decide_speculative (decide_speculative),
@@ -441,6 +443,7 @@ module darter_wqf
     .decide_ring_room   (decide_ring_room),
     .decide_position    (decide_position),
     .decide_base        (decide_base),
+    .decide_base_up     (decide_base_up),
     .decide_fetch       (decide_fetch),
     .decide_count       (decide_count),
     .decide_speculative (decide_speculative),

@@ -39,6 +39,7 @@ module wqf_fetch_sched
   input  logic [12:0]          decide_ring_room,
   input  logic [12:0]          decide_position,
   input  logic [57:0]          decide_base,
+  input  logic [57:13]         decide_base_up,
   output logic                 decide_fetch,
   output logic [3:0]           decide_count,
   output logic                 decide_speculative,
@@ -85,6 +86,7 @@ module wqf_fetch_sched
   logic                  enough_demand;
   logic                  enough_speculative;
   logic                  cancel_wanted;
+  logic [13:0]           line_low;
 
   // Cancel
   logic                  cancel_pending;
@@ -220,6 +222,10 @@ module wqf_fetch_sched
 
   // The issue stage takes its tag and slots at this edge, so they are
   // counted out here.
+  // The position is under 2^13, so the base above it only takes a carry,
+  // and its increment comes ready from the queue-state unit
+  assign line_low = {1'b0, decide_base[12:0]} + {1'b0, decide_position};
+
   assign demand_read = decide_outstanding == '0;
   assign tags_left   = free_tags - TAG_BITS'(issue_valid);
   assign queue_left  = 6'(queue_count) - (issue_valid ? 6'(issue_count) : 6'd0);
@@ -247,7 +253,7 @@ module wqf_fetch_sched
   assign decide_fetch       = wanted && (demand_read ? enough_demand : enough_speculative);
   assign decide_count       = demand_read ? size_demand : size;
   assign decide_speculative = !demand_read;
-  assign decide_line        = decide_base + 58'(decide_position);
+  assign decide_line        = {line_low[13] ? decide_base_up : decide_base[57:13], line_low[12:0]};
   assign cancel_wanted      = wanted && demand_read && (slots_left == '0) && !stack_empty;
 
   // Window doubles after a demand read

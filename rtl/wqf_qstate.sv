@@ -49,6 +49,7 @@ module wqf_qstate
   output logic [12:0]             decide_ring_room,
   output logic [12:0]             decide_position,
   output logic [57:0]             decide_base,
+  output logic [57:13]            decide_base_up,
   input  logic                    decide_fetch,
   input  logic [3:0]              decide_count,
   input  logic                    decide_speculative,
@@ -123,6 +124,7 @@ module wqf_qstate
   logic [QP_BITS-1:0]          write_qp;
   dynamic_word_t               data_word;
   logic [57:0]                 data_base;
+  logic [15:0]                 data_exact;
   dynamic_word_t               apply_word;
   logic [57:0]                 apply_base;
   logic                        apply_fetchable;
@@ -514,10 +516,10 @@ module wqf_qstate
     stage_data.base     <= stage_read.base;
     stage_data.count    <= stage_read.count;
     stage_data.tail     <= stage_read.tail;
-    stage_data.lag      <= stage_read.lag;
     if (stage_read.valid) begin
-      data_word <= read_word;
-      data_base <= read_base;
+      data_word  <= read_word;
+      data_base  <= read_base;
+      data_exact <= read_word.deliver + ((read_word.fetch != read_word.deliver) ? 16'(stage_read.lag) : 16'd0);
     end
   end
 
@@ -526,9 +528,10 @@ module wqf_qstate
   // ---------------------------------------------------------------------------
 
   // DI in the word lags the port by the descriptors of the oldest read that
-  // have already left, which the doorbell brought with it.
+  // have already left, which the doorbell brought with it. The sum is taken
+  // as the word is read.
   assign ring_size       = 13'd1 << data_word.size_log;
-  assign deliver_exact   = data_word.deliver + ((data_word.fetch != data_word.deliver) ? 16'(stage_data.lag) : 16'd0);
+  assign deliver_exact   = data_exact;
   assign doorbell_span   = stage_data.value - deliver_exact;
   assign doorbell_reject = !data_word.enable || (doorbell_span > 16'(ring_size));
   assign config_reject   = (data_word.fetch != data_word.deliver)
@@ -635,6 +638,7 @@ module wqf_qstate
     decide_ring_room     <= apply_ring_room;
     decide_position      <= apply_position;
     decide_base          <= apply_base;
+    decide_base_up       <= apply_base[57:13] + 45'd1;
   end
 
   assign decide_valid = apply_valid;

@@ -377,16 +377,13 @@ module wqf_tag_table
   end
 
   // Positions older than the removed one shift towards it, and with a push
-  // the younger ones shift away from position 0 instead
-  assign remove_down[0]              = remove_at[0];
-  assign remove_up[RECORD_COUNT - 1] = remove_at[RECORD_COUNT - 1];
-
-  for (genvar index = 1; index < RECORD_COUNT; index++) begin : g_remove_down
-    assign remove_down[index] = remove_down[index - 1] | remove_at[index];
-  end
-
-  for (genvar index = 0; index < RECORD_COUNT - 1; index++) begin : g_remove_up
-    assign remove_up[index] = remove_up[index + 1] | remove_at[index];
+  // the younger ones shift away from position 0 instead. Each position ORs
+  // its own span, so that no chain runs along the stack.
+  always_comb begin
+    for (int index = 0; index < RECORD_COUNT; index++) begin
+      remove_down[index] = |(remove_at & RECORD_COUNT'((64'd2 << index) - 64'd1));
+      remove_up[index]   = |(remove_at & ~RECORD_COUNT'((64'd1 << index) - 64'd1));
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -147,6 +147,11 @@ module wqf_xlat
   logic                   back_found;
   logic [MISS_BITS-1:0]   back;
   logic [63:0]            return_entry;
+  logic                   choose_load;
+  logic                   chosen_valid;
+  logic [MISS_BITS-1:0]   chosen;
+  logic [57:33]           table_base_up;
+  logic [33:0]            request_low;
   logic                   request_load;
   logic [57:0]            request_line;
   logic [TAG_BITS-1:0]    request_tag;
@@ -391,9 +396,34 @@ module wqf_xlat
     end
   end
 
-  // The table read waits in a register for the host read port. Its register
-  // counts as sent from the load, so that the next one can be chosen.
-  assign request_load = send_found && (!table_valid || table_ready);
+  // A table read is chosen into a register, and its address is computed
+  // into the request register that waits for the host read port. The miss
+  // register counts as sent once chosen, so that the next one can be chosen.
+  assign choose_load  = send_found && (!chosen_valid || request_load);
+  assign request_load = chosen_valid && (!table_valid || table_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen_valid <= 1'b0;
+    end else if (choose_load) begin
+      chosen_valid <= 1'b1;
+    end else if (request_load) begin
+      chosen_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose_load) begin
+      chosen <= send;
+    end
+  end
+
+  // The page offset takes only a carry into the base above bit 33
+  always_ff @(posedge clk) begin
+    table_base_up <= table_base[57:33] + 25'd1;
+  end
+
+  assign request_low = {1'b0, table_base[32:0]} + {1'b0, miss_page[chosen][35:3]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -407,8 +437,8 @@ module wqf_xlat
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      request_line <= table_base + 58'(miss_page[send][35:3]);
-      request_tag  <= miss_tag[send];
+      request_line <= {request_low[33] ? table_base_up : table_base[57:33], request_low[32:0]};
+      request_tag  <= miss_tag[chosen];
     end
   end
 
@@ -445,7 +475,7 @@ module wqf_xlat
       miss_sent[miss_free] <= 1'b0;
       miss_back[miss_free] <= 1'b0;
     end
-    if (request_load) begin
+    if (choose_load) begin
       miss_sent[send] <= 1'b1;
     end
     if (return_valid) begin

@@ -17,3 +17,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/wqf_xlat.sv" -match "*'return_entry'*"
 
 // The upper address bits were checked when the row was written
 lint_off -rule UNUSEDSIGNAL -file "*rtl/wqf_desc_out.sv" -match "*'address'*"
+
+// The lag is added as the word is read, so the data stage keeps no copy
+lint_off -rule UNUSEDSIGNAL -file "*rtl/wqf_qstate.sv" -match "*'stage_data'*"
