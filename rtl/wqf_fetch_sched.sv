@@ -72,12 +72,15 @@ module wqf_fetch_sched
 
   // Decision
   logic [6:0]            window;
-  logic [3:0]            room_posted;
-  logic [3:0]            room_window;
-  logic [3:0]            room_ring;
-  logic [3:0]            size;
-  logic [3:0]            size_demand;
-  logic [3:0]            room_slots;
+  logic [6:0]            window_left;
+  logic                  window_open;
+  logic [READ_MAX-1:0]   room_posted;
+  logic [READ_MAX-1:0]   room_window;
+  logic [READ_MAX-1:0]   room_ring;
+  logic [READ_MAX-1:0]   room_queue;
+  logic [READ_MAX-1:0]   room_spare;
+  logic [READ_MAX-1:0]   size;
+  logic [READ_MAX-1:0]   size_demand;
   logic                  demand_read;
   logic [TAG_BITS-1:0]   tags_left;
   logic [5:0]            queue_left;
@@ -197,24 +200,26 @@ module wqf_fetch_sched
   // Read size
   // ---------------------------------------------------------------------------
 
-  assign window = 7'd1 << decide_window_log;
+  // Sizes are kept as thermometer codes, in which bit k is set when the
+  // room exceeds k descriptors, so that a minimum is an AND and a
+  // comparison with the size is a mask test.
+  function automatic logic [READ_MAX-1:0] above(input logic [15:0] value);
+    for (int level = 0; level < READ_MAX; level++) begin
+      above[level] = value > 16'(level);
+    end
+  endfunction
 
-  always_comb begin
-    room_posted = (decide_posted >= 16'd8) ? 4'd8 : decide_posted[3:0];
-    room_ring   = (decide_ring_room >= 13'd8) ? 4'd8 : decide_ring_room[3:0];
-    room_window = 4'd0;
-    if (decide_outstanding < 16'(window)) begin
-      room_window = ((7'(window) - decide_outstanding[6:0]) >= 7'd8) ? 4'd8
-                  : 4'(7'(window) - decide_outstanding[6:0]);
-    end
-    size = room_posted;
-    if (room_window < size) begin
-      size = room_window;
-    end
-    if (room_ring < size) begin
-      size = room_ring;
-    end
-  end
+  assign window          = 7'd1 << decide_window_log;
+  assign window_left     = 7'(window) - decide_outstanding[6:0];
+  assign window_open     = (decide_outstanding[15:6] == '0) && !window_left[6];
+  assign room_posted     = above(decide_posted);
+  assign room_ring       = above(16'(decide_ring_room));
+  assign room_window     = window_open ? above(16'(window_left[5:0])) : '0;
+  assign size            = room_posted & room_window & room_ring;
+
+  // The position is under 2^13, so the base above it only takes a carry,
+  // and its increment comes ready from the queue-state unit
+  assign line_low = {1'b0, decide_base[12:0]} + {1'b0, decide_position};
 
   // ---------------------------------------------------------------------------
   // Resources
@@ -222,36 +227,44 @@ module wqf_fetch_sched
 
   // The issue stage takes its tag and slots at this edge, so they are
   // counted out here.
-  // The position is under 2^13, so the base above it only takes a carry,
-  // and its increment comes ready from the queue-state unit
-  assign line_low = {1'b0, decide_base[12:0]} + {1'b0, decide_position};
-
   assign demand_read = decide_outstanding == '0;
   assign tags_left   = free_tags - TAG_BITS'(issue_valid);
   assign queue_left  = 6'(queue_count) - (issue_valid ? 6'(issue_count) : 6'd0);
   assign slots_left  = (SLOT_BITS + 2)'(free_count) - (issue_valid ? (SLOT_BITS + 2)'(issue_count) : '0);
+  assign room_queue  = above(16'(queue_left));
+  assign room_spare  = (slots_left >= (SLOT_BITS + 2)'(SLOT_RESERVE))
+                     ? above(16'(slots_left - (SLOT_BITS + 2)'(SLOT_RESERVE))) : '0;
 
-  assign wanted = decide_valid && decide_fetchable && (size != '0) && drain_done && !blocked;
+  assign wanted = decide_valid && decide_fetchable && size[0] && drain_done && !blocked;
 
   // A demand read shrinks to the slots that are ready in the queue, and
   // cancels a speculative read only when none is free at all
-  assign room_slots  = (queue_left >= 6'd8) ? 4'd8 : queue_left[3:0];
-  assign size_demand = (room_slots < size) ? room_slots : size;
+  assign size_demand = size & room_queue;
 
   assign enough_demand = (tags_left != '0)
-                      && (size_demand != '0)
+                      && size_demand[0]
                       && engine_free
                       && read_room;
 
   assign enough_speculative = (tags_left > TAG_BITS'(TAG_RESERVE))
-                           && (queue_left >= 6'(size))
-                           && (slots_left >= (SLOT_BITS + 2)'(size) + (SLOT_BITS + 2)'(SLOT_RESERVE))
+                           && ((size & ~room_queue) == '0)
+                           && ((size & ~room_spare) == '0)
                            && engine_free
                            && read_room
                            && !stack_full;
 
+  always_comb begin
+    logic [READ_MAX-1:0] chosen;
+    chosen       = demand_read ? size_demand : size;
+    decide_count = '0;
+    for (int level = 0; level < READ_MAX; level++) begin
+      if (chosen[level]) begin
+        decide_count = 4'(level + 1);
+      end
+    end
+  end
+
   assign decide_fetch       = wanted && (demand_read ? enough_demand : enough_speculative);
-  assign decide_count       = demand_read ? size_demand : size;
   assign decide_speculative = !demand_read;
   assign decide_line        = {line_low[13] ? decide_base_up : decide_base[57:13], line_low[12:0]};
   assign cancel_wanted      = wanted && demand_read && (slots_left == '0) && !stack_empty;
