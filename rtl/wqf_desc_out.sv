@@ -109,6 +109,9 @@ module wqf_desc_out
   logic                  pop_queue;
   logic                  push_port;
   logic                  push_queue;
+  logic                  offer;
+  logic                  offer_port;
+  logic                  offer_queue;
   logic [1:0]            queue_after;
   logic                  transfer;
   logic                  left;
@@ -305,6 +308,12 @@ module wqf_desc_out
   assign load     = !desc_valid || desc_ready;
   assign transfer = desc_valid && desc_ready;
 
+  // The data registers load every descriptor that may leave, and only the
+  // valid bits wait for the tag check, which keeps the cache read out of the
+  // wide load enables. The claim's room covers a descriptor that fails.
+  assign offer       = finish && !stage_squash[3];
+  assign offer_port  = load && !queue_valid[0] && offer;
+  assign offer_queue = offer && !offer_port;
   assign pop_queue   = load && queue_valid[0];
   assign push_port   = load && !queue_valid[0] && push;
   assign push_queue  = push && !push_port;
@@ -331,11 +340,11 @@ module wqf_desc_out
       desc_data <= queue[0].data;
       port_last <= queue[0].last;
       queue[0]  <= queue[1];
-    end else if (push_port) begin
+    end else if (offer_port) begin
       desc_data <= pushed.data;
       port_last <= pushed.last;
     end
-    if (push_queue) begin
+    if (offer_queue) begin
       queue[queue_after[0]] <= pushed;
     end
   end
@@ -370,7 +379,7 @@ module wqf_desc_out
 
   always_ff @(posedge clk) begin
     if (rst_n && open) begin
-      assert (!(push && queue_valid[0] && queue_valid[1] && !load));
+      assert (!(offer && queue_valid[0] && queue_valid[1] && !load));
       assert (!(claim_valid && !write_phase));
     end
   end

@@ -146,20 +146,30 @@ module wqf_slot_table
   logic                   written_valid;
   logic [SLOT_BITS-1:0]   written_slot;
   logic [QP_BITS-1:0]     written_qp;
-  logic [INDEX_BITS-1:0]  written_index;
-  logic                   written_last;
   logic                   written_speculative;
   logic [RECORD_BITS-1:0] written_record;
   logic                   written_head;
   logic                   written_linked;
   logic [SLOT_BITS-1:0]   written_link;
+
+  // Copies of the written fields for each quarter of the table, and the slot
+  // numbers decoded ahead in two 16-line halves, so that no register drives
+  // more than a quarter of the slots
+  logic [3:0][QP_BITS-1:0]     quarter_qp;
+  logic [3:0][INDEX_BITS-1:0]  quarter_index;
+  logic [3:0]                  quarter_last;
+  logic [3:0][RECORD_BITS-1:0] quarter_record;
+  logic [3:0][SLOT_BITS-1:0]   quarter_next;
+  logic [15:0]                 allocate_high;
+  logic [15:0]                 allocate_low;
+  logic [15:0]                 link_high;
+  logic [15:0]                 link_low;
   logic                   written_promoted;
   logic                   tail_written;
   logic                   link_bypass;
 
   // Cancel registered here and applied to the slots in the next cycle
   logic                   cancel_active;
-  logic [SLOT_BITS-1:0]   cancel_tail;
   logic [3:0]             cancel_slots;
   logic [RECORD_BITS-1:0] broadcast_record;
 
@@ -473,12 +483,40 @@ module wqf_slot_table
     if (allocate) begin
       written_slot        <= allocate_slot;
       written_qp          <= allocate_qp;
-      written_index       <= allocate_index;
-      written_last        <= allocate_last;
       written_speculative <= allocate_speculative;
       written_record      <= allocate_record;
       written_head        <= allocate_head;
       written_link        <= link_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (allocate && (allocate_slot[7:6] == 2'(quarter))) begin
+        quarter_qp[quarter]     <= allocate_qp;
+        quarter_index[quarter]  <= allocate_index;
+        quarter_last[quarter]   <= allocate_last;
+        quarter_record[quarter] <= allocate_record;
+      end
+      if (link_valid && (link_slot[7:6] == 2'(quarter))) begin
+        quarter_next[quarter] <= allocate_slot;
+      end
+    end
+  end
+
+  // The link lines also carry the old tail that a cancel restores
+  always_ff @(posedge clk) begin
+    allocate_high <= '0;
+    link_high     <= '0;
+    for (int line = 0; line < 16; line++) begin
+      allocate_low[line] <= allocate_slot[3:0] == 4'(line);
+      link_low[line]     <= (cancel_done ? cancel_prev_tail[3:0] : link_slot[3:0]) == 4'(line);
+      if (allocate && (allocate_slot[7:4] == 4'(line))) begin
+        allocate_high[line] <= 1'b1;
+      end
+      if ((link_valid && (link_slot[7:4] == 4'(line))) || (cancel_done && (cancel_prev_tail[7:4] == 4'(line)))) begin
+        link_high[line] <= 1'b1;
+      end
     end
   end
 
@@ -506,7 +544,6 @@ module wqf_slot_table
 
   always_ff @(posedge clk) begin
     if (cancel_done) begin
-      cancel_tail  <= cancel_prev_tail;
       cancel_slots <= cancel_count;
     end
   end
@@ -580,8 +617,12 @@ module wqf_slot_table
 
   // The link port also restores the old tail at a cancel, which never
   // falls in a cycle of allocation.
-  assign at_allocate = written_valid ? decode(written_slot) : '0;
-  assign at_link     = (written_linked || cancel_active) ? decode(cancel_active ? cancel_tail : written_link) : '0;
+  always_comb begin
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      at_allocate[slot] = allocate_high[slot / 16] & allocate_low[slot % 16];
+      at_link[slot]     = link_high[slot / 16] & link_low[slot % 16];
+    end
+  end
 
   // Each slot checks its own event, so that no reduction over the table
   // sits in front of the flag update.
@@ -692,17 +733,21 @@ module wqf_slot_table
   end
 
   always_ff @(posedge clk) begin
-    if (written_linked) begin
-      slot_link[written_link] <= written_slot;
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      if (written_linked && at_link[slot]) begin
+        slot_link[slot] <= quarter_next[slot / 64];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (written_valid) begin
-      slot_qp[written_slot]     <= written_qp;
-      slot_index[written_slot]  <= written_index;
-      slot_last[written_slot]   <= written_last;
-      slot_record[written_slot] <= written_record;
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      if (at_allocate[slot]) begin
+        slot_qp[slot]     <= quarter_qp[slot / 64];
+        slot_index[slot]  <= quarter_index[slot / 64];
+        slot_last[slot]   <= quarter_last[slot / 64];
+        slot_record[slot] <= quarter_record[slot / 64];
+      end
     end
   end
 

@@ -371,6 +371,16 @@ module stress_tb;
   longint sample_no_claim = 0;
   longint sample_claim_lost = 0;
   longint sample_head_class [5];
+  longint sample_depth = 0;
+  longint sample_stack_full = 0;
+  longint sample_closed = 0;
+  longint sample_refused [5];
+
+  // Slot lifetime by phase: allocation to data, data to ready, ready to
+  // head, head to claim, claim to free
+  longint phase_total [5];
+  longint phase_count = 0;
+  longint slot_mark [256][5];
 
   // Slot class: free, busy without data or in lookup or output, waiting for a
   // fill, untranslated, ready
@@ -402,6 +412,32 @@ module stress_tb;
         sample_state[slot_class(slot)]++;
       end
       sample_free_tags += dut.u_tag_table.free_count;
+      sample_depth += dut.u_tag_table.depth;
+      if (dut.stack_full) sample_stack_full++;
+      if (!dut.u_fetch_sched.speculation_open) sample_closed++;
+      for (int slot = 0; slot < 256; slot++) begin
+        if (dut.u_slot_table.at_allocate[slot]) slot_mark[slot][0] = cycle;
+        if (dut.u_slot_table.at_write[slot]) slot_mark[slot][1] = cycle;
+        if (dut.u_slot_table.slot_busy[slot] && !dut.u_slot_table.slot_ready[slot]
+            && (dut.u_slot_table.at_write[slot] || dut.u_slot_table.at_result[slot] || dut.u_slot_table.fill_ready[slot])) slot_mark[slot][2] = cycle;
+        if (dut.u_slot_table.at_next[slot] || (dut.u_slot_table.at_allocate[slot] && dut.u_slot_table.written_head)) slot_mark[slot][3] = cycle;
+        if (dut.u_slot_table.at_claim[slot]) slot_mark[slot][4] = cycle;
+        if (dut.u_slot_table.delivered[slot]) begin
+          phase_total[0] += slot_mark[slot][1] - slot_mark[slot][0];
+          phase_total[1] += slot_mark[slot][2] - slot_mark[slot][1];
+          phase_total[2] += (slot_mark[slot][3] > slot_mark[slot][2]) ? slot_mark[slot][3] - slot_mark[slot][2] : 0;
+          phase_total[3] += slot_mark[slot][4] - ((slot_mark[slot][3] > slot_mark[slot][2]) ? slot_mark[slot][3] : slot_mark[slot][2]);
+          phase_total[4] += cycle - slot_mark[slot][4];
+          phase_count++;
+        end
+      end
+      if (dut.u_fetch_sched.wanted && !dut.decide_fetch) begin
+        if (dut.u_fetch_sched.demand_read) sample_refused[0]++;
+        else if (dut.stack_full) sample_refused[1]++;
+        else if (dut.u_fetch_sched.tags_left <= wqf_pkg::TAG_RESERVE) sample_refused[2]++;
+        else if (!dut.engine_free || !dut.read_room) sample_refused[3]++;
+        else sample_refused[4]++;
+      end
       if (host_cpl_valid && host_cpl_ready) begin
         sample_beats++;
       end
@@ -468,6 +504,14 @@ module stress_tb;
                sample_retries, sample_retry_full, sample_reread_claims, sample_fills, sample_no_claim, sample_claim_lost);
       $display("window: heads in write cycles without claim: busy %0d, waiting for a fill %0d, untranslated %0d, ready %0d",
                sample_head_class[1], sample_head_class[2], sample_head_class[3], sample_head_class[4]);
+      $display("window: mean stack depth %0.1f, stack full %0d, speculation closed %0d, reads refused: demand %0d, stack %0d, tags %0d, engine or read queue %0d, slots %0d",
+               real'(sample_depth) / sample_cycles, sample_stack_full, sample_closed, sample_refused[0], sample_refused[1],
+               sample_refused[2], sample_refused[3], sample_refused[4]);
+      if (phase_count != 0) begin
+        $display("window: slot cycles from allocation to data %0.1f, to ready %0.1f, to head %0.1f, to claim %0.1f, to free %0.1f",
+                 real'(phase_total[0]) / phase_count, real'(phase_total[1]) / phase_count, real'(phase_total[2]) / phase_count,
+                 real'(phase_total[3]) / phase_count, real'(phase_total[4]) / phase_count);
+      end
     end
   end
 
