@@ -6,3 +6,7 @@ place_notd_fba9484,place,-3474,-11777642,,,,,fba9484,2026-12-20,wirelength-only 
 place_fba9484,place,-2622,-11082546,,,,,fba9484,2026-12-20,timing-driven placement; repair_design only; func core_clk; HPWL 1164 mm; 158668 cells; SLVT 6.0%; floorplan check 72 of 72
 synth_rtl_7b61614,synth,,,,,,27917,7b61614,2026-12-20,speed script; 103441 logic and 113005 cells; SLVT 10.7%; ABC 658 s
 place_repair_fba9484,place,-1630,-8691794,,,,,fba9484,2026-12-20,vt_swap sizeup swap on 5% of endpoints; func core_clk; mac_clk +63.6; shift +1959; bist -1630; SLVT 7.3%; floorplan check 72 of 72
+synth_rtl_e1fd2eb,synth,,,,,,27610,e1fd2eb,2026-12-20,speed script; 102548 logic and 111891 cells; SLVT 12.2%; 8 min 53 s
+place_e1fd2eb,place,-907.7,-2970466,,,,,e1fd2eb,2026-12-20,full make place in 35 min 47 s; func core_clk; mac_clk +93.7; shift +2063; bist -907.7; 129786 cells; SLVT 7.6%; 69 lockups; stitch 47.5 mm
+synth_rtl_8175ff0,synth,,,,,,,8175ff0,2026-12-20,speed script; 105672 logic and 115152 cells
+place_8175ff0,place,-728.7,-1875356,,,,,8175ff0,2026-12-20,func core_clk; mac_clk +79.8; shift +1922; bist -728.7; 130378 cells; SLVT 11.5%; chains of 1719 to 1720 with 64 lockups; floorplan check 72 of 72
