@@ -278,6 +278,9 @@ The cases in which two requests meet on one address or resource are listed below
 Requests                                             Outcome
 ==================================================== ============================================================
 Two doorbells for one QP                             Applied in arrival order. PI is the later value.
+A doorbell and deliveries of its QP a few cycles     The overrun check takes DI when the doorbell enters the
+apart                                                queue-state pipeline, a few cycles after its transfer.
+                                                     Whether deliveries in between count is free.
 Packets, reads, cancels and write-backs of one QP    Applied as if one at a time in arrival order. The queue-state
 in the queue-state pipeline                          pipeline bypasses a result to a younger operation.
 A cancel and a completion beat of the cancelled read The beat is dropped and not written. A last beat frees the tag.

@@ -52,7 +52,7 @@ Limit                               Value   Purpose
 =================================== ======= ======================================================
 Tag reserve                         8       Speculative reads need more free tags than this, to
                                             keep tags for demand and translation reads
-Slot reserve                        16      A speculative read must leave this many slots free,
+Slot reserve                        8       A speculative read must leave this many slots free,
                                             so that a demand read seldom has to cancel
 Speculative records                 32      Reads on the speculative stack at one time
 =================================== ======= ======================================================
@@ -83,11 +83,13 @@ Module               Function                                                   
 ==================== ================================================================ ========= ==================
 ``wqf_host_rx``      Doorbells and configuration packets from the 64-bit stream       core_clk  North-west band
 ``wqf_qstate``       Read-modify-write pipeline over the queue-state macros, with     core_clk  West, under the
-                     bypass, and the 512-bit eligible map                                       queue-state macros
+                     bypass, the 512-bit eligible map, and a count per QP of                    queue-state macros
+                     descriptors delivered since the last DI write-back
 ``wqf_fetch_sched``  Round-robin pick, read sizing, window updates                    core_clk  West
 ``wqf_tag_table``    ``TAG_ENTRIES`` tags, speculative stack, cancel decision         core_clk  West
-``wqf_slot_table``   State, generation and miss register of 256 slots, per-QP slot    core_clk  Centre
-                     lists, free map, ready-head map
+``wqf_slot_table``   Flags, generation and one detail field (way, status or miss      core_clk  Centre
+                     register) of 256 slots, per-QP slot lists, free map, ready-head
+                     map
 ``wqf_host_rd``      Descriptor and table reads onto ``host_rd_*``                    core_clk  North-west band
 ``wqf_cpl_rx``       Tag lookup, drop of cancelled data, skid, write slot, snoop      core_clk  North-east band
 ``wqf_prefetch_buf`` Four 256x128 macros as one 256x512 array, slot schedule          core_clk  North-east

@@ -189,7 +189,7 @@ Both models are untimed between the events they name, except that the pipeline m
 * Ring wrap, ring size and the end-of-ring limit on read size, the ring base macro, configuration packets, doorbell rejection and the enable bit.
 * The eligible map and the round-robin pick. Fetch requests enter the pipeline at any cycle for any QP.
 * Completion errors, core reset and the drain of stale completions (DR-6), and the timing of ``host_cpl_ready`` (DR-8).
-* The cache itself. A lookup hits or misses freely, and eviction, the tag check at the output and its reread are not modelled. With one miss register, misses on one page never share a register, and read-ahead of the next page is not modelled.
+* The cache itself. A lookup hits or misses freely, and eviction, the tag check at the output and its reread are not modelled. With one miss register, misses on one page never share a register.
 * The write-back queue. A write-back enters the pipeline in the cycle its read completes, at any time after the read issues.
 * The one-cycle cancel decision is one atomic step, and the registered-victim form of section 5.5 is not modelled.
 * The pipeline model checks the four-stage and five-stage forms of section 9.3 and no other. The five-stage form decides a read in its modify stage, one stage earlier than ``wqf_qstate``, and its cancel fence follows rule 10 rather than the scheduler's own signals.
