@@ -9,13 +9,19 @@ Runs of `make -f tb/bench.mk bench` that fail on the RTL, with the rule of the D
 - Activity: 562 descriptor reads (7.3 descriptors a read), 155 translation reads, at most 42 tags in use, 14 reads cancelled and read again.
 - Rule: section 12, cycles per descriptor 2.0 at most for the throughput workload in steady state.
 
-## cancel_tags: speculative read pushed onto a full record stack
+## cancel_tags: speculative read pushed onto a full record stack (fixed)
+
+Fixed at commit a4dbabd, where the stack check allows the last free record. The run has passed since.
+
 
 - Run: `+test=cancel_tags`, stops at 20,995 ns on the RTL assertion `!(push && stack_full)` of `wqf_tag_table`.
 - Case: after the tag phases, 40 idle QPs each post one descriptor, then five more one at a time 20 cycles apart, with 1,000 ns host latency. Each QP's second and later reads are speculative, so more than 32 speculative reads are wanted at once.
 - Rule: section 4.2 allows the block to hold speculative reads back but not to lose track of one. The plan limits the speculative stack to 32 records, so a speculative read must wait while the stack is full. Built with `--no-assert`, the same run passes every port check, so the fault shows only through the assertion.
 
-## errors: doorbell overrun accepted while the ring is fetched
+## errors: doorbell overrun accepted while the ring is fetched (fixed)
+
+Fixed at commit d1fa408, where the check counts the descriptors delivered since the last DI write-back. The run has passed since.
+
 
 - Run: `+test=errors`, fails at 8,242.5 ns with "QP 10 index 52 delivered before its read data arrived".
 - Case: QP 10 has a ring of 16 and DI 52, written back long before. With `desc_ready` at 0, a doorbell posts PI 68 and the block fetches indices 52 to 67. A doorbell with PI 69 follows at 8,190.5 ns, so PI - DI is 17.
