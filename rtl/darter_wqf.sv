@@ -740,6 +740,7 @@ module darter_wqf
     .rst_n             (core_rst),
     .open              (macros_ready),
     .write_phase       (write_phase),
+    .reread_waiting    (reread_read),
     .ready_head        (ready_head),
     .claim_valid       (claim_valid),
     .claim_slot        (claim_slot),

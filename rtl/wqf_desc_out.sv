@@ -9,6 +9,7 @@ module wqf_desc_out
   input  logic                   rst_n,
   input  logic                   open,
   input  logic                   write_phase,
+  input  logic                   reread_waiting,
 
   // Ready heads and the claim
   input  logic [SLOT_COUNT-1:0]  ready_head,
@@ -128,7 +129,9 @@ module wqf_desc_out
   // cycle, and the pick is made and registered in the read cycle after. The
   // claim in the next write cycle starts from that register, and its buffer
   // read falls in the read cycle after it. The claim needs a place for its
-  // descriptor among those not yet sent.
+  // descriptor among those not yet sent. A reread waiting for the buffer
+  // takes the next read slot, because its slot is usually the head of a
+  // QP whose later descriptors hold slots behind it.
   assign room = (3'(in_flight) + 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(desc_valid)) < 3'(CAPACITY);
 
   // Every group keeps its first member. Only the pointer's own group needs
@@ -189,7 +192,7 @@ module wqf_desc_out
     end
   end
 
-  assign claim_valid = pick_valid && room && (retry_hold == '0);
+  assign claim_valid = pick_valid && room && (retry_hold == '0) && !reread_waiting;
   assign claim_slot  = pick_slot;
 
   always_ff @(posedge clk) begin

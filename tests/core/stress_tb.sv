@@ -525,7 +525,12 @@ module stress_tb;
   end
 
   initial begin
-    void'($urandom(7));
+    begin
+      int seed;
+      seed = 7;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+    end
     reset_run = $test$plusargs("core_reset");
     bench = $test$plusargs("bench");
     if (bench) begin
@@ -539,6 +544,8 @@ module stress_tb;
       latency_base   = 395;
       latency_spread = 1;
       ready_percent  = 100;
+      // A spread of a few cycles varies the run without changing its load
+      void'($value$plusargs("spread=%d", latency_spread));
     end
     repeat (4) @(posedge core_clk);
     core_rst_n <= 1'b1;
