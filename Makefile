@@ -38,3 +38,15 @@ signoff: place
 # ---------------------------------------------------------------------------
 
 ci: signoff-lock place signoff-early check-floorplan
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+
+# runs/placed.png is generated here from the placed database and committed.
+.PHONY: picture
+picture: $(PLACED_ODB)
+	LAYOUT_ODB=$(PLACED_ODB) LAYOUT_BOXES=$(BUILD_DIR)/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/boxes.txt runs/placed.png
