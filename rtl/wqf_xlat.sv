@@ -104,6 +104,7 @@ module wqf_xlat
   logic [POINTER-1:0]     queue_write;
   logic [POINTER:0]       queue_fill;
   logic                   push_first;
+  logic                   direct;
   logic                   push_second;
   logic [SLOT_BITS-1:0]   first_slot;
   logic                   first_gen;
@@ -194,7 +195,9 @@ module wqf_xlat
   assign snoop_room = queue_fill <= (POINTER + 1)'(DEPTH - 2);
   assign retry_room = queue_fill <= (POINTER + 1)'(DEPTH - 2);
 
-  assign push_first  = (snoop_valid && snoop_room) || ((reread_state == REREAD_HOLD) && !write_phase && snoop_room);
+  // A snoop that finds the queue empty reads the cache in its own write slot
+  assign direct      = snoop_valid && (queue_fill == '0) && !fill_read;
+  assign push_first  = (snoop_valid && snoop_room && !direct) || ((reread_state == REREAD_HOLD) && !write_phase && snoop_room);
   assign first_slot  = snoop_valid ? snoop_slot : reread_slot;
   assign first_gen   = snoop_valid ? snoop_gen : hold_gen;
   assign first_page  = snoop_valid ? snoop_page : hold_page;
@@ -259,6 +262,9 @@ module wqf_xlat
           way_addr[way] = miss_page[back][7:0];
         end else if (pop) begin
           way_ce[way] = 1'b1;
+        end else if (direct) begin
+          way_ce[way]   = 1'b1;
+          way_addr[way] = snoop_page[7:0];
         end
       end else if (fill_go && (WAY_BITS'(way) == fill_target)) begin
         way_ce[way]   = 1'b1;
@@ -293,7 +299,7 @@ module wqf_xlat
       look_read <= 1'b0;
       look_done <= 1'b0;
     end else begin
-      look_read <= pop;
+      look_read <= pop || direct;
       look_done <= look_read;
     end
   end
@@ -303,6 +309,10 @@ module wqf_xlat
       look_slot <= queue_slot[queue_read];
       look_gen  <= queue_gen[queue_read];
       look_page <= queue_page[queue_read];
+    end else if (direct) begin
+      look_slot <= snoop_slot;
+      look_gen  <= snoop_gen;
+      look_page <= snoop_page;
     end
   end
 
@@ -494,16 +504,18 @@ module wqf_xlat
   // ---------------------------------------------------------------------------
 
   // A VPN already in the set is rewritten in place, an empty way is taken
-  // next, and otherwise a rotating victim.
+  // next, and otherwise a rotating victim. The search for an empty way
+  // starts at the victim, so that translations spread over the ways and a
+  // fill seldom waits for the output to leave its way.
   always_comb begin
     for (int way = 0; way < 4; way++) begin
       fill_match[way] = cache_data[way][63] && (cache_data[way][62:35] == miss_page[fill_miss][35:8]);
       fill_empty[way] = !cache_data[way][63];
     end
     choose_way = victim;
-    for (int way = 3; way >= 0; way--) begin
-      if (fill_empty[way]) begin
-        choose_way = WAY_BITS'(way);
+    for (int step = 3; step >= 0; step--) begin
+      if (fill_empty[WAY_BITS'(victim + WAY_BITS'(step))]) begin
+        choose_way = WAY_BITS'(victim + WAY_BITS'(step));
       end
     end
     for (int way = 3; way >= 0; way--) begin
