@@ -21,10 +21,11 @@ package wqf_pkg;
   localparam int INDEX_BITS    = 16;
   localparam int WAY_BITS      = 2;
 
-  // Speculative reads need more than TAG_RESERVE free tags, and also leave
-  // SLOT_RESERVE slots free so that a demand read seldom has to cancel.
+  // Speculative reads need more than TAG_RESERVE free tags. They keep no
+  // slots back, because buffer occupancy sets the descriptor rate, and a
+  // demand read that finds no free slot cancels the youngest of them.
   localparam int TAG_RESERVE   = 8;
-  localparam int SLOT_RESERVE  = 8;
+  localparam int SLOT_RESERVE  = 0;
 
   localparam int DRAIN_CYCLES  = 4096;
 
