@@ -16,6 +16,103 @@ set_false_path -from [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ---------------------------------------------------------------------------
+# Pass-through bands
+# ---------------------------------------------------------------------------
+
+# The global placer leaves region members free, and with a fence it diverged
+# (GPL-0307). Each pass-through cell is therefore placed here in its band at
+# the height of its pin, and fixed before global placement.
+proc band_pin {name} {
+  if {[regexp {g_group\\\[([0-9]+)\\\]\.first_group\\\[([0-9]+)\\\]} $name -> group index]} {
+    return "pt_in_data\[[expr {$group * 72 + $index}]\]"
+  }
+  if {[regexp {pt_out_data\\\[([0-9]+)\\\]} $name -> bit]} {
+    return "pt_out_data\[$bit\]"
+  }
+  if {[regexp {g_group\\\[([0-9]+)\\\]\.u_first_gate} $name -> group]} {
+    return "pt_in_data\[[expr {$group * 72 + 36}]\]"
+  }
+  if {[regexp {g_group\\\[([0-9]+)\\\]\.u_second_gate} $name -> group]} {
+    return "pt_out_data\[[expr {$group * 72 + 36}]\]"
+  }
+  if {[string match *first_valid* $name]} {
+    return pt_in_valid
+  }
+  if {[string match pt_out_valid* $name]} {
+    return pt_out_valid
+  }
+  error "band cell $name has no pin"
+}
+
+proc overlaps {boxes x_low x_high y_low y_high} {
+  foreach box $boxes {
+    lassign $box box_x_low box_y_low box_x_high box_y_high
+    if {$box_x_low < $x_high && $box_x_high > $x_low && $box_y_low < $y_high && $box_y_high > $y_low} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+
+foreach region [$block getRegions] {
+  set band [lindex [$region getBoundaries] 0]
+
+  # Taps and macros already in the band
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED FIRM FIXED LOCKED COVER}} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$band xMin] || [$box xMin] >= [$band xMax]} continue
+    if {[$box yMax] <= [$band yMin] || [$box yMin] >= [$band yMax]} continue
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Rows of the band, with the first site inside it
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= [$band xMin] || [$box xMin] >= [$band xMax]} continue
+    if {[$box yMin] < [$band yMin] || [$box yMax] > [$band yMax]} continue
+    set site [$row getSpacing]
+    set x [expr {[$box xMin] + max(0, ([$band xMin] - [$box xMin] + $site - 1) / $site) * $site}]
+    lappend rows [list [$box yMin] [$box yMax] $x $site [$row getOrient]]
+  }
+
+  set count 0
+  foreach inst [$region getRegionInsts] {
+    set pin [[[$block findBTerm [band_pin [$inst getName]]] getBPins] getBBox]
+    set target [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+
+    set nearest {}
+    foreach row $rows {
+      lappend nearest [list [expr {abs([lindex $row 0] - $target)}] {*}$row]
+    }
+    set done 0
+    foreach row [lsort -integer -index 0 $nearest] {
+      lassign $row distance y_low y_high x site orient
+      while {$x + $width <= [$band xMax] && [overlaps $taken $x [expr {$x + $width}] $y_low $y_high]} {
+        incr x $site
+      }
+      if {$x + $width > [$band xMax]} continue
+      $inst setOrient $orient
+      $inst setLocation $x $y_low
+      $inst setPlacementStatus FIRM
+      lappend taken [list $x $y_low [expr {$x + $width}] $y_high]
+      set done 1
+      break
+    }
+    if {!$done} {
+      error "band [$region getName] is full at [$inst getName]"
+    }
+    incr count
+  }
+  puts "BAND [$region getName] $count cells placed and fixed"
+}
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
