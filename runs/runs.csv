@@ -10,3 +10,4 @@ synth_rtl_e1fd2eb,synth,,,,,,27610,e1fd2eb,2026-12-20,speed script; 102548 logic
 place_e1fd2eb,place,-907.7,-2970466,,,,,e1fd2eb,2026-12-20,full make place in 35 min 47 s; func core_clk; mac_clk +93.7; shift +2063; bist -907.7; 129786 cells; SLVT 7.6%; 69 lockups; stitch 47.5 mm
 synth_rtl_8175ff0,synth,,,,,,,8175ff0,2026-12-20,speed script; 105672 logic and 115152 cells
 place_8175ff0,place,-728.7,-1875356,,,,,8175ff0,2026-12-20,func core_clk; mac_clk +79.8; shift +1922; bist -728.7; 130378 cells; SLVT 11.5%; chains of 1719 to 1720 with 64 lockups; floorplan check 72 of 72
+place_bands_c891b54,place,-581,-1433721,,,,,c891b54,2026-12-20,pass-through cells placed in their bands and fixed; func core_clk; mac_clk +329.5; shift +1948; bist -581; 137 lockup latches; SLVT 11.8%
