@@ -74,9 +74,15 @@ DR-12  Slot s, generation 0, holds QP A's speculative   High     Each slot recor
        The output reads A's stale row, whose address
        matches the new cache entry, and A's
        descriptor leaves as C's.
+DR-13  The cancel's slot side moved to a second cycle   Medium   The slot table frees the victim's slots from the ``test=cancel_slots``. The
+       to meet timing. A slot freed in the decision              registered cancel at the same edge as the free   protocol models were not
+       cycle by the free map, but named by the                   map, and a cancel waits while a promotion is     rerun on the two-cycle form,
+       broadcast only a cycle later, could be handed             due. A victim beat is still dropped in the       which is listed as open.
+       out and then freed a second time by the late              decision cycle.
+       broadcast.
 ====== ================================================ ======== ================================================ ==============================
 
-DR-12 came from a later reading of the plan, after the generation bit of DR-4 was in place. It shows that one generation bit cannot tell apart two allocations of a slot within one table read.
+DR-12 came from a later reading of the plan, after the generation bit of DR-4 was in place. It shows that one generation bit cannot tell apart two allocations of a slot within one table read. DR-13 records a change of the architecture made for timing after the first placement. It was worked through the same way, but the protocol models still describe the one-cycle form.
 
 2 Figures near their limits
 ===========================
@@ -87,7 +93,9 @@ Three figures of the plan were close enough to their limits to be measured at th
 Figure                                          Estimate                     Limit                          Measured by
 =============================================== ============================ ============================== ==========================
 Cancel decision at SS with scan flops           0.84 ns, and 0.9 to 1.07 ns  1.0 ns                         Timing of the first
-                                                in the first estimate                                       placement
+                                                in the first estimate                                       placement (the slot side
+                                                                                                            missed and moved to a
+                                                                                                            second cycle, DR-13)
 Scan stitch wiring                              4 to 5% of routed signal     4%                             ``check_floorplan``
                                                 wirelength
 Descriptor rate at one miss in 64 and 395 ns    2.01 cycles (cycle model)    2.0 cycles                     ``test=workload``

@@ -52,12 +52,14 @@ Limit                               Value   Purpose
 =================================== ======= ======================================================
 Tag reserve                         8       Speculative reads need more free tags than this, to
                                             keep tags for demand and translation reads
-Slot reserve                        8       A speculative read must leave this many slots free,
+Slot reserve                        0       A speculative read must leave this many slots free,
                                             so that a demand read seldom has to cancel
-Speculative records                 32      Reads on the speculative stack at one time
+Speculative records                 30      Reads on the speculative stack at one time (32
+                                            places, of which two are kept back because a record
+                                            is pushed a cycle after its read issues)
 =================================== ======= ======================================================
 
-When a demand read finds too few free slots, the youngest live speculative read in the block is cancelled. A read stays on the speculative stack from issue until its first descriptor becomes the head or it is cancelled, whether its data is still in flight or already buffered. The youngest entry is therefore always the last read of its QP, FI of that QP rewinds by the read's size, and no gap opens in the QP's ring order. The read's slots return to the free map in the same cycle, buffered data included. If its data is still in flight, its tag is marked cancelled and returns with the last beat, and that data is dropped at the intake. The decision takes one cycle in ``wqf_tag_table`` (section 5.5).
+When a demand read finds too few free slots, the youngest live speculative read in the block is cancelled. A read stays on the speculative stack from issue until its first descriptor becomes the head or it is cancelled, whether its data is still in flight or already buffered. The youngest entry is therefore always the last read of its QP, FI of that QP rewinds by the read's size, and no gap opens in the QP's ring order. The read's tag is marked in the decision cycle, and its slots return to the free map one cycle later, buffered data included, from the registered cancel and at the same edge as their broadcast, so a freed slot is never handed out before the broadcast has acted. A cancel is held back for one cycle while a promotion is due, because the two share the slot compare. If its data is still in flight, its tag is marked cancelled and returns with the last beat, and that data is dropped at the intake. The decision takes one cycle in ``wqf_tag_table`` (section 5.5).
 
 Because slots free at once, a skid entry, a translation lookup or a miss register can still name a freed slot. Each slot carries a generation bit that flips at every allocation, every event that names a slot carries the generation it saw, and an event whose generation no longer matches is dropped where it would take effect. A slot that waits for a table read also records which miss register it waits for, and the record is cleared at cancel and at allocation. A fill then wakes only the slots that wait for it now. The generation bit alone is not enough, because a slot can be allocated twice during one table read.
 
@@ -294,7 +296,9 @@ Slack at 1,000 ps                                                  157
 
 The same path in RVT cells comes to about 1.1 ns (clock to QN 101 ps, gates about 35% slower), so it must stay in LVT. The tag table alone gave a worst path of 490 ps after synthesis, without wires or the broadcast to the slots. A completion beat for the victim in the cancel cycle is dropped, not written. Its tag compare hangs off the victim at about 450 ps and gates the buffer's write enable, well inside the cycle.
 
-If the placed path misses, the victim is registered and the cancel takes effect one cycle later. The first cycle then holds only the stack read (about 370 ps with derate, setup, uncertainty and skew), and the second runs from it through the broadcast, the match, the reduction and the free-map write (about 640 ps with derate, setup, uncertainty and skew). The same-cycle rule is kept by comparing completion beats with the registered victim in the cycle in which the cancel takes effect. A beat of the victim in the cycle before is written and then freed with its slot. If the victim's first descriptor became the head in the cycle between, the cancel is dropped and a new victim is taken. A demand read that needs a cancel then waits one cycle longer.
+The RTL takes the slot side of this path into a second cycle. The tag table decides the victim, marks its tag and drops a victim beat in the decision cycle, and the slot table frees the victim's slots from the registered cancel in the next cycle, with no register driving more than 64 slots. Synthesis of the whole block at RTL ``2aec0aa`` gave a worst register-to-register path of 706 ps at SS without wires.
+
+The fallback first considered for a placed miss was to register the victim and let the cancel take effect one cycle later. The first cycle then holds only the stack read (about 370 ps with derate, setup, uncertainty and skew), and the second runs from it through the broadcast, the match, the reduction and the free-map write (about 640 ps with derate, setup, uncertainty and skew). The same-cycle rule is kept by comparing completion beats with the registered victim in the cycle in which the cancel takes effect. A beat of the victim in the cycle before is written and then freed with its slot. If the victim's first descriptor became the head in the cycle between, the cancel is dropped and a new victim is taken. A demand read that needs a cancel then waits one cycle longer.
 
 6 Clocks, resets and modes
 ==========================

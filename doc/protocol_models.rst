@@ -192,4 +192,5 @@ Both models are untimed between the events they name, except that the pipeline m
 * The cache itself. A lookup hits or misses freely, and eviction, the tag check at the output and its reread are not modelled. With one miss register, misses on one page never share a register.
 * The write-back queue. A write-back enters the pipeline in the cycle its read completes, at any time after the read issues.
 * The one-cycle cancel decision is one atomic step, and the registered-victim form of section 5.5 is not modelled.
+* The RTL has since moved the slot side of a cancel, the slot state write of an allocation and the push of a speculative record one cycle later, and marks the next head at its predecessor's claim rather than at its delivery (section 5.5 and review row DR-13). The models still describe the earlier form, so rules 1 and 6 and the claim marks of the RTL are covered by the bench alone until the models are brought up to date.
 * The pipeline model checks the four-stage and five-stage forms of section 9.3 and no other. The five-stage form decides a read in its modify stage, one stage earlier than ``wqf_qstate``, and its cancel fence follows rule 10 rather than the scheduler's own signals.
