@@ -72,9 +72,7 @@ Translation starts when a descriptor is written. ``wqf_cpl_rx`` snoops the buffe
 
 A reread that waits for the buffer takes the next read slot ahead of the output, because its slot usually heads a QP whose later descriptors also hold slots. A fill looks for an empty way starting at the replacement victim, so that fills spread over the four ways and seldom wait for the output's read of one way.
 
-The output picks among the ready head slots round-robin, reads the buffer row in a read slot, then the recorded way of the cache, and checks the tag. The next slot of the QP is marked as its head when its predecessor is claimed, so that one QP can deliver in consecutive read slots. A failed tag check takes that mark back, returns every later claim in the output pipeline unchanged and holds new claims for 8 cycles, and the slot is looked up again.
-
-The output serves the ready head slots round-robin over slot positions. It reads the buffer row in a read slot and the recorded cache way two cycles later, also in a read slot, and checks the cache tag against the row's address. A mismatch means that the entry was evicted meanwhile, and the slot is read again and translated again. Rereads and tag mismatches are the only second reads of a row, and the counters report them.
+The output serves the ready head slots round-robin over slot positions. It reads the buffer row in a read slot and the recorded cache way two cycles later, also in a read slot, and checks the cache tag against the row's address. A mismatch means that the entry was evicted meanwhile, and the slot is read again and translated again. Rereads and tag mismatches are the only second reads of a row, and the counters report them. The next slot of a QP is marked as its head when its predecessor is claimed, so that one QP can deliver in consecutive read slots. A failed tag check takes that mark back, returns every later claim in the output pipeline unchanged and holds new claims for 8 cycles.
 
 3 Units and memories
 ====================
