@@ -11,3 +11,4 @@ place_e1fd2eb,place,-907.7,-2970466,,,,,e1fd2eb,2026-12-20,full make place in 35
 synth_rtl_8175ff0,synth,,,,,,,8175ff0,2026-12-20,speed script; 105672 logic and 115152 cells
 place_8175ff0,place,-728.7,-1875356,,,,,8175ff0,2026-12-20,func core_clk; mac_clk +79.8; shift +1922; bist -728.7; 130378 cells; SLVT 11.5%; chains of 1719 to 1720 with 64 lockups; floorplan check 72 of 72
 place_bands_c891b54,place,-581,-1433721,,,,,c891b54,2026-12-20,pass-through cells placed in their bands and fixed; func core_clk; mac_clk +329.5; shift +1948; bist -581; 137 lockup latches; SLVT 11.8%
+place_2aec0aa,place,-530,-1660414,,,,,2aec0aa,2026-12-20,CI command on a fresh clone of 543a3ae; func core_clk; mac_clk +329.5; shift met; bist -530; 105464 logic cells; 133 lockup latches; SLVT 10.6%

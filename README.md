@@ -8,7 +8,7 @@ Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `place_bands_c891b54` (`runs/place_bands.rst`, RTL `c891b54`), timed at SS with wires estimated from placement. Runs are listed in `runs/runs.csv`.
+The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `place_2aec0aa` (`runs/place_2aec0aa.rst`), the CI command on a fresh clone of commit `543a3ae` (RTL `2aec0aa`), timed at SS with wires estimated from placement. Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -16,15 +16,15 @@ The table below gives each target of the specification against the latest measur
 | Host read latency of the workload | 390 ns at least | 396.0 ns | bench `test=workload`, RTL `2aec0aa` |
 | Doorbell to first host read | 8 cycles at most | 7 cycles | bench `test=workload`, RTL `2aec0aa` |
 | Memory test through the TAP | 50,000 cycles at most | 5,720 cycles | bench `test=mbist`, RTL `a4dbabd` |
-| Standard cells | About 50,000 | 105,672 logic cells (miss) | `place_bands_c891b54` synthesis |
-| Setup, `core_clk`, func and bist, SS | 0 at sign-off; -50 ps after placement for the trial netlist | -581 ps (miss) | `place_bands_c891b54` |
-| Setup, `mac_clk`, func, SS | as above, -59 ps after placement | +329 ps | `place_bands_c891b54` |
-| Setup, shift, SS | as above | +1,926 ps | `place_bands_c891b54` |
+| Standard cells | About 50,000 | 105,464 logic cells (miss) | `place_2aec0aa` synthesis |
+| Setup, `core_clk`, func and bist, SS | 0 at sign-off; -50 ps after placement for the trial netlist | -530 ps (miss) | `place_2aec0aa` |
+| Setup, `mac_clk`, func, SS | as above, -59 ps after placement | +329 ps | `place_2aec0aa` |
+| Setup, shift, SS | as above | +847 ps | `place_2aec0aa` |
 | Hold, both corners, three modes | 0 | not yet measured (no clock tree) | |
-| Utilization at the floorplan | 52% | 51.9% | `place_bands_c891b54` |
-| Aspect ratio, long side west to east | 1.6:1 | 1.600 (311.0 x 194.4 um die) | `place_bands_c891b54` |
-| SLVT share | 25% at most | 11.8% of placed cells | `place_bands_c891b54` |
-| Scan chains | 16, within ten flops | 16 of 1,737 to 1,738 flops, 137 lockup latches | `place_bands_c891b54` |
+| Utilization at the floorplan | 52% | 51.9% | `place_2aec0aa` |
+| Aspect ratio, long side west to east | 1.6:1 | 1.600 (311.0 x 194.4 um die) | `place_2aec0aa` |
+| SLVT share | 25% at most | 10.6% of placed cells | `place_2aec0aa` |
+| Scan chains | 16, within ten flops | 16 of 1,737 to 1,738 flops, 133 lockup latches | `place_2aec0aa` |
 | Scan stitch wire | under 4% of routed signal wire | 4.29% of placed half-perimeter wire (estimate, miss) | netlist checks on the placed `fba9484` database |
 | Static IR drop | 2.4% at the workload's power | not yet measured | |
 | Sign-off | SIGNOFF PASS | lock, design and bench only: SIGNOFF PARTIAL | `signoff run --only lock,design,bench` |
@@ -37,7 +37,7 @@ Open (the bench run and the two targets of the project's own checks also stand i
 
 * `test=workload` gives 2.047 cycles per descriptor against 2.0.
 * The cell count is about twice the plan. The slot table holds about 13,000 flops of per-slot fields.
-* `core_clk` misses by 581 ps after placement, mostly on paths from `u_cpl_rx` into the slot table, between top-level registers, and into the tag table.
+* `core_clk` misses by 530 ps after placement, mostly on long wires into the slot table and the tag table. The picture is from the run `place_bands_c891b54`.
 * The scan stitch wire is estimated at 4.29% of signal wire against 4%.
 * Clock trees, routing, GDS, the full sign-off, coverage and mutants have not been run. Mutants join CI once every bench run passes.
 * Flow stages are rebuilt by file dates, not by the content of their inputs.
