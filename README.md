@@ -6,6 +6,8 @@ Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC
 
 ![placement](runs/placed.png)
 
+Placement of the run `place_2aec0aa`, coloured by unit (slot table blue, tag table red, queue state green, completion intake pink, translation cyan, output brown, macros grey, pass-through bands at the west and east edges), drawn by `make picture`.
+
 ## Targets and results
 
 The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `place_2aec0aa` (`runs/place_2aec0aa.rst`), the CI command on a fresh clone of commit `543a3ae` (RTL `2aec0aa`), timed at SS with wires estimated from placement. Runs are listed in `runs/runs.csv`.
@@ -37,7 +39,7 @@ Open (the bench run and the two targets of the project's own checks also stand i
 
 * `test=workload` gives 2.047 cycles per descriptor against 2.0.
 * The cell count is about twice the plan. The slot table holds about 13,000 flops of per-slot fields.
-* `core_clk` misses by 530 ps after placement, mostly on long wires into the slot table and the tag table. The picture is from the run `place_bands_c891b54`.
+* `core_clk` misses by 530 ps after placement, mostly on long wires into the slot table and the tag table.
 * The scan stitch wire is estimated at 4.29% of signal wire against 4%.
 * Clock trees, routing, GDS, the full sign-off, coverage and mutants have not been run. Mutants join CI once every bench run passes.
 * Flow stages are rebuilt by file dates, not by the content of their inputs.
