@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 MODEL_DIR     := build/model
-MODEL_THREADS := 4
+MODEL_THREADS := 2
 MODEL_SECONDS := 300
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 RUMUR_FLAGS   := --deadlock-detection off --pack-state off --set-capacity 1073741824 --colour off
@@ -11,13 +11,17 @@ RUMUR_FLAGS   := --deadlock-detection off --pack-state off --set-capacity 107374
 MODELS := tag_slot qstate_pipe
 
 # Design rules that a variant switches off, and the error it must report
-tag_slot_RULES       := GEN_CHECK REALLOC_GUARD MISS_WAIT STACK_KEEPS
+tag_slot_RULES       := GEN_CHECK REALLOC_GUARD MISS_WAIT STACK_KEEPS ISSUE_FENCE PROMOTE_WAIT \
+                        FREE_EDGE
 qstate_pipe_RULES    := BYPASS_MODIFY BYPASS_DATA HOLD CANCEL_FENCE
 
 EXPECT_GEN_CHECK     := invariant "buffer data" failed
 EXPECT_REALLOC_GUARD := invariant "buffer data" failed
 EXPECT_MISS_WAIT     := invariant "buffer data" failed
 EXPECT_STACK_KEEPS   := cancel victim is not the last fetch of its QP
+EXPECT_ISSUE_FENCE   := cancel victim is not the last fetch of its QP
+EXPECT_PROMOTE_WAIT  := invariant "head marks" failed
+EXPECT_FREE_EDGE     := invariant "slot ownership" failed
 EXPECT_BYPASS_MODIFY := operation read a stale queue-state word
 EXPECT_BYPASS_DATA   := operation read a stale queue-state word
 EXPECT_HOLD          := operation read a stale queue-state word

@@ -5,12 +5,13 @@
 const
   QP_COUNT      : 2;
   TAG_COUNT     : 3;
-  SLOT_COUNT    : 4;
+  SLOT_COUNT    : 3;
   MAX_READ      : 2;
   STACK_DEPTH   : 3;
   SKID_DEPTH    : 1;
   LOOKUP_DEPTH  : 1;
   MISS_REGS     : 1;
+  OUT_DEPTH     : 2;
   POSTED        : 3;
   POSTED_QP1    : 2;
   TAG_RESERVE   : 1;
@@ -21,6 +22,9 @@ const
   REALLOC_GUARD : true;
   MISS_WAIT     : true;
   STACK_KEEPS   : true;
+  ISSUE_FENCE   : true;
+  PROMOTE_WAIT  : true;
+  FREE_EDGE     : true;
 
 type
   Qp        : 0..QP_COUNT-1;
@@ -34,16 +38,23 @@ type
   Beat      : 0..MAX_READ-1;
   Count     : 1..MAX_READ;
   Position  : 0..SLOT_COUNT-1;
+  Length    : 0..SLOT_COUNT;
+  Output    : 0..QP_COUNT+1;
 
   SlotState : enum { S_FREE, S_WAIT, S_DATA };
   XlatState : enum { X_NONE, X_LOOK, X_MISS, X_UNTR, X_DONE };
-  TagState  : enum { T_FREE, T_READ, T_CANCELLED, T_XLAT };
+  TagState  : enum { T_FREE, T_ISSUED, T_READ, T_CANCELLED, T_XLAT };
 
+  -- A free slot keeps only its free-map bit, generation and miss record
   SlotEntry : record
     state : SlotState;
+    free  : boolean;
     gen   : Gen;
     owner : Qp;
     index : Index;
+    first : Index;
+    spec  : boolean;
+    head  : boolean;
     data  : Desc;
     xlat  : XlatState;
     xid   : Desc;
@@ -82,10 +93,37 @@ type
     data : Desc;
   end;
 
+  -- Read issued in one cycle and written to its slots at the next edge
+  Allocation : record
+    valid  : boolean;
+    fresh  : boolean;
+    qp     : Qp;
+    first  : Index;
+    count  : Count;
+    slot   : array [Beat] of Slot;
+    linked : boolean;
+    spec   : boolean;
+    tag    : Tag;
+  end;
+
+  -- Speculative read named by a promotion or a cancel
+  ReadRef : record
+    valid : boolean;
+    qp    : Qp;
+    first : Index;
+    count : Count;
+  end;
+
+  HeadEvent : record
+    valid : boolean;
+    slot  : Slot;
+  end;
+
 var
   fi           : array [Qp] of Index;
   di           : array [Qp] of Index;
   list         : array [Qp] of array [Position] of Slot;
+  listed       : array [Qp] of Length;
   slots        : array [Slot] of SlotEntry;
   tags         : array [Tag] of TagEntry;
   stack        : array [0..STACK_DEPTH-1] of Fetch;
@@ -95,6 +133,12 @@ var
   lookup       : array [0..LOOKUP_DEPTH-1] of Event;
   lookup_count : 0..LOOKUP_DEPTH;
   miss         : array [Miss] of MissReg;
+  alloc        : Allocation;
+  output       : array [0..OUT_DEPTH-1] of Slot;
+  out_count    : 0..OUT_DEPTH;
+  head_event   : HeadEvent;
+  promote      : ReadRef;
+  cancel       : ReadRef;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
@@ -137,12 +181,24 @@ begin
   return n;
 end;
 
+function free_slots() : 0..SLOT_COUNT;
+var n : 0..SLOT_COUNT;
+begin
+  n := 0;
+  for s : Slot do
+    if slots[s].free then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
 -- A freed slot is held back while a skid entry or lookup still names it
 -- with the other generation, because one more allocation would make the
 -- stale event match again.
 function allocatable(s : Slot) : boolean;
 begin
-  if slots[s].state != S_FREE then
+  if !slots[s].free then
     return false;
   endif;
   if REALLOC_GUARD then
@@ -164,18 +220,6 @@ begin
   return true;
 end;
 
-function allocatable_count() : 0..SLOT_COUNT;
-var n : 0..SLOT_COUNT;
-begin
-  n := 0;
-  for s : Slot do
-    if allocatable(s) then
-      n := n + 1;
-    endif;
-  endfor;
-  return n;
-end;
-
 function current(e : Event) : boolean;
 begin
   if slots[e.slot].state = S_FREE then
@@ -189,27 +233,78 @@ begin
   return exists m : Miss do !miss[m].busy endexists;
 end;
 
+function claimed(s : Slot) : boolean;
+begin
+  return exists k : 0..OUT_DEPTH-1 do k < out_count & output[k] = s endexists;
+end;
+
+function position(s : Slot) : Position;
+begin
+  for k := 0 to SLOT_COUNT-1 do
+    if k < listed[slots[s].owner] then
+      if list[slots[s].owner][k] = s then
+        return k;
+      endif;
+    endif;
+  endfor;
+  error "busy slot is in no list";
+end;
+
+-- Head slot of a QP that the output can claim, if any
+function claimable(q : Qp) : boolean;
+begin
+  return exists k : Position do
+    k < listed[q]
+    & slots[list[q][k]].head
+    & slots[list[q][k]].state = S_DATA
+    & slots[list[q][k]].xlat = X_DONE
+    & !claimed(list[q][k])
+  endexists;
+end;
+
+function claim_slot(q : Qp) : Slot;
+begin
+  for k := 0 to SLOT_COUNT-1 do
+    if k < listed[q] then
+      if slots[list[q][k]].head
+         & slots[list[q][k]].state = S_DATA
+         & slots[list[q][k]].xlat = X_DONE
+         & !claimed(list[q][k]) then
+        return list[q][k];
+      endif;
+    endif;
+  endfor;
+  error "no claimable slot";
+end;
+
+-- A cancel is requested by a demand read that finds no free slot at all
+function cancel_wanted() : boolean;
+begin
+  return depth > 0
+    & free_slots() = 0
+    & exists q : Qp do fi[q] = di[q] & fi[q] < posted(q) endexists;
+end;
+
+function same_read(s : Slot; r : ReadRef) : boolean;
+begin
+  return slots[s].state != S_FREE & slots[s].spec
+    & slots[s].owner = r.qp & slots[s].first = r.first;
+end;
+
 -- ---------------------------------------------------------------------------
 -- Slot, stack and queue updates
 -- ---------------------------------------------------------------------------
 
-procedure allocate(s : Slot; q : Qp; i : Index);
-begin
-  slots[s].state := S_WAIT;
-  slots[s].gen   := 1 - slots[s].gen;
-  slots[s].owner := q;
-  slots[s].index := i;
-  slots[s].xlat  := X_NONE;
-  slots[s].wait  := 0;
-  list[q][i - di[q]] := s;
-end;
-
 procedure release(s : Slot);
 begin
   slots[s].state := S_FREE;
+  slots[s].free  := true;
   slots[s].wait  := 0;
+  slots[s].spec  := false;
+  slots[s].head  := false;
   undefine slots[s].owner;
   undefine slots[s].index;
+  undefine slots[s].first;
   undefine slots[s].data;
   undefine slots[s].xlat;
   undefine slots[s].xid;
@@ -244,6 +339,17 @@ begin
   depth := depth - 1;
 end;
 
+procedure stack_remove_read(q : Qp; f : Index);
+begin
+  for j := STACK_DEPTH-1 to 0 by -1 do
+    if j < depth then
+      if stack[j].qp = q & stack[j].first = f then
+        stack_remove(j);
+      endif;
+    endif;
+  endfor;
+end;
+
 procedure push_lookup(s : Slot; g : Gen; d : Desc);
 begin
   lookup[lookup_count].slot := s;
@@ -274,36 +380,6 @@ begin
   skid_count := skid_count - 1;
 end;
 
--- Cancel the youngest live speculative fetch
-procedure cancel_top();
-var victim : Fetch;
-    p      : Qp;
-begin
-  victim := stack[depth - 1];
-  p := victim.qp;
-  assert victim.first + victim.count = fi[p]
-    "cancel victim is not the last fetch of its QP";
-
-  for k := 0 to MAX_READ-1 do
-    if k < victim.count then
-      release(list[p][victim.first - di[p] + k]);
-      undefine list[p][victim.first - di[p] + k];
-    endif;
-  endfor;
-  fi[p] := victim.first;
-
-  if victim.live then
-    tags[victim.tag].state := T_CANCELLED;
-    undefine tags[victim.tag].qp;
-    undefine tags[victim.tag].first;
-    undefine tags[victim.tag].slot;
-    undefine tags[victim.tag].gen;
-  endif;
-
-  undefine stack[depth - 1];
-  depth := depth - 1;
-end;
-
 procedure fill(m : Miss);
 var s : Slot;
 begin
@@ -331,13 +407,89 @@ begin
   miss[m].busy := false;
 end;
 
+-- Write register: the slots of last cycle's read take their state, join
+-- the tail of the QP's list, and a speculative read is pushed.
+procedure write_allocation();
+var q : Qp;
+    s : Slot;
+    t : Tag;
+begin
+  q := alloc.qp;
+  t := alloc.tag;
+  for k := 0 to MAX_READ-1 do
+    if k < alloc.count then
+      s := alloc.slot[k];
+      assert slots[s].state = S_FREE "allocation writes a slot that is in use";
+      slots[s].state := S_WAIT;
+      slots[s].gen   := 1 - slots[s].gen;
+      slots[s].owner := q;
+      slots[s].index := alloc.first + k;
+      slots[s].first := alloc.first;
+      slots[s].spec  := alloc.spec;
+      slots[s].head  := k = 0 & !alloc.linked;
+      slots[s].xlat  := X_NONE;
+      slots[s].wait  := 0;
+      list[q][listed[q]] := s;
+      listed[q] := listed[q] + 1;
+      tags[t].slot[k] := s;
+      tags[t].gen[k]  := slots[s].gen;
+    endif;
+  endfor;
+  tags[t].state := T_READ;
+
+  if alloc.spec then
+    stack[depth].qp    := q;
+    stack[depth].first := alloc.first;
+    stack[depth].count := alloc.count;
+    stack[depth].live  := true;
+    stack[depth].tag   := t;
+    depth := depth + 1;
+  endif;
+
+  undefine alloc;
+  alloc.valid := false;
+end;
+
+-- Registered cancel: the broadcast frees every speculative slot of the
+-- victim, which must be the last slots of its QP's list.
+procedure apply_cancel();
+var p     : Qp;
+    freed : Length;
+begin
+  p := cancel.qp;
+  freed := 0;
+  for s : Slot do
+    if same_read(s, cancel) then
+      assert !claimed(s) "cancel frees a slot that the output has claimed";
+      assert position(s) >= listed[p] - cancel.count
+        "cancel frees a slot that is not at the tail of its QP";
+      release(s);
+      freed := freed + 1;
+    endif;
+  endfor;
+  assert freed = cancel.count "cancel frees another number of slots than its read holds";
+  for k := 0 to SLOT_COUNT-1 do
+    if k >= listed[p] - cancel.count & k < listed[p] then
+      undefine list[p][k];
+    endif;
+  endfor;
+  listed[p] := listed[p] - cancel.count;
+end;
+
 -- ---------------------------------------------------------------------------
--- Fetch issue and cancel
+-- Fetch issue
 -- ---------------------------------------------------------------------------
 
+-- A read takes its tag and slots in its issue cycle and is written at the
+-- next edge, so one read is in the write register at a time. The tail it
+-- links to is the last slot listed for its QP. Other QPs may issue in the
+-- cycle after a cancel decision, which the scheduler never does, so that
+-- the free edge of the cancel is checked without that fence.
 ruleset q : Qp; n : Count; a : Slot; b : Slot do
   rule "fetch issue"
-    (n = 1 -> a = b)
+    !alloc.valid
+    & !(cancel.valid & cancel.qp = q)
+    & (n = 1 -> a = b)
     & (n = 2 -> a != b)
     & fi[q] + n <= posted(q)
     & (fi[q] = di[q] | depth < STACK_DEPTH)
@@ -347,44 +499,31 @@ ruleset q : Qp; n : Count; a : Slot; b : Slot do
   ==>
   var t : Tag;
   begin
+    -- The host sees the read after the write edge, so no beat names the
+    -- tag before then.
     t := first_free_tag();
-    if fi[q] != di[q] then
-      stack[depth].qp    := q;
-      stack[depth].first := fi[q];
-      stack[depth].count := n;
-      stack[depth].live  := true;
-      stack[depth].tag   := t;
-      depth := depth + 1;
-    endif;
-
-    tags[t].state := T_READ;
+    tags[t].state := T_ISSUED;
     tags[t].qp    := q;
     tags[t].first := fi[q];
     tags[t].count := n;
     tags[t].beat  := 0;
 
-    allocate(a, q, fi[q]);
-    tags[t].slot[0] := a;
-    tags[t].gen[0]  := slots[a].gen;
+    alloc.valid   := true;
+    alloc.fresh   := true;
+    alloc.qp      := q;
+    alloc.first   := fi[q];
+    alloc.count   := n;
+    alloc.slot[0] := a;
+    slots[a].free := false;
     if n = 2 then
-      allocate(b, q, fi[q] + 1);
-      tags[t].slot[1] := b;
-      tags[t].gen[1]  := slots[b].gen;
+      alloc.slot[1] := b;
+      slots[b].free := false;
     endif;
+    alloc.linked  := listed[q] > 0;
+    alloc.spec    := fi[q] != di[q] & listed[q] > 0;
+    alloc.tag     := t;
 
     fi[q] := fi[q] + n;
-  endrule;
-endruleset;
-
-ruleset q : Qp; n : Count do
-  rule "cancel for demand fetch"
-    fi[q] = di[q]
-    & fi[q] + n <= posted(q)
-    & allocatable_count() < n
-    & depth > 0
-  ==>
-  begin
-    cancel_top();
   endrule;
 endruleset;
 
@@ -529,40 +668,178 @@ ruleset s : Slot do
 endruleset;
 
 -- ---------------------------------------------------------------------------
--- Delivery
+-- Clock edge
 -- ---------------------------------------------------------------------------
 
-ruleset q : Qp do
-  rule "deliver head"
-    fi[q] > di[q]
-    & slots[list[q][0]].state = S_DATA
-    & slots[list[q][0]].xlat = X_DONE
+-- Each cycle the output claims a ready head, or delivers its oldest claim,
+-- or does neither, and the tag table may decide a cancel. The registers of
+-- the previous cycle act at the same edge: a head mark and its promotion
+-- check, a promotion, the registered cancel and the write register. Every
+-- choice of the cycle is made from the state before the edge.
+ruleset out : Output; decide : boolean do
+  rule "cycle"
+    (out >= 1 & out <= QP_COUNT -> (out_count < OUT_DEPTH & claimable(out - 1)))
+    & (out = QP_COUNT + 1 -> out_count > 0)
+    & (decide -> cancel_wanted() & !cancel.valid)
+    & (decide & ISSUE_FENCE -> !alloc.valid)
+    & (decide & PROMOTE_WAIT -> (!head_event.valid & !promote.valid))
   ==>
-  var s : Slot;
+  var claim      : Slot;
+      delivered  : Slot;
+      q          : Qp;
+      next_head  : HeadEvent;
+      next_prom  : ReadRef;
+      next_cncl  : ReadRef;
+      victim     : Fetch;
+      mark       : Slot;
   begin
-    s := list[q][0];
-    assert slots[s].data = desc(q, di[q])
-      "delivered descriptor is not the one fetched for its ring index";
-    assert slots[s].xid = desc(q, di[q])
-      "delivered descriptor carries another descriptor's translation";
-    release(s);
+    undefine next_head;
+    next_head.valid := false;
+    undefine next_prom;
+    next_prom.valid := false;
+    undefine next_cncl;
+    next_cncl.valid := false;
 
-    for k := 0 to SLOT_COUNT-2 do
-      if k + 1 < fi[q] - di[q] then
-        list[q][k] := list[q][k + 1];
+    -- Claim and its head mark for the next slot of the list
+    if out >= 1 & out <= QP_COUNT then
+      claim := claim_slot(out - 1);
+      q := out - 1;
+      if position(claim) + 1 < listed[q] then
+        next_head.valid := true;
+        next_head.slot  := list[q][position(claim) + 1];
       endif;
-    endfor;
-    undefine list[q][fi[q] - di[q] - 1];
-    di[q] := di[q] + 1;
+    endif;
 
-    -- A speculative fetch leaves the stack when its first descriptor is the head
-    for j := STACK_DEPTH-1 to 0 by -1 do
-      if j < depth then
-        if stack[j].qp = q & stack[j].first = di[q] then
-          stack_remove(j);
+    -- Delivery, with its head mark when the link came after the claim.
+    -- A read issued in this cycle does not link to a tail that leaves.
+    if out = QP_COUNT + 1 then
+      delivered := output[0];
+      q := slots[delivered].owner;
+      assert list[q][0] = delivered "delivered slot is not the first of its QP";
+      if listed[q] > 1 then
+        next_head.valid := true;
+        next_head.slot  := list[q][1];
+      elsif alloc.valid & !alloc.fresh & alloc.qp = q & alloc.linked then
+        next_head.valid := true;
+        next_head.slot  := alloc.slot[0];
+      endif;
+      if alloc.valid & alloc.fresh & alloc.qp = q & listed[q] = 1 then
+        alloc.linked := false;
+        alloc.spec   := false;
+      endif;
+    endif;
+
+    -- Head mark of the previous cycle and its promotion check. The cancel
+    -- and the promotion share one broadcast register, and a cancel decided
+    -- in this cycle takes it.
+    if head_event.valid then
+      mark := head_event.slot;
+      if slots[mark].state != S_FREE then
+        if position(mark) > 0 then
+          assert claimed(list[slots[mark].owner][position(mark) - 1])
+            "head mark for a slot whose predecessor is not claimed";
         endif;
+        if slots[mark].spec
+           & !(cancel.valid & same_read(mark, cancel)) then
+          next_prom.valid := true;
+          next_prom.qp    := slots[mark].owner;
+          next_prom.first := slots[mark].first;
+        endif;
+        slots[mark].head := true;
       endif;
-    endfor;
+    endif;
+
+    -- Cancel decision
+    if decide then
+      victim := stack[depth - 1];
+      assert victim.first + victim.count = fi[victim.qp]
+        "cancel victim is not the last fetch of its QP";
+      if next_prom.valid then
+        next_prom.qp    := victim.qp;
+        next_prom.first := victim.first;
+      endif;
+    endif;
+
+    -- Registered cancel and promotion of the previous cycle. Both match
+    -- the slots as they were before the edge.
+    if cancel.valid then
+      apply_cancel();
+    endif;
+    if promote.valid then
+      stack_remove_read(promote.qp, promote.first);
+      for s : Slot do
+        if same_read(s, promote) then
+          slots[s].spec := false;
+        endif;
+      endfor;
+    endif;
+
+    -- Delivery leaves the list
+    if out = QP_COUNT + 1 then
+      for k := 0 to OUT_DEPTH-2 do
+        if k + 1 < out_count then
+          output[k] := output[k + 1];
+        endif;
+      endfor;
+      undefine output[out_count - 1];
+      out_count := out_count - 1;
+
+      assert slots[delivered].data = desc(q, di[q])
+        "delivered descriptor is not the one fetched for its ring index";
+      assert slots[delivered].xid = desc(q, di[q])
+        "delivered descriptor carries another descriptor's translation";
+      release(delivered);
+      for k := 0 to SLOT_COUNT-2 do
+        if k + 1 < listed[q] then
+          list[q][k] := list[q][k + 1];
+        endif;
+      endfor;
+      undefine list[q][listed[q] - 1];
+      listed[q] := listed[q] - 1;
+      di[q] := di[q] + 1;
+    endif;
+
+    -- Write register
+    if alloc.valid & !alloc.fresh then
+      write_allocation();
+    endif;
+
+    if out >= 1 & out <= QP_COUNT then
+      output[out_count] := claim;
+      out_count := out_count + 1;
+    endif;
+
+    -- Cancel decision at the edge: the stack pops, FI rewinds, the tag is
+    -- marked and the slots wait for the broadcast of the next cycle.
+    if decide then
+      stack_remove_read(victim.qp, victim.first);
+      fi[victim.qp] := victim.first;
+      if victim.live then
+        tags[victim.tag].state := T_CANCELLED;
+        undefine tags[victim.tag].qp;
+        undefine tags[victim.tag].first;
+        undefine tags[victim.tag].slot;
+        undefine tags[victim.tag].gen;
+      endif;
+      next_cncl.valid := true;
+      next_cncl.qp    := victim.qp;
+      next_cncl.first := victim.first;
+      next_cncl.count := victim.count;
+      if !FREE_EDGE then
+        for s : Slot do
+          if same_read(s, next_cncl) then
+            slots[s].free := true;
+          endif;
+        endfor;
+      endif;
+    endif;
+
+    if alloc.valid then
+      alloc.fresh := false;
+    endif;
+    head_event := next_head;
+    promote    := next_prom;
+    cancel     := next_cncl;
   endrule;
 endruleset;
 
@@ -576,12 +853,16 @@ begin
     fi[q] := 0;
     di[q] := 0;
     undefine list[q];
+    listed[q] := 0;
   endfor;
   for s : Slot do
     undefine slots[s];
     slots[s].state := S_FREE;
+    slots[s].free  := true;
     slots[s].gen   := 0;
     slots[s].wait  := 0;
+    slots[s].spec  := false;
+    slots[s].head  := false;
   endfor;
   for t : Tag do
     undefine tags[t];
@@ -597,12 +878,30 @@ begin
     undefine miss[m];
     miss[m].busy := false;
   endfor;
+  undefine alloc;
+  alloc.valid := false;
+  undefine output;
+  out_count := 0;
+  undefine head_event;
+  head_event.valid := false;
+  undefine promote;
+  promote.valid := false;
+  undefine cancel;
+  cancel.valid := false;
 endstartstate;
 
 -- ---------------------------------------------------------------------------
 -- Properties
 -- ---------------------------------------------------------------------------
 
+function in_allocation(s : Slot) : boolean;
+begin
+  return alloc.valid
+    & exists k : Beat do k < alloc.count & alloc.slot[k] = s endexists;
+end;
+
+-- Every listed slot is in use and listed once, every slot in use is
+-- listed, and a slot in the write register is neither in use nor free.
 function slot_ownership() : boolean;
 var seen : array [Slot] of boolean;
     s    : Slot;
@@ -612,9 +911,9 @@ begin
   endfor;
   for q : Qp do
     for k := 0 to SLOT_COUNT-1 do
-      if k < fi[q] - di[q] then
+      if k < listed[q] then
         s := list[q][k];
-        if seen[s] | slots[s].state = S_FREE then
+        if seen[s] | slots[s].state = S_FREE | in_allocation(s) then
           return false;
         endif;
         seen[s] := true;
@@ -625,23 +924,39 @@ begin
     if !seen[x] & slots[x].state != S_FREE then
       return false;
     endif;
+    if in_allocation(x) & (slots[x].state != S_FREE | slots[x].free) then
+      return false;
+    endif;
+    if slots[x].state = S_FREE & !slots[x].free & !in_allocation(x) then
+      return false;
+    endif;
   endfor;
   return true;
 end;
 
+-- The list holds the QP's reads from DI on, less one being written and
+-- plus a cancelled one not yet broadcast.
 function ring_order() : boolean;
-var s : Slot;
+var s      : Slot;
+    length : 0..POSTED+MAX_READ;
 begin
   for q : Qp do
-    if fi[q] - di[q] > SLOT_COUNT then
+    length := fi[q] - di[q];
+    if alloc.valid & alloc.qp = q then
+      if length < alloc.count then
+        return false;
+      endif;
+      length := length - alloc.count;
+    endif;
+    if cancel.valid & cancel.qp = q then
+      length := length + cancel.count;
+    endif;
+    if listed[q] != length then
       return false;
     endif;
     for k := 0 to SLOT_COUNT-1 do
-      if k < fi[q] - di[q] then
+      if k < listed[q] then
         s := list[q][k];
-        if slots[s].state = S_FREE then
-          return false;
-        endif;
         if slots[s].owner != q | slots[s].index != di[q] + k then
           return false;
         endif;
@@ -723,17 +1038,48 @@ begin
   return true;
 end;
 
+-- Claims follow list order, and a read on the speculative stack has no
+-- head slot unless its promotion is due.
+function head_marks() : boolean;
+var s : Slot;
+begin
+  for q : Qp do
+    for k := 1 to SLOT_COUNT-1 do
+      if k < listed[q] then
+        if claimed(list[q][k]) & !claimed(list[q][k - 1]) then
+          return false;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  for j := 0 to STACK_DEPTH-1 do
+    if j < depth then
+      for x : Slot do
+        if slots[x].state != S_FREE & slots[x].head
+           & slots[x].owner = stack[j].qp & slots[x].index = stack[j].first
+           & !(promote.valid & promote.qp = stack[j].qp
+               & promote.first = stack[j].first) then
+          return false;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  return true;
+end;
+
 function finished() : boolean;
 begin
   return (forall q : Qp do di[q] = posted(q) endforall)
     & (forall t : Tag do tags[t].state = T_FREE endforall)
     & (forall m : Miss do !miss[m].busy endforall)
     & skid_count = 0
-    & lookup_count = 0;
+    & lookup_count = 0
+    & !cancel.valid;
 end;
 
 invariant "slot ownership" slot_ownership();
 invariant "ring order" ring_order();
 invariant "buffer data" buffer_data();
 invariant "tag ownership" tag_ownership();
+invariant "head marks" head_marks();
 liveness "outstanding work can finish" finished();
