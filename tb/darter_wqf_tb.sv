@@ -1329,6 +1329,14 @@ module darter_wqf_tb;
     tap_write_ctrl(2'b10);
     tap_write_ctrl(2'b10);
 
+    // Capture straight to Exit1 and Update, with no shift. MBIST_CTRL takes
+    // back its own value, and Update-IR takes the captured 0b0001.
+    tap_steps("10110");
+    tap_write_ctrl(2'b10);
+    tap_shift_ir(IR_BYPASS);
+    tap_steps("110110");
+    tap_check_idcode();
+
     // TRST* in the middle of a data shift
     tap_shift_ir(IR_BYPASS);
     tap_steps("100");
@@ -1366,7 +1374,10 @@ module darter_wqf_tb;
     int       pads [$];
     int       late [$];
     int       all [$];
+    int       crowd [$];
+    int       tails [$];
     int       victim;
+    int       cascade;
     rx_packet victim_doorbell;
     int       start;
 
@@ -1451,6 +1462,38 @@ module darter_wqf_tb;
     $display("cancel slots: %0d descriptors, %0d rewinds, %0d after a later read returned first",
              model.delivered_total, model.rewinds, model.rewinds_after_reorder);
     if (model.rewinds == 0) fail("no speculative read was cancelled while demand reads waited for slots");
+
+    // One QP's single-descriptor speculative reads are the youngest when the
+    // buffer fills, so demand reads of new QPs cancel them one by one and
+    // its window halves from 16 down to 1 and stays there.
+    cascade = 7;
+    for (int index = 0; index < 10; index++) tails.push_back(300 + 2 * index);
+    desc_latency_ns    = 200.0;
+    table_latency_ns   = 200.0;
+    latency_jitter_ns  = 0;
+    desc_ready_percent = 0;
+    crowd = {fillers, pads, late};
+    configure({cascade}, 7, 1, 64);
+    configure(tails, 6, 1, 64);
+    post(crowd, 8);
+    cycles(600);
+    void'(send_doorbell(cascade, 1));
+    for (int index = 2; index <= 16; index++) begin
+      cycles(25);
+      void'(send_doorbell(cascade, index));
+    end
+    cycles(200);
+    foreach (tails[entry]) begin
+      void'(send_doorbell(tails[entry], 1));
+      cycles(30);
+    end
+    cycles(300);
+    desc_ready_percent = 100;
+    wait_all_delivered(20000);
+    $display("cancel slots: QP %0d lost %0d reads to cancels, and its next read asked for %0d descriptors",
+             cascade, model.qps[cascade].rewind_victims, model.qps[cascade].rewind_count);
+    if (model.qps[cascade].rewind_victims < 5) fail($sformatf("only %0d reads of QP %0d were cancelled while demand reads found no slot", model.qps[cascade].rewind_victims, cascade));
+    if (model.qps[cascade].rewind_count > 1) fail($sformatf("QP %0d read %0d descriptors after its window halved to 1", cascade, model.qps[cascade].rewind_count));
     check_counters();
   endtask
 
@@ -1595,6 +1638,7 @@ module darter_wqf_tb;
     // Malformed packets, none of which may act
     void'(send_malformed(8'h00, 1));
     void'(send_malformed(8'h07, 2));
+    void'(send_malformed(8'h44, 4));
     make_long(send_doorbell(15, 30));
     make_short(send_config(20, 6, 1, ring_base(20, 0)));
     make_long(send_config(20, 6, 1, ring_base(20, 0)));

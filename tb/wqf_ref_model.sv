@@ -111,6 +111,8 @@ package wqf_ref_model_pkg;
     int              reads;
     int              per_page;
     int              skew;
+    int              rewind_victims;
+    int              rewind_count;
     int              serial_of [int];
     bit              error_of [int];
     bit              arrived [int];
@@ -124,13 +126,15 @@ package wqf_ref_model_pkg;
     endfunction
 
     function void clear();
-      enabled   = 0;
-      base      = 0;
-      log2_size = 0;
-      pi        = 0;
-      delivered = 0;
-      read_end  = 0;
-      reads     = 0;
+      enabled        = 0;
+      base           = 0;
+      log2_size      = 0;
+      pi             = 0;
+      delivered      = 0;
+      read_end       = 0;
+      reads          = 0;
+      rewind_victims = 0;
+      rewind_count   = 0;
       serial_of.delete();
       error_of.delete();
       arrived.delete();
@@ -395,6 +399,7 @@ package wqf_ref_model_pkg;
         end
         if (!known_start) return $sformatf("read of QP %0d rewinds to index %0d, which starts no earlier read", qp, first);
         note_rewind(record, first);
+        record.rewind_count = read.count;
       end
 
       read.qp     = qp;
@@ -426,11 +431,13 @@ package wqf_ref_model_pkg;
       bit reordered;
       reordered = 0;
       rewinds++;
+      record.rewind_victims = 0;
       foreach (record.history[entry]) begin
         host_read victim;
         victim = record.history[entry];
         if (victim.first >= first && !victim.cancelled) begin
           victim.cancelled = 1;
+          record.rewind_victims++;
           foreach (record.history[other]) begin
             host_read earlier;
             earlier = record.history[other];
