@@ -74,15 +74,20 @@ DR-12  Slot s, generation 0, holds QP A's speculative   High     Each slot recor
        The output reads A's stale row, whose address
        matches the new cache entry, and A's
        descriptor leaves as C's.
-DR-13  The cancel's slot side moved to a second cycle   Medium   The slot table frees the victim's slots from the ``test=cancel_slots``. The
-       to meet timing. A slot freed in the decision              registered cancel at the same edge as the free   protocol models were not
-       cycle by the free map, but named by the                   map, and a cancel waits while a promotion is     rerun on the two-cycle form,
-       broadcast only a cycle later, could be handed             due. A victim beat is still dropped in the       which is listed as open.
-       out and then freed a second time by the late              decision cycle.
-       broadcast.
+DR-13  The cancel's slot side moved to a second cycle   Medium   The slot table frees the victim's slots from the Tag and slot protocol model
+       to meet timing. A slot freed in the decision              registered cancel at the same edge as the free   (both cycles of the cancel and
+       cycle by the free map, but named by the                   map, and a cancel waits while a promotion is     the head marks at claim, with
+       broadcast only a cycle later, could be handed             due. A victim beat is still dropped in the       the ISSUE_FENCE, PROMOTE_WAIT
+       out and then freed a second time by the late              decision cycle.                                  and FREE_EDGE variants,
+       broadcast.                                                                                                 1,969,992 states in 179 s),
+                                                                                                                  ``test=cancel_slots``.
+                                                                                                                  The allocation engine's later
+                                                                                                                  slots and the retry after a
+                                                                                                                  failed tag check are covered by
+                                                                                                                  the bench alone.
 ====== ================================================ ======== ================================================ ==============================
 
-DR-12 came from a later reading of the plan, after the generation bit of DR-4 was in place. It shows that one generation bit cannot tell apart two allocations of a slot within one table read. DR-13 records a change of the architecture made for timing after the first placement. It was worked through the same way, but the protocol models still describe the one-cycle form.
+DR-12 came from a later reading of the plan, after the generation bit of DR-4 was in place. It shows that one generation bit cannot tell apart two allocations of a slot within one table read. DR-13 records a change of the architecture made for timing after the first placement. It was worked through the same way, and the tag and slot model now steps both cycles of the cancel and the head marks at claim (Darter-WQF specification, section 9).
 
 2 Figures near their limits
 ===========================

@@ -1,64 +1,88 @@
-The tag and slot protocol and the queue-state pipeline are checked by two Murphi models, ``model/tag_slot.m`` and ``model/qstate_pipe.m``, at the smallest sizes at which requests meet on one tag, slot or queue-state word. ``make model`` translates each model with rumur (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it on 4 threads under a limit of 300 seconds. The target fails on an error, a failed invariant or assertion, a state from which the work cannot finish, or the time limit. It is run outside CI.
+The tag and slot protocol and the queue-state pipeline are checked by two Murphi models, ``model/tag_slot.m`` and ``model/qstate_pipe.m``, at the smallest sizes at which requests meet on one tag, slot or queue-state word. ``make model`` translates each model with rumur (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it on 2 threads under a limit of 300 seconds. The target fails on an error, a failed invariant or assertion, a state from which the work cannot finish, or the time limit. It is run outside CI.
 
 Each design rule that a model depends on is a constant in the model. The target also builds one variant of the model for each rule, with that rule switched off, and requires the variant to fail with a stated error. This keeps each counterexample of section 9.5 reproducible and shows that each rule is needed.
 
 9.1 Results
 -----------
 
-The passing runs gave the figures below on the development machine. Run times vary with the machine's load, and the state counts do not.
+The passing runs below come from one ``make model`` at commit ``84b9ab9`` on the development machine while other jobs ran. Run times vary with the machine's load, and the state counts do not. The whole target, with its 13 variants and the compiles, took 6 min 4 s.
 
 ================= ============================================== ============ ==========
 Model             Size                                           States       Run time
 ================= ============================================== ============ ==========
-``tag_slot``      2 QPs (3 and 2 descriptors posted), 3 tags,    2,049,834    172 s
-                  4 slots, reads of 1 or 2, stack of 3, skid
-                  of 1, lookup queue of 1, 1 miss register
-``qstate_pipe``   2 QPs on one macro, PI up to 3, reads of 1     640,966      32 s
+``tag_slot``      2 QPs (3 and 2 descriptors posted), 3 tags,    1,969,992    179 s
+                  3 slots, reads of 1 or 2, stack of 3, skid
+                  of 1, lookup queue of 1, 1 miss register,
+                  2 claims in the output
+``qstate_pipe``   2 QPs on one macro, PI up to 3, reads of 1     640,966      37 s
                   or 2, W of 1 to 32, 3 reads per QP, four-
                   and five-stage forms
 ================= ============================================== ============ ==========
+
+The RTL cancels only when a demand read finds no free slot at all. The model therefore has three slots, so that the demand and speculative reads of QP 0 can take every slot. With four slots and these ring sizes no cancel would occur.
 
 Each variant fails as listed below. A variant runs on one thread, so its trace is the shortest and is the same on every run.
 
 =============================== ======================================================== ========
 Variant (rule off)              Error reported                                           States
 =============================== ======================================================== ========
-``tag_slot`` GEN_CHECK          Invariant "buffer data"                                  370
-``tag_slot`` REALLOC_GUARD      Invariant "buffer data"                                  2,078
-``tag_slot`` MISS_WAIT          Invariant "buffer data"                                  107,304
-``tag_slot`` STACK_KEEPS        Assertion "cancel victim is not the last fetch of its    548
+``tag_slot`` GEN_CHECK          Invariant "buffer data"                                  2,466
+``tag_slot`` REALLOC_GUARD      Invariant "buffer data"                                  19,596
+``tag_slot`` MISS_WAIT          Invariant "buffer data"                                  171,275
+``tag_slot`` STACK_KEEPS        Assertion "cancel victim is not the last fetch of its    2,102
                                 QP"
+``tag_slot`` ISSUE_FENCE        Assertion "cancel victim is not the last fetch of its    255
+                                QP"
+``tag_slot`` PROMOTE_WAIT       Invariant "head marks"                                   2,026
+``tag_slot`` FREE_EDGE          Invariant "slot ownership"                               168
 ``qstate_pipe`` BYPASS_MODIFY   Assertion "operation read a stale queue-state word"      654
 ``qstate_pipe`` BYPASS_DATA     Assertion "operation read a stale queue-state word"      1,767
 ``qstate_pipe`` HOLD            Assertion "operation read a stale queue-state word"      1,798
 ``qstate_pipe`` CANCEL_FENCE    Invariant "word agrees with reads"                       131,684
 =============================== ======================================================== ========
 
+Neither model found a fault in the RTL's behaviour as section 9.2 describes it. Every failure above comes from a variant with one rule switched off.
+
 9.2 Tag and slot protocol model
 -------------------------------
 
-The model issues demand and speculative reads, each of which takes a tag and one slot per descriptor and links its slots to the tail of the QP's slot list. Completion beats of different tags interleave in any order, and the beats of one tag arrive in order. A beat passes the skid, is written to its slot and starts a lookup. The lookup hits, or misses and takes the miss register and a tag for a table read, or misses with either of them busy and marks the slot untranslated for a later reread. The head slot of each QP leaves once it holds data and a translation. A demand read that finds too few free slots cancels the top of the speculative stack, and a cancelled tag drops its later beats and frees with its last one. Which slots a read takes, its size, the order of beats across tags and the result of each lookup are left free, so every allocation policy and cache content is covered.
+The model steps the slot table, the tag table and the output one ``core_clk`` edge at a time, and lets the completion side run freely between edges. At each edge the output claims a ready head slot, delivers its oldest claim or does neither, and the tag table may decide a cancel. The registers that the RTL holds across an edge act at the next edge: the write register of an issued read, the head mark that a claim or a delivery sends to the next slot, the promotion that a mark starts, and the registered cancel. Every choice made at an edge is taken from the state before that edge, as in the RTL.
+
+A read takes its tag and one slot per descriptor from the free map in its issue cycle, and one read is in the write register at a time. At the next edge its slots take a new generation, join the tail of the QP's list in ring order and, for a speculative read whose tail was still listed, its record is pushed on the stack. A read whose tail leaves in the issue cycle starts the list instead, as its head, and is not speculative. Completion beats of different tags interleave in any order, and the beats of one tag arrive in order. A beat passes the skid, is written to its slot and starts a lookup. The lookup hits, or misses and takes the miss register and a tag for a table read, or misses with either of them busy and marks the slot untranslated for a later reread.
+
+The output claims a head slot that holds its data and a translation, and holds up to two claims. When the claimed slot is linked to a next slot, that slot is marked as the head at the following edge, and if it belongs to a speculative read, the read is promoted off the stack at the edge after that. Deliveries leave in claim order. A delivery marks the next slot again, which matters when the link came after the claim, and marks the read in the write register when that read links to the slot that leaves.
+
+A demand read that finds no free slot at all cancels the top of the speculative stack. At the decision edge the record pops, FI of its QP rewinds and the tag of a read still in flight is marked cancelled. At the next edge the broadcast frees every speculative slot of the record, and the free map and the busy flags take the change together. A mark that lands on the victim at that edge starts no promotion. A beat of a cancelled tag is dropped, and its last beat frees the tag. A beat of the victim that arrives before the decision is written and then freed with its slot, which covers the RTL's drop of a victim beat in the decision cycle. Which slots a read takes, its size, the order of beats across tags, the result of each lookup and the edges at which claims and deliveries fall are left free, so every allocation policy and cache content is covered.
 
 The checks are listed below.
 
 ================================ ================================================================
 Check                            Meaning
 ================================ ================================================================
-Slot ownership                   Every allocated slot is in exactly one QP list, once, and a free
-                                 slot is in none
-Ring order                       List position k of a QP holds ring index DI + k of that QP, and
-                                 the list is FI - DI long
+Slot ownership                   Every listed slot is in use and listed once, every slot in use
+                                 is listed, and a slot in the write register is neither in use
+                                 nor in the free map
+Ring order                       List position k of a QP holds ring index DI + k of that QP. The
+                                 list is FI - DI long, less a read in the write register and
+                                 plus a cancelled read that the broadcast has not yet freed
 Buffer data                      A written slot holds the descriptor fetched for its QP and ring
                                  index, and a translated slot holds that descriptor's translation
 Tag ownership                    A live read names only its own unwritten slots at their current
                                  generation, each stack entry names the read it describes, and
                                  each busy miss register has exactly one table read
+Head marks                       The output claims the slots of a QP in list order, and no read
+                                 on the speculative stack has its first slot marked as the head
+                                 unless its promotion is due
 Unexpected events                A write into a written slot, a lookup result for a slot that is
-                                 not looking up, and a fill for a slot that is not waiting are
-                                 errors
+                                 not looking up, a fill for a slot that is not waiting, a head
+                                 mark for a slot whose predecessor is not claimed, an allocation
+                                 write into a slot in use, and a cancel that frees a claimed
+                                 slot, a slot that is not at its QP's tail or another number of
+                                 slots than its read holds are errors
 Cancel victim                    The victim is the last read of its QP
 Deadlock                         From every reachable state, all posted descriptors can be
-                                 delivered with every tag, miss register and queue free
+                                 delivered with every tag, miss register and queue free and no
+                                 cancel pending
 ================================ ================================================================
 
 9.3 Queue-state pipeline model
@@ -99,61 +123,88 @@ Deadlock                         From every reachable state the pipeline can dra
 9.4 Rules for the RTL
 ---------------------
 
-The rules below are the ones the models needed. Rules 2, 3, 4, 5 and 10 each have a variant that fails without them, and rule 9 has one for its hold and one for each bypass.
+The rules below are the ones the models needed. Rules 2, 3, 4, 5, 10, 12, 13 and 14 each have a variant that fails without them, and rule 9 has one for its hold and one for each bypass.
 
-1. A read takes its tag and all its slots in its issue cycle, and its slots are linked to the tail of its QP's list in ring order.
+1. A read takes its tag and all its slots from the free map in its issue cycle. At the next edge its slots are written and linked to the tail of its QP's list in ring order, and a speculative read is pushed on the stack. A read whose tail leaves in its issue cycle starts the list as its head and is not speculative.
 2. Every allocation flips the slot's generation bit. A skid entry, a lookup and a reread carry the generation they saw, and take effect only when the slot is allocated and the generations are equal. Otherwise they are dropped.
 3. A fill wakes a slot only when the slot's recorded miss register equals the filling register. The record is set when the slot takes the register and is cleared at the fill, at a cancel and at every allocation. The register's own copy of the slot and generation is never used to wake a slot.
 4. A free slot is not allocated while a skid entry or a queued lookup names it with the other generation, because one more allocation would make that stale event match again. Holding back every free slot that such an event names meets the rule as well.
 5. A speculative read stays on the stack until its first descriptor becomes the head or it is cancelled, whether its data is in flight or buffered. The victim of a cancel is the top of the stack, and FI of its QP rewinds to the victim's first index.
-6. A cancel frees the victim's slots in its own cycle and marks the tag of a read still in flight as cancelled. A beat of a cancelled tag is dropped, a beat of the victim in the cancel cycle included, and the last beat frees the tag.
+6. A cancel takes two cycles. In the decision cycle the tag table pops the victim and marks the tag of a read still in flight as cancelled. At the next edge the registered cancel frees every speculative slot of the victim through the broadcast. A beat of a cancelled tag is dropped, a beat of the victim in the decision cycle included, and the last beat frees the tag.
 7. When a tag frees, any stack reference to it is cleared in the same cycle, because the tag can be reissued in the next cycle and a later cancel would then mark the new read.
 8. A write into a slot already written, a lookup result for a slot that is not looking up, and a fill for a slot that is not waiting for it never occur, and the RTL asserts them.
 9. An operation that read its QP's word before an older operation of the same QP wrote it must not use the macro word. Each such operation either waits before its read or takes the older operation's word from the write stage before it modifies. In the five-stage form a new operation waits while an operation of its QP is in the data or modify stage, and an operation in the data stage takes the word of the write stage (three behind). In the four-stage form the write stage's word goes to the modify stage (one behind) and to the data stage (two behind).
 10. From a cancel decision until the cancel operation has passed the modify stage, no operation issues a read. A cancel is decided only when no read decided in a modify stage still waits to issue.
 11. Doorbells carry PI and write-backs carry DI as absolute values, and the doorbell read, the idle check (FI = DI) and the window update use the word after the bypass of rule 9.
+12. A cancel is decided only when no read waits in the write register and none issues in the decision cycle. A read's record is pushed at its write edge, so the top of the stack is otherwise not yet the last read of its QP.
+13. A cancel is not decided while a head mark or a promotion is due. The cancel and the promotion share one broadcast register, and a cancel decided at a mark's edge would replace the promoted record with its own, so the marked read would stay on the stack with its first descriptor as the head. A mark that lands on the victim at the broadcast edge starts no promotion.
+14. The victim's slots enter the free map at the edge at which the broadcast clears their busy flags. A slot that entered the free map at the decision edge could be handed out while still busy, and the broadcast would then free it under its new owner. The scheduler also issues no read in the cycle after a decision, and the free-slot search takes further cycles, but the model does not rely on either, so that this rule is checked on its own.
+15. The next slot in a list is marked as the head at the edge after its predecessor's claim, and its read is promoted at the edge after that. A delivery marks the next slot again when the link was made after the claim, and marks the read in the write register when that read links to the slot that leaves.
 
 9.5 Counterexamples and bench cases
 -----------------------------------
 
-Each counterexample below is the variant's shortest trace, written as the sequence that the testbench must replay at full size. QPs are numbered as in the model, and a read {a-b} covers ring indices a to b.
+Each counterexample below is the variant's shortest trace, written as the sequence that the testbench must replay at full size. QPs are numbered as in the model, a read {a-b} covers ring indices a to b, and cycle n ends at the n-th edge of the trace. Steps that play no part in the fault are left out.
 
 **GEN_CHECK off (DR-4).** Bench case ``test=cancel_slots``.
 
-1. QP 0 issues demand read {0} into slot 2 and speculative read {1-2} into slots 0 and 1 on tag T.
-2. The first beat of T, for slot 0, enters the skid.
-3. A demand read of 2 descriptors for QP 1 finds one free slot and cancels {1-2}. Slots 0 and 1 free, T is marked cancelled and FI of QP 0 rewinds to 1.
-4. QP 1 issues demand read {0} into slot 0.
+1. QP 0 issues demand read {0} into slot 1 and speculative read {1-2} into slots 0 and 2 on tag T. No slot is free.
+2. The first beat of T, for slot 0 at generation 1, enters the skid.
+3. Cycle 5, QP 1's demand read finds no free slot and the cancel of {1-2} is decided. T is marked cancelled and FI of QP 0 rewinds to 1. Slots 0 and 2 free at the end of cycle 6.
+4. QP 1 issues demand read {0} into slot 0, which is written as generation 0.
 5. The skid entry is written into slot 0, and QP 1's slot holds QP 0's descriptor 1.
 
 **REALLOC_GUARD off.** Bench case ``test=cancel_realloc`` (to be added).
 
-1. QP 0 issues demand read {0-1} into slots 2 and 3 and speculative read {2} into slot 1, which is then generation 1.
+1. QP 0 issues demand read {0-1} into slots 1 and 2 and speculative read {2} into slot 0, which is then generation 1.
 2. The beat of {2} enters the skid with generation 1, and its tag frees.
-3. QP 1's demand read cancels {2}, and slot 1 frees.
-4. QP 0 issues {2} again into slot 1, now generation 0, and QP 1's demand read cancels it again.
-5. QP 1 issues demand read {0} into slot 1, generation 1 again.
+3. QP 1's demand read finds no free slot and cancels {2}, and slot 0 frees a cycle later.
+4. QP 0 issues {2} again into slot 0, now generation 0, and QP 1's demand read cancels it again.
+5. QP 1 issues demand read {0} into slot 0, generation 1 again.
 6. The skid entry from step 2 matches and writes QP 0's descriptor 2 into QP 1's slot.
 
 At full size the bench holds the write slots with back-to-back completions so that a beat waits in the skid while its slot is cancelled, reissued and cancelled again. The same sequence applies to a lookup that waits in the lookup queue.
 
 **MISS_WAIT off (DR-12).** Bench case ``test=cancel_slots``.
 
-1. QP 0 issues demand read {0-1} into slots 2 and 3 and speculative read {2} into slot 1, generation 1.
+1. QP 0 issues demand read {0-1} into slots 1 and 2 and speculative read {2} into slot 0, generation 1.
 2. Descriptor 2 is written, its lookup misses, and the miss register starts a table read for its page.
-3. QP 1's demand read cancels {2}, and slot 1 frees.
-4. QP 1 issues demand read {0} into slot 1 (generation 0). It is written, hits and leaves, and slot 1 frees.
-5. QP 1 issues demand read {1} into slot 1 (generation 1). It is written, and its lookup misses with no free miss register, so the slot is marked untranslated.
-6. The table read of step 2 returns. Its register names slot 1 at generation 1, and the slot would leave with the translation of QP 0's descriptor 2.
+3. QP 1's demand read cancels {2}, and slot 0 frees.
+4. QP 1 issues demand read {0} into slot 0 (generation 0). It is written, hits, is claimed and leaves, and slot 0 frees.
+5. QP 1 issues demand read {1} into slot 0 (generation 1). It is written, and its lookup misses with no free miss register, so the slot is marked untranslated.
+6. The table read of step 2 returns. Its register names slot 0 at generation 1, and the slot would leave with the translation of QP 0's descriptor 2.
 
 The shortest trace frees the slot once by a cancel and once by a delivery. The design review's case frees the slot by two cancels. It is the same fault, and rule 3 removes both. At full size the bench takes all 8 miss registers with slow table reads before step 5.
 
 **STACK_KEEPS off (DR-3).** Bench case ``test=cancel_slots``.
 
-1. QP 0 issues demand read A {0} and speculative read B {1}.
-2. A's beat arrives and A's tag frees. QP 0 issues speculative read C {2}, which takes that tag.
+1. QP 0 issues demand read A {0} and speculative read B {1}, and A's beat arrives.
+2. QP 0 issues speculative read C {2}. No slot is free.
 3. C's beat arrives before B's. Without the rule C leaves the stack.
-4. QP 1's demand read finds too few slots, and the cancel takes B, which is not QP 0's last read.
+4. QP 1's demand read finds no free slot, and the cancel takes B, which is not QP 0's last read.
+
+**ISSUE_FENCE off (DR-13).** Bench case ``test=cancel_issue`` (to be added).
+
+1. QP 0 issues demand read A {0} into slot 1 and speculative read B {1} into slot 0. B is pushed on the stack at its write edge.
+2. Cycle 5, QP 0 issues speculative read C {2} into slot 2. No slot is free.
+3. In the same cycle QP 1's demand read finds no free slot and the cancel is decided. C is pushed only at the next edge, so the top of the stack is B, and FI would rewind to 1 and lose C's read.
+
+At full size the bench rings a doorbell on a second QP while the first QP's speculative reads take the last free slots, so that a demand read wants a cancel in the cycle of a speculative issue or of its write.
+
+**PROMOTE_WAIT off (DR-13).** Bench case ``test=cancel_claim`` (to be added).
+
+1. QP 0 issues demand read A {0} into slot 1 and speculative reads B {1} into slot 0 and C {2} into slot 2. A is written and translated. No slot is free.
+2. Cycle 6, the output claims slot 1. Slot 0 follows it, so its mark is due at the end of cycle 7.
+3. Cycle 7, QP 1's demand read finds no free slot and the cancel of C is decided. Slot 0 is marked as the head at that edge and B's promotion is set up, but the cancel takes the shared broadcast register, so the promotion names C.
+4. B stays on the stack with its first descriptor as the head. A later cancel would take it while the output holds its slot.
+
+At full size the bench makes a demand read want a cancel in the cycle after the output claims the last slot of a QP's demand read, with that QP's next read speculative and translated.
+
+**FREE_EDGE off (DR-13).** Bench case none. The scheduler's fence prevents the issue of step 3 in the RTL, so a bench run cannot show this fault.
+
+1. QP 0 issues demand read {0} into slot 1 and speculative read {1-2} into slots 0 and 2. No slot is free.
+2. Cycle 5, QP 1's demand read finds no free slot and the cancel of {1-2} is decided. The free map takes slots 0 and 2 at that edge, while they are still busy.
+3. Cycle 6, QP 1 issues demand read {0} into slot 0, which still holds QP 0's descriptor 1 until the broadcast at the end of the cycle. The broadcast then frees slot 0 under QP 1's read.
 
 **BYPASS_MODIFY off.** Bench case ``test=qstate_bypass`` (to be added).
 
@@ -183,14 +234,16 @@ In the traces the doorbells issue no read, and only the stale word shows the fau
 9.6 What the models leave out
 -----------------------------
 
-Both models are untimed between the events they name, except that the pipeline model counts cycles inside the queue-state unit. The following are not covered by these runs.
+The tag and slot model counts edges only where the RTL's registers meet (the write register, the head mark and promotion, and the two cycles of a cancel), and lets the completion side run freely between edges. The pipeline model counts cycles inside the queue-state unit. The following are not covered by these runs.
 
-* Sizes beyond those of section 9.1. In particular, the tag reserve is 1 instead of 8, and the slot reserve and the limit of 32 speculative records are not modelled, so a speculative read may take the last free slot.
+* Sizes beyond those of section 9.1. In particular, the tag reserve is 1 instead of 8, the stack holds 3 records instead of 30, and the output holds 2 claims.
 * Ring wrap, ring size and the end-of-ring limit on read size, the ring base macro, configuration packets, doorbell rejection and the enable bit.
 * The eligible map and the round-robin pick. Fetch requests enter the pipeline at any cycle for any QP.
 * Completion errors, core reset and the drain of stale completions (DR-6), and the timing of ``host_cpl_ready`` (DR-8).
 * The cache itself. A lookup hits or misses freely, and eviction, the tag check at the output and its reread are not modelled. With one miss register, misses on one page never share a register.
+* The tag check's failure path. A retry or a squash, the head mark that it takes back and the hold of new claims are not modelled, so claims always succeed.
+* The allocation engine. Every slot of a read is written at one edge, so a promotion or a cancel that meets a read whose later slots are still being allocated, the tail check against a read in the write register and the push register's own cycle are covered by the bench alone.
+* The queue-state side of a cancel in the tag and slot model. FI and the tail rewind at the decision edge, the victim's QP issues nothing until the broadcast, and the queue-state word's tail slot is taken to be the last slot in the QP's list.
 * The write-back queue. A write-back enters the pipeline in the cycle its read completes, at any time after the read issues.
-* The one-cycle cancel decision is one atomic step, and the registered-victim form of section 5.5 is not modelled.
-* The RTL has since moved the slot side of a cancel, the slot state write of an allocation and the push of a speculative record one cycle later, and marks the next head at its predecessor's claim rather than at its delivery (section 5.5 and review row DR-13). The models still describe the earlier form, so rules 1 and 6 and the claim marks of the RTL are covered by the bench alone until the models are brought up to date.
-* The pipeline model checks the four-stage and five-stage forms of section 9.3 and no other. The five-stage form decides a read in its modify stage, one stage earlier than ``wqf_qstate``, and its cancel fence follows rule 10 rather than the scheduler's own signals.
+* The buffer's write and read slots, and the pick's summaries and their registers. A beat, a write or a lookup can fall in any cycle, and a claim can follow its mark at the next edge.
+* The pipeline model checks the four-stage and five-stage forms of section 9.3 and no other. The five-stage form decides a read in its modify stage, one stage earlier than ``wqf_qstate``, and its cancel fence follows rule 10 rather than the scheduler's own signals. The two-cycle cancel and the head marks at claim do not change that model, because the cancel still reaches the queue state as one operation after the decision and promotions do not touch the queue state. Its cancel takes the newest read of any QP with two or more reads, which also covers a read that the RTL has already promoted.
