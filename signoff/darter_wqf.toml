@@ -46,3 +46,17 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# ---------------------------------------------------------------------------
+# Coverage exclusions
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "wqf_xlat"
+text   = ["if (done_same) begin"]
+reason = "lookups read the cache only in write cycles, which alternate with read cycles, so no table-read tag is granted while the next lookup is in its read stage and done_same is always 0"
+
+[[coverage.exclude]]
+module = "wqf_xlat"
+text   = ["if (push_first && !snoop_valid) begin"]
+reason = "a reread is claimed only while the lookup queue is empty and reaches its hold state at most five cycles later, in a read cycle. By then snoops (one per write cycle) and output retries (one per nine cycles) have queued at most four lookups, so snoop_room is 1 and the hold never waits"
