@@ -60,18 +60,25 @@ Run                   What it does and checks                                   
                       base is 0 and old QPs are disabled after the reset.
 ``mac_reset``         Three ``mac_rst_n`` pulses in mid-stream with isolated beats, the beat   10.2, DR-10
                       on the third edge after the release must pass, the core runs on.
-``tap_reset``         Register lengths, BYPASS codes, shifts through Pause, TRST* in mid-shift 9.1, 10.3
-                      with TMS ignored on the first two edges, five TMS-high clocks in
-                      mid-shift, IDCODE after each, MBIST_CTRL cleared, the core runs on.
+``tap_reset``         Register lengths, BYPASS codes, shifts through Pause, Capture-DR and     9.1, 10.3
+                      Capture-IR left straight for Exit1 and Update (MBIST_CTRL keeps its
+                      value, IDCODE is selected), TRST* in mid-shift with TMS ignored on
+                      the first two edges, five TMS-high clocks in mid-shift, IDCODE after
+                      each, MBIST_CTRL cleared, the core runs on.
 ``cancel_slots``      A QP with a window of 32 whose later reads return first, slow            4.2, 11, DR-3,
                       translation of its pages, demand reads that run the buffer dry, then     DR-4, DR-12
-                      churn around the slot reserve. At least one cancel, order and content
-                      per QP, and no cancelled beat counted.
+                      churn with the buffer near full. At least one cancel, order and
+                      content per QP, and no cancelled beat counted. Then a QP with a
+                      window of 16 posts one descriptor at a time, so that its 15
+                      speculative reads are the youngest when the buffer fills, and demand
+                      reads of ten new QPs must cancel at least 5 of them. Its window is
+                      then 1, so its next read must ask for one descriptor.
 ``cancel_tags``       Demand reads beyond the tag table find its size. Speculative reads must  4.2, 4.4
                       keep 8 tags free, and demand reads of new QPs must issue within 100
                       cycles. Then more speculative reads than the block keeps records for.
 ``errors``            Statuses 1, 2 (invalid entry, twice on one page, and VA above 48 bits)   3, 5, 6.2, 9.3,
-                      and 3, unknown tags, bad opcodes and lengths, rejected QP_CONFIG,        11
+                      and 3, unknown tags, bad opcodes and lengths of one to four beats,       11
+                      rejected QP_CONFIG,
                       ring overrun idle and with the ring fully fetched, ring wrap, a read
                       cut at the ring end, disabled QPs,
                       repeated doorbells, a new table base. Every counter exact, the
@@ -87,12 +94,74 @@ Run                   What it does and checks                                   
 
 The ``mbist-fault`` target of ``tb/bench.mk`` rebuilds the bench with the stuck-cell model of ``fakeram_256x64`` in every queue-state and cache macro, and passes only when the ``mbist`` run reads fail bits 1 to 4 and 9 to 12 set and bits 5 to 8 clear.
 
-4 What is not checked
+The ten runs took 28.6 s together at commit 3faca34 (``make -f tb/bench.mk bench``, Verilator 5.046), against the 40 s that the sign-off command allows them.
+
+4 Coverage
+==========
+
+4.1 Figures
+-----------
+
+The sign-off command measures the lines and branches of the RTL that all runs reach together (``signoff run signoff/darter_wqf.toml --only coverage``), and its bar is 90% of each. It gives figures only when every run passes. While ``workload`` misses its rate, the check therefore fails at that run and reports no figure. The figures below were measured by the same command, signoff 1.6d, on an export of the commit named in which the ``workload`` run printed its rate instead of failing on it. The stimulus of every run was the same as in the commit.
+
+The coverage before and after the cases added for it is listed below.
+
+======================================= ========================= ========================
+Bench and configuration                 Lines                     Branches
+======================================= ========================= ========================
+Commit 814cebc, no exclusions           1,577 of 1,579 (99.87%)   674 of 680 (99.12%)
+Commit 3faca34, exclusions of 4.2       1,575 of 1,575 (100%)     676 of 676 (100%)
+======================================= ========================= ========================
+
+At commit 814cebc six branches were not reached. Four of them are reached by the cases added since: a packet discarded over more than two beats and a cancel of a QP whose window is already 1 (``errors`` and ``cancel_slots``), and Capture-DR and Capture-IR left with TMS at 1 (``tap_reset``). The other two are excluded. The command also leaves out 2 points that constants switch off. By the annotated source these are the slot-reserve comparison of ``wqf_fetch_sched`` (the reserve is 0) and the default item of the TAP state decode, whose 16 codes are all listed.
+
+4.2 Exclusions
+--------------
+
+The exclusions stand in ``signoff/darter_wqf.toml`` with their full reasons. They are listed below.
+
+============= ============================================ ===========================================================
+Module        Code                                         Why no input reaches it
+============= ============================================ ===========================================================
+``wqf_xlat``  ``if (done_same)``                           Lookups read the cache only in write cycles, which
+                                                           alternate with read cycles. A table-read tag is granted
+                                                           to a lookup in its result cycle, which is never the read
+                                                           cycle of the next lookup, so ``done_same`` stays 0.
+``wqf_xlat``  Reread hold state waiting for queue room     A reread is claimed with the lookup queue empty and is held
+                                                           at most five cycles later. Snoops and output retries can
+                                                           queue at most four lookups by then, and the hold waits
+                                                           only when seven are queued.
+============= ============================================ ===========================================================
+
+4.3 Runs that reach code alone
+------------------------------
+
+Most lines and branches are reached by several runs. The code that only one run reaches is listed below, from the per-run coverage data of the run at commit 3faca34. The other six runs reach nothing alone.
+
+===================== =====================================================================================
+Run                   Code reached by this run alone
+===================== =====================================================================================
+``errors``            Malformed doorbells and discarded packets (``wqf_host_rx``), rejected doorbells and
+                      QP_CONFIG packets and a QP_CONFIG that disables (``wqf_qstate``), the table-read error
+                      status and output retries after an evicted entry (``wqf_xlat``, ``wqf_desc_out``), and
+                      a slot's detail field taken from a lookup result (``wqf_slot_table``)
+``mbist``             The March C- sequence (``wqf_mbist``)
+``tap_reset``         Pause and Exit2 states, and Capture left straight for Exit1 (``wqf_tap``)
+``cancel_slots``      A cancel at a window of 1, and a QP with more read ahead than its shrunken window
+                      (``wqf_qstate``, ``wqf_fetch_sched``)
+===================== =====================================================================================
+
+4.4 Mutants
+-----------
+
+The mutants check (``signoff run signoff/darter_wqf.toml --only mutants``) was run once, on commit 814cebc with signoff 1.6d. It built the mutated design and its proof models, ran the whole bench on the RTL as Yosys reads it with no mutant on, and stopped there after 640 s because ``workload`` failed its rate (2.047 cycles per descriptor). The other nine runs passed, each twice. No mutant was simulated, so the bench has no mutant score yet. Note that the two Yosys steps that build the proof models took about 550 s and 13.4 GB of memory each, in parallel.
+
+5 What is not checked
 =====================
 
 The bench cannot see slots, the speculative stack or the cache, so the cases of DR-4 and DR-12 are reached by traffic that makes them likely, not by construction. A cancel is seen only when the QP reads the same index again. The points below are also left open.
 
-* The round-robin order across QPs and its bound of 255, and the doubling and halving of W beyond the bound of 32.
+* The round-robin order across QPs and its bound of 255. The doubling and halving of W is checked only against the bound of 32, and in the ``cancel_slots`` case that halves it to 1.
 * The reread counter, which is held to 0 only in the ``errors`` run and printed elsewhere.
 * The 16-bit wrap of PI, FI and DI, and counter saturation.
 * Doorbells whose acceptance depends on the lag of DI, since the bench keeps PI at least 24 short of the ring size.

@@ -1,13 +1,15 @@
 # Bench misses on the RTL
 
-Runs of `make -f tb/bench.mk bench` that fail on the RTL, with the rule of the Darter-WQF interface specification that each breaks. The checks stay in the bench until the RTL meets them. Times are simulation times at `+period_ns=1.0`, on the RTL as of commit fba9484.
+Runs of `make -f tb/bench.mk bench` that fail on the RTL, with the rule of the Darter-WQF interface specification that each breaks. The checks stay in the bench until the RTL meets them. Times are simulation times at `+period_ns=1.0`, and each entry names the commit it was seen on.
 
 ## workload: descriptor rate above 2.0 cycles
 
-- Run: `+test=workload`, fails at 19,636 ns when the figures are checked.
-- Seen: `FIGURE desc_interval_cycles 2.480` over the steady window 8,015.5 to 15,125.5 ns (15% to 85% of 4,096 descriptors). `host_latency_ns` is 396.0 and `doorbell_read_cycles` 7, both within their limits.
-- Activity: 562 descriptor reads (7.3 descriptors a read), 155 translation reads, at most 42 tags in use, 14 reads cancelled and read again.
+- Run: `+test=workload` on commit 3faca34 (RTL as of 2aec0aa), fails at 14,988 ns when the figures are checked.
+- Seen: `FIGURE desc_interval_cycles 2.047` over the steady window 7,401.5 to 13,271.5 ns (15% to 85% of 4,096 descriptors). `host_latency_ns` is 396.0 and `doorbell_read_cycles` 7, both within their limits.
+- Activity: 646 descriptor reads (6.3 descriptors a read), 97 translation reads, at most 44 tags in use, 15 rewinds of FI after cancels.
 - Rule: section 12, cycles per descriptor 2.0 at most for the throughput workload in steady state.
+- Effect on sign-off: the coverage and mutants checks of the sign-off command need every run to pass, so both stop at this run and give no figure (section 4 of the Darter-WQF testbench plan).
+- History: 2.480 at commit fba9484.
 
 ## cancel_tags: speculative read pushed onto a full record stack (fixed)
 
