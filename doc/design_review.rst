@@ -79,7 +79,7 @@ DR-13  The cancel's slot side moved to a second cycle   Medium   The slot table 
        cycle by the free map, but named by the                   map, and a cancel waits while a promotion is     the head marks at claim, with
        broadcast only a cycle later, could be handed             due. A victim beat is still dropped in the       the ISSUE_FENCE, PROMOTE_WAIT
        out and then freed a second time by the late              decision cycle.                                  and FREE_EDGE variants,
-       broadcast.                                                                                                 1,969,992 states in 179 s),
+       broadcast.                                                                                                 1,969,992 states in 188 s),
                                                                                                                   ``test=cancel_slots``.
                                                                                                                   The allocation engine's later
                                                                                                                   slots and the retry after a

@@ -5,12 +5,12 @@ Each design rule that a model depends on is a constant in the model. The target 
 9.1 Results
 -----------
 
-The passing runs below come from one ``make model`` at commit ``84b9ab9`` on the development machine while other jobs ran. Run times vary with the machine's load, and the state counts do not. The whole target, with its 13 variants and the compiles, took 6 min 4 s.
+The passing runs below come from one ``make model`` at commit ``84b9ab9`` on the development machine while other jobs ran. Run times vary with the machine's load, and the state counts do not. The whole target, with its 13 variants and the compiles, took 6 min 9 s.
 
 ================= ============================================== ============ ==========
 Model             Size                                           States       Run time
 ================= ============================================== ============ ==========
-``tag_slot``      2 QPs (3 and 2 descriptors posted), 3 tags,    1,969,992    179 s
+``tag_slot``      2 QPs (3 and 2 descriptors posted), 3 tags,    1,969,992    188 s
                   3 slots, reads of 1 or 2, stack of 3, skid
                   of 1, lookup queue of 1, 1 miss register,
                   2 claims in the output
@@ -242,7 +242,7 @@ The tag and slot model counts edges only where the RTL's registers meet (the wri
 * Completion errors, core reset and the drain of stale completions (DR-6), and the timing of ``host_cpl_ready`` (DR-8).
 * The cache itself. A lookup hits or misses freely, and eviction, the tag check at the output and its reread are not modelled. With one miss register, misses on one page never share a register.
 * The tag check's failure path. A retry or a squash, the head mark that it takes back and the hold of new claims are not modelled, so claims always succeed.
-* The allocation engine. Every slot of a read is written at one edge, so a promotion or a cancel that meets a read whose later slots are still being allocated, the tail check against a read in the write register and the push register's own cycle are covered by the bench alone.
+* The allocation engine. Every slot of a read is written at one edge, and a read issues only after the previous one is written. With reads of one or two descriptors a promotion never meets a slot that the RTL is still writing, so the handling of a promotion that meets a longer read in allocation, and the tail check against a read in the write register, are covered by the bench alone.
 * The queue-state side of a cancel in the tag and slot model. FI and the tail rewind at the decision edge, the victim's QP issues nothing until the broadcast, and the queue-state word's tail slot is taken to be the last slot in the QP's list.
 * The write-back queue. A write-back enters the pipeline in the cycle its read completes, at any time after the read issues.
 * The buffer's write and read slots, and the pick's summaries and their registers. A beat, a write or a lookup can fall in any cycle, and a claim can follow its mark at the next edge.
