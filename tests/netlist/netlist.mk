@@ -10,19 +10,26 @@ NETLIST_FLOW    ?= build/darter_wqf
 NETLIST_BUILD   ?= build/netlist_tests
 NETLIST_THREADS ?= 3
 
-# The newest stitched database of the flow, placed or later
-NETLIST_ODB    ?= $(firstword $(shell ls -t $(wildcard $(NETLIST_FLOW)/[3-6]_*.odb $(NETLIST_FLOW)/final/*.odb) 2>/dev/null))
-NETLIST_CHAINS ?= $(NETLIST_FLOW)/scan_chains.txt
-NETLIST_SYNTH  ?= $(NETLIST_FLOW)/synth/1_synth.v
+# The final database once the flow has written it, else the newest stitched
+# one, placed or later
+NETLIST_FINAL_ODB := $(NETLIST_FLOW)/final/6_final.odb
+NETLIST_FINAL_V   := $(NETLIST_FLOW)/final/6_final.v
+
+NETLIST_ODB       ?= $(or $(wildcard $(NETLIST_FINAL_ODB)),$(firstword $(shell ls -t $(wildcard \
+                       $(NETLIST_FLOW)/[3-6]_*.odb $(NETLIST_FLOW)/final/*.odb) 2>/dev/null)))
+NETLIST_CHAINS    ?= $(NETLIST_FLOW)/scan_chains.txt
+NETLIST_SYNTH     ?= $(NETLIST_FLOW)/synth/1_synth.v
+NETLIST_FLOORPLAN ?= $(NETLIST_FLOW)/2_3_scan.odb
 
 NETLIST_STEM    := $(basename $(notdir $(NETLIST_ODB)))
 NETLIST_WRITTEN := $(NETLIST_BUILD)/$(NETLIST_STEM).v
 
-# Both simulations take the netlist written from the database unless another
-# is named, such as the synthesized one for the four-state run. That run ends
-# after the 4,096-cycle drain time that follows the sweep, when host reads
-# may start.
-NETLIST_VERILOG  ?= $(NETLIST_WRITTEN)
+# The simulations take the flow's final netlist with the final database, and
+# otherwise the netlist written from the database, unless another is named,
+# such as the synthesized one for the four-state run. That run ends after the
+# 4,096-cycle drain time that follows the sweep, when host reads may start.
+NETLIST_VERILOG  ?= $(if $(and $(filter $(abspath $(NETLIST_FINAL_ODB)),$(abspath $(NETLIST_ODB))),\
+                      $(wildcard $(NETLIST_FINAL_V))),$(NETLIST_FINAL_V),$(NETLIST_WRITTEN))
 NETLIST_X        ?= $(NETLIST_VERILOG)
 NETLIST_X_CYCLES ?= 4600
 NETLIST_SCAN_RUN := $(NETLIST_BUILD)/$(basename $(notdir $(NETLIST_VERILOG)))
@@ -34,7 +41,7 @@ NETLIST_X_RUN    := $(NETLIST_BUILD)/$(basename $(notdir $(NETLIST_X)))_x
 
 NETLIST_KIT   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETLIST_COMB  := $(addprefix $(NETLIST_KIT)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
-                   OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
+                   OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v) $(NETLIST_KIT)/empty.v
 NETLIST_SEQ   := $(NETLIST_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 NETLIST_RAMS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 NETLIST_TWINS ?= tests/netlist/seq_cells.sv
@@ -58,12 +65,12 @@ define netlist_verdict
 	grep -qx '$(2) PASS' $(1) || { echo "$(2) did not pass, see $(1)"; exit 1; }
 endef
 
-.PHONY: netlist-checks netlist-cells netlist-scan-shift netlist-reset-x netlist-targets netlist-database
+.PHONY: netlist-checks netlist-cells netlist-scan-shift netlist-reset-x netlist-mbist netlist-targets netlist-database
 
 # Every check runs even when an earlier one fails
 netlist-checks:
 	@failed=""; \
-	for target in netlist-scan-shift netlist-reset-x netlist-targets; do \
+	for target in netlist-scan-shift netlist-reset-x netlist-mbist netlist-targets; do \
 	  $(MAKE) --no-print-directory -f $(NETLIST_MAKEFILE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "NETLIST_CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -132,12 +139,30 @@ netlist-reset-x: $(NETLIST_X_RUN)/reset_x.vvp
 	$(call netlist_verdict,$(NETLIST_X_RUN)/run.log,RESET_X)
 
 # ---------------------------------------------------------------------------
+# Memory test through the TAP
+# ---------------------------------------------------------------------------
+
+NETLIST_MBIST       := $(NETLIST_SCAN_RUN)/mbist
+NETLIST_MBIST_LIMIT ?= 50000
+NETLIST_MBIST_ARGS  ?=
+
+$(NETLIST_MBIST)/Vmbist_tb: tests/netlist/mbist_tb.sv $(NETLIST_SCAN_RUN)/netlist.v $(NETLIST_TWINS) $(NETLIST_RAMS)
+	mkdir -p $(NETLIST_MBIST)
+	$(NETLIST_VERILATOR) --top-module mbist_tb -Mdir $(NETLIST_MBIST) $^ $(NETLIST_COMB) \
+	  > $(NETLIST_MBIST)/build.log 2>&1 || { grep -m 20 Error $(NETLIST_MBIST)/build.log; exit 1; }
+
+netlist-mbist: netlist-cells $(NETLIST_MBIST)/Vmbist_tb
+	$(NETLIST_MBIST)/Vmbist_tb +limit=$(NETLIST_MBIST_LIMIT) $(NETLIST_MBIST_ARGS) > $(NETLIST_MBIST)/run.log 2>&1 || true
+	$(call netlist_verdict,$(NETLIST_MBIST)/run.log,MBIST)
+
+# ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
 netlist-targets: netlist-database
 	mkdir -p $(NETLIST_BUILD)
 	TARGETS_ODB=$(NETLIST_ODB) TARGETS_SYNTH=$(NETLIST_SYNTH) TARGETS_CHAINS=$(NETLIST_CHAINS) \
+	  TARGETS_FLOORPLAN=$(NETLIST_FLOORPLAN) \
 	  openroad -exit -no_init -threads $(NETLIST_THREADS) scripts/check_targets.tcl \
 	  > $(NETLIST_BUILD)/$(NETLIST_STEM)_targets.log 2>&1 || true
 	$(call netlist_verdict,$(NETLIST_BUILD)/$(NETLIST_STEM)_targets.log,CHECK_TARGETS)
