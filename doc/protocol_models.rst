@@ -200,7 +200,7 @@ At full size the bench rings a doorbell on a second QP while the first QP's spec
 
 At full size the bench makes a demand read want a cancel in the cycle after the output claims the last slot of a QP's demand read, with that QP's next read speculative and translated.
 
-**FREE_EDGE off (DR-13).** Bench case none. The scheduler's fence prevents the issue of step 3 in the RTL, so a bench run cannot show this fault.
+**FREE_EDGE off (DR-13).** No bench case. The scheduler's fence prevents the issue of step 3 in the RTL, so a bench run cannot show this fault.
 
 1. QP 0 issues demand read {0} into slot 1 and speculative read {1-2} into slots 0 and 2. No slot is free.
 2. Cycle 5, QP 1's demand read finds no free slot and the cancel of {1-2} is decided. The free map takes slots 0 and 2 at that edge, while they are still busy.
