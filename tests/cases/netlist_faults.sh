@@ -5,14 +5,22 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-flow=build/darter_wqf
-good_odb=${NETLIST_ODB:-$(ls -t $flow/[3-6]_*.odb | head -1)}
+flow=${NETLIST_FLOW:-build/darter_wqf}
+build=${NETLIST_BUILD:-build/netlist_tests}
+if [ -n "${NETLIST_ODB:-}" ]; then
+  good_odb=$NETLIST_ODB
+elif [ -f $flow/final/6_final.odb ]; then
+  good_odb=$flow/final/6_final.odb
+else
+  good_odb=$(ls -t $flow/[3-6]_*.odb | head -1)
+fi
 good_chains=$flow/scan_chains.txt
 good_stem=$(basename "$good_odb" .odb)
-scan_binary=build/netlist_tests/$good_stem/scan/Vscan_shift_tb
-cases=build/netlist_tests/cases
+scan_binary=$build/$good_stem/scan/Vscan_shift_tb
+cases=$build/cases
 mkdir -p $cases
 missed=0
+checks="make -f tests/netlist/netlist.mk NETLIST_FLOW=$flow"
 
 # The command must fail; its FAIL lines are shown
 expect_fail() {
@@ -24,6 +32,18 @@ expect_fail() {
   else
     echo "CAUGHT $name"
     grep -E '^FAIL|^[0-9]+ .*FAIL$' $cases/$name.log | sed 's/^/  /'
+  fi
+}
+
+# As above, and the log must show the fault's own symptom
+expect_symptom() {
+  local name=$1
+  local symptom=$2
+  shift 2
+  expect_fail $name "$@"
+  if ! grep -q -- "$symptom" $cases/$name.log; then
+    echo "MISSED $name: no line with '$symptom'"
+    missed=1
   fi
 }
 
@@ -41,14 +61,14 @@ run_scan() {
 
 # Scan flops that take D in shift and SI in function
 sed 's/QN <= ~(SE ? SI : D)/QN <= ~(SE ? D : SI)/' tests/netlist/seq_cells.sv > $cases/seq_cells_swapped.sv
-expect_fail cell_models make -f tests/netlist/netlist.mk netlist-cells \
+expect_fail cell_models $checks netlist-cells \
   NETLIST_BUILD=$cases/cell_models NETLIST_TWINS=$cases/seq_cells_swapped.sv
 
 # ---------------------------------------------------------------------------
 # Chain description
 # ---------------------------------------------------------------------------
 
-test -x $scan_binary || make -f tests/netlist/netlist.mk netlist-scan-shift NETLIST_ODB=$good_odb
+test -x $scan_binary || $checks netlist-scan-shift NETLIST_BUILD=$build NETLIST_ODB=$good_odb
 
 expect_fail no_description run_scan $cases/missing_chains.txt
 
@@ -66,10 +86,28 @@ GOOD_ODB=$good_odb GOOD_CHAINS=$good_chains BAD_ODB=$cases/faults.odb \
   || { tail -20 $cases/faults_odb.log; exit 1; }
 grep '^FAULT' $cases/faults_odb.log
 
-for target in netlist-scan-shift netlist-reset-x netlist-targets; do
-  expect_fail ${target#netlist-} make -f tests/netlist/netlist.mk $target \
+for target in netlist-scan-shift netlist-reset-x; do
+  expect_fail ${target#netlist-} $checks $target \
     NETLIST_BUILD=$cases NETLIST_ODB=$cases/faults.odb NETLIST_CHAINS=$good_chains NETLIST_X_CYCLES=1000
 done
+
+# The targets also get a synthesized netlist with a line that is not
+# Verilog, no floorplan database, and a description without chain 15
+sed '1000a\  this line is not Verilog' $flow/synth/1_synth.v > $cases/synth_unread.v
+sed '/^chain 15 /,/^end chain 15/d' $good_chains > $cases/chains_fifteen.txt
+expect_fail targets $checks netlist-targets \
+  NETLIST_BUILD=$cases NETLIST_ODB=$cases/faults.odb NETLIST_CHAINS=$cases/chains_fifteen.txt \
+  NETLIST_SYNTH=$cases/synth_unread.v NETLIST_FLOORPLAN=$cases/missing_floorplan.odb
+
+# ---------------------------------------------------------------------------
+# Memory test
+# ---------------------------------------------------------------------------
+
+# One stuck cell in translation way 2, which MBIST_STATUS bit 11 reports
+expect_symptom memory_test 'FAIL fail bits 010000000000' $checks netlist-mbist \
+  NETLIST_BUILD=$cases/stuck NETLIST_ODB=$good_odb \
+  NETLIST_RAMS="tb/models/fakeram_256x64_stuck.v tb/models/fakeram_256x128.v" \
+  NETLIST_MBIST_ARGS=+stuck_macro=u_xlat.g_way[2].u_way.u_macro
 
 if [ $missed -ne 0 ]; then
   echo "NETLIST_FAULTS FAIL"

@@ -76,6 +76,17 @@ puts "FAULT chain 8 bypasses [$latch getName]"
 odb::dbInst_destroy $latch
 odb::dbNet_destroy $after
 
+# Every lockup latch moves to the south-west corner of the core
+set core [$block getCoreArea]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    $inst setLocation [$core xMin] [$core yMin]
+    incr moved
+  }
+}
+puts "FAULT $moved lockup latches moved to the south-west corner"
+
 # Three cells in ten move to SLVT
 set moved 0
 set index 0
@@ -97,5 +108,11 @@ foreach iterm [[[$block findBTerm host_rx_ready] getNet] getITerms] {
     $iterm disconnect
   }
 }
+
+# The die loses a tenth of its height
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] \
+  [expr {[$die yMin] + 9 * [$die dy] / 10}]]
+puts "FAULT die height cut to [expr {9 * [$die dy] / 10}]"
 
 write_db $::env(BAD_ODB)
