@@ -338,6 +338,29 @@ foreach name [lsort -unique $on_chains] { incr missing -1 }
 check {$missing == 0 && $duplicated == 0} \
   "[llength $all_flops] flops, $missing not on a chain, $duplicated on two"
 
+# ---------------------------------------------------------------------------
+# Power feed points
+# ---------------------------------------------------------------------------
+
+# Sign-off reads the bump points from the committed copy, so it must match
+# the points that the power grid stage wrote for this outline.
+proc toml_body {path} {
+  set file [open $path]
+  set lines {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lappend lines $line
+  }
+  close $file
+  return $lines
+}
+
+set power_committed [expr {[info exists ::env(POWER_TOML)] ? $::env(POWER_TOML) : "signoff/darter_wqf.power.toml"}]
+set power_written [toml_body $build/power_sources.toml]
+set power_copy    [toml_body $power_committed]
+check {[llength $power_written] == 3 && $power_written eq $power_copy} \
+  "bump feed points in $power_committed match $build/power_sources.toml"
+
 } message]} {
   fail "could not complete: $message"
 }

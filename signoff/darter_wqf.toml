@@ -2,7 +2,7 @@
 # darter_wqf.toml   Sign-off configuration of the darter_wqf block
 # ---------------------------------------------------------------------------
 
-include = "signoff/darter_wqf.limits.toml"
+include = ["signoff/darter_wqf.limits.toml", "signoff/darter_wqf.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -36,6 +36,23 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain changes clock tree; transparent while their clock is low, so the next tree takes the bit a half cycle later"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The throughput workload is the peak load of the specification: the full
+# descriptor stream with translation misses while the pass-through toggles.
+# The bump feed points come from signoff/darter_wqf.power.toml.
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
 
 # ---------------------------------------------------------------------------
 # Macros
