@@ -28,3 +28,23 @@ proc read_kit_liberty {corner} {
     read_liberty $platform/lib/NLDM/$master.lib
   }
 }
+
+# Both corners in one session, as corners ss and ff, for hold and setup
+# repair together. FF also ships a newer SIMPLE RVT view (250407), so the
+# oldest view of each group is taken, as the platform lists it.
+proc read_kit_liberty_corners {} {
+  global platform macro_masters
+  define_corners ss ff
+  foreach corner {ss ff} {
+    set suffix [string toupper $corner]
+    foreach vt {LVT RVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        set views [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib*]]
+        read_liberty -corner $corner [lindex $views 0]
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
+  }
+}
