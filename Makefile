@@ -29,9 +29,23 @@ signoff-lock:
 signoff-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB)
 
-# The project's own netlist checks follow the command, whatever its verdict.
-signoff: place
-	signoff run $(CONFIG); status=$$?; $(MAKE) netlist-checks && exit $$status
+# The flow's last stages leave the routed database and its GDS here, where
+# the sign-off configuration reads them
+FINAL_ODB ?= $(BUILD_DIR)/final/6_final.odb
+FINAL_GDS ?= $(BUILD_DIR)/final/6_final.gds
+
+# The project's own netlist checks follow the command on the final database,
+# whatever its verdict, and either one failing fails the target. The command
+# and the recursive make stand on lines of their own, so that make -n does
+# not start a sign-off run.
+SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
+
+signoff: $(FINAL_ODB) $(FINAL_GDS)
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(CONFIG) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory netlist-checks NETLIST_FLOW=$(BUILD_DIR) NETLIST_ODB=$(FINAL_ODB) \
+	  || echo "netlist-checks" >> $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Continuous integration
