@@ -70,7 +70,8 @@ proc clock_root {iterm} {
     switch -glob [[$driver getMaster] getName] {
       ICG*    { set iterm [$driver findITerm CLK] }
       BUF*    { set iterm [$driver findITerm A] }
-      INV*    { set iterm [$driver findITerm A]; incr inversions }
+      INV*    -
+      CKINV*  { set iterm [$driver findITerm A]; incr inversions }
       default { error "clock net [$net getName] is driven by [[$driver getMaster] getName]" }
     }
   }
