@@ -88,7 +88,7 @@ proc manhattan {from to} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# Scan loads of a net, followed through buffers. Each load is a list of its
+# Scan loads of a net, followed through buffers and hold buffers (HB). Each load is a list of its
 # kind (flop, lockup or end), its instance, its pin and the wire hops, in
 # database units, from the net's driver pin.
 proc scan_loads {net from} {
@@ -111,7 +111,7 @@ proc scan_loads {net from} {
       lappend loads [list lockup $inst $iterm $hop]
     } elseif {[string match scan_out_gate_* [$inst getName]]} {
       lappend loads [list end $inst $iterm $hop]
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master]} {
       set output [$inst findITerm Y]
       set onward [$output getNet]
       if {$onward ne "NULL"} {
@@ -176,7 +176,7 @@ proc scan_pin {iterm} {
       ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])} {
     return 1
   }
-  if {$pin eq "A" && [string match BUF* $master]} {
+  if {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
     set onward [[$inst findITerm Y] getNet]
     if {$onward eq "NULL"} {
       return 0
@@ -609,14 +609,32 @@ item "scan chains" {
       lassign [lindex $loads 0] kind inst iterm hop
       set stitch_length [expr {$stitch_length + $hop}]
 
+      # The gate reaches its port directly or through buffers of its own
       if {$kind eq "end"} {
-        set gated [[$inst findITerm Y] getNet]
-        if {$gated eq "NULL" || "scan_out\[$chain\]" ni [lmap bterm [$gated getBTerms] {$bterm getName}]} {
+        set from  [$inst findITerm Y]
+        set gated [$from getNet]
+        set port  [$block findBTerm "scan_out\[$chain\]"]
+        while {$gated ne "NULL" && $port ni [$gated getBTerms]} {
+          lappend stitch_nets $gated
+          set loads [lmap iterm [$gated getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set iterm
+          }]
+          set buffer [[lindex $loads 0] getInst]
+          if {[llength $loads] != 1 || [llength [$gated getBTerms]] != 0 ||
+              ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+            set gated "NULL"
+            break
+          }
+          set stitch_length [expr {$stitch_length + [manhattan $from [lindex $loads 0]]}]
+          set from  [$buffer findITerm Y]
+          set gated [$from getNet]
+        }
+        if {$gated eq "NULL"} {
           lappend problems "ends at [$inst getName], not at scan_out\[$chain\]"
         } else {
-          set hop [manhattan [$inst findITerm Y] [$block findBTerm "scan_out\[$chain\]"]]
           lappend stitch_nets $gated
-          set stitch_length [expr {$stitch_length + $hop}]
+          set stitch_length [expr {$stitch_length + [manhattan $from $port]}]
         }
         break
       }
