@@ -15,7 +15,7 @@ The four checks are listed below. Times are from the run on `3_2_placed.odb` of 
 | `netlist-scan-shift` | Verilator | Every chain shows at `scan_out` what entered at `scan_in` exactly its flop count of cycles later, inverted once per flop, for 3,604 bits | 4 min (build 4 min, run 3 s) |
 | `netlist-reset-x` | Icarus | No control output is unknown from 8 cycles of its clock after its reset ends until core cycle 4,600 | 3 min |
 | `netlist-mbist` | Verilator | MBIST_STATUS reads done with no fail bit, at least 5,120 and at most 50,000 `core_clk` cycles after the start | 4.4 min (build 4.3 min, run 4 s) |
-| `netlist-targets` | OpenROAD | Outline, utilization, SLVT share, synthesized size, chains, lockup latches and stitch wire all meet their limits | 50 s placed, 1.5 min routed |
+| `netlist-targets` | OpenROAD | Outline, utilization, SLVT share, synthesized size, chains, lockup latches and stitch wire all meet their limits | 50 s placed, 1.7 min on the routed copies of section 3 |
 
 Writing the netlist from the database takes another 30 s, once for all three simulations. The whole set took 9.8 minutes from an empty build folder in a run of `make signoff` with `3_2_placed.odb` in place of `6_final.odb`, and its netlist written with tap cells in place of `6_final.v`. The sign-off command was given a configuration that does not exist, and the target failed with both the command and `netlist-targets` listed.
 
@@ -33,7 +33,7 @@ Icarus runs the netlist with the kit models for every cell and the macro models 
 
 `tests/netlist/mbist_tb.sv` runs the netlist with the macro models of `tb/models` and the cell models of section 1.1, the clocks at their functional periods and no traffic. After the three resets it takes the TAP from Test-Logic-Reset to Run-Test/Idle, loads MBIST_CTRL, reads back 00 and updates it to 1. It then loads MBIST_STATUS and reads it, each scan ending in Run-Test/Idle, until bit 0 (done) is 1. Every instruction scan must capture 0001.
 
-The cycle count runs from the Update-DR edge of the start to the last shift edge of the scan that reads done. That count is printed as `FIGURE mbist_cycles`, with one row per macro. The check fails on any fail bit, on a count above 50,000 (`NETLIST_MBIST_LIMIT`), and on a count below the 5,120 cycles that March C- needs for two backgrounds of 256 words, which shows a test that reports done without running. Polling stops at the limit, so a test that never finishes ends the run too.
+The cycle count runs from the Update-DR edge of the start to the last shift edge of the scan that reads done. The run prints a table with one row per macro, then that count as `FIGURE mbist_cycles`. The check fails on any fail bit, on a count above 50,000 (`NETLIST_MBIST_LIMIT`), and on a count below the 5,120 cycles that March C- needs for two backgrounds of 256 words, which shows a test that reports done without running. Polling stops at the limit, so a test that never finishes ends the run too.
 
 ### 1.4 Targets
 
@@ -46,35 +46,37 @@ The cycle count runs from the Update-DR edge of the start to the last shift edge
 | SLVT cells (masters ending in `_SL`) | 25% of standard cells at most, tap and filler cells left out |
 | Synthesized cells, buffers and ties left out | Within 10% of the planned 50,000, every line of the flat netlist understood |
 | Chain count | 16 `scan_in` ports, 16 `scan_out` ports and 16 described chains |
-| Chains traced from `scan_in` to `scan_out` through buffers | 16 chains with no fork, open or loop, falling-edge flops only at the head |
+| Chains traced from `scan_in` to `scan_out` through buffers and hold buffers | 16 chains with no fork, open or loop, falling-edge flops only at the head |
 | Chain lengths | 10 flops apart at most, every flop on exactly one chain |
 | Lockup latches | A `DLL` latch, clocked from the launching tree, at every change of clock tree |
 | Chain description | Every line understood, and the traced flops and latches listed in order |
 | Stitch wire | Under 4% of signal wire |
 
-A stitch link shares its net with the functional loads of the flop that drives it. On a routed database the stitch wire is the routed wire that serves scan pins alone, on every net that the chains pass. The route of each such net is read as a graph of points on layers, split where a branch meets a segment, and walked from the driver. A segment counts when every pin beyond it is a scan pin (a scan input, a lockup latch, a `scan_out` gate or port, or a buffer that feeds only these). Every pin of the net must lie on its route, or the item fails. The total is the routed length of every net but the supplies. A database with some nets routed and others not fails.
+A stitch link shares its net with the functional loads of the flop that drives it. On a routed database the stitch wire is the routed wire that serves scan pins alone, on every net that the chains pass. The route of each such net is read as a graph of points on layers, split where a branch meets a segment, and walked from the driver. A segment counts when every pin beyond it is a scan pin (a scan input, a lockup latch, a `scan_out` gate or port, or a buffer or hold buffer that feeds only these). Every pin of the net must lie on its route, or the item fails. The total is the routed length of every net but the supplies. A database with some nets routed and others not fails.
 
 On a placed database the item can only estimate. Each link is then measured pin to pin, through any buffer on the way, against the half-perimeter of every net, and the line says that it is a placed estimate.
 
 ## 2 Results
 
-The results on `3_2_placed.odb` of the run `place_2aec0aa` (RTL `2aec0aa`), the latest stitched database, are listed below. No clock-tree or routed database exists yet.
+The checks ran on two databases of RTL `2aec0aa`: `3_2_placed.odb` of the run `place_2aec0aa`, and the first clock-tree database `4_1_cts.odb`, which the clock-tree stage under development built from that placement. Their results are listed below. No routed database exists yet.
 
-| Check | Result | Figure |
+| Check | `3_2_placed.odb` | `4_1_cts.odb` |
 |---|---|---|
-| Cell models | PASS | 33 cells agree with the kit |
-| Scan shift | PASS | 16 chains of 1,737 to 1,738 flops, 133 lockup latches, every bit in place |
-| Four-state reset | PASS | No unknown output sample, `host_rx_ready` rises 261 cycles after `core_rst_n` |
-| Memory test | PASS | Done with no fail bit, 5,500 cycles from start to readout, 14 status reads |
-| Aspect ratio | PASS | 1.614 core, 1.600 die (311.0 x 194.4 um) |
-| Utilization at the floorplan | PASS | 51.88% |
-| SLVT share | PASS | 14,063 of 125,421 cells, 11.2% |
-| Synthesized size | FAIL | 105,452 cells without buffers and ties against 45,000 to 55,000 |
-| Chain count | PASS | 16 ports each way, 16 chains described |
-| Chains, lengths, every flop | PASS | 27,807 flops, 1 apart |
-| Lockup latches | PASS | 133 changes of clock tree, 133 latches |
-| Chain description | PASS | Matches the database |
-| Stitch wire | PASS (estimate) | 50,897 um against 1,569,992 um of signal nets, 3.24% (placed estimate) |
+| Cell models | PASS, 33 cells agree with the kit | PASS |
+| Scan shift | PASS, 16 chains of 1,737 to 1,738 flops, 133 lockup latches, every bit in place | PASS, same chains |
+| Four-state reset | PASS, no unknown output sample, `host_rx_ready` rises 261 cycles after `core_rst_n` | PASS, same |
+| Memory test | PASS, no fail bit, 5,500 cycles from start to readout, 14 status reads | PASS, 5,500 cycles |
+| Aspect ratio | PASS, 1.614 core, 1.600 die (311.0 x 194.4 um) | PASS, same |
+| Utilization at the floorplan | PASS, 51.88% | PASS, same floorplan |
+| SLVT share | PASS, 14,063 of 125,421 cells, 11.2% | PASS, 15,623 of 135,982 cells, 11.5% |
+| Synthesized size | FAIL, 105,452 cells without buffers and ties against 45,000 to 55,000 | FAIL, same netlist |
+| Chain count | PASS, 16 ports each way, 16 chains described | PASS |
+| Chains, lengths, every flop | PASS, 27,807 flops, 1 apart | PASS, 27,807 flops, 1 apart |
+| Lockup latches | PASS, 133 changes of clock tree, 133 latches | PASS, same |
+| Chain description | PASS | PASS |
+| Stitch wire, placed estimate | PASS, 50,897 um against 1,569,992 um, 3.24% | PASS, 50,894 um against 1,772,063 um, 2.87% |
+
+The clock-tree stage puts hold buffers (`HB4xp67`) on chain links and between `scan_out` gates and their ports. The target check first failed there on 12 chains, with 1,304 flops on no chain, while the scan shift passed. It now follows hold buffers as it follows buffers. The whole set took 11.2 minutes on `4_1_cts.odb`, builds included.
 
 The synthesized size is a known miss of the specification's 50,000 cells. The stitch share meets the limit only as a placed estimate, and stays open until a routed database is measured.
 
@@ -104,4 +106,4 @@ The routed branch of the stitch item was run on a copy of `3_2_placed.odb` with 
 - The Verilator runs use the project's models of the sequential cells. Their agreement with the kit rests on the Icarus comparison of single cells.
 - The memory test runs in two states, so an unknown fail bit would read as 0 or 1 and not as unknown. It starts the test once, without traffic, and does not read IDCODE, the counters or BYPASS.
 - The four-state run has no traffic and does not start the memory test. Data outputs (`host_rd_addr`, `desc_data`, `pt_out_data`) are not judged.
-- No flow stage after placement has run, so none of the checks has seen a clock-tree, routed or final database, nor a netlist written by the flow. The final-netlist path has run only on the placed files named in section 1.
+- No routed or final database exists yet, so the routed stitch figure has not been measured and no netlist written by the flow has been simulated. The final-netlist path has run only on the placed files named in section 1.
