@@ -121,18 +121,15 @@ foreach region [$block getRegions] {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 remove_buffers
 
-# Fanout trees by gain before placement, so that the placer spreads each
-# tree's buffers over its loads. Buffered after placement instead, the
-# slot table's broadcast nets became chains of 20 to 26 buffers in series
-# (-530 ps against -364 ps with these trees, same netlist).
-repair_design -pre_placement
-
 # One timing-driven iteration, which only weights nets and undoes its
 # repairs. Each iteration rebuffers the whole netlist, about 40 minutes at
 # 150,000 cells, and repair.tcl buffers the placed netlist once instead.
+# The target density packs the logic closer than the 52% outline would, so
+# that nets into the slot table cross less of the die (-168 ps against
+# -444 ps at 0.60, same netlist and repair).
 global_placement -timing_driven -keep_resize_below_overflow 0 \
   -timing_driven_net_reweight_overflow {30} \
-  -density 0.60 -pad_left 1 -pad_right 1
+  -density 0.75 -pad_left 1 -pad_right 1
 
 # ---------------------------------------------------------------------------
 # Scan chains

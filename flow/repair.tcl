@@ -22,6 +22,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # Slew, capacitance and fanout
 # ---------------------------------------------------------------------------
 
+# A fanout limit makes repair_design split wide nets into trees. Buffered
+# for slew alone, the slot table's broadcast nets became chains of 20 to 26
+# buffers in series.
+set_max_fanout 16 [current_design]
 repair_design
 estimate_parasitics -placement
 
