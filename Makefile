@@ -24,7 +24,7 @@ include tests/netlist/netlist.mk
 # ---------------------------------------------------------------------------
 
 signoff-lock:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/function
 
 signoff-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB)
