@@ -12,3 +12,9 @@ synth_rtl_8175ff0,synth,,,,,,,8175ff0,2026-12-20,speed script; 105672 logic and 
 place_8175ff0,place,-728.7,-1875356,,,,,8175ff0,2026-12-20,func core_clk; mac_clk +79.8; shift +1922; bist -728.7; 130378 cells; SLVT 11.5%; chains of 1719 to 1720 with 64 lockups; floorplan check 72 of 72
 place_bands_c891b54,place,-581,-1433721,,,,,c891b54,2026-12-20,pass-through cells placed in their bands and fixed; func core_clk; mac_clk +329.5; shift +1948; bist -581; 137 lockup latches; SLVT 11.8%
 place_2aec0aa,place,-530,-1660414,,,,,2aec0aa,2026-12-20,CI command on a fresh clone of 543a3ae; func core_clk; mac_clk +329.5; shift met; bist -530; 105464 logic cells; 133 lockup latches; SLVT 10.6%
+exp_fanout_2aec0aa,place,-444.3,-1316177,,,,,2aec0aa,2026-12-21,fanout limit 16 before repair_design; density 0.60; 16827 repair buffers; not kept
+exp_pre_2aec0aa,place,-363.6,-772949,,,,,2aec0aa,2026-12-21,gain trees before global placement; density 0.60; 157 lockup latches; not kept
+exp_pre_fo_2aec0aa,place,-525.4,-2279939,,,,,2aec0aa,2026-12-21,gain trees and fanout limit 16; density 0.60; not kept
+exp_combo2_2aec0aa,place,-380.0,-628703,,,,,2aec0aa,2026-12-21,gain trees; density 0.75; not kept
+exp_combo_2aec0aa,place,-465.8,-1984526,,,,,2aec0aa,2026-12-21,gain trees and fanout limit 16; density 0.75; not kept
+exp_dens_2aec0aa,place,-168.0,-346310,,,,,2aec0aa,2026-12-21,fanout limit 16; density 0.75; kept in 25f930e; 132 lockup latches; stitch 46.4 mm
