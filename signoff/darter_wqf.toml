@@ -6,10 +6,14 @@ include = ["signoff/darter_wqf.limits.toml", "signoff/darter_wqf.power.toml"]
 design  = "design.json"
 patience = 4
 
+# The flow's folder, so that a run can judge another build with -D flow=DIR
+[vars]
+flow = "build/darter_wqf"
+
 [files]
-synth = "build/darter_wqf/synth/1_synth.v"
-odb   = "build/darter_wqf/final/6_final.odb"
-gds   = "build/darter_wqf/final/6_final.gds"
+synth = "$flow/synth/1_synth.v"
+odb   = "$flow/final/6_final.odb"
+gds   = "$flow/final/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
