@@ -212,31 +212,12 @@ report_clock_skew -setup
 report_clock_latency
 
 # ---------------------------------------------------------------------------
-# Shift mode hold
+# Setup and hold
 # ---------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival at the registers once the tree is
-# built, so each mode's constraints are read again. Shift goes first because
-# the functional constraints add exceptions that shift.sdc does not remove.
+# built, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# The HB delay cells, barred with every *xp* cell by the platform, take the
-# place of buffer chains on hold paths.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
-report_worst_slack -min
-report_tns -min
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-report_worst_slack -min
-report_tns -min
-
-# ---------------------------------------------------------------------------
-# Functional mode setup and hold
-# ---------------------------------------------------------------------------
-
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
@@ -250,8 +231,10 @@ report_tns -min
 
 # Setup is bounded to sizing and swaps on the worst 5% of endpoints, since
 # the RTL, not this stage, has to close the placed -530 ps.
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -sequence vt_swap,sizeup,swap -repair_tns 5 -skip_last_gasp
+
+# The HB delay cells, barred with every *xp* cell by the platform, take the
+# place of buffer chains on hold paths.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 

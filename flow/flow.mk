@@ -89,13 +89,19 @@ $(BUILD_DIR)/timing_%.txt: $(PLACED_ODB) $(FLOW_DIR)/report_timing.tcl
 # Clock trees
 # ---------------------------------------------------------------------------
 
-CTS_ODB := $(BUILD_DIR)/4_1_cts.odb
+CTS_ODB   := $(BUILD_DIR)/4_1_cts.odb
+SHIFT_ODB := $(BUILD_DIR)/4_2_shift.odb
 
 .PHONY: cts
-cts: $(CTS_ODB)
+cts: $(SHIFT_ODB)
 
 $(CTS_ODB): $(PLACED_ODB) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/libs.tcl $(SDC_FILES)
 	$(call stage,cts,4_1_cts)
+
+# Shift hold is repaired in a session of its own, without the functional
+# exceptions
+$(SHIFT_ODB): $(CTS_ODB) $(FLOW_DIR)/shift_hold.tcl $(SDC_FILES)
+	$(call stage,shift_hold,4_2_shift)
 
 # ---------------------------------------------------------------------------
 # Checks
