@@ -117,6 +117,8 @@ module darter_wqf
   logic [INDEX_BITS-1:0]         issue_index;
   logic [3:0]                    issue_count;
   logic [SLOT_BITS-1:0]          issue_tail;
+  logic [15:0]                   issue_tail_high;
+  logic [15:0]                   issue_tail_low;
   logic [57:0]                   issue_line;
   logic [SLOT_BITS-1:0]          issue_first_slot;
   logic [SLOT_BITS-1:0]          issue_last_slot;
@@ -216,11 +218,13 @@ module darter_wqf
   // Output
   logic [SLOT_COUNT-1:0]         ready_head;
   logic                          claim_valid;
-  logic [SLOT_BITS-1:0]          claim_slot;
+  logic [15:0]                   claim_high;
+  logic [15:0]                   claim_low;
   logic                          claim_accept;
   logic [1:0]                    claim_status;
   logic [WAY_BITS-1:0]           claim_way;
-  logic [SLOT_BITS-1:0]          finish_slot;
+  logic [15:0]                   finish_high;
+  logic [15:0]                   finish_low;
   logic [QP_BITS-1:0]            finish_qp;
   logic [INDEX_BITS-1:0]         finish_index;
   logic                          finish_last;
@@ -233,6 +237,8 @@ module darter_wqf
   logic                          retry_valid;
   logic                          squash_valid;
   logic [SLOT_BITS-1:0]          retry_slot;
+  logic [15:0]                   release_high;
+  logic [15:0]                   release_low;
   logic                          retry_gen;
   logic [35:0]                   retry_page;
   logic                          retry_lookup;
@@ -406,6 +412,8 @@ module darter_wqf
     .issue_index        (issue_index),
     .issue_count        (issue_count),
     .issue_tail         (issue_tail),
+    .issue_tail_high    (issue_tail_high),
+    .issue_tail_low     (issue_tail_low),
     .issue_line         (issue_line),
     .issue_last_slot    (issue_last_slot),
     .eligible           (eligible),
@@ -513,6 +521,8 @@ module darter_wqf
     .fetch_index       (issue_index),
     .fetch_count       (issue_count),
     .fetch_tail        (issue_tail),
+    .fetch_tail_high   (issue_tail_high),
+    .fetch_tail_low    (issue_tail_low),
     .fetch_record      (issue_record),
     .fetch_first_slot  (issue_first_slot),
     .fetch_last_slot   (issue_last_slot),
@@ -552,15 +562,19 @@ module darter_wqf
     .reread_gen        (reread_gen),
     .ready_head        (ready_head),
     .claim_valid       (claim_valid),
-    .claim_slot        (claim_slot),
+    .claim_high        (claim_high),
+    .claim_low         (claim_low),
     .claim_accept      (claim_accept),
     .claim_status      (claim_status),
     .claim_way         (claim_way),
-    .finish_slot       (finish_slot),
+    .finish_high       (finish_high),
+    .finish_low        (finish_low),
     .finish_qp         (finish_qp),
     .finish_index      (finish_index),
     .finish_last       (finish_last),
     .release_slot      (retry_slot),
+    .release_high      (release_high),
+    .release_low       (release_low),
     .release_gen       (retry_gen),
     .deliver_valid     (deliver_valid),
     .retry_valid       (retry_valid),
@@ -743,11 +757,13 @@ module darter_wqf
     .reread_waiting    (reread_read),
     .ready_head        (ready_head),
     .claim_valid       (claim_valid),
-    .claim_slot        (claim_slot),
+    .claim_high        (claim_high),
+    .claim_low         (claim_low),
     .claim_accept      (claim_accept),
     .claim_status      (claim_status),
     .claim_way         (claim_way),
-    .finish_slot       (finish_slot),
+    .finish_high       (finish_high),
+    .finish_low        (finish_low),
     .finish_qp         (finish_qp),
     .finish_index      (finish_index),
     .finish_last       (finish_last),
@@ -762,6 +778,8 @@ module darter_wqf
     .retry_valid       (retry_valid),
     .squash_valid      (squash_valid),
     .retry_slot        (retry_slot),
+    .release_high      (release_high),
+    .release_low       (release_low),
     .retry_page        (retry_page),
     .retry_lookup      (retry_lookup),
     .retry_room        (retry_room),

@@ -93,10 +93,20 @@ module wqf_cpl_rx
   logic [1:0]           skid_read;
   logic [1:0]           skid_write;
   logic [2:0]           skid_fill;
+  logic [DEPTH-1:0]     skid_fault;
   logic                 push;
   logic                 pop;
-  logic                 head_walking;
-  logic [63:12]         head_address;
+
+  // Head entry, registered a cycle ahead for the slot table and the lookup
+  logic [1:0]           next_read;
+  logic [2:0]           next_fill;
+  logic                 next_pushed;
+  logic                 head_fresh;
+  logic [SLOT_BITS-1:0] head_slot;
+  logic                 head_gen;
+  logic                 head_error;
+  logic                 head_fault;
+  logic [47:12]         head_page;
 
   // ---------------------------------------------------------------------------
   // Port
@@ -198,34 +208,66 @@ module wqf_cpl_rx
       skid_data[skid_write]  <= cpl_data;
       skid_slot[skid_write]  <= slot_now;
       skid_error[skid_write] <= cpl_err;
+      skid_fault[skid_write] <= cpl_data[127:112] != '0;
     end
     if (walking) begin
       skid_gen[walking_entry] <= walk_gen;
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Head entry
+  // ---------------------------------------------------------------------------
+
+  // The entry at the head in the next cycle is selected now and its control
+  // fields registered, so that skid_read drives the wide data select only and
+  // the slot table's write events start from registers. A write takes the
+  // next write phase, which follows a read phase.
+  assign next_read   = skid_read + 2'(pop);
+  assign next_fill   = skid_fill + 3'(push) - 3'(pop);
+  assign next_pushed = push && (skid_write == next_read);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop <= 1'b0;
+    end else begin
+      pop <= !write_phase && (next_fill != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_fresh <= next_pushed;
+    head_gen   <= (walking && (walking_entry == next_read)) ? walk_gen : skid_gen[next_read];
+    if (next_pushed) begin
+      head_slot  <= slot_now;
+      head_error <= cpl_err;
+      head_fault <= cpl_data[127:112] != '0;
+      head_page  <= cpl_data[111:76];
+    end else begin
+      head_slot  <= skid_slot[next_read];
+      head_error <= skid_error[next_read];
+      head_fault <= skid_fault[next_read];
+      head_page  <= skid_data[next_read][111:76];
+    end
+  end
+
   // The generation of the newest entry is read in the cycle after its push.
   // A write in that cycle is of the slot whose generation is being read, so
   // it matches by definition, and only the lookup takes the generation.
-  assign head_walking = walking && (walking_entry == skid_read);
-  assign pop          = write_phase && (skid_fill != '0);
-
-  assign head_address = skid_data[skid_read][127:76];
-
   assign write_valid = pop;
-  assign write_slot  = skid_slot[skid_read];
-  assign write_gen   = skid_gen[skid_read];
-  assign write_fresh = head_walking;
-  assign write_error = skid_error[skid_read];
-  assign write_fault = head_address[63:48] != '0;
+  assign write_slot  = head_slot;
+  assign write_gen   = head_gen;
+  assign write_fresh = head_fresh;
+  assign write_error = head_error;
+  assign write_fault = head_fault;
   assign write_data  = skid_data[skid_read];
 
   // A write that the slot table drops still starts its lookup, and the
   // result is dropped on its generation.
   assign snoop_valid = pop && !write_error && !write_fault;
   assign snoop_slot  = write_slot;
-  assign snoop_gen   = head_walking ? walk_gen : skid_gen[skid_read];
-  assign snoop_page  = head_address[47:12];
+  assign snoop_gen   = head_fresh ? walk_gen : head_gen;
+  assign snoop_page  = head_page;
 
   // ---------------------------------------------------------------------------
   // Guard

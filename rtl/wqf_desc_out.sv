@@ -14,13 +14,15 @@ module wqf_desc_out
   // Ready heads and the claim
   input  logic [SLOT_COUNT-1:0]  ready_head,
   output logic                   claim_valid,
-  output logic [SLOT_BITS-1:0]   claim_slot,
+  output logic [15:0]            claim_high,
+  output logic [15:0]            claim_low,
   input  logic                   claim_accept,
   input  logic [1:0]             claim_status,
   input  logic [WAY_BITS-1:0]    claim_way,
 
   // Slot fields, read as the descriptor finishes
-  output logic [SLOT_BITS-1:0]   finish_slot,
+  output logic [15:0]            finish_high,
+  output logic [15:0]            finish_low,
   input  logic [QP_BITS-1:0]     finish_qp,
   input  logic [INDEX_BITS-1:0]  finish_index,
   input  logic                   finish_last,
@@ -41,6 +43,8 @@ module wqf_desc_out
   output logic                   retry_valid,
   output logic                   squash_valid,
   output logic [SLOT_BITS-1:0]   retry_slot,
+  output logic [15:0]            release_high,
+  output logic [15:0]            release_low,
   output logic [35:0]            retry_page,
   output logic                   retry_lookup,
   input  logic                   retry_room,
@@ -78,6 +82,7 @@ module wqf_desc_out
   logic [SLOT_BITS-1:0]  pick;
   logic                  pick_valid;
   logic [SLOT_BITS-1:0]  pick_slot;
+  logic [SLOT_BITS-1:0]  claim_slot;
   logic [2:0]            in_flight;
   logic                  room;
 
@@ -94,6 +99,9 @@ module wqf_desc_out
   logic [63:0]           entry;
   logic                  translated;
   logic                  finish;
+  logic [QP_BITS-1:0]    finish_qp_held;
+  logic [15:0]           finish_index_held;
+  logic                  finish_last_held;
   logic                  push;
   logic                  check_valid;
   logic                  check_pass;
@@ -186,9 +194,12 @@ module wqf_desc_out
     end
   end
 
+  // The slot table takes the claimed slot as registered lines
   always_ff @(posedge clk) begin
     if (!write_phase) begin
-      pick_slot <= pick;
+      pick_slot  <= pick;
+      claim_high <= slot_lines(pick[7:4]);
+      claim_low  <= slot_lines(pick[3:0]);
     end
   end
 
@@ -250,7 +261,16 @@ module wqf_desc_out
   assign entry      = cache_data[stage_way[3]];
   assign translated = entry[63] && (entry[62:35] == address[47:20]);
   assign finish      = stage_valid[3];
-  assign finish_slot = stage_slot[3];
+
+  // The slot's fields are read a stage early. They change only when the
+  // slot is allocated again, which cannot happen while it is in the pipeline.
+  always_ff @(posedge clk) begin
+    finish_high       <= slot_lines(stage_slot[1][7:4]);
+    finish_low        <= slot_lines(stage_slot[1][3:0]);
+    finish_qp_held    <= finish_qp;
+    finish_index_held <= finish_index;
+    finish_last_held  <= finish_last;
+  end
   assign push       = finish && !stage_squash[3] && ((stage_status[3] != STATUS_OK) || translated);
 
   // A descriptor that fails its check may have marked the next slot of its
@@ -261,11 +281,11 @@ module wqf_desc_out
   assign retrying   = finish && !stage_squash[3] && !push;
 
   always_comb begin
-    pushed.last                              = finish_last;
+    pushed.last                              = finish_last_held;
     pushed.data                              = '0;
     pushed.data[511:0]                       = row;
-    pushed.data[DESC_QP_LSB +: QP_BITS]      = finish_qp;
-    pushed.data[DESC_INDEX_LSB +: 16]        = finish_index;
+    pushed.data[DESC_QP_LSB +: QP_BITS]      = finish_qp_held;
+    pushed.data[DESC_INDEX_LSB +: 16]        = finish_index_held;
     pushed.data[DESC_STATUS_LSB +: 2]        = stage_status[3];
     if (stage_status[3] == STATUS_OK) begin
       pushed.data[DESC_ADDR_LSB +: 64] = {17'd0, entry[34:0], address[11:0]};
@@ -289,8 +309,10 @@ module wqf_desc_out
     if (finish) begin
       check_pass   <= push;
       check_squash <= stage_squash[3];
-      check_slot <= stage_slot[3];
-      check_page <= address[47:12];
+      check_slot   <= stage_slot[3];
+      release_high <= slot_lines(stage_slot[3][7:4]);
+      release_low  <= slot_lines(stage_slot[3][3:0]);
+      check_page   <= address[47:12];
     end
   end
 

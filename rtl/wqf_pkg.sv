@@ -33,6 +33,15 @@ package wqf_pkg;
   localparam logic [2:0] WINDOW_LOG_START = 3'd3;
   localparam logic [2:0] WINDOW_LOG_MAX   = 3'd5;
 
+  // One line for each value of a slot number's high or low half. Units
+  // register these lines for the slot table, which joins a high and a low
+  // line at every slot.
+  function automatic logic [15:0] slot_lines(input logic [3:0] half);
+    for (int line = 0; line < 16; line++) begin
+      slot_lines[line] = half == 4'(line);
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Intake packets
   // ---------------------------------------------------------------------------

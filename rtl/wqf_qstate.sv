@@ -63,6 +63,8 @@ module wqf_qstate
   output logic [INDEX_BITS-1:0]   issue_index,
   output logic [3:0]              issue_count,
   output logic [SLOT_BITS-1:0]    issue_tail,
+  output logic [15:0]             issue_tail_high,
+  output logic [15:0]             issue_tail_low,
   output logic [57:0]             issue_line,
   input  logic [SLOT_BITS-1:0]    issue_last_slot,
 
@@ -679,6 +681,8 @@ module wqf_qstate
   always_ff @(posedge clk) begin
     write_qp                 <= apply_qp;
     decide_word              <= apply_stage_word;
+    issue_tail_high          <= slot_lines(apply_stage_word.tail[7:4]);
+    issue_tail_low           <= slot_lines(apply_stage_word.tail[3:0]);
     decide_word_base         <= apply_stage_base;
     decide_issue_speculative <= decide_speculative;
     decide_issue_count       <= decide_fetch ? decide_count : 4'd0;

@@ -16,6 +16,8 @@ module wqf_slot_table
   input  logic [INDEX_BITS-1:0]               fetch_index,
   input  logic [3:0]                          fetch_count,
   input  logic [SLOT_BITS-1:0]                fetch_tail,
+  input  logic [15:0]                         fetch_tail_high,
+  input  logic [15:0]                         fetch_tail_low,
   input  logic [RECORD_BITS-1:0]              fetch_record,
   output logic [SLOT_BITS-1:0]                fetch_first_slot,
   output logic [SLOT_BITS-1:0]                fetch_last_slot,
@@ -62,16 +64,20 @@ module wqf_slot_table
 
   output logic [SLOT_COUNT-1:0]               ready_head,
   input  logic                                claim_valid,
-  input  logic [SLOT_BITS-1:0]                claim_slot,
+  input  logic [15:0]                         claim_high,
+  input  logic [15:0]                         claim_low,
   output logic                                claim_accept,
   output logic [1:0]                          claim_status,
   output logic [WAY_BITS-1:0]                 claim_way,
 
-  input  logic [SLOT_BITS-1:0]                finish_slot,
+  input  logic [15:0]                         finish_high,
+  input  logic [15:0]                         finish_low,
   output logic [QP_BITS-1:0]                  finish_qp,
   output logic [INDEX_BITS-1:0]               finish_index,
   output logic                                finish_last,
   input  logic [SLOT_BITS-1:0]                release_slot,
+  input  logic [15:0]                         release_high,
+  input  logic [15:0]                         release_low,
   output logic                                release_gen,
   input  logic                                deliver_valid,
   input  logic                                retry_valid,
@@ -172,6 +178,7 @@ module wqf_slot_table
   logic                   cancel_active;
   logic [3:0]             cancel_slots;
   logic [RECORD_BITS-1:0] broadcast_record;
+  logic [RECORD_BITS-1:0] promote_copy;
 
   logic                   refill_found;
   logic [SLOT_BITS-1:0]   refill_slot;
@@ -255,14 +262,23 @@ module wqf_slot_table
     return select;
   endfunction
 
-  assign select_tail   = decode(fetch_tail);
+  // Ports whose slot arrives as registered lines
+  function automatic logic [SLOT_COUNT-1:0] join_lines(input logic [15:0] high, input logic [15:0] low);
+    logic [SLOT_COUNT-1:0] select;
+    for (int entry = 0; entry < SLOT_COUNT; entry++) begin
+      select[entry] = low[entry % 16] & high[entry / 16];
+    end
+    return select;
+  endfunction
+
+  assign select_tail   = join_lines(fetch_tail_high, fetch_tail_low);
   assign select_walk   = decode(walk_slot);
   assign select_write  = decode(write_slot);
   assign select_result = decode(result_slot);
   assign select_reread = decode(reread_slot);
-  assign select_claim  = decode(claim_slot);
-  assign select_finish = decode(finish_slot);
-  assign select_release = decode(release_slot);
+  assign select_claim  = join_lines(claim_high, claim_low);
+  assign select_finish = join_lines(finish_high, finish_low);
+  assign select_release = join_lines(release_high, release_low);
   assign select_head   = decode(head_event_slot);
 
   always_comb begin
@@ -673,8 +689,18 @@ module wqf_slot_table
     broadcast_record <= cancel_done ? cancel_record : head_record;
   end
 
+  // The tag table gets its own copy of the record, loaded by promotions
+  // only, so that synthesis keeps it apart from the broadcast register and
+  // placement can put it near the tag table. The two agree whenever
+  // promote_valid is set.
+  always_ff @(posedge clk) begin
+    if (!cancel_done) begin
+      promote_copy <= head_record;
+    end
+  end
+
   assign promote_next   = head_event;
-  assign promote_record = broadcast_record;
+  assign promote_record = promote_copy;
 
   // ---------------------------------------------------------------------------
   // Slot flags
