@@ -233,7 +233,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # The RTL ties scan_out low. Its tie is replaced by the tail gated with
   # scan_mode, so that the output stays constant outside scan.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$out_port getNet]
   $out_port disconnect
+
+  # A tie net left with the port's name would drive the port a second time
+  # in the written netlist, so it takes a name of its own.
+  if {$tied ne "NULL" && [$tied getName] eq [$out_port getName]} {
+    $tied rename "scan_tie_$chain"
+  }
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   set gated [new_net "scan_out_$chain"]
   [$gate findITerm A] connect $driver_net
