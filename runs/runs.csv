@@ -18,3 +18,4 @@ exp_pre_fo_2aec0aa,place,-525.4,-2279939,,,,,2aec0aa,2026-12-21,gain trees and f
 exp_combo2_2aec0aa,place,-380.0,-628703,,,,,2aec0aa,2026-12-21,gain trees; density 0.75; not kept
 exp_combo_2aec0aa,place,-465.8,-1984526,,,,,2aec0aa,2026-12-21,gain trees and fanout limit 16; density 0.75; not kept
 exp_dens_2aec0aa,place,-168.0,-346310,,,,,2aec0aa,2026-12-21,fanout limit 16; density 0.75; kept in 25f930e; 132 lockup latches; stitch 46.4 mm
+place_6e842f6,place,-293.7,-508141,,,,,6e842f6,2026-12-21,flow of 137f1e9 (gain trees; density 0.60); func core_clk; bist -293.7; mac_clk +350.4; shift met; 106024 logic cells; 149 lockup latches; stitch 50.1 mm; floorplan check 74 of 74
