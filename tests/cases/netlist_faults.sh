@@ -100,6 +100,34 @@ expect_fail targets $checks netlist-targets \
   NETLIST_SYNTH=$cases/synth_unread.v NETLIST_FLOORPLAN=$cases/missing_floorplan.odb
 
 # ---------------------------------------------------------------------------
+# Routed stitch
+# ---------------------------------------------------------------------------
+
+# Star routes on every net that has none, so that a placed database serves
+# too: as they are, with one stitch net unrouted, and with one stitch net
+# routed to every load but its scan input
+for fault in none unrouted open; do
+  GOOD_ODB=$good_odb BAD_ODB=$cases/routed_$fault.odb ROUTE_FAULT=$fault \
+    openroad -exit -no_init tests/cases/stitch_routes.tcl > $cases/routed_$fault.log 2>&1 \
+    || { tail -20 $cases/routed_$fault.log; exit 1; }
+  grep -h '^FAULT' $cases/routed_$fault.log || true
+done
+
+$checks netlist-targets NETLIST_BUILD=$cases/routed_none NETLIST_ODB=$cases/routed_none.odb \
+  > $cases/routed_none_targets.log 2>&1
+if grep -q '^PASS stitch .* of routed wire' $cases/routed_none_targets.log; then
+  echo "ROUTED $(grep '^PASS stitch' $cases/routed_none_targets.log)"
+else
+  echo "MISSED routed_none: no routed stitch figure"
+  grep '^FAIL stitch' $cases/routed_none_targets.log
+  missed=1
+fi
+expect_symptom routed_unrouted 'FAIL stitch wirelength: 1 of' $checks netlist-targets \
+  NETLIST_BUILD=$cases/routed_unrouted NETLIST_ODB=$cases/routed_unrouted.odb
+expect_symptom routed_open 'does not reach' $checks netlist-targets \
+  NETLIST_BUILD=$cases/routed_open NETLIST_ODB=$cases/routed_open.odb
+
+# ---------------------------------------------------------------------------
 # Memory test
 # ---------------------------------------------------------------------------
 

@@ -15,7 +15,7 @@ The four checks are listed below. Times are from the run on `3_2_placed.odb` of 
 | `netlist-scan-shift` | Verilator | Every chain shows at `scan_out` what entered at `scan_in` exactly its flop count of cycles later, inverted once per flop, for 3,604 bits | 4 min (build 4 min, run 3 s) |
 | `netlist-reset-x` | Icarus | No control output is unknown from 8 cycles of its clock after its reset ends until core cycle 4,600 | 3 min |
 | `netlist-mbist` | Verilator | MBIST_STATUS reads done with no fail bit, at least 5,120 and at most 50,000 `core_clk` cycles after the start | 4.4 min (build 4.3 min, run 4 s) |
-| `netlist-targets` | OpenROAD | Outline, utilization, SLVT share, synthesized size, chains, lockup latches and stitch wire all meet their limits | 50 s placed, 1.7 min on the routed copies of section 3 |
+| `netlist-targets` | OpenROAD | Outline, utilization, SLVT share, synthesized size, chains, lockup latches and stitch wire all meet their limits | 50 s placed, 1.7 min on the star-routed copy of section 3 |
 
 Writing the netlist from the database takes another 30 s, once for all three simulations. The whole set took 9.8 minutes from an empty build folder in a run of `make signoff` with `3_2_placed.odb` in place of `6_final.odb`, and its netlist written with tap cells in place of `6_final.v`. The sign-off command was given a configuration that does not exist, and the target failed with both the command and `netlist-targets` listed.
 
@@ -82,7 +82,7 @@ The synthesized size is a known miss of the specification's 50,000 cells. The st
 
 ## 3 Failing inputs
 
-`tests/cases/netlist_faults.sh` builds a faulty input for each check and passes only if every check fails on it. It takes `NETLIST_FLOW`, `NETLIST_BUILD` and `NETLIST_ODB` as `netlist.mk` does, and took 11.5 minutes on `3_2_placed.odb`, builds included. The faults and what each check reported are listed below.
+`tests/cases/netlist_faults.sh` builds a faulty input for each check and passes only if every check fails on it. It takes `NETLIST_FLOW`, `NETLIST_BUILD` and `NETLIST_ODB` as `netlist.mk` does, and took 11.5 minutes on `3_2_placed.odb` without the routed copies below, builds included. The faults and what each check reported are listed below.
 
 | Check | Fault | Reported |
 |---|---|---|
@@ -98,7 +98,15 @@ The synthesized size is a known miss of the specification's 50,000 cells. The st
 
 The bypassed lockup latch still shifts correctly in the zero-delay scan run. Only the target check catches it.
 
-The routed branch of the stitch item was run on a copy of `3_2_placed.odb` with a star route on every signal net, from the driver pin on M1 up to M2 and M3 and down to each load pin. It reported 36,700 um of stitch wire on 31,466 nets against 6,003,011 um (0.61%), less than the 50,897 um pin to pin because the stars of a flop's loads share their first segments. A copy without the route of one stitch net fails as partly routed (1 of 127,639 nets), and one whose route of that net leaves out the scan input fails because the route does not reach that pin. These copies are not real routes, so the routed figure itself has not been measured.
+The routed branch of the stitch item is tested on copies of the database that `tests/cases/stitch_routes.tcl` writes. Every net without a route gets a star route, from the driver pin up to M2, along x on M2, along y on M3 and down to each load pin. One copy is left so, one has the route of the net from the first flop of chain 4 to the second removed, and one has that net routed to every load but the scan input. The results on `3_2_placed.odb` are listed below.
+
+| Copy | Reported |
+|---|---|
+| Star routes only | PASS, 36,700 um of stitch wire on 31,466 nets against 6,003,011 um of routed signal wire, 0.61% |
+| One stitch net unrouted | FAIL, 1 of 127,639 signal nets have no route |
+| One stitch net without its scan input | FAIL, the route of the net does not reach the next flop's SI |
+
+The stitch wire of the first copy is less than the 50,897 um pin to pin because the stars of a flop's loads share their first segments. These routes are not real, so the routed figure itself has not been measured. With these copies the script took 10.3 minutes, builds included.
 
 ## 4 Not checked
 
