@@ -146,13 +146,67 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set rising  [shorten [lsearch -all -inline -index 4 $order 0]]
   set order   [concat $falling $rising]
 
-  # A chain must not end on a synchronizer's first stage, whose output would
-  # then leave the synchronizer.
-  if {[string match *stage* [lindex $order end 0]]} {
-    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
-  }
   lappend chains $order
 }
+
+# ---------------------------------------------------------------------------
+# Synchronizer pairs
+# ---------------------------------------------------------------------------
+
+# A synchronizer's first stage may feed its second stage and nothing else,
+# so the second stage follows it on the chain and takes the same net as its
+# scan input. It is moved from wherever the strips put it.
+proc follower {output} {
+  set nets [list [$output getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          return [$inst getName]
+        }
+        if {[regexp {^(.*)_scan_mux$} [$inst getName] -> flop] && [[$iterm getMTerm] getName] ne "A2"} {
+          return $flop
+        }
+        if {[string match INV* $master] || [string match BUF* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  error "no second stage behind [[$output getInst] getName]"
+}
+
+set pairs 0
+for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
+  foreach element [lindex $chains $chain_index] {
+    lassign $element name input output
+    if {![regexp {(^|\.)u_[a-z_]*(sync|reset)\.stage} $name]} continue
+    set second [follower $output]
+    set moved {}
+    set updated {}
+    foreach order $chains {
+      set position [lsearch -exact -index 0 $order $second]
+      if {$position >= 0} {
+        set moved [lindex $order $position]
+        set order [lreplace $order $position $position]
+      }
+      lappend updated $order
+    }
+    if {$moved eq {}} {
+      error "second stage $second of $name is on no chain"
+    }
+    set order [lindex $updated $chain_index]
+    set position [lsearch -exact -index 0 $order $name]
+    set chains [lreplace $updated $chain_index $chain_index [linsert $order [expr {$position + 1}] $moved]]
+    incr pairs
+  }
+}
+puts "SYNCHRONIZERS $pairs first stages followed by their second stage"
 
 # ---------------------------------------------------------------------------
 # Stitch

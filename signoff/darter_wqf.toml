@@ -47,6 +47,49 @@ names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain changes clock tree; transparent while their clock is low, so the next tree takes the bit a half cycle later"
 
 # ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_done", "mbist_start", "snapshot_ack", "snapshot_request"]
+reason = "the MBIST start and done and the counter snapshot handshake are single bits that pass two-flop synchronizers between tck and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["snapshot", "mbist_fail"]
+to     = ["u_tap.data_shift"]
+reason = "held stable while the snapshot acknowledge or the MBIST done is high, and captured by the TAP only ANDed with the synchronized acknowledge or done"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage"]
+modes  = ["func", "bist"]
+reason = "the core reset pin passes a two-flop synchronizer on core_clk before any other register sees it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["mac_rst_n"]
+to     = ["u_mac_reset.stage"]
+modes  = ["func", "bist"]
+reason = "the MAC reset pin passes a two-flop synchronizer on mac_clk before the pass-through registers see it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_tap.u_reset_sync.stage", "u_tap.synchronized_trst_n"]
+modes  = ["func", "bist"]
+reason = "TRST* asserts the TAP's reset at once and is released through a two-flop synchronizer on tck, as IEEE 1149.1 needs a reset with TCK stopped"
+
+[[crossing]]
+scheme = "other"
+from   = ["pt_out_data", "u_tap.data_shift"]
+to     = ["scan_out"]
+modes  = ["shift"]
+reason = "in scan shift every clock port carries the one 10 ns scan clock, timed together by shift.sdc; a chain's last flop reaches its scan_out port through the scan_mode gate"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
