@@ -207,14 +207,15 @@ proc spread_pins {names edge from to layers} {
   foreach name $names {
     set along [expr {$::margin + $from + ($index + 0.5) * $step}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    # Each pin runs 0.4 um into the die along its layer's direction
     switch $edge {
-      north { set location [list $along $::die_height] }
-      south { set location [list $along 0] }
-      west  { set location [list 0 $along] }
-      east  { set location [list $::die_width $along] }
+      north { set location [list $along $::die_height]; set size {0.048 0.4} }
+      south { set location [list $along 0];             set size {0.048 0.4} }
+      west  { set location [list 0 $along];             set size {0.4 0.048} }
+      east  { set location [list $::die_width $along];  set size {0.4 0.048} }
     }
     place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size {0.048 0.4} -force_to_die_boundary
+      -pin_size $size -force_to_die_boundary
     incr index
   }
 }

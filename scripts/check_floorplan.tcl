@@ -181,6 +181,10 @@ foreach bterm $bterms {
       if {!$on_edge || $layer ni [dict get $layers $side]} {
         lappend misplaced "$name ($layer, $side expected)"
       }
+      if {[$shape xMin] < [$die xMin] || [$shape xMax] > [$die xMax] ||
+          [$shape yMin] < [$die yMin] || [$shape yMax] > [$die yMax]} {
+        lappend misplaced "$name (outside the die)"
+      }
     }
   }
 }
