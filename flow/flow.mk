@@ -86,13 +86,15 @@ $(BUILD_DIR)/timing_%.txt: $(PLACED_ODB) $(FLOW_DIR)/report_timing.tcl
 	cat $@
 
 # ---------------------------------------------------------------------------
-# Clock trees
+# Clock trees and routing
 # ---------------------------------------------------------------------------
 
 CTS_ODB   := $(BUILD_DIR)/4_1_cts.odb
 SHIFT_ODB := $(BUILD_DIR)/4_2_shift.odb
+GRT_ODB   := $(BUILD_DIR)/5_1_grt.odb
+ROUTE_ODB := $(BUILD_DIR)/5_2_route.odb
 
-.PHONY: cts
+.PHONY: cts route
 cts: $(SHIFT_ODB)
 
 $(CTS_ODB): $(PLACED_ODB) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/libs.tcl $(SDC_FILES)
@@ -102,6 +104,14 @@ $(CTS_ODB): $(PLACED_ODB) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/libs.tcl $(SDC_FILES)
 # exceptions
 $(SHIFT_ODB): $(CTS_ODB) $(FLOW_DIR)/shift_hold.tcl $(SDC_FILES)
 	$(call stage,shift_hold,4_2_shift)
+
+route: $(ROUTE_ODB)
+
+$(GRT_ODB): $(SHIFT_ODB) $(FLOW_DIR)/route.tcl
+	$(call stage,route,5_1_grt)
+
+$(ROUTE_ODB): $(GRT_ODB) $(FLOW_DIR)/detail_route.tcl
+	$(call stage,detail_route,5_2_route)
 
 # ---------------------------------------------------------------------------
 # Checks

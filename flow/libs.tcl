@@ -29,22 +29,38 @@ proc read_kit_liberty {corner} {
   }
 }
 
-# Both corners in one session, as corners ss and ff, for hold and setup
-# repair together. FF also ships a newer SIMPLE RVT view (250407), so the
-# oldest view of each group is taken, as the platform lists it.
-proc read_kit_liberty_corners {} {
+# Liberty files of one corner, SS or FF. FF also ships a newer SIMPLE RVT
+# view (250407), so the oldest view of each group is taken, as the platform
+# lists it.
+proc kit_liberty_files {corner} {
   global platform macro_masters
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set views [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+      lappend files [lindex $views 0]
+    }
+  }
+  foreach master $macro_masters {
+    lappend files $platform/lib/NLDM/$master.lib
+  }
+  return $files
+}
+
+# One corner alone, for reports and views
+proc read_kit_liberty_corner {corner} {
+  foreach file [kit_liberty_files $corner] {
+    read_liberty $file
+  }
+}
+
+# Both corners in one session, as corners ss and ff, for hold and setup
+# repair together
+proc read_kit_liberty_corners {} {
   define_corners ss ff
   foreach corner {ss ff} {
-    set suffix [string toupper $corner]
-    foreach vt {LVT RVT SLVT} {
-      foreach group {AO INVBUF OA SIMPLE SEQ} {
-        set views [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib*]]
-        read_liberty -corner $corner [lindex $views 0]
-      }
-    }
-    foreach master $macro_masters {
-      read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    foreach file [kit_liberty_files [string toupper $corner]] {
+      read_liberty -corner $corner $file
     }
   }
 }

@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# detail_route.tcl   Detailed route from the global route
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] libs.tcl]
+set build $::env(BUILD_DIR)
+file mkdir $build/reports
+
+read_db $build/5_1_grt.odb
+read_kit_liberty SS
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+# A trial run may bound the router's iterations with DROUTE_END_ITER. The
+# violations left are then written to the report like any others.
+set end_iteration 64
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set end_iteration $::env(DROUTE_END_ITER)
+}
+
+# Signals stay on M2 to M7, clocks on M4 to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build/reports/5_route_drc.rpt \
+  -droute_end_iter $end_iteration -verbose 1
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+check_antennas
+report_design_area
+
+set block [ord::get_db_block]
+set wire 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire_object [$net getWire]
+  if {$wire_object ne "NULL"} {
+    incr wire [$wire_object getLength]
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+puts [format "ROUTE signal wire %.0f um, %d instances" [expr {$wire / double($dbu)}] [llength [$block getInsts]]]
+
+write_db $build/5_2_route.odb

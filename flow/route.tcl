@@ -1,0 +1,54 @@
+# ---------------------------------------------------------------------------
+# route.tcl   Global route and antenna check
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] libs.tcl]
+set build $::env(BUILD_DIR)
+file mkdir $build/reports
+
+read_db $build/4_2_shift.odb
+read_kit_liberty SS
+
+# The router takes its clock nets from the timer
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# ---------------------------------------------------------------------------
+# Layers
+# ---------------------------------------------------------------------------
+
+# Signals stay on M2 to M7, clocks on M4 to M7. M8 and M9 carry only the
+# power grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform gives M8 and M9 no resistance. These are the extraction
+# rules' values; the capacitance is M7's.
+set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.47e-01
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# Any overflow stops the flow here, with the congestion report and the
+# failed database left for inspection.
+if {[catch {global_route -congestion_report_file $build/reports/congestion.rpt -verbose} message]} {
+  write_db $build/5_1_grt-failed.odb
+  error "global route overflows: $message"
+}
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+# The ASAP7 technology LEF has no antenna rules and the library no diode,
+# so the check is expected to find nothing. If it does, repair_antennas
+# runs and stops for want of a diode.
+if {[check_antennas]} {
+  repair_antennas
+}
+
+write_guides $build/route.guide
+write_db $build/5_1_grt.odb
