@@ -49,6 +49,9 @@ module stress_tb;
   // 2n, and page numbers 525 apart
   bit           bench = 1'b0;
   int           post_count = 400;
+  // +post sets the descriptors each QP posts with +bench, +latency the host
+  // latency in cycles, and +page_run the descriptors on one page with +bench
+  int           page_run = 64;
   int           window_first = 2000;
   int           window_last = 10000;
   bit           reset_run = 1'b0;
@@ -121,7 +124,7 @@ module stress_tb;
   function automatic logic [63:0] buffer_address(input int number, input int index);
     logic [35:0] page;
     if (bench) begin
-      return {16'd0, 36'h1_2340_0000 + 36'((index + 2 * number) / 64) * 36'd525 + 36'(qp_of(number)), 12'(index * 64)};
+      return {16'd0, 36'h1_2340_0000 + 36'((index + 2 * number) / page_run) * 36'd525 + 36'(qp_of(number)), 12'(index * 64)};
     end
     if (workload) begin
       return {16'd0, 36'h1_0000 + 36'(number * 4104) + 36'(index / 64), 12'(index * 64)};
@@ -415,22 +418,6 @@ module stress_tb;
       sample_depth += dut.u_tag_table.depth;
       if (dut.stack_full) sample_stack_full++;
       if (!dut.u_fetch_sched.speculation_open) sample_closed++;
-      for (int slot = 0; slot < 256; slot++) begin
-        if (dut.u_slot_table.at_allocate[slot]) slot_mark[slot][0] = cycle;
-        if (dut.u_slot_table.at_write[slot]) slot_mark[slot][1] = cycle;
-        if (dut.u_slot_table.slot_busy[slot] && !dut.u_slot_table.slot_ready[slot]
-            && (dut.u_slot_table.at_write[slot] || dut.u_slot_table.at_result[slot] || dut.u_slot_table.fill_ready[slot])) slot_mark[slot][2] = cycle;
-        if (dut.u_slot_table.at_next[slot] || (dut.u_slot_table.at_allocate[slot] && dut.u_slot_table.written_head)) slot_mark[slot][3] = cycle;
-        if (dut.u_slot_table.at_claim[slot]) slot_mark[slot][4] = cycle;
-        if (dut.u_slot_table.delivered[slot]) begin
-          phase_total[0] += slot_mark[slot][1] - slot_mark[slot][0];
-          phase_total[1] += slot_mark[slot][2] - slot_mark[slot][1];
-          phase_total[2] += (slot_mark[slot][3] > slot_mark[slot][2]) ? slot_mark[slot][3] - slot_mark[slot][2] : 0;
-          phase_total[3] += slot_mark[slot][4] - ((slot_mark[slot][3] > slot_mark[slot][2]) ? slot_mark[slot][3] : slot_mark[slot][2]);
-          phase_total[4] += cycle - slot_mark[slot][4];
-          phase_count++;
-        end
-      end
       if (dut.u_fetch_sched.wanted && !dut.decide_fetch) begin
         if (dut.u_fetch_sched.demand_read) sample_refused[0]++;
         else if (dut.stack_full) sample_refused[1]++;
@@ -488,6 +475,215 @@ module stress_tb;
     end
   end
 
+  // Slot marks are kept in every cycle, so that slots allocated before the
+  // window carry their own times
+  always @(posedge core_clk) begin
+    for (int slot = 0; slot < 256; slot++) begin
+      if (dut.u_slot_table.at_allocate[slot]) slot_mark[slot][0] = cycle;
+      if (dut.u_slot_table.at_write[slot]) slot_mark[slot][1] = cycle;
+      if (dut.u_slot_table.slot_busy[slot] && !dut.u_slot_table.slot_ready[slot]
+          && (dut.u_slot_table.at_write[slot] || dut.u_slot_table.at_result[slot] || dut.u_slot_table.fill_ready[slot])) slot_mark[slot][2] = cycle;
+      if (dut.u_slot_table.at_next[slot] || (dut.u_slot_table.at_allocate[slot] && dut.u_slot_table.written_head)) slot_mark[slot][3] = cycle;
+      if (dut.u_slot_table.at_claim[slot]) slot_mark[slot][4] = cycle;
+      if (dut.u_slot_table.delivered[slot] && (total >= window_first) && (total < window_last)) begin
+        phase_total[0] += slot_mark[slot][1] - slot_mark[slot][0];
+        phase_total[1] += slot_mark[slot][2] - slot_mark[slot][1];
+        phase_total[2] += (slot_mark[slot][3] > slot_mark[slot][2]) ? slot_mark[slot][3] - slot_mark[slot][2] : 0;
+        phase_total[3] += slot_mark[slot][4] - ((slot_mark[slot][3] > slot_mark[slot][2]) ? slot_mark[slot][3] : slot_mark[slot][2]);
+        phase_total[4] += cycle - slot_mark[slot][4];
+        phase_count++;
+      end
+    end
+  end
+
+  // Slots by stage over the window: free, allocated with the read not yet
+  // sent, at the host before and after the read is due, beat taken and not
+  // written, in lookup, waiting for a fill, untranslated, ready behind the
+  // head, ready head, and claimed by the output
+  localparam int STAGES = 11;
+  longint stage_total [STAGES];
+  bit     slot_written [256];
+  bit     slot_claimed [256];
+
+  // Write cycles without a claim, and those without a pick by what the
+  // read cycle before them held: the next head of the last claim ready, a
+  // head ready too late for the summaries, or none
+  longint idle_cause [5];
+  longint idle_kind [4];
+  longint idle_without_pick = 0;
+  bit     chain_ready;
+  bit     late_ready;
+
+  // Read sizes, cancels, rereads and why slots were left untranslated
+  longint size_count [8];
+  longint cancelled_cycles = 0;
+  int     window_cancels = 0;
+  int     window_rereads = 0;
+  longint untranslated_cause [5];
+
+  always @(posedge core_clk) begin
+    int in_window;
+    int counted [STAGES];
+    int unsent;
+    int before_due;
+    int after_due;
+    in_window = (total >= window_first) && (total < window_last);
+    foreach (counted[stage]) counted[stage] = 0;
+
+    unsent = 0;
+    for (int entry = 0; entry < int'(dut.u_host_rd.fifo_fill); entry++) begin
+      unsent += int'(dut.u_host_rd.fifo_len[(int'(dut.u_host_rd.fifo_read) + entry) % 4]) + 1;
+    end
+    if (host_rd_valid && (host_rd_addr < TABLE_BASE)) unsent += int'(host_rd_len) + 1;
+    before_due = 0;
+    after_due  = 0;
+    foreach (pending[entry]) begin
+      if (pending[entry].addr < TABLE_BASE) begin
+        if (pending[entry].due > cycle) before_due += pending[entry].len + 1 - pending[entry].sent;
+        else after_due += pending[entry].len + 1 - pending[entry].sent;
+      end
+    end
+
+    for (int slot = 0; slot < 256; slot++) begin
+      if (!dut.u_slot_table.slot_busy[slot]) counted[0]++;
+      else if (!slot_written[slot]) counted[4]++;
+      else if (slot_claimed[slot]) counted[10]++;
+      else if (dut.u_slot_table.slot_ready[slot] && dut.u_slot_table.slot_head[slot]) counted[9]++;
+      else if (dut.u_slot_table.slot_ready[slot]) counted[8]++;
+      else if (dut.u_slot_table.slot_untranslated[slot]) counted[7]++;
+      else if (dut.u_slot_table.slot_waits[slot]) counted[6]++;
+      else counted[5]++;
+    end
+    counted[1] = unsent;
+    counted[2] = before_due;
+    counted[3] = after_due;
+    counted[4] = counted[4] - unsent - before_due - after_due;
+
+    if (in_window) begin
+      foreach (counted[stage]) stage_total[stage] += counted[stage];
+      if (dut.write_phase && !dut.claim_accept && !dut.u_desc_out.pick_valid) begin
+        if ($test$plusargs("snapshot") && ((idle_without_pick % 8) == 0)) snapshot();
+        idle_without_pick++;
+        if (chain_ready) idle_kind[0]++;
+        else if (late_ready) idle_kind[1]++;
+        else if (dut.ready_head != '0) idle_kind[2]++;
+        else idle_kind[3]++;
+      end
+      if (dut.write_phase && !dut.claim_accept) begin
+        if (!dut.u_desc_out.pick_valid) idle_cause[0]++;
+        else if (!dut.u_desc_out.room) idle_cause[1]++;
+        else if (dut.u_desc_out.retry_hold != '0) idle_cause[2]++;
+        else if (dut.reread_read) idle_cause[3]++;
+        else idle_cause[4]++;
+      end
+      if (host_rd_valid && host_rd_ready && (host_rd_addr < TABLE_BASE)) size_count[host_rd_len]++;
+      if (dut.cancel_done) window_cancels++;
+      if (dut.reread) window_rereads++;
+      if (dut.u_slot_table.write_accept && !dut.u_slot_table.write_ready && !dut.u_slot_table.write_lookup) untranslated_cause[0]++;
+      if (dut.u_slot_table.result_take && !dut.result_hit && !dut.result_miss) begin
+        if (!dut.u_xlat.miss_free_found) untranslated_cause[1]++;
+        else untranslated_cause[2]++;
+      end
+      if (dut.fill_valid) untranslated_cause[3] += $countones(dut.u_slot_table.fill_match & ~dut.u_slot_table.fill_ready);
+      if (dut.retry_valid && !dut.retry_lookup) untranslated_cause[4]++;
+      if (dut.u_slot_table.cancel_active) begin
+        for (int slot = 0; slot < 256; slot++) begin
+          if (dut.u_slot_table.cancel_free[slot]) cancelled_cycles += cycle - slot_mark[slot][0];
+        end
+      end
+    end
+
+    if (!dut.write_phase) begin
+      chain_ready = dut.u_slot_table.head_event && !dut.u_desc_out.pick_found
+                 && |(dut.u_slot_table.select_head & dut.u_slot_table.slot_ready & dut.u_slot_table.slot_busy);
+      late_ready  = !dut.u_desc_out.pick_found && (dut.ready_head != '0);
+    end
+    for (int slot = 0; slot < 256; slot++) begin
+      if (dut.u_slot_table.at_allocate[slot]) begin
+        slot_written[slot] = 1'b0;
+        slot_claimed[slot] = 1'b0;
+      end
+      if (dut.u_slot_table.at_write[slot]) slot_written[slot] = 1'b1;
+      if (dut.u_slot_table.at_claim[slot]) slot_claimed[slot] = 1'b1;
+      if (dut.u_slot_table.at_finish[slot] && !dut.deliver_valid) slot_claimed[slot] = 1'b0;
+    end
+  end
+
+  // With +snapshot, the slots of each QP at every eighth write cycle
+  // without a pick: the head's state (n no data, l lookup, f and the miss
+  // register, u untranslated, R ready, c claimed), then the slots without
+  // data, written and waiting, and ready
+  task automatic snapshot();
+    string line;
+    line = $sformatf("snapshot %0d:", cycle);
+    for (int number = 0; number < QPS; number++) begin
+      int none;
+      int waiting;
+      int ready;
+      string head;
+      none    = 0;
+      waiting = 0;
+      ready   = 0;
+      head    = ".";
+      for (int slot = 0; slot < 256; slot++) begin
+        if (dut.u_slot_table.slot_busy[slot] && (dut.u_slot_table.slot_qp[slot] == 9'(qp_of(number)))) begin
+          if (!slot_written[slot]) none++;
+          else if (dut.u_slot_table.slot_ready[slot]) ready++;
+          else waiting++;
+          if (dut.u_slot_table.slot_head[slot]) begin
+            head = !slot_written[slot] ? "n" : dut.u_slot_table.slot_ready[slot] ? "R" : slot_claimed[slot] ? "c"
+                 : dut.u_slot_table.slot_untranslated[slot] ? "u"
+                 : dut.u_slot_table.slot_waits[slot] ? $sformatf("f%0d", dut.u_slot_table.slot_detail[slot]) : "l";
+          end
+        end
+      end
+      line = {line, $sformatf(" %s%0d/%0d/%0d", head, none, waiting, ready)};
+    end
+    $display("%s", line);
+    $display("  misses busy %b sent %b back %b, reread state %0d, lookup queue %0d", dut.u_xlat.miss_busy, dut.u_xlat.miss_sent,
+             dut.u_xlat.miss_back, dut.u_xlat.reread_state, dut.u_xlat.queue_fill);
+  endtask
+
+  // With +profile, deliveries and slot states every 256 cycles
+  int profile_last = 0;
+  always @(posedge core_clk) begin
+    if ($test$plusargs("profile") && (cycle % 256 == 0) && (total > 0) && (total < posted_total())) begin
+      int counts [8];
+      foreach (counts[state]) counts[state] = 0;
+      for (int slot = 0; slot < 256; slot++) counts[slot_class(slot)]++;
+      $display("profile %6d: delivered %4d (+%3d) free %3d busy %3d fill %3d untranslated %3d ready %3d heads %2d, misses %b, free tags %0d",
+               cycle, total, total - profile_last, counts[0], counts[1], counts[2], counts[3], counts[4],
+               $countones(dut.u_slot_table.head_ready), dut.u_xlat.miss_busy, dut.u_tag_table.free_count);
+      profile_last = total;
+    end
+  end
+
+  function automatic int posted_total();
+    int sum = 0;
+    for (int number = 0; number < QPS; number++) sum += posted[number];
+    return sum;
+  endfunction
+
+  final begin
+    if (sample_cycles != 0) begin
+      $display("stage: free %0.1f, unsent %0.1f, at host %0.1f, due at host %0.1f, beat not written %0.1f, lookup %0.1f",
+               real'(stage_total[0]) / sample_cycles, real'(stage_total[1]) / sample_cycles, real'(stage_total[2]) / sample_cycles,
+               real'(stage_total[3]) / sample_cycles, real'(stage_total[4]) / sample_cycles, real'(stage_total[5]) / sample_cycles);
+      $display("stage: fill %0.1f, untranslated %0.1f, ready behind head %0.1f, ready head %0.1f, claimed %0.1f",
+               real'(stage_total[6]) / sample_cycles, real'(stage_total[7]) / sample_cycles, real'(stage_total[8]) / sample_cycles,
+               real'(stage_total[9]) / sample_cycles, real'(stage_total[10]) / sample_cycles);
+      $display("idle write cycles: no pick %0d, room %0d, retry hold %0d, reread %0d, claim refused %0d",
+               idle_cause[0], idle_cause[1], idle_cause[2], idle_cause[3], idle_cause[4]);
+      $display("idle without a pick: next head of the last claim ready %0d, head ready in the read cycle %0d, head ready in the write cycle %0d, none %0d",
+               idle_kind[0], idle_kind[1], idle_kind[2], idle_kind[3]);
+      $display("read sizes 1 to 8: %0d %0d %0d %0d %0d %0d %0d %0d, cancels %0d, rereads %0d, slot-cycles of cancelled reads %0d",
+               size_count[0], size_count[1], size_count[2], size_count[3], size_count[4], size_count[5], size_count[6],
+               size_count[7], window_cancels, window_rereads, cancelled_cycles);
+      $display("untranslated: no lookup room %0d, no miss register %0d, no tag %0d, fill fault %0d, retry without room %0d",
+               untranslated_cause[0], untranslated_cause[1], untranslated_cause[2], untranslated_cause[3], untranslated_cause[4]);
+    end
+  end
+
   final begin
     if (sample_cycles != 0) begin
       $display("window: cycles with ready heads %0.2f, claims per cycle %0.3f, idle write cycles with heads %0d, room blocked %0d",
@@ -535,8 +731,9 @@ module stress_tb;
     bench = $test$plusargs("bench");
     if (bench) begin
       post_count   = 128;
-      window_first = 614;
-      window_last  = 3481;
+      void'($value$plusargs("post=%d", post_count));
+      window_first = 32 * post_count * 15 / 100;
+      window_last  = 32 * post_count * 85 / 100;
     end
     if ($test$plusargs("workload") || bench) begin
       workload       = 1'b1;
@@ -546,6 +743,8 @@ module stress_tb;
       ready_percent  = 100;
       // A spread of a few cycles varies the run without changing its load
       void'($value$plusargs("spread=%d", latency_spread));
+      void'($value$plusargs("latency=%d", latency_base));
+      void'($value$plusargs("page_run=%d", page_run));
     end
     repeat (4) @(posedge core_clk);
     core_rst_n <= 1'b1;
@@ -612,7 +811,7 @@ module stress_tb;
         end
       end
       begin
-        repeat (40000) @(posedge core_clk);
+        repeat (workload ? 40000 + 2 * QPS * post_count : 40000) @(posedge core_clk);
         begin
           int counts [8];
           int heads;
