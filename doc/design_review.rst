@@ -80,9 +80,15 @@ DR-13  The cancel's slot side moved to a second cycle   Medium   The slot table 
        broadcast only a cycle later, could be handed             due. A victim beat is still dropped in the       which is listed as open.
        out and then freed a second time by the late              decision cycle.
        broadcast.
+DR-14  Beats wait in the skid marked as on the page of  Medium   A fill into the set of the latest hit drops it,  ``test=errors`` (entries
+       the latest hit, way 2 of set 5. A fill then               every skid entry compared with it forgets the    evicted while their
+       writes way 2 of set 5 with another page, and the          match, and a hit that read its set in the cycle  descriptors wait),
+       beats make their slots ready on way 2, which no           before a fill is not kept. The output's tag      ``test=workload``
+       longer holds their page.                                  check catches an entry replaced later, as for
+                                                                 any hit.
 ====== ================================================ ======== ================================================ ==============================
 
-DR-12 came from a later reading of the plan, after the generation bit of DR-4 was in place. It shows that one generation bit cannot tell apart two allocations of a slot within one table read. DR-13 records a change of the architecture made for timing after the first placement. It was worked through the same way, but the protocol models still describe the one-cycle form.
+DR-12 came from a later reading of the plan, after the generation bit of DR-4 was in place. It shows that one generation bit cannot tell apart two allocations of a slot within one table read. DR-13 records a change of the architecture made for timing after the first placement. It was worked through the same way, but the protocol models still describe the one-cycle form. DR-14 records the translation shortcut of section 2.3 of the specification, added for the descriptor rate. Its results carry the slot's generation like any lookup result, and the protocol models were not rerun on it.
 
 2 Figures near their limits
 ===========================

@@ -70,6 +70,8 @@ The prefetch buffer gives one 512-bit access per cycle, and its accesses alterna
 
 Translation starts when a descriptor is written. ``wqf_cpl_rx`` snoops the buffer address field from the beat, and ``wqf_xlat`` looks it up in all four ways in the same write slot. A hit records the way in the slot and makes the slot ready. A miss takes one of 8 miss registers and a tag for a table read, and the slot becomes ready when the fill arrives. A miss that finds no free miss register or no free tag marks its slot untranslated, and ``wqf_xlat`` rereads that row's address later in a spare read slot. ``host_cpl_ready`` never depends on ``wqf_xlat``, because table-read completions share the bus with descriptor completions and would otherwise wait behind them.
 
+A beat on the page of the latest lookup that hit takes that lookup's way without reading the cache, and its slot becomes ready in the cycle after the write. The page is compared as the beat enters the skid. A fill into the set of that page drops the latest hit, a hit that read its set in the cycle before a fill is not kept, and the output's tag check catches an entry replaced after the compare, as it does for any hit. Without this path every write slot brings a lookup and every fill takes one, so the lookup queue stays nearly full, each lookup waits several write slots, and snoops that find it full leave their slots untranslated.
+
 A reread that waits for the buffer takes the next read slot ahead of the output, because its slot usually heads a QP whose later descriptors also hold slots. A fill looks for an empty way starting at the replacement victim, so that fills spread over the four ways and seldom wait for the output's read of one way.
 
 The output serves the ready head slots round-robin over slot positions. It reads the buffer row in a read slot and the recorded cache way two cycles later, also in a read slot, and checks the cache tag against the row's address. A mismatch means that the entry was evicted meanwhile, and the slot is read again and translated again. Rereads and tag mismatches are the only second reads of a row, and the counters report them. The next slot of a QP is marked as its head when its predecessor is claimed, so that one QP can deliver in consecutive read slots. A failed tag check takes that mark back, returns every later claim in the output pipeline unchanged and holds new claims for 8 cycles.
@@ -249,7 +251,7 @@ Host read requests              Descriptor read (1/8), table read (1/64)        
 
 A doorbell on an idle QP issues its read from its own queue-state read, and its write covers both, so that case costs one read and one write instead of two of each. Spreading the QPs over both parities halves the dynamic-word load to 0.19 per cycle.
 
-The buffer port is fully used at the target rate by design, and the alternation of write and read slots keeps it at exactly one access per cycle. The worst cache way is also at one access per cycle, which a fixed phase rule allows: lookups use the cycles of write slots, output way reads use the cycles of read slots, and a fill takes a read-slot cycle in which the output reads another way, or a write-slot cycle with no lookup. A reread needs a spare read slot for the buffer row and a write-slot cycle without a lookup, and at the full rate neither exists, so rereads run only in gaps and the testbench reports their count.
+The buffer port is fully used at the target rate by design, and the alternation of write and read slots keeps it at exactly one access per cycle. The worst cache way is also at one access per cycle, which a fixed phase rule allows: lookups use the cycles of write slots, output way reads use the cycles of read slots, and a fill takes a read-slot cycle in which the output reads another way, or a write-slot cycle with no lookup. A reread needs a spare read slot for the buffer row and a write-slot cycle without a lookup. Beats on the page of the latest hit take no lookup (section 2.3), so most write-slot cycles are free of lookups, but at the full rate no read slot is spare, so rereads run only in gaps and the testbench reports their count.
 
 5.4 Doorbell path
 -----------------

@@ -177,6 +177,11 @@ module darter_wqf
   logic                          snoop_gen;
   logic [35:0]                   snoop_page;
   logic                          snoop_room;
+  logic                          snoop_recent;
+  logic [WAY_BITS-1:0]           snoop_way;
+  logic                          recent_valid;
+  logic [35:0]                   recent_page;
+  logic [WAY_BITS-1:0]           recent_way;
   logic                          cpl_drop;
   logic                          write_phase;
 
@@ -645,6 +650,11 @@ module darter_wqf
     .snoop_slot      (snoop_slot),
     .snoop_gen       (snoop_gen),
     .snoop_page      (snoop_page),
+    .snoop_recent    (snoop_recent),
+    .snoop_way       (snoop_way),
+    .recent_valid    (recent_valid),
+    .recent_page     (recent_page),
+    .recent_way      (recent_way),
     .guard_valid     (guard_valid[4:0]),
     .guard_slot      (guard_slot[4:0]),
     .dropped         (cpl_drop)
@@ -683,6 +693,11 @@ module darter_wqf
     .snoop_slot      (snoop_slot),
     .snoop_gen       (snoop_gen),
     .snoop_page      (snoop_page),
+    .snoop_recent    (snoop_recent),
+    .snoop_way       (snoop_way),
+    .recent_valid    (recent_valid),
+    .recent_page     (recent_page),
+    .recent_way      (recent_way),
     .retry_room      (retry_room),
     .retry_valid     (retry_valid),
     .retry_slot      (retry_slot),

@@ -57,6 +57,13 @@ module wqf_cpl_rx
   output logic [SLOT_BITS-1:0]   snoop_slot,
   output logic                   snoop_gen,
   output logic [35:0]            snoop_page,
+  output logic                   snoop_recent,
+  output logic [WAY_BITS-1:0]    snoop_way,
+
+  // Page of the latest lookup that hit
+  input  logic                   recent_valid,
+  input  logic [35:0]            recent_page,
+  input  logic [WAY_BITS-1:0]    recent_way,
 
   // Slots named by waiting beats
   output logic [4:0]             guard_valid,
@@ -89,6 +96,8 @@ module wqf_cpl_rx
   logic [SLOT_BITS-1:0] skid_slot  [DEPTH];
   logic [DEPTH-1:0]     skid_gen;
   logic [DEPTH-1:0]     skid_error;
+  logic [DEPTH-1:0]     skid_recent;
+  logic [WAY_BITS-1:0]  skid_way   [DEPTH];
   logic [DEPTH-1:0]     skid_valid;
   logic [1:0]           skid_read;
   logic [1:0]           skid_write;
@@ -198,9 +207,22 @@ module wqf_cpl_rx
       skid_data[skid_write]  <= cpl_data;
       skid_slot[skid_write]  <= slot_now;
       skid_error[skid_write] <= cpl_err;
+      skid_way[skid_write]   <= recent_way;
     end
     if (walking) begin
       skid_gen[walking_entry] <= walk_gen;
+    end
+  end
+
+  // A latest hit that is dropped may have been replaced, so every entry
+  // compared with it forgets the match
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && (skid_write == 2'(entry))) begin
+        skid_recent[entry] <= recent_valid && (cpl_data[111:76] == recent_page);
+      end else if (!recent_valid) begin
+        skid_recent[entry] <= 1'b0;
+      end
     end
   end
 
@@ -226,6 +248,12 @@ module wqf_cpl_rx
   assign snoop_slot  = write_slot;
   assign snoop_gen   = head_walking ? walk_gen : skid_gen[skid_read];
   assign snoop_page  = head_address[47:12];
+
+  // A beat on the page of the latest hit takes that way without a lookup.
+  // The page is compared as the beat enters the skid, and the output's tag
+  // check catches an entry replaced since.
+  assign snoop_recent = skid_recent[skid_read];
+  assign snoop_way    = skid_way[skid_read];
 
   // ---------------------------------------------------------------------------
   // Guard

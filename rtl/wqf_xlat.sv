@@ -18,6 +18,11 @@ module wqf_xlat
   input  logic [SLOT_BITS-1:0]     snoop_slot,
   input  logic                     snoop_gen,
   input  logic [35:0]              snoop_page,
+  input  logic                     snoop_recent,
+  input  logic [WAY_BITS-1:0]      snoop_way,
+  output logic                     recent_valid,
+  output logic [35:0]              recent_page,
+  output logic [WAY_BITS-1:0]      recent_way,
 
   // Lookups after an output tag mismatch
   output logic                     retry_room,
@@ -110,6 +115,9 @@ module wqf_xlat
   logic                   first_gen;
   logic [35:0]            first_page;
   logic                   pop;
+  logic                   shortcut;
+  logic                   recent_take;
+  logic                   fill_previous;
 
   // Lookup pipeline
   logic                   look_read;
@@ -195,9 +203,12 @@ module wqf_xlat
   assign snoop_room = queue_fill <= (POINTER + 1)'(DEPTH - 2);
   assign retry_room = queue_fill <= (POINTER + 1)'(DEPTH - 2);
 
-  // A snoop that finds the queue empty reads the cache in its own write slot
-  assign direct      = snoop_valid && (queue_fill == '0) && !fill_read;
-  assign push_first  = (snoop_valid && snoop_room && !direct) || ((reread_state == REREAD_HOLD) && !write_phase && snoop_room);
+  // A snoop on the page of the latest hit gives its result in the next
+  // cycle without a cache read, and one that finds the queue empty reads
+  // the cache in its own write slot
+  assign shortcut    = snoop_valid && snoop_room && snoop_recent && recent_valid;
+  assign direct      = snoop_valid && !shortcut && (queue_fill == '0) && !fill_read;
+  assign push_first  = (snoop_valid && snoop_room && !direct && !shortcut) || ((reread_state == REREAD_HOLD) && !write_phase && snoop_room);
   assign first_slot  = snoop_valid ? snoop_slot : reread_slot;
   assign first_gen   = snoop_valid ? snoop_gen : hold_gen;
   assign first_page  = snoop_valid ? snoop_page : hold_page;
@@ -300,7 +311,7 @@ module wqf_xlat
       look_done <= 1'b0;
     end else begin
       look_read <= pop || direct;
-      look_done <= look_read;
+      look_done <= look_read || shortcut;
     end
   end
 
@@ -331,6 +342,8 @@ module wqf_xlat
     end
   end
 
+  // A lookup loads the result in the read cycle after its cache read, and a
+  // shortcut in its own write cycle, so the two never meet
   always_ff @(posedge clk) begin
     if (look_read) begin
       done_slot          <= look_slot;
@@ -341,6 +354,41 @@ module wqf_xlat
       done_same_register <= miss_free;
       look_hit           <= |way_hit;
       look_way           <= way_hit[3] ? 2'd3 : way_hit[2] ? 2'd2 : way_hit[1] ? 2'd1 : 2'd0;
+    end else if (shortcut) begin
+      done_slot          <= snoop_slot;
+      done_gen           <= snoop_gen;
+      done_page          <= snoop_page;
+      done_match         <= '0;
+      done_same          <= 1'b0;
+      look_hit           <= 1'b1;
+      look_way           <= snoop_way;
+    end
+  end
+
+  // Latest hit
+  // A fill into its set may replace it, so the fill drops it. A hit that
+  // meets a fill, or that read the set in the cycle before one, is not
+  // taken, because the fill may have replaced its way since.
+  assign recent_take = look_done && look_hit && !fill_go && !fill_previous;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid  <= 1'b0;
+      fill_previous <= 1'b0;
+    end else begin
+      fill_previous <= fill_go;
+      if (fill_go && (miss_page[fill_miss][7:0] == recent_page[7:0])) begin
+        recent_valid <= 1'b0;
+      end else if (recent_take) begin
+        recent_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (recent_take) begin
+      recent_page <= done_page;
+      recent_way  <= look_way;
     end
   end
 

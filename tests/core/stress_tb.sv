@@ -520,6 +520,8 @@ module stress_tb;
   int     window_cancels = 0;
   int     window_rereads = 0;
   longint untranslated_cause [5];
+  longint lookups = 0;
+  longint shortcuts = 0;
 
   always @(posedge core_clk) begin
     int in_window;
@@ -586,6 +588,8 @@ module stress_tb;
       end
       if (dut.fill_valid) untranslated_cause[3] += $countones(dut.u_slot_table.fill_match & ~dut.u_slot_table.fill_ready);
       if (dut.retry_valid && !dut.retry_lookup) untranslated_cause[4]++;
+      if (dut.u_xlat.look_read) lookups++;
+      if (dut.u_xlat.shortcut) shortcuts++;
       if (dut.u_slot_table.cancel_active) begin
         for (int slot = 0; slot < 256; slot++) begin
           if (dut.u_slot_table.cancel_free[slot]) cancelled_cycles += cycle - slot_mark[slot][0];
@@ -681,6 +685,7 @@ module stress_tb;
                size_count[7], window_cancels, window_rereads, cancelled_cycles);
       $display("untranslated: no lookup room %0d, no miss register %0d, no tag %0d, fill fault %0d, retry without room %0d",
                untranslated_cause[0], untranslated_cause[1], untranslated_cause[2], untranslated_cause[3], untranslated_cause[4]);
+      $display("translation: cache lookups %0d, beats on the page of the latest hit %0d", lookups, shortcuts);
     end
   end
 
