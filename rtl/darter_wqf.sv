@@ -223,6 +223,8 @@ module darter_wqf
   logic                          claim_valid;
   logic [SLOT_BITS-1:0]          claim_slot;
   logic                          claim_accept;
+  logic                          next_head_valid;
+  logic [SLOT_BITS-1:0]          next_head_slot;
   logic [1:0]                    claim_status;
   logic [WAY_BITS-1:0]           claim_way;
   logic [SLOT_BITS-1:0]          finish_slot;
@@ -561,6 +563,8 @@ module darter_wqf
     .claim_accept      (claim_accept),
     .claim_status      (claim_status),
     .claim_way         (claim_way),
+    .next_head_valid   (next_head_valid),
+    .next_head_slot    (next_head_slot),
     .finish_slot       (finish_slot),
     .finish_qp         (finish_qp),
     .finish_index      (finish_index),
@@ -762,6 +766,8 @@ module darter_wqf
     .claim_accept      (claim_accept),
     .claim_status      (claim_status),
     .claim_way         (claim_way),
+    .next_head_valid   (next_head_valid),
+    .next_head_slot    (next_head_slot),
     .finish_slot       (finish_slot),
     .finish_qp         (finish_qp),
     .finish_index      (finish_index),

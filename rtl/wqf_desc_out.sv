@@ -18,6 +18,8 @@ module wqf_desc_out
   input  logic                   claim_accept,
   input  logic [1:0]             claim_status,
   input  logic [WAY_BITS-1:0]    claim_way,
+  input  logic                   next_head_valid,
+  input  logic [SLOT_BITS-1:0]   next_head_slot,
 
   // Slot fields, read as the descriptor finishes
   output logic [SLOT_BITS-1:0]   finish_slot,
@@ -178,17 +180,21 @@ module wqf_desc_out
     end
   end
 
+  // A slot marked as its QP's next head in the read cycle is not in the
+  // summaries yet. When no other head is ready, the pick takes it directly,
+  // so that one QP can deliver in consecutive read slots, and the claim
+  // checks that it is ready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= open && !write_phase && pick_found;
+      pick_valid <= open && !write_phase && (pick_found || next_head_valid);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!write_phase) begin
-      pick_slot <= pick;
+      pick_slot <= pick_found ? pick : next_head_slot;
     end
   end
 

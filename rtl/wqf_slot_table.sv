@@ -66,6 +66,8 @@ module wqf_slot_table
   output logic                                claim_accept,
   output logic [1:0]                          claim_status,
   output logic [WAY_BITS-1:0]                 claim_way,
+  output logic                                next_head_valid,
+  output logic [SLOT_BITS-1:0]                next_head_slot,
 
   input  logic [SLOT_BITS-1:0]                finish_slot,
   output logic [QP_BITS-1:0]                  finish_qp,
@@ -675,6 +677,9 @@ module wqf_slot_table
 
   assign promote_next   = head_event;
   assign promote_record = broadcast_record;
+
+  assign next_head_valid = head_event;
+  assign next_head_slot  = head_event_slot;
 
   // ---------------------------------------------------------------------------
   // Slot flags
