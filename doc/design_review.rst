@@ -47,8 +47,8 @@ DR-7   With ``tck`` stopped and ``trst_n`` low at       Medium   The TAP has an 
        A start during traffic also leaves March data             the next core reset, which clears the macros
        in the queue-state and cache macros.                      again.
 DR-8   Back-to-back beats meet alternating read slots.  Medium   The skid has four entries and ready falls when   ``test=cpl_backpressure``
-       The registered ``host_cpl_ready`` falls two               two are taken. Beats already granted then peak   (eight-beat completions back
-       edges late, and the fifth beat finds a full               at three.                                        to back while the output reads
+       The registered ``host_cpl_ready`` falls two               three descriptor beats are taken. Beats already  (eight-beat completions back
+       edges late, and the fifth beat finds a full               granted then fill at most three.                 to back while the output reads
        two-entry skid.                                                                                            every other cycle)
 DR-9   With SDFH, SDFL and SDFH in placement order,     Medium   Falling-edge flops are stitched at the head of   ``scan shift simulation``
        the SDFL takes its bit in the same cycle and              their chain.                                     through every chain of the

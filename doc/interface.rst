@@ -133,7 +133,7 @@ A translation read fetches the 64-byte line of the host table that holds the ent
 
 The host returns exactly ``host_rd_len`` + 1 beats for each read, one 64-byte line a beat, in address order, with ``host_cpl_last`` on the final beat. Beats of different tags may interleave in any way. ``host_cpl_err`` on a beat means that the host could not read that line.
 
-``host_cpl_ready`` is registered. It falls when two beats wait in the completion skid, so that beats already granted always fit, and it never depends on the translation unit. It is 0 while the core is in reset, during the clear sweep, and from the start of a memory test until the next core reset. It is 1 during the drain time.
+``host_cpl_ready`` is registered. It falls when three descriptor beats wait in the completion skid, so that beats already granted always fit, and it never depends on the translation unit. It is 0 while the core is in reset, during the clear sweep, and from the start of a memory test until the next core reset. It is 1 during the drain time.
 
 A beat whose tag is not outstanding is dropped and counted. A beat of a cancelled read is dropped without being counted, and the last such beat frees the tag.
 

@@ -66,7 +66,7 @@ Because slots free at once, a skid entry, a translation lookup or a miss registe
 2.3 Completions, translation and output
 ---------------------------------------
 
-The prefetch buffer gives one 512-bit access per cycle, and its accesses alternate between a write slot and a read slot. A completion beat that meets a read slot waits in a four-entry skid. The registered ``host_cpl_ready`` falls when two entries are taken, and the beats already granted then peak at three entries, one below the skid's size.
+The prefetch buffer gives one 512-bit access per cycle, and its accesses alternate between a write slot and a read slot. A completion beat that meets a read slot waits in a four-entry skid. The registered ``host_cpl_ready`` falls when three entries are taken, counting a descriptor beat in the lookup stage, and the beats already granted then fill at most three entries, one below the skid's size. Table-read beats and dropped beats never enter the skid and are not counted. With a threshold of two and every beat counted, the stress bench's workload layout (``+bench +post=512``) found the skid empty in 158 of about 11,650 write slots, 116 of them after a table or dropped beat. With this rule it finds it empty in 78, 10 of them after such a beat. Each empty write slot is a descriptor that the output cannot make up.
 
 Translation starts when a descriptor is written. ``wqf_cpl_rx`` snoops the buffer address field from the beat, and ``wqf_xlat`` looks it up in all four ways in the same write slot. A hit records the way in the slot and makes the slot ready. A miss takes one of 8 miss registers and a tag for a table read, and the slot becomes ready when the fill arrives. A miss that finds no free miss register or no free tag marks its slot untranslated, and ``wqf_xlat`` rereads that row's address later in a spare read slot. ``host_cpl_ready`` never depends on ``wqf_xlat``, because table-read completions share the bus with descriptor completions and would otherwise wait behind them.
 

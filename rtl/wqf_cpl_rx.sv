@@ -121,14 +121,16 @@ module wqf_cpl_rx
 
   assign beat = cpl_valid & cpl_ready;
 
-  // Ready is registered, so it falls when two beats wait: the one in the
-  // lookup stage and the one at the pins still fit in the skid.
+  // Ready is registered, so it falls when three entries are taken, counting
+  // a descriptor beat in the lookup stage, and the beat at the pins still
+  // fits. Table and dropped beats never enter the skid and are not counted,
+  // because each one counted here used to cost a write slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_cpl_ready <= 1'b0;
       cpl_ready      <= 1'b0;
     end else begin
-      host_cpl_ready <= open && ((skid_fill + 3'(beat)) < 3'd2);
+      host_cpl_ready <= open && ((skid_fill + 3'(push)) < 3'd3);
       cpl_ready      <= host_cpl_ready;
     end
   end

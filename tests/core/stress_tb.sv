@@ -523,6 +523,15 @@ module stress_tb;
   longint lookups = 0;
   longint shortcuts = 0;
 
+  // Write slots that find the skid empty, by what the completion bus did
+  // in the four cycles before: no beat offered, a table or dropped beat
+  // taken, or beats held back by ready
+  longint empty_cause [4];
+  int       skid_peak = 0;
+  bit [3:0] bus_idle;
+  bit [3:0] bus_other;
+  bit [3:0] bus_held;
+
   always @(posedge core_clk) begin
     int in_window;
     int counted [STAGES];
@@ -589,6 +598,12 @@ module stress_tb;
       if (dut.fill_valid) untranslated_cause[3] += $countones(dut.u_slot_table.fill_match & ~dut.u_slot_table.fill_ready);
       if (dut.retry_valid && !dut.retry_lookup) untranslated_cause[4]++;
       if (dut.u_xlat.look_read) lookups++;
+      if (dut.write_phase && (dut.u_cpl_rx.skid_fill == 0)) begin
+        if (bus_other != '0) empty_cause[1]++;
+        else if (bus_held != '0) empty_cause[2]++;
+        else if (bus_idle != '0) empty_cause[0]++;
+        else empty_cause[3]++;
+      end
       if (dut.u_xlat.shortcut) shortcuts++;
       if (dut.u_slot_table.cancel_active) begin
         for (int slot = 0; slot < 256; slot++) begin
@@ -597,6 +612,10 @@ module stress_tb;
       end
     end
 
+    if (int'(dut.u_cpl_rx.skid_fill) > skid_peak) skid_peak = int'(dut.u_cpl_rx.skid_fill);
+    bus_idle  = {bus_idle[2:0], !host_cpl_valid};
+    bus_other = {bus_other[2:0], dut.u_cpl_rx.beat && !dut.u_cpl_rx.push};
+    bus_held  = {bus_held[2:0], host_cpl_valid && !host_cpl_ready};
     if (!dut.write_phase) begin
       chain_ready = dut.u_slot_table.head_event && !dut.u_desc_out.pick_found
                  && |(dut.u_slot_table.select_head & dut.u_slot_table.slot_ready & dut.u_slot_table.slot_busy);
@@ -686,6 +705,8 @@ module stress_tb;
       $display("untranslated: no lookup room %0d, no miss register %0d, no tag %0d, fill fault %0d, retry without room %0d",
                untranslated_cause[0], untranslated_cause[1], untranslated_cause[2], untranslated_cause[3], untranslated_cause[4]);
       $display("translation: cache lookups %0d, beats on the page of the latest hit %0d", lookups, shortcuts);
+      $display("empty write slots after: no beat offered %0d, table or dropped beat %0d, beats held by ready %0d, other %0d; skid peak %0d",
+               empty_cause[0], empty_cause[1], empty_cause[2], empty_cause[3], skid_peak);
     end
   end
 
