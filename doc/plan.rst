@@ -74,7 +74,7 @@ A beat on the page of the latest lookup that hit takes that lookup's way without
 
 A reread that waits for the buffer takes the next read slot ahead of the output, because its slot usually heads a QP whose later descriptors also hold slots. A fill looks for an empty way starting at the replacement victim, so that fills spread over the four ways and seldom wait for the output's read of one way.
 
-The output serves the ready head slots round-robin over slot positions. It reads the buffer row in a read slot and the recorded cache way two cycles later, also in a read slot, and checks the cache tag against the row's address. A mismatch means that the entry was evicted meanwhile, and the slot is read again and translated again. Rereads and tag mismatches are the only second reads of a row, and the counters report them. The next slot of a QP is marked as its head in the cycle after its predecessor is claimed. That is too late for the summaries of the next pick, so when no other head is ready the pick takes the marked slot directly, and one QP can deliver in consecutive read slots. The claim checks that the slot is ready. A failed tag check takes that mark back, returns every later claim in the output pipeline unchanged and holds new claims for 8 cycles.
+The output serves the ready head slots round-robin over slot positions. It reads the buffer row in a read slot and the recorded cache way two cycles later, also in a read slot, and checks the cache tag against the row's address. A mismatch means that the entry was evicted meanwhile, and the slot is read again and translated again. Rereads and tag mismatches are the only second reads of a row, and the counters report them. The next slot of a QP is marked as its head in the cycle after its predecessor is claimed. That is too late for the summaries of the next pick, so when no other head is ready the pick takes the marked slot directly, and one QP can deliver in consecutive read slots. A slot translated in the write cycle before the pick, or in the pick's read cycle, is missing from the summaries too, and the pick tries it when neither another head nor a marked slot is ready. The claim checks that the slot is a ready head, and a claim refused for that costs nothing, since no other head was ready. A failed tag check takes that mark back, returns every later claim in the output pipeline unchanged and holds new claims for 8 cycles.
 
 3 Units and memories
 ====================

@@ -768,6 +768,8 @@ module darter_wqf
     .claim_way         (claim_way),
     .next_head_valid   (next_head_valid),
     .next_head_slot    (next_head_slot),
+    .fresh_valid       (result_valid && result_hit),
+    .fresh_slot        (result_slot),
     .finish_slot       (finish_slot),
     .finish_qp         (finish_qp),
     .finish_index      (finish_index),

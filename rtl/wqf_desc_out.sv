@@ -20,6 +20,8 @@ module wqf_desc_out
   input  logic [WAY_BITS-1:0]    claim_way,
   input  logic                   next_head_valid,
   input  logic [SLOT_BITS-1:0]   next_head_slot,
+  input  logic                   fresh_valid,
+  input  logic [SLOT_BITS-1:0]   fresh_slot,
 
   // Slot fields, read as the descriptor finishes
   output logic [SLOT_BITS-1:0]   finish_slot,
@@ -81,6 +83,8 @@ module wqf_desc_out
   logic                  pick_valid;
   logic [SLOT_BITS-1:0]  pick_slot;
   logic [2:0]            in_flight;
+  logic                  fresh_held;
+  logic [SLOT_BITS-1:0]  fresh_held_slot;
   logic                  room;
 
   // Pipeline, one stage a cycle from the claim
@@ -184,17 +188,39 @@ module wqf_desc_out
   // summaries yet. When no other head is ready, the pick takes it directly,
   // so that one QP can deliver in consecutive read slots, and the claim
   // checks that it is ready.
+  // A slot translated in the write cycle or in the read cycle is not in the
+  // summaries either, and it is tried last, in case it heads its QP.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_held <= 1'b0;
+    end else begin
+      fresh_held <= write_phase && fresh_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_held_slot <= fresh_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= open && !write_phase && (pick_found || next_head_valid);
+      pick_valid <= open && !write_phase && (pick_found || next_head_valid || fresh_valid || fresh_held);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!write_phase) begin
-      pick_slot <= pick_found ? pick : next_head_slot;
+      if (pick_found) begin
+        pick_slot <= pick;
+      end else if (next_head_valid) begin
+        pick_slot <= next_head_slot;
+      end else if (fresh_valid) begin
+        pick_slot <= fresh_slot;
+      end else begin
+        pick_slot <= fresh_held_slot;
+      end
     end
   end
 
