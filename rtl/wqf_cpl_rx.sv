@@ -137,7 +137,8 @@ module wqf_cpl_rx
   // Ready is registered, so it falls when three entries are taken, counting
   // a descriptor beat in the lookup stage, and the beat at the pins still
   // fits. Table and dropped beats never enter the skid and are not counted,
-  // because each one counted here used to cost a write slot.
+  // so that they do not hold back the beat behind them and leave a write
+  // slot empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_cpl_ready <= 1'b0;
