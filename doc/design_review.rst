@@ -47,8 +47,8 @@ DR-7   With ``tck`` stopped and ``trst_n`` low at       Medium   The TAP has an 
        A start during traffic also leaves March data             the next core reset, which clears the macros
        in the queue-state and cache macros.                      again.
 DR-8   Back-to-back beats meet alternating read slots.  Medium   The skid has four entries and ready falls when   ``test=cpl_backpressure``
-       The registered ``host_cpl_ready`` falls two               two are taken. Beats already granted then peak   (eight-beat completions back
-       edges late, and the fifth beat finds a full               at three.                                        to back while the output reads
+       The registered ``host_cpl_ready`` falls two               three descriptor beats are taken. Beats already  (eight-beat completions back
+       edges late, and the fifth beat finds a full               granted then fill at most three.                 to back while the output reads
        two-entry skid.                                                                                            every other cycle)
 DR-9   With SDFH, SDFL and SDFH in placement order,     Medium   Falling-edge flops are stitched at the head of   ``scan shift simulation``
        the SDFL takes its bit in the same cycle and              their chain.                                     through every chain of the
@@ -85,9 +85,15 @@ DR-13  The cancel's slot side moved to a second cycle   Medium   The slot table 
                                                                                                                   slots and the retry after a
                                                                                                                   failed tag check are covered by
                                                                                                                   the bench alone.
+DR-14  Beats wait in the skid marked as on the page of  Medium   A fill into the set of the latest hit drops it,  ``test=errors`` (entries
+       the latest hit, way 2 of set 5. A fill then               every skid entry compared with it forgets the    evicted while their
+       writes way 2 of set 5 with another page, and the          match, and a hit that read its set in the cycle  descriptors wait),
+       beats make their slots ready on way 2, which no           before a fill is not kept. The output's tag      ``test=workload``
+       longer holds their page.                                  check catches an entry replaced later, as for
+                                                                 any hit.
 ====== ================================================ ======== ================================================ ==============================
 
-DR-12 came from a later reading of the plan, after the generation bit of DR-4 was in place. It shows that one generation bit cannot tell apart two allocations of a slot within one table read. DR-13 records a change of the architecture made for timing after the first placement. It was worked through the same way, and the tag and slot model now steps both cycles of the cancel and the head marks at claim (Darter-WQF specification, section 9).
+DR-12 came from a later reading of the plan, after the generation bit of DR-4 was in place. It shows that one generation bit cannot tell apart two allocations of a slot within one table read. DR-13 records a change of the architecture made for timing after the first placement. It was worked through the same way, and the tag and slot model now steps both cycles of the cancel and the head marks at claim (Darter-WQF specification, section 9). DR-14 records the translation shortcut of section 2.3 of the specification, added for the descriptor rate. Its results carry the slot's generation like any lookup result, and the protocol models were not rerun on it.
 
 2 Figures near their limits
 ===========================

@@ -179,6 +179,11 @@ module darter_wqf
   logic                          snoop_gen;
   logic [35:0]                   snoop_page;
   logic                          snoop_room;
+  logic                          snoop_recent;
+  logic [WAY_BITS-1:0]           snoop_way;
+  logic                          recent_valid;
+  logic [35:0]                   recent_page;
+  logic [WAY_BITS-1:0]           recent_way;
   logic                          cpl_drop;
   logic                          write_phase;
 
@@ -221,6 +226,8 @@ module darter_wqf
   logic [15:0]                   claim_high;
   logic [15:0]                   claim_low;
   logic                          claim_accept;
+  logic                          next_head_valid;
+  logic [SLOT_BITS-1:0]          next_head_slot;
   logic [1:0]                    claim_status;
   logic [WAY_BITS-1:0]           claim_way;
   logic [15:0]                   finish_high;
@@ -567,6 +574,8 @@ module darter_wqf
     .claim_accept      (claim_accept),
     .claim_status      (claim_status),
     .claim_way         (claim_way),
+    .next_head_valid   (next_head_valid),
+    .next_head_slot    (next_head_slot),
     .finish_high       (finish_high),
     .finish_low        (finish_low),
     .finish_qp         (finish_qp),
@@ -659,6 +668,11 @@ module darter_wqf
     .snoop_slot      (snoop_slot),
     .snoop_gen       (snoop_gen),
     .snoop_page      (snoop_page),
+    .snoop_recent    (snoop_recent),
+    .snoop_way       (snoop_way),
+    .recent_valid    (recent_valid),
+    .recent_page     (recent_page),
+    .recent_way      (recent_way),
     .guard_valid     (guard_valid[4:0]),
     .guard_slot      (guard_slot[4:0]),
     .dropped         (cpl_drop)
@@ -697,6 +711,11 @@ module darter_wqf
     .snoop_slot      (snoop_slot),
     .snoop_gen       (snoop_gen),
     .snoop_page      (snoop_page),
+    .snoop_recent    (snoop_recent),
+    .snoop_way       (snoop_way),
+    .recent_valid    (recent_valid),
+    .recent_page     (recent_page),
+    .recent_way      (recent_way),
     .retry_room      (retry_room),
     .retry_valid     (retry_valid),
     .retry_slot      (retry_slot),
@@ -762,6 +781,10 @@ module darter_wqf
     .claim_accept      (claim_accept),
     .claim_status      (claim_status),
     .claim_way         (claim_way),
+    .next_head_valid   (next_head_valid),
+    .next_head_slot    (next_head_slot),
+    .fresh_valid       (result_valid && result_hit),
+    .fresh_slot        (result_slot),
     .finish_high       (finish_high),
     .finish_low        (finish_low),
     .finish_qp         (finish_qp),

@@ -57,6 +57,13 @@ module wqf_cpl_rx
   output logic [SLOT_BITS-1:0]   snoop_slot,
   output logic                   snoop_gen,
   output logic [35:0]            snoop_page,
+  output logic                   snoop_recent,
+  output logic [WAY_BITS-1:0]    snoop_way,
+
+  // Page of the latest lookup that hit
+  input  logic                   recent_valid,
+  input  logic [35:0]            recent_page,
+  input  logic [WAY_BITS-1:0]    recent_way,
 
   // Slots named by waiting beats
   output logic [4:0]             guard_valid,
@@ -94,6 +101,9 @@ module wqf_cpl_rx
   logic [1:0]           skid_write;
   logic [2:0]           skid_fill;
   logic [DEPTH-1:0]     skid_fault;
+  logic [DEPTH-1:0]     skid_recent;
+  logic [WAY_BITS-1:0]  skid_way   [DEPTH];
+  logic                 beat_recent;
   logic                 push;
   logic                 pop;
 
@@ -107,6 +117,8 @@ module wqf_cpl_rx
   logic                 head_error;
   logic                 head_fault;
   logic [47:12]         head_page;
+  logic                 head_recent;
+  logic [WAY_BITS-1:0]  head_way;
 
   // ---------------------------------------------------------------------------
   // Port
@@ -122,14 +134,17 @@ module wqf_cpl_rx
 
   assign beat = cpl_valid & cpl_ready;
 
-  // Ready is registered, so it falls when two beats wait: the one in the
-  // lookup stage and the one at the pins still fit in the skid.
+  // Ready is registered, so it falls when three entries are taken, counting
+  // a descriptor beat in the lookup stage, and the beat at the pins still
+  // fits. Table and dropped beats never enter the skid and are not counted,
+  // so that they do not hold back the beat behind them and leave a write
+  // slot empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_cpl_ready <= 1'b0;
       cpl_ready      <= 1'b0;
     end else begin
-      host_cpl_ready <= open && ((skid_fill + 3'(beat)) < 3'd2);
+      host_cpl_ready <= open && ((skid_fill + 3'(push)) < 3'd3);
       cpl_ready      <= host_cpl_ready;
     end
   end
@@ -209,9 +224,26 @@ module wqf_cpl_rx
       skid_slot[skid_write]  <= slot_now;
       skid_error[skid_write] <= cpl_err;
       skid_fault[skid_write] <= cpl_data[127:112] != '0;
+      skid_way[skid_write]   <= recent_way;
     end
     if (walking) begin
       skid_gen[walking_entry] <= walk_gen;
+    end
+  end
+
+  // A beat on the page of the latest hit takes that way without a lookup.
+  // The page is compared as the beat enters the skid, and the output's tag
+  // check catches an entry replaced since. A latest hit that is dropped may
+  // have been replaced, so every entry compared with it forgets the match.
+  assign beat_recent = recent_valid && (cpl_data[111:76] == recent_page);
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && (skid_write == 2'(entry))) begin
+        skid_recent[entry] <= beat_recent;
+      end else if (!recent_valid) begin
+        skid_recent[entry] <= 1'b0;
+      end
     end
   end
 
@@ -239,15 +271,19 @@ module wqf_cpl_rx
     head_fresh <= next_pushed;
     head_gen   <= (walking && (walking_entry == next_read)) ? walk_gen : skid_gen[next_read];
     if (next_pushed) begin
-      head_slot  <= slot_now;
-      head_error <= cpl_err;
-      head_fault <= cpl_data[127:112] != '0;
-      head_page  <= cpl_data[111:76];
+      head_slot   <= slot_now;
+      head_error  <= cpl_err;
+      head_fault  <= cpl_data[127:112] != '0;
+      head_page   <= cpl_data[111:76];
+      head_recent <= beat_recent;
+      head_way    <= recent_way;
     end else begin
-      head_slot  <= skid_slot[next_read];
-      head_error <= skid_error[next_read];
-      head_fault <= skid_fault[next_read];
-      head_page  <= skid_data[next_read][111:76];
+      head_slot   <= skid_slot[next_read];
+      head_error  <= skid_error[next_read];
+      head_fault  <= skid_fault[next_read];
+      head_page   <= skid_data[next_read][111:76];
+      head_recent <= skid_recent[next_read] && recent_valid;
+      head_way    <= skid_way[next_read];
     end
   end
 
@@ -265,9 +301,11 @@ module wqf_cpl_rx
   // A write that the slot table drops still starts its lookup, and the
   // result is dropped on its generation.
   assign snoop_valid = pop && !write_error && !write_fault;
-  assign snoop_slot  = write_slot;
-  assign snoop_gen   = head_fresh ? walk_gen : head_gen;
-  assign snoop_page  = head_page;
+  assign snoop_slot   = write_slot;
+  assign snoop_gen    = head_fresh ? walk_gen : head_gen;
+  assign snoop_page   = head_page;
+  assign snoop_recent = head_recent;
+  assign snoop_way    = head_way;
 
   // ---------------------------------------------------------------------------
   // Guard

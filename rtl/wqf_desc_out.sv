@@ -19,6 +19,10 @@ module wqf_desc_out
   input  logic                   claim_accept,
   input  logic [1:0]             claim_status,
   input  logic [WAY_BITS-1:0]    claim_way,
+  input  logic                   next_head_valid,
+  input  logic [SLOT_BITS-1:0]   next_head_slot,
+  input  logic                   fresh_valid,
+  input  logic [SLOT_BITS-1:0]   fresh_slot,
 
   // Slot fields, read as the descriptor finishes
   output logic [15:0]            finish_high,
@@ -82,8 +86,11 @@ module wqf_desc_out
   logic [SLOT_BITS-1:0]  pick;
   logic                  pick_valid;
   logic [SLOT_BITS-1:0]  pick_slot;
+  logic [SLOT_BITS-1:0]  pick_choice;
   logic [SLOT_BITS-1:0]  claim_slot;
   logic [2:0]            in_flight;
+  logic                  fresh_held;
+  logic [SLOT_BITS-1:0]  fresh_held_slot;
   logic                  room;
 
   // Pipeline, one stage a cycle from the claim
@@ -186,20 +193,49 @@ module wqf_desc_out
     end
   end
 
+  // A slot marked as its QP's next head in the read cycle is not in the
+  // summaries yet. When no other head is ready, the pick takes it directly,
+  // so that one QP can deliver in consecutive read slots. A slot translated
+  // in the write cycle or in the read cycle is not in the summaries either,
+  // and it is tried last, in case it heads its QP. The claim checks that
+  // the slot is a ready head.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_held <= 1'b0;
+    end else begin
+      fresh_held <= write_phase && fresh_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_held_slot <= fresh_slot;
+  end
+
+  always_comb begin
+    pick_choice = fresh_held_slot;
+    if (pick_found) begin
+      pick_choice = pick;
+    end else if (next_head_valid) begin
+      pick_choice = next_head_slot;
+    end else if (fresh_valid) begin
+      pick_choice = fresh_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= open && !write_phase && pick_found;
+      pick_valid <= open && !write_phase && (pick_found || next_head_valid || fresh_valid || fresh_held);
     end
   end
 
   // The slot table takes the claimed slot as registered lines
   always_ff @(posedge clk) begin
     if (!write_phase) begin
-      pick_slot  <= pick;
-      claim_high <= slot_lines(pick[7:4]);
-      claim_low  <= slot_lines(pick[3:0]);
+      pick_slot  <= pick_choice;
+      claim_high <= slot_lines(pick_choice[7:4]);
+      claim_low  <= slot_lines(pick_choice[3:0]);
     end
   end
 

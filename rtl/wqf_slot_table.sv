@@ -69,6 +69,8 @@ module wqf_slot_table
   output logic                                claim_accept,
   output logic [1:0]                          claim_status,
   output logic [WAY_BITS-1:0]                 claim_way,
+  output logic                                next_head_valid,
+  output logic [SLOT_BITS-1:0]                next_head_slot,
 
   input  logic [15:0]                         finish_high,
   input  logic [15:0]                         finish_low,
@@ -701,6 +703,9 @@ module wqf_slot_table
 
   assign promote_next   = head_event;
   assign promote_record = promote_copy;
+
+  assign next_head_valid = head_event;
+  assign next_head_slot  = head_event_slot;
 
   // ---------------------------------------------------------------------------
   // Slot flags
