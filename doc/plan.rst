@@ -302,6 +302,49 @@ The RTL takes the slot side of this path into a second cycle. The tag table deci
 
 The fallback first considered for a placed miss was to register the victim and let the cancel take effect one cycle later. The first cycle then holds only the stack read (about 370 ps with derate, setup, uncertainty and skew), and the second runs from it through the broadcast, the match, the reduction and the free-map write (about 640 ps with derate, setup, uncertainty and skew). The same-cycle rule is kept by comparing completion beats with the registered victim in the cycle in which the cancel takes effect. A beat of the victim in the cycle before is written and then freed with its slot. If the victim's first descriptor became the head in the cycle between, the cancel is dropped and a new victim is taken. A demand read that needs a cancel then waits one cycle longer.
 
+5.6 Paths across the slot table
+-------------------------------
+
+After placement the slot table's per-slot state covers about half of the die, so a signal that selects one slot of 256, or that reaches every slot, crosses about 200 um. The RTL therefore starts such paths from registers and keeps decisions away from the far end of a long wire. Each measure keeps the behaviour at the ports cycle for cycle, and the stress bench counts the same events, cycles and rates with and without them. The measures are listed below.
+
+================================== ============================================== ==================================================
+Path                               Measure                                        Why it is exact
+================================== ============================================== ==================================================
+Skid head into the slot table and  The head entry's slot, generation, error,      The next head is known from this cycle's push and
+the lookup                         fault and page, and the write strobe,          pop
+                                   registered a cycle ahead
+Slot selects of the tail, claim,   Two registered 16-line halves, from the unit   The lines decode a register loaded at the same
+finish and release ports           that owns the slot number                      edge
+QP, index and last flag of a       Read at stage 2 of the output pipeline and     They change only at allocation, and a slot in the
+leaving descriptor                 registered                                     pipeline is not freed
+Tail check at issue                Read a cycle ahead with the tail and QP of     A slot written in that cycle takes its QP from the
+                                   the decide stage                               write register, and a delivery in either cycle
+                                                                                  clears the check. No cancel falls in the cycle
+                                                                                  before an issue.
+Cancel victim's tag, QP, count,    Registered as position 0 of the age order      Position 0 takes a pushed record or shifts from
+old tail and live bit              changes                                        position 1, and the live bit follows the last
+                                                                                  beats of the tag
+Completion walk into the tag       Held one cycle before the pointer write        A beat of the held tag takes the held slot, and
+pointer                                                                           the tag stays outstanding meanwhile
+Eligible and demand maps           Counts after the read compared in the decide   The write stage selects by the registered size
+                                   stage for every read size
+Speculation flag into the pick     One copy for each quarter of the QP map, each  The summaries count only after a cycle of
+summaries                          with its own enable                            summarize, and every copy loads in each cycle
+                                                                                  that can come before one
+Cache fill data                    Page and frame copied as the fill starts       The miss register stays busy until the fill ends
+Output queue                       A ring of two entries                          Only the port register's enable waits for
+                                                                                  ``desc_ready``
+Promoted record for the tag table  A copy loaded only when no cancel is decided   The copies agree whenever ``promote_valid`` is set
+Translation result into the slot   Leaving miss registers written out for each    The same conditions without the encoded register
+table                              register, and the tag table's readiness sent   number, and a grant is the request and the
+                                   so that the result needs no round trip         readiness in both units
+Exact DI of a bypassed queue-state Whether FI differs from DI taken from the      The write stage's outstanding count is FI - DI
+read                               write stage's compare of the outstanding       of the word it writes
+                                   count with zero
+================================== ============================================== ==================================================
+
+Copies of one register must differ in structure, for example in their enables, because synthesis merges registers whose inputs are the same.
+
 6 Clocks, resets and modes
 ==========================
 

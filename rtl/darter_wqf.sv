@@ -117,8 +117,9 @@ module darter_wqf
   logic [INDEX_BITS-1:0]         issue_index;
   logic [3:0]                    issue_count;
   logic [SLOT_BITS-1:0]          issue_tail;
-  logic [15:0]                   issue_tail_high;
-  logic [15:0]                   issue_tail_low;
+  logic [QP_BITS-1:0]            early_qp;
+  logic [15:0]                   early_tail_high;
+  logic [15:0]                   early_tail_low;
   logic [57:0]                   issue_line;
   logic [SLOT_BITS-1:0]          issue_first_slot;
   logic [SLOT_BITS-1:0]          issue_last_slot;
@@ -194,6 +195,7 @@ module darter_wqf
   logic [MISS_BITS-1:0]          tag_miss;
   logic [2:0]                    tag_word;
   logic                          tag_grant;
+  logic                          tag_ready;
   logic [TAG_BITS-1:0]           tag_value;
   logic                          table_valid;
   logic [57:0]                   table_line;
@@ -412,8 +414,9 @@ module darter_wqf
     .issue_index        (issue_index),
     .issue_count        (issue_count),
     .issue_tail         (issue_tail),
-    .issue_tail_high    (issue_tail_high),
-    .issue_tail_low     (issue_tail_low),
+    .early_qp           (early_qp),
+    .early_tail_high    (early_tail_high),
+    .early_tail_low     (early_tail_low),
     .issue_line         (issue_line),
     .issue_last_slot    (issue_last_slot),
     .eligible           (eligible),
@@ -483,6 +486,7 @@ module darter_wqf
     .xlat_miss         (tag_miss),
     .xlat_word         (tag_word),
     .xlat_grant        (tag_grant),
+    .xlat_ready        (tag_ready),
     .xlat_tag          (tag_value),
     .free_tags         (free_tags),
     .stack_full        (stack_full),
@@ -521,8 +525,9 @@ module darter_wqf
     .fetch_index       (issue_index),
     .fetch_count       (issue_count),
     .fetch_tail        (issue_tail),
-    .fetch_tail_high   (issue_tail_high),
-    .fetch_tail_low    (issue_tail_low),
+    .early_qp          (early_qp),
+    .early_tail_high   (early_tail_high),
+    .early_tail_low    (early_tail_low),
     .fetch_record      (issue_record),
     .fetch_first_slot  (issue_first_slot),
     .fetch_last_slot   (issue_last_slot),
@@ -713,6 +718,7 @@ module darter_wqf
     .tag_miss        (tag_miss),
     .tag_word        (tag_word),
     .tag_grant       (tag_grant),
+    .tag_ready       (tag_ready),
     .tag_value       (tag_value),
     .table_valid     (table_valid),
     .table_line      (table_line),

@@ -72,6 +72,8 @@ module wqf_desc_out
 
   // Pick
   logic [SLOT_BITS-1:0]  pointer;
+  logic [SLOT_COUNT-1:0] claim_select;
+  logic [SLOT_COUNT-1:0] heads;
   logic [GROUPS-1:0]     group_any;
   logic [GROUPS-1:0]     group_later;
   logic [4:0]            group_first [GROUPS];
@@ -118,9 +120,9 @@ module wqf_desc_out
   logic                  pop_queue;
   logic                  push_port;
   logic                  push_queue;
+  logic                  queue_read;
+  logic                  queue_write;
   logic                  offer;
-  logic                  offer_port;
-  logic                  offer_queue;
   logic [1:0]            queue_after;
   logic                  transfer;
   logic                  left;
@@ -142,21 +144,32 @@ module wqf_desc_out
   // QP whose later descriptors hold slots behind it.
   assign room = (3'(in_flight) + 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(desc_valid)) < 3'(CAPACITY);
 
+  // The summary leaves out the slot claimed in this cycle. The mask is
+  // applied here rather than in the slot table, so that the claim decision
+  // stays out of the slot table's wires.
+  always_comb begin
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      claim_select[slot] = claim_low[slot % 16] & claim_high[slot / 16];
+    end
+  end
+
+  assign heads = ready_head & ~(claim_valid ? claim_select : '0);
+
   // Every group keeps its first member. Only the pointer's own group needs
   // the members after the pointer, because later groups come after it whole.
   always_ff @(posedge clk) begin
     logic [31:0] after;
     for (int group = 0; group < GROUPS; group++) begin
-      group_any[group]   <= |ready_head[group * 32 +: 32];
-      group_later[group] <= (3'(group) > pointer[7:5]) && (|ready_head[group * 32 +: 32]);
+      group_any[group]   <= |heads[group * 32 +: 32];
+      group_later[group] <= (3'(group) > pointer[7:5]) && (|heads[group * 32 +: 32]);
       group_first[group] <= '0;
       for (int bit_index = 31; bit_index >= 0; bit_index--) begin
-        if (ready_head[group * 32 + bit_index]) begin
+        if (heads[group * 32 + bit_index]) begin
           group_first[group] <= 5'(bit_index);
         end
       end
     end
-    after           = ready_head[pointer[7:5] * 32 +: 32] & ~((32'd2 << pointer[4:0]) - 32'd1);
+    after           = heads[pointer[7:5] * 32 +: 32] & ~((32'd2 << pointer[4:0]) - 32'd1);
     own_group       <= pointer[7:5];
     own_after       <= |after;
     own_first_after <= '0;
@@ -337,19 +350,26 @@ module wqf_desc_out
   // valid bits wait for the tag check, which keeps the cache read out of the
   // wide load enables. The claim's room covers a descriptor that fails.
   assign offer       = finish && !stage_squash[3];
-  assign offer_port  = load && !queue_valid[0] && offer;
-  assign offer_queue = offer && !offer_port;
   assign pop_queue   = load && queue_valid[0];
   assign push_port   = load && !queue_valid[0] && push;
   assign push_queue  = push && !push_port;
   assign queue_after = (queue_valid[1] ? 2'd2 : queue_valid[0] ? 2'd1 : 2'd0) - 2'(pop_queue);
 
+  // The queue is a ring of two entries, so that only the port register's
+  // enable waits for desc_ready. An offer is written to the entry after the
+  // last valid one, or over the oldest when both are full, because that one
+  // leaves in the same cycle. An offer that the port takes is written too,
+  // into a free entry, and counts for nothing there.
+  assign queue_write = queue_read ^ (queue_valid[0] && !queue_valid[1]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
+      queue_read  <= 1'b0;
       desc_valid  <= 1'b0;
     end else if (!open) begin
       queue_valid <= '0;
+      queue_read  <= 1'b0;
       desc_valid  <= 1'b0;
     end else begin
       if (load) begin
@@ -357,20 +377,17 @@ module wqf_desc_out
       end
       queue_valid[0] <= (queue_after + 2'(push_queue)) >= 2'd1;
       queue_valid[1] <= (queue_after + 2'(push_queue)) == 2'd2;
+      queue_read     <= queue_read ^ pop_queue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop_queue) begin
-      desc_data <= queue[0].data;
-      port_last <= queue[0].last;
-      queue[0]  <= queue[1];
-    end else if (offer_port) begin
-      desc_data <= pushed.data;
-      port_last <= pushed.last;
+    if (load && (queue_valid[0] || offer)) begin
+      desc_data <= queue_valid[0] ? queue[queue_read].data : pushed.data;
+      port_last <= queue_valid[0] ? queue[queue_read].last : pushed.last;
     end
-    if (offer_queue) begin
-      queue[queue_after[0]] <= pushed;
+    if (offer) begin
+      queue[queue_write] <= pushed;
     end
   end
 

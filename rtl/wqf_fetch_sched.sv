@@ -57,7 +57,10 @@ module wqf_fetch_sched
 
   // Pick pipeline
   logic [QP_COUNT-1:0]   candidates;
+  logic                  speculation_next;
   logic                  speculation_open;
+  logic [3:1]            speculation_copy;
+  logic [3:0]            speculation_quarter;
   logic [QP_BITS-1:0]    pointer;
   logic                  summary_valid;
   logic [GROUPS-1:0]     group_any;
@@ -101,16 +104,41 @@ module wqf_fetch_sched
 
   // Speculative QPs are left out of the pick while their reads could not go,
   // so that the pick is not spent on them.
+  assign speculation_next = (free_tags > TAG_BITS'(TAG_RESERVE + 1)) && !stack_full
+                          && (free_count >= (SLOT_BITS + 1)'(READ_MAX + SLOT_RESERVE));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       speculation_open <= 1'b0;
     end else begin
-      speculation_open <= (free_tags > TAG_BITS'(TAG_RESERVE + 1)) && !stack_full
-                        && (free_count >= (SLOT_BITS + 1)'(READ_MAX + SLOT_RESERVE));
+      speculation_open <= speculation_next;
     end
   end
 
-  assign candidates = eligible & (speculation_open ? '1 : demand);
+  // Each quarter of the map takes its own copy of the flag. The summaries
+  // are used only after a cycle of summarize, and each copy loads in every
+  // cycle that can come before one, so the four agree wherever they count.
+  // Their different enables keep synthesis from merging them.
+  always_ff @(posedge clk) begin
+    if (!summarize) begin
+      speculation_copy[1] <= speculation_next;
+    end
+    if (!(summary_valid && pick_found && !blocked)) begin
+      speculation_copy[2] <= speculation_next;
+    end
+    if (!request_valid || request_accept) begin
+      speculation_copy[3] <= speculation_next;
+    end
+  end
+
+  assign speculation_quarter = {speculation_copy, speculation_open};
+
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      candidates[quarter * 128 +: 128] = eligible[quarter * 128 +: 128]
+                                       & (speculation_quarter[quarter] ? '1 : demand[quarter * 128 +: 128]);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Round-robin pick in two stages

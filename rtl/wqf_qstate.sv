@@ -63,8 +63,9 @@ module wqf_qstate
   output logic [INDEX_BITS-1:0]   issue_index,
   output logic [3:0]              issue_count,
   output logic [SLOT_BITS-1:0]    issue_tail,
-  output logic [15:0]             issue_tail_high,
-  output logic [15:0]             issue_tail_low,
+  output logic [QP_BITS-1:0]      early_qp,
+  output logic [15:0]             early_tail_high,
+  output logic [15:0]             early_tail_low,
   output logic [57:0]             issue_line,
   input  logic [SLOT_BITS-1:0]    issue_last_slot,
 
@@ -142,8 +143,10 @@ module wqf_qstate
   logic                        decide_issue_speculative;
   logic [3:0]                  decide_issue_count;
   logic [57:0]                 decide_issue_line;
-  logic [15:0]                 decide_issue_posted;
-  logic [15:0]                 decide_issue_outstanding;
+  logic [READ_MAX:0]           issue_posted_left;
+  logic [READ_MAX:0]           issue_idle_after;
+  logic [READ_MAX:0]           issue_open_same;
+  logic [READ_MAX:0]           issue_open_double;
   logic [2:0]                  decide_issue_window;
 
   // Arbitration
@@ -176,6 +179,7 @@ module wqf_qstate
   dynamic_word_t               final_word;
   dynamic_word_t               read_word;
   logic [57:0]                 read_base;
+  logic                        read_lagging;
 
   // Apply stage
   logic [15:0]                 deliver_exact;
@@ -199,8 +203,8 @@ module wqf_qstate
   logic [12:0]                 apply_ring_room;
 
   // Write stage
-  logic [15:0]                 posted_after;
-  logic [15:0]                 outstanding_after;
+  logic [READ_MAX:0]           issue_count_line;
+  logic                        window_doubled;
   logic                        eligible_after;
   logic                        demand_after;
 
@@ -480,11 +484,13 @@ module wqf_qstate
   // The write stage's result replaces the macro data of an operation three
   // behind it, which read the macro before that write.
   always_comb begin
-    read_word = dynamic_rdata[stage_read.qp[0]];
-    read_base = static_rdata[stage_read.qp[8]][57:0];
+    read_word    = dynamic_rdata[stage_read.qp[0]];
+    read_base    = static_rdata[stage_read.qp[8]][57:0];
+    read_lagging = read_word.fetch != read_word.deliver;
     if (write_valid && (write_qp == stage_read.qp)) begin
-      read_word = final_word;
-      read_base = decide_word_base;
+      read_word    = final_word;
+      read_base    = decide_word_base;
+      read_lagging = !demand_after;
     end
   end
 
@@ -521,7 +527,7 @@ module wqf_qstate
     if (stage_read.valid) begin
       data_word  <= read_word;
       data_base  <= read_base;
-      data_exact <= read_word.deliver + ((read_word.fetch != read_word.deliver) ? 16'(stage_read.lag) : 16'd0);
+      data_exact <= read_word.deliver + (read_lagging ? 16'(stage_read.lag) : 16'd0);
     end
   end
 
@@ -653,8 +659,12 @@ module wqf_qstate
     end
   end
 
+  // The slot table checks the tail a cycle before the issue, so it takes
+  // the tail here as registered lines
   always_ff @(posedge clk) begin
     apply_stage_word    <= apply_word;
+    early_tail_high     <= slot_lines(apply_word.tail[7:4]);
+    early_tail_low      <= slot_lines(apply_word.tail[3:0]);
     apply_stage_base    <= apply_base;
     apply_stage_static  <= (stage_data.op == OP_CONFIG) && !config_reject && stage_data.enable;
     apply_stage_changes <= !apply_reject;
@@ -681,14 +691,10 @@ module wqf_qstate
   always_ff @(posedge clk) begin
     write_qp                 <= apply_qp;
     decide_word              <= apply_stage_word;
-    issue_tail_high          <= slot_lines(apply_stage_word.tail[7:4]);
-    issue_tail_low           <= slot_lines(apply_stage_word.tail[3:0]);
     decide_word_base         <= apply_stage_base;
     decide_issue_speculative <= decide_speculative;
     decide_issue_count       <= decide_fetch ? decide_count : 4'd0;
     decide_issue_line        <= decide_line;
-    decide_issue_posted      <= decide_posted;
-    decide_issue_outstanding <= decide_outstanding;
     decide_issue_window      <= decide_window_next;
   end
 
@@ -711,17 +717,31 @@ module wqf_qstate
   assign issue_index       = decide_word.fetch;
   assign issue_count       = decide_issue_count;
   assign issue_tail        = decide_word.tail;
+  assign early_qp          = apply_qp;
   assign issue_line        = decide_issue_line;
 
   // ---------------------------------------------------------------------------
   // Eligible maps
   // ---------------------------------------------------------------------------
 
-  assign posted_after      = decide_issue_posted - 16'(decide_issue_count);
-  assign outstanding_after = decide_issue_outstanding + 16'(decide_issue_count);
-  assign eligible_after    = decide_word.enable && (posted_after != '0)
-                          && (outstanding_after < (16'd1 << decide_issue_window));
-  assign demand_after      = outstanding_after == '0;
+  // The counts after the read are compared in the decide stage for every
+  // read size, and the write stage only selects by the size, so that the
+  // 512-bit maps do not wait for the sums.
+  always_ff @(posedge clk) begin
+    for (int count = 0; count <= READ_MAX; count++) begin
+      issue_posted_left[count] <= decide_posted != 16'(count);
+      issue_idle_after[count]  <= 16'(decide_outstanding + 16'(count)) == '0;
+      issue_open_same[count]   <= 16'(decide_outstanding + 16'(count)) < (16'd1 << decide_window_log);
+      issue_open_double[count] <= 16'(decide_outstanding + 16'(count)) < (16'd2 << decide_window_log);
+    end
+  end
+
+  assign issue_count_line = (READ_MAX + 1)'(1) << decide_issue_count;
+  assign window_doubled   = decide_issue_window != decide_word.window_log;
+  assign eligible_after   = decide_word.enable
+                         && |(issue_count_line & issue_posted_left
+                              & (window_doubled ? issue_open_double : issue_open_same));
+  assign demand_after     = |(issue_count_line & issue_idle_after);
 
   // A pick clears its QP until the fetch reaches this stage. A result of the
   // same QP in the same cycle is newer and wins.

@@ -16,8 +16,9 @@ module wqf_slot_table
   input  logic [INDEX_BITS-1:0]               fetch_index,
   input  logic [3:0]                          fetch_count,
   input  logic [SLOT_BITS-1:0]                fetch_tail,
-  input  logic [15:0]                         fetch_tail_high,
-  input  logic [15:0]                         fetch_tail_low,
+  input  logic [QP_BITS-1:0]                  early_qp,
+  input  logic [15:0]                         early_tail_high,
+  input  logic [15:0]                         early_tail_low,
   input  logic [RECORD_BITS-1:0]              fetch_record,
   output logic [SLOT_BITS-1:0]                fetch_first_slot,
   output logic [SLOT_BITS-1:0]                fetch_last_slot,
@@ -146,6 +147,8 @@ module wqf_slot_table
   logic                   link_valid;
   logic [SLOT_BITS-1:0]   link_slot;
   logic                   tail_valid;
+  logic                   tail_early_next;
+  logic                   tail_early;
   logic                   promote_engine;
 
   // Allocation registered here and written to its slot in the next cycle
@@ -271,7 +274,7 @@ module wqf_slot_table
     return select;
   endfunction
 
-  assign select_tail   = join_lines(fetch_tail_high, fetch_tail_low);
+  assign select_tail   = join_lines(early_tail_high, early_tail_low);
   assign select_walk   = decode(walk_slot);
   assign select_write  = decode(write_slot);
   assign select_result = decode(result_slot);
@@ -309,9 +312,8 @@ module wqf_slot_table
   // Maps
   // ---------------------------------------------------------------------------
 
-  // The output's summary leaves out the slot claimed in this cycle
   assign head_ready   = slot_busy & slot_head & slot_ready;
-  assign ready_head   = head_ready & ~(claim_valid ? select_claim : '0);
+  assign ready_head   = head_ready;
   assign untranslated = slot_busy & slot_untranslated;
 
   // Cancel and promotion never share a cycle, so they share the compare
@@ -402,20 +404,30 @@ module wqf_slot_table
   // A fetch that starts an empty list is no longer speculative. A tail
   // still in the write register is not in the table yet, and cannot have
   // left.
-  assign tail_written = written_valid && (written_slot == fetch_tail);
-
+  // The table is read a cycle ahead, with the tail and QP of the decide
+  // stage, and the result is registered. A slot written in that cycle takes
+  // its QP from the write register, and a delivery in either cycle clears
+  // the check. No cancel falls in the cycle before an issue.
   always_comb begin
     logic [QP_BITS-1:0] tail_qp;
     tail_qp = '0;
     for (int slot = 0; slot < SLOT_COUNT; slot++) begin
       tail_qp |= select_tail[slot] ? slot_qp[slot] : '0;
     end
-    if (tail_written) begin
-      tail_valid = written_qp == fetch_qp;
+    if (written_valid && early_tail_high[written_slot[7:4]] && early_tail_low[written_slot[3:0]]) begin
+      tail_early_next = written_qp == early_qp;
     end else begin
-      tail_valid = |(select_tail & slot_busy & ~(deliver_valid ? select_release : '0)) && (tail_qp == fetch_qp);
+      tail_early_next = |(select_tail & slot_busy & ~(deliver_valid ? select_release : '0)) && (tail_qp == early_qp);
     end
   end
+
+  always_ff @(posedge clk) begin
+    tail_early <= tail_early_next;
+  end
+
+  assign tail_written = written_valid && (written_slot == fetch_tail);
+  assign tail_valid   = tail_written ? (written_qp == fetch_qp)
+                      : tail_early && !(deliver_valid && (release_slot == fetch_tail));
 
   assign fetch_linked = tail_valid;
 

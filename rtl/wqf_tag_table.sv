@@ -23,6 +23,7 @@ module wqf_tag_table
   input  logic [MISS_BITS-1:0]   xlat_miss,
   input  logic [2:0]             xlat_word,
   output logic                   xlat_grant,
+  output logic                   xlat_ready,
   output logic [TAG_BITS-1:0]    xlat_tag,
 
   output logic [TAG_BITS-1:0]    free_tags,
@@ -108,19 +109,31 @@ module wqf_tag_table
   logic [RECORD_COUNT-1:0] record_open;
   logic [1:0]              allocations;
   logic [TAG_ENTRIES-1:0]  select_beat;
-  logic [RECORD_COUNT-1:0] select_victim;
+  logic                    victim_shift;
+  logic [RECORD_COUNT-1:0] select_shift;
+  logic                    shift_live;
+  logic [TAG_BITS-1:0]     shift_tag;
+  logic [QP_BITS-1:0]      shift_qp;
+  logic [3:0]              shift_count;
+  logic [SLOT_BITS-1:0]    shift_prev_tail;
   logic [1:0]              beat_entry_state;
+  logic [SLOT_BITS-1:0]    beat_entry_slot;
+  logic                    walk_held;
+  logic [TAG_BITS-1:0]     walk_held_tag;
+  logic [SLOT_BITS-1:0]    walk_held_slot;
 
   // ---------------------------------------------------------------------------
   // Allocation
   // ---------------------------------------------------------------------------
 
-  assign xlat_take = xlat_request & high_candidate_valid
-                   & (free_count >= TAG_BITS'(2 + int'(issue_valid)));
+  // xlat_ready lets the translation unit tell its result without the round
+  // trip of its request through this unit
+  assign xlat_ready = high_candidate_valid & (free_count >= TAG_BITS'(2 + int'(issue_valid)));
+  assign xlat_take  = xlat_request & xlat_ready;
 
   assign issue_tag    = low_candidate;
-  assign issue_record = record_candidate;
   assign xlat_grant   = xlat_take;
+  assign issue_record = record_candidate;
   assign xlat_tag     = high_candidate;
   assign free_tags    = free_count;
   // Places are kept back for a push in the issue stage and one in the push
@@ -234,19 +247,51 @@ module wqf_tag_table
   assign victim = order[0];
   assign pop    = cancel_request & ~promote_valid & ~promote_next & (depth != '0);
 
+  // The victim's fields are registered as position 0 of the age order
+  // changes, so that the decision starts from registers. A push puts its
+  // record at position 0, and a pop or a removal there shifts position 1
+  // down. Its live bit follows the last beats of its tag.
+  assign victim_shift = !push && (pop || remove_at[0]);
+
   always_comb begin
-    victim_live      = 1'b0;
-    victim_tag       = '0;
-    cancel_qp        = '0;
-    cancel_count     = '0;
-    cancel_prev_tail = '0;
+    shift_live      = 1'b0;
+    shift_tag       = '0;
+    shift_qp        = '0;
+    shift_count     = '0;
+    shift_prev_tail = '0;
     for (int index = 0; index < RECORD_COUNT; index++) begin
-      select_victim[index] = victim == RECORD_BITS'(index);
-      victim_live         |= select_victim[index] & record_live[index];
-      victim_tag          |= select_victim[index] ? record_tag[index] : '0;
-      cancel_qp           |= select_victim[index] ? record_qp[index] : '0;
-      cancel_count        |= select_victim[index] ? record_count[index] : '0;
-      cancel_prev_tail    |= select_victim[index] ? record_prev_tail[index] : '0;
+      select_shift[index] = order[1] == RECORD_BITS'(index);
+      shift_live         |= select_shift[index] & record_live[index];
+      shift_tag          |= select_shift[index] ? record_tag[index] : '0;
+      shift_qp           |= select_shift[index] ? record_qp[index] : '0;
+      shift_count        |= select_shift[index] ? record_count[index] : '0;
+      shift_prev_tail    |= select_shift[index] ? record_prev_tail[index] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_live <= 1'b0;
+    end else if (push) begin
+      victim_live <= 1'b1;
+    end else if (victim_shift) begin
+      victim_live <= shift_live && !(beat_frees && (shift_tag == beat_tag));
+    end else begin
+      victim_live <= victim_live && !(beat_frees && (victim_tag == beat_tag));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      victim_tag       <= push_tag;
+      cancel_qp        <= push_qp;
+      cancel_count     <= push_count;
+      cancel_prev_tail <= push_prev_tail;
+    end else if (victim_shift) begin
+      victim_tag       <= shift_tag;
+      cancel_qp        <= shift_qp;
+      cancel_count     <= shift_count;
+      cancel_prev_tail <= shift_prev_tail;
     end
   end
 
@@ -260,13 +305,19 @@ module wqf_tag_table
   // A tag at or above TAG_ENTRIES selects no entry and reads as free
   always_comb begin
     beat_entry_state = TAG_FREE;
-    beat_slot        = '0;
+    beat_entry_slot  = '0;
     for (int index = 0; index < TAG_ENTRIES; index++) begin
       select_beat[index] = beat_tag == TAG_BITS'(index);
       beat_entry_state  |= select_beat[index] ? tag_state[index] : TAG_FREE;
-      beat_slot         |= select_beat[index] ? tag_pointer[index] : '0;
+      beat_entry_slot   |= select_beat[index] ? tag_pointer[index] : '0;
     end
   end
+
+  // A walk is held here for a cycle before it reaches the pointers, so that
+  // the slot table's list read does not drive every pointer. A beat of the
+  // held tag takes the held slot. The tag stays outstanding meanwhile,
+  // because the walk follows a beat that was not its last.
+  assign beat_slot = (walk_held && (walk_held_tag == beat_tag)) ? walk_held_slot : beat_entry_slot;
 
   assign beat_state  = beat_entry_state;
   assign beat_victim = pop & victim_live & (victim_tag == beat_tag);
@@ -315,8 +366,21 @@ module wqf_tag_table
   end
 
   always_ff @(posedge clk) begin
-    if (walk_valid) begin
-      tag_pointer[walk_tag[INDEX_WIDTH-1:0]] <= walk_slot;
+    if (!rst_n) begin
+      walk_held <= 1'b0;
+    end else begin
+      walk_held <= walk_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_held_tag  <= walk_tag;
+    walk_held_slot <= walk_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_held) begin
+      tag_pointer[walk_held_tag[INDEX_WIDTH-1:0]] <= walk_held_slot;
     end
     if (issue_valid) begin
       tag_pointer[low_candidate[INDEX_WIDTH-1:0]] <= issue_first_slot;

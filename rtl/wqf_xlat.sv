@@ -40,6 +40,7 @@ module wqf_xlat
   output logic [MISS_BITS-1:0]     tag_miss,
   output logic [2:0]               tag_word,
   input  logic                     tag_grant,
+  input  logic                     tag_ready,
   input  logic [TAG_BITS-1:0]      tag_value,
 
   // Table reads
@@ -163,6 +164,8 @@ module wqf_xlat
   logic                   fill_write;
   logic                   fill_go;
   logic [MISS_BITS-1:0]   fill_miss;
+  logic [35:0]            fill_page;
+  logic [34:0]            fill_frame;
   logic [WAY_BITS-1:0]    fill_target;
   logic [WAY_BITS-1:0]    victim;
   logic                   fault_wake;
@@ -251,7 +254,7 @@ module wqf_xlat
   assign pop       = write_phase && !fill_read && (queue_fill != '0);
 
   always_comb begin
-    way_wdata = {1'b1, miss_page[fill_miss][35:8], miss_frame[fill_miss]};
+    way_wdata = {1'b1, fill_page[35:8], fill_frame};
     for (int way = 0; way < 4; way++) begin
       way_ce[way]   = 1'b0;
       way_we[way]   = 1'b0;
@@ -269,7 +272,7 @@ module wqf_xlat
       end else if (fill_go && (WAY_BITS'(way) == fill_target)) begin
         way_ce[way]   = 1'b1;
         way_we[way]   = 1'b1;
-        way_addr[way] = miss_page[fill_miss][7:0];
+        way_addr[way] = fill_page[7:0];
       end else begin
         way_ce[way]   = output_read && (WAY_BITS'(way) == output_way);
         way_addr[way] = output_set;
@@ -347,11 +350,17 @@ module wqf_xlat
   // A miss on a page that a miss register already reads waits for that
   // register. Otherwise it needs a free register and a tag, and without both the
   // slot is left untranslated and its row is read again later.
+  // A register leaves when its fill writes the cache, or when it wakes its
+  // slot with a fault as the lowest register whose entry is back. Both are
+  // written out for each register, so that no encoded register number sits
+  // in front of the merge.
   always_comb begin
     logic [MISS_COUNT-1:0] joinable;
-    miss_leaving = '0;
-    if (fill_valid) begin
-      miss_leaving[fill_register] = 1'b1;
+    for (int miss = 0; miss < MISS_COUNT; miss++) begin
+      miss_leaving[miss] = (fill_go && (fill_miss == MISS_BITS'(miss)))
+                        || (!fill_choose && !fill_write && miss_busy[miss] && miss_back[miss]
+                            && !(|(miss_busy & miss_back & MISS_COUNT'((1 << miss) - 1)))
+                            && (!miss_entry_valid[miss] || miss_error[miss]));
     end
     joinable = done_match;
     if (done_same) begin
@@ -375,7 +384,7 @@ module wqf_xlat
   assign result_slot     = done_slot;
   assign result_gen      = done_gen;
   assign result_hit      = look_hit;
-  assign result_miss     = !look_hit && (merge_found || tag_grant);
+  assign result_miss     = !look_hit && (merge_found || (tag_request && tag_ready));
   assign result_way      = look_way;
   assign result_register = merge_found ? merge : miss_free;
 
@@ -458,7 +467,6 @@ module wqf_xlat
   // The tag keeps the entry's place in the line, so that the beat selects
   // its entry without reading the miss register's page
   assign return_entry = return_data[64 * return_word +: 64];
-
   // Faults are not cached, so a bad entry or a failed table read wakes its
   // slot without touching the cache.
   assign fault_wake = back_found && !fill_choose && !fill_write
@@ -545,8 +553,13 @@ module wqf_xlat
     if (fill_read) begin
       fill_miss <= back;
     end
+    // The fill's page and frame are copied as it chooses its way, so that
+    // fill_miss does not select the cache's write data. The register stays
+    // busy until the fill ends, and neither field changes meanwhile.
     if (fill_choose) begin
       fill_target <= choose_way;
+      fill_page   <= miss_page[fill_miss];
+      fill_frame  <= miss_frame[fill_miss];
     end
   end
 
