@@ -21,3 +21,5 @@ exp_dens_2aec0aa,place,-168.0,-346310,,,,,2aec0aa,2026-12-21,fanout limit 16; de
 place_6e842f6,place,-293.7,-508141,,,,,6e842f6,2026-12-21,flow of 137f1e9 (gain trees; density 0.60); func core_clk; bist -293.7; mac_clk +350.4; shift met; 106024 logic cells; 149 lockup latches; stitch 50.1 mm; floorplan check 74 of 74
 ci_a16525c,place,-168.0,-346310,,,,,a16525c,2026-12-21,CI command on a clean worktree of a16525c with an empty HOME; RTL 2aec0aa; exit 0 in 46 min; bist -168.0; mac_clk +331.5; shift met; 128501 placed cells; SLVT 11.2%; 132 lockup latches; stitch 46.4 mm; floorplan check 73 of 73
 integ_5c0732b_rate,place,-92.5,-160468,,,,,5c0732b+rate,2026-12-21,main 5c0732b (RTL 6e842f6) merged with the descriptor-rate branch (ee520c6); density 0.75 and fanout limit 16; bist -90.0; mac_clk +345.3; shift met; 106173 logic cells; 131 lockup latches; stitch 48.0 mm
+place_3737ebc_part,place,-201.7,-509217,,,,,3737ebc,2026-12-21,part of 3737ebc with the fill copy selected by back; flow of 25f930e; func core_clk; bist -201.7; mac_clk +335.4; shift met; 106938 logic cells; 135 lockup latches; not kept
+place_3737ebc,place,-110.3,-104380,,,,,3737ebc,2026-12-21,flow of 25f930e; func core_clk; bist -110.3; mac_clk +335.4; shift met; 107377 logic cells; 128 lockup latches; stitch 48.3 mm; floorplan check 71 of 74 (TAP scan mux pins swapped by repair)
