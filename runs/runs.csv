@@ -23,3 +23,6 @@ ci_a16525c,place,-168.0,-346310,,,,,a16525c,2026-12-21,CI command on a clean wor
 integ_5c0732b_rate,place,-92.5,-160468,,,,,5c0732b+rate,2026-12-21,main 5c0732b (RTL 6e842f6) merged with the descriptor-rate branch (ee520c6); density 0.75 and fanout limit 16; bist -90.0; mac_clk +345.3; shift met; 106173 logic cells; 131 lockup latches; stitch 48.0 mm
 place_3737ebc_part,place,-201.7,-509217,,,,,3737ebc,2026-12-21,part of 3737ebc with the fill copy selected by back; flow of 25f930e; func core_clk; bist -201.7; mac_clk +335.4; shift met; 106938 logic cells; 135 lockup latches; not kept
 place_3737ebc,place,-110.3,-104380,,,,,3737ebc,2026-12-21,flow of 25f930e; func core_clk; bist -110.3; mac_clk +335.4; shift met; 107377 logic cells; 128 lockup latches; stitch 48.3 mm; floorplan check 71 of 74 (TAP scan mux pins swapped by repair)
+cts_2aec0aa,cts,-612.0,-1779689,9.5,,,,f912378,2026-12-21,first cts.tcl on the placed database of place_2aec0aa; func at SS and FF in one session; 41 min 51 s and 3.1 GB; core_clk registers 515.6 to 710.9 ps at SS with clock gates about 300 ps earlier; 5518 tree and 4890 hold buffers; its shift repair ran with the functional exceptions loaded
+shift_hold_2aec0aa,cts,-633.8,-1863479,-134.2,,,,b1bc03f,2026-12-21,shift_hold.tcl on cts_2aec0aa; 16096 hold buffers; hold is shift core_clk SS (75 failing) and FF -108.7 (587); func FF setup -81.3 on clock-gate enables; 159611 cells; 21 min 11 s and 2.9 GB; 830 slew violators at SS
+grt_2aec0aa,grt,,,,72994,,,5c0732b,2026-12-21,trial copy of route.tcl with -allow_congestion and 5 congestion iterations after the stock run had not converged in 30 min; 2707 mm of global-route wire; 95% of the overflow between x 80 and 160 um; pt_out pins moved inside the die by hand
