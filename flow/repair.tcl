@@ -33,10 +33,11 @@ estimate_parasitics -placement
 # Setup
 # ---------------------------------------------------------------------------
 
-# Threshold swaps, sizing and pin swaps only, on the worst 5% of failing
-# endpoints. The buffering moves had not finished the first endpoint after
-# 40 minutes at 160,000 cells, and sizing runs about 100 moves a minute.
-repair_timing -setup -sequence vt_swap,sizeup,swap -repair_tns 5 -skip_last_gasp
+# Threshold swaps, sizing, pin swaps and rebuffering on the worst 5% of
+# failing endpoints, about 18 minutes at 130,000 cells. Rebuffering took
+# over 40 minutes an endpoint while the wide nets were chains of buffers;
+# on the fanout trees it cut TNS from -160 to -102 ns.
+repair_timing -setup -sequence vt_swap,sizeup,swap,buffer -repair_tns 5 -skip_last_gasp
 
 # ---------------------------------------------------------------------------
 # Legalization
