@@ -341,6 +341,12 @@ table                              register, and the tag table's readiness sent 
 Exact DI of a bypassed queue-state Whether FI differs from DI taken from the      The write stage's outstanding count is FI - DI
 read                               write stage's compare of the outstanding       of the word it writes
                                    count with zero
+Intake operation into the          The head's QP and kind registered a cycle      The next head is known from this cycle's push and
+queue-state arbitration            ahead                                          pop
+Skid data into the buffer and the  A one-hot copy of the read pointer, and the    Both follow the pointer and the head's fields
+lookup strobe                      lookup strobe registered with the head
+Table-read beat into the miss      Each beat compared with the tags of the        The host returns one beat for each table read, and
+registers                          registers whose read is out                    a tag is not issued again before that beat
 ================================== ============================================== ==================================================
 
 Copies of one register must differ in structure, for example in their enables, because synthesis merges registers whose inputs are the same.

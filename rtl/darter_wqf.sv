@@ -152,11 +152,8 @@ module darter_wqf
   logic [TAG_BITS-1:0]           beat_tag;
   logic                          beat_last;
   logic                          beat_descriptor;
-  logic                          beat_table;
   logic                          beat_unknown;
   logic [SLOT_BITS-1:0]          beat_slot;
-  logic [MISS_BITS-1:0]          beat_miss;
-  logic [2:0]                    beat_word;
   logic                          walk_valid;
   logic [TAG_BITS-1:0]           walk_tag;
   logic [SLOT_BITS-1:0]          walk_slot;
@@ -164,8 +161,7 @@ module darter_wqf
   logic [SLOT_BITS-1:0]          walk_next;
   logic                          walk_gen;
   logic                          return_valid;
-  logic [MISS_BITS-1:0]          return_miss;
-  logic [2:0]                    return_word;
+  logic [TAG_BITS-1:0]           return_tag;
   logic                          return_error;
   logic [511:0]                  return_data;
   logic                          write_valid;
@@ -192,8 +188,6 @@ module darter_wqf
   logic [WAY_BITS-1:0]           result_way;
   logic [MISS_BITS-1:0]          result_register;
   logic                          tag_request;
-  logic [MISS_BITS-1:0]          tag_miss;
-  logic [2:0]                    tag_word;
   logic                          tag_grant;
   logic                          tag_ready;
   logic [TAG_BITS-1:0]           tag_value;
@@ -483,8 +477,6 @@ module darter_wqf
     .issue_tag         (issue_tag),
     .issue_record      (issue_record),
     .xlat_request      (tag_request),
-    .xlat_miss         (tag_miss),
-    .xlat_word         (tag_word),
     .xlat_grant        (tag_grant),
     .xlat_ready        (tag_ready),
     .xlat_tag          (tag_value),
@@ -495,11 +487,8 @@ module darter_wqf
     .beat_tag          (beat_tag),
     .beat_last         (beat_last),
     .beat_descriptor   (beat_descriptor),
-    .beat_table        (beat_table),
     .beat_unknown      (beat_unknown),
     .beat_slot         (beat_slot),
-    .beat_miss         (beat_miss),
-    .beat_word         (beat_word),
     .walk_valid        (walk_valid),
     .walk_tag          (walk_tag),
     .walk_slot         (walk_slot),
@@ -637,11 +626,8 @@ module darter_wqf
     .beat_tag        (beat_tag),
     .beat_last       (beat_last),
     .beat_descriptor (beat_descriptor),
-    .beat_table      (beat_table),
     .beat_unknown    (beat_unknown),
     .beat_slot       (beat_slot),
-    .beat_miss       (beat_miss),
-    .beat_word       (beat_word),
     .walk_valid      (walk_valid),
     .walk_tag        (walk_tag),
     .walk_slot       (walk_slot),
@@ -649,8 +635,7 @@ module darter_wqf
     .walk_next       (walk_next),
     .walk_gen        (walk_gen),
     .table_valid     (return_valid),
-    .table_miss      (return_miss),
-    .table_word      (return_word),
+    .table_tag       (return_tag),
     .table_error     (return_error),
     .table_data      (return_data),
     .write_valid     (write_valid),
@@ -715,8 +700,6 @@ module darter_wqf
     .result_way      (result_way),
     .result_register (result_register),
     .tag_request     (tag_request),
-    .tag_miss        (tag_miss),
-    .tag_word        (tag_word),
     .tag_grant       (tag_grant),
     .tag_ready       (tag_ready),
     .tag_value       (tag_value),
@@ -725,8 +708,7 @@ module darter_wqf
     .table_tag       (table_tag),
     .table_ready     (table_ready),
     .return_valid    (return_valid),
-    .return_miss     (return_miss),
-    .return_word     (return_word),
+    .return_tag      (return_tag),
     .return_error    (return_error),
     .return_data     (return_data),
     .fill_valid      (fill_valid),

@@ -22,11 +22,8 @@ module wqf_cpl_rx
   output logic [TAG_BITS-1:0]    beat_tag,
   output logic                   beat_last,
   input  logic                   beat_descriptor,
-  input  logic                   beat_table,
   input  logic                   beat_unknown,
   input  logic [SLOT_BITS-1:0]   beat_slot,
-  input  logic [MISS_BITS-1:0]   beat_miss,
-  input  logic [2:0]             beat_word,
 
   // Walk to the next slot of the read
   output logic                   walk_valid,
@@ -38,8 +35,7 @@ module wqf_cpl_rx
 
   // Table read data
   output logic                   table_valid,
-  output logic [MISS_BITS-1:0]   table_miss,
-  output logic [2:0]             table_word,
+  output logic [TAG_BITS-1:0]    table_tag,
   output logic                   table_error,
   output logic [511:0]           table_data,
 
@@ -99,6 +95,9 @@ module wqf_cpl_rx
 
   // Head entry, registered a cycle ahead for the slot table and the lookup
   logic [1:0]           next_read;
+  logic [DEPTH-1:0]     read_line;
+  logic                 next_error;
+  logic                 next_fault;
   logic [2:0]           next_fill;
   logic                 next_pushed;
   logic                 head_fresh;
@@ -148,9 +147,8 @@ module wqf_cpl_rx
   assign push     = beat_descriptor;
   assign dropped  = beat_unknown;
 
-  assign table_valid = beat_table;
-  assign table_miss  = beat_miss;
-  assign table_word  = beat_word;
+  assign table_valid = beat;
+  assign table_tag   = cpl_tag;
   assign table_error = cpl_err;
   assign table_data  = cpl_data;
 
@@ -220,34 +218,47 @@ module wqf_cpl_rx
   // ---------------------------------------------------------------------------
 
   // The entry at the head in the next cycle is selected now and its control
-  // fields registered, so that skid_read drives the wide data select only and
-  // the slot table's write events start from registers. A write takes the
-  // next write phase, which follows a read phase.
+  // fields registered, so that the slot table's write events and the lookup
+  // start from registers and not from the wide data select. A write takes
+  // the next write phase, which follows a read phase.
   assign next_read   = skid_read + 2'(pop);
   assign next_fill   = skid_fill + 3'(push) - 3'(pop);
   assign next_pushed = push && (skid_write == next_read);
 
+  assign next_error = next_pushed ? cpl_err : skid_error[next_read];
+  assign next_fault = next_pushed ? (cpl_data[127:112] != '0) : skid_fault[next_read];
+
+  // The data select takes a one-hot copy of the read pointer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pop <= 1'b0;
+      pop         <= 1'b0;
+      snoop_valid <= 1'b0;
+      read_line   <= DEPTH'(1);
     end else begin
-      pop <= !write_phase && (next_fill != '0);
+      pop         <= !write_phase && (next_fill != '0);
+      snoop_valid <= !write_phase && (next_fill != '0) && !next_error && !next_fault;
+      read_line   <= DEPTH'(1) << next_read;
     end
   end
 
   always_ff @(posedge clk) begin
     head_fresh <= next_pushed;
     head_gen   <= (walking && (walking_entry == next_read)) ? walk_gen : skid_gen[next_read];
+    head_error <= next_error;
+    head_fault <= next_fault;
     if (next_pushed) begin
       head_slot  <= slot_now;
-      head_error <= cpl_err;
-      head_fault <= cpl_data[127:112] != '0;
       head_page  <= cpl_data[111:76];
     end else begin
       head_slot  <= skid_slot[next_read];
-      head_error <= skid_error[next_read];
-      head_fault <= skid_fault[next_read];
       head_page  <= skid_data[next_read][111:76];
+    end
+  end
+
+  always_comb begin
+    write_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      write_data |= read_line[entry] ? skid_data[entry] : '0;
     end
   end
 
@@ -260,11 +271,9 @@ module wqf_cpl_rx
   assign write_fresh = head_fresh;
   assign write_error = head_error;
   assign write_fault = head_fault;
-  assign write_data  = skid_data[skid_read];
 
   // A write that the slot table drops still starts its lookup, and the
   // result is dropped on its generation.
-  assign snoop_valid = pop && !write_error && !write_fault;
   assign snoop_slot  = write_slot;
   assign snoop_gen   = head_fresh ? walk_gen : head_gen;
   assign snoop_page  = head_page;

@@ -61,6 +61,9 @@ module wqf_host_rx
   logic [3:0]         fifo_size_log [DEPTH];
   logic [57:0]        fifo_base     [DEPTH];
   logic [1:0]         fifo_read;
+  logic [1:0]         next_read;
+  logic               head_config;
+  logic [QP_BITS-1:0] head_qp;
   logic [1:0]         fifo_write;
   logic [2:0]         fifo_fill;
   logic [2:0]         fifo_fill_next;
@@ -187,9 +190,23 @@ module wqf_host_rx
     end
   end
 
+  // The head's QP and kind are registered a cycle ahead, because the
+  // queue-state unit's hazard checks and row reads start from them
+  assign next_read = fifo_read + 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (push && (fifo_write == next_read)) begin
+      head_config <= push_config;
+      head_qp     <= push_config ? config_qp : beat_data[40:32];
+    end else begin
+      head_config <= fifo_config[next_read];
+      head_qp     <= fifo_qp[next_read];
+    end
+  end
+
   assign op_valid    = fifo_fill != '0;
-  assign op_config   = fifo_config[fifo_read];
-  assign op_qp       = fifo_qp[fifo_read];
+  assign op_config   = head_config;
+  assign op_qp       = head_qp;
   assign op_producer = fifo_producer[fifo_read];
   assign op_enable   = fifo_enable[fifo_read];
   assign op_size_log = fifo_size_log[fifo_read];

@@ -20,8 +20,6 @@ module wqf_tag_table
   output logic [RECORD_BITS-1:0] issue_record,
 
   input  logic                   xlat_request,
-  input  logic [MISS_BITS-1:0]   xlat_miss,
-  input  logic [2:0]             xlat_word,
   output logic                   xlat_grant,
   output logic                   xlat_ready,
   output logic [TAG_BITS-1:0]    xlat_tag,
@@ -34,11 +32,8 @@ module wqf_tag_table
   input  logic [TAG_BITS-1:0]    beat_tag,
   input  logic                   beat_last,
   output logic                   beat_descriptor,
-  output logic                   beat_table,
   output logic                   beat_unknown,
   output logic [SLOT_BITS-1:0]   beat_slot,
-  output logic [MISS_BITS-1:0]   beat_miss,
-  output logic [2:0]             beat_word,
 
   input  logic                   walk_valid,
   input  logic [TAG_BITS-1:0]    walk_tag,
@@ -321,11 +316,8 @@ module wqf_tag_table
 
   assign beat_state  = beat_entry_state;
   assign beat_victim = pop & victim_live & (victim_tag == beat_tag);
-  assign beat_miss   = beat_slot[MISS_BITS-1:0];
-  assign beat_word   = beat_slot[MISS_BITS +: 3];
 
   assign beat_descriptor = beat_valid & (beat_state == TAG_READ) & ~beat_victim;
-  assign beat_table      = beat_valid & (beat_state == TAG_XLAT);
   assign beat_unknown    = beat_valid & (beat_state == TAG_FREE);
   assign beat_frees      = beat_valid & beat_last & (beat_state != TAG_FREE);
 
@@ -384,9 +376,6 @@ module wqf_tag_table
     end
     if (issue_valid) begin
       tag_pointer[low_candidate[INDEX_WIDTH-1:0]] <= issue_first_slot;
-    end
-    if (xlat_take) begin
-      tag_pointer[high_candidate[INDEX_WIDTH-1:0]] <= SLOT_BITS'({xlat_word, xlat_miss});
     end
   end
 

@@ -37,8 +37,6 @@ module wqf_xlat
 
   // Tags for table reads
   output logic                     tag_request,
-  output logic [MISS_BITS-1:0]     tag_miss,
-  output logic [2:0]               tag_word,
   input  logic                     tag_grant,
   input  logic                     tag_ready,
   input  logic [TAG_BITS-1:0]      tag_value,
@@ -51,8 +49,7 @@ module wqf_xlat
 
   // Table read data
   input  logic                     return_valid,
-  input  logic [MISS_BITS-1:0]     return_miss,
-  input  logic [2:0]               return_word,
+  input  logic [TAG_BITS-1:0]      return_tag,
   input  logic                     return_error,
   input  logic [511:0]             return_data,
 
@@ -133,6 +130,9 @@ module wqf_xlat
   logic [MISS_COUNT-1:0]  miss_busy;
   logic [MISS_COUNT-1:0]  miss_sent;
   logic [MISS_COUNT-1:0]  miss_back;
+  logic [MISS_COUNT-1:0]  miss_wait;
+  logic [MISS_COUNT-1:0]  return_hit;
+  logic [2:0]             return_word;
   logic [MISS_COUNT-1:0]  miss_error;
   logic [MISS_COUNT-1:0]  miss_entry_valid;
   logic [35:0]            miss_page  [MISS_COUNT];
@@ -377,8 +377,6 @@ module wqf_xlat
   end
 
   assign tag_request     = look_done && !look_hit && !merge_found && miss_free_found;
-  assign tag_miss        = miss_free;
-  assign tag_word        = done_page[2:0];
 
   assign result_valid    = look_done;
   assign result_slot     = done_slot;
@@ -464,9 +462,20 @@ module wqf_xlat
   assign table_line = request_line;
   assign table_tag  = request_tag;
 
-  // The tag keeps the entry's place in the line, so that the beat selects
-  // its entry without reading the miss register's page
+  // Every completion beat is compared here with the tags of the registers
+  // whose table read is out, so that the return does not wait for the tag
+  // table's lookup. The host returns one beat for each table read, and a
+  // tag is not reissued before that beat.
+  always_comb begin
+    return_word = '0;
+    for (int miss = 0; miss < MISS_COUNT; miss++) begin
+      return_hit[miss] = return_valid && miss_busy[miss] && miss_wait[miss] && (miss_tag[miss] == return_tag);
+      return_word     |= return_hit[miss] ? miss_page[miss][2:0] : '0;
+    end
+  end
+
   assign return_entry = return_data[64 * return_word +: 64];
+
   // Faults are not cached, so a bad entry or a failed table read wakes its
   // slot without touching the cache.
   assign fault_wake = back_found && !fill_choose && !fill_write
@@ -491,16 +500,21 @@ module wqf_xlat
       miss_tag[miss_free]   <= tag_value;
       miss_owner[miss_free] <= done_slot;
       miss_sent[miss_free] <= 1'b0;
+      miss_wait[miss_free] <= 1'b0;
       miss_back[miss_free] <= 1'b0;
     end
     if (choose_load) begin
       miss_sent[send] <= 1'b1;
+      miss_wait[send] <= 1'b1;
     end
-    if (return_valid) begin
-      miss_back[return_miss]        <= 1'b1;
-      miss_error[return_miss]       <= return_error;
-      miss_entry_valid[return_miss] <= return_entry[0];
-      miss_frame[return_miss]       <= return_entry[46:12];
+    for (int miss = 0; miss < MISS_COUNT; miss++) begin
+      if (return_hit[miss]) begin
+        miss_wait[miss]        <= 1'b0;
+        miss_back[miss]        <= 1'b1;
+        miss_error[miss]       <= return_error;
+        miss_entry_valid[miss] <= return_entry[0];
+        miss_frame[miss]       <= return_entry[46:12];
+      end
     end
     if (fill_read) begin
       miss_back[back] <= 1'b0;
