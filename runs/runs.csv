@@ -26,3 +26,4 @@ place_3737ebc,place,-110.3,-104380,,,,,3737ebc,2026-12-21,flow of 25f930e; func 
 cts_2aec0aa,cts,-612.0,-1779689,9.5,,,,f912378,2026-12-21,first cts.tcl on the placed database of place_2aec0aa; func at SS and FF in one session; 41 min 51 s and 3.1 GB; core_clk registers 515.6 to 710.9 ps at SS with clock gates about 300 ps earlier; 5518 tree and 4890 hold buffers; its shift repair ran with the functional exceptions loaded
 shift_hold_2aec0aa,cts,-633.8,-1863479,-134.2,,,,b1bc03f,2026-12-21,shift_hold.tcl on cts_2aec0aa; 16096 hold buffers; hold is shift core_clk SS (75 failing) and FF -108.7 (587); func FF setup -81.3 on clock-gate enables; 159611 cells; 21 min 11 s and 2.9 GB; 830 slew violators at SS
 grt_2aec0aa,grt,,,,72994,,,5c0732b,2026-12-21,trial copy of route.tcl with -allow_congestion and 5 congestion iterations after the stock run had not converged in 30 min; 2707 mm of global-route wire; 95% of the overflow between x 80 and 160 um; pt_out pins moved inside the die by hand
+place_5a03c18,place,-45.0,-2014,,,,,5a03c18,2026-12-21,flow of 25f930e; func core_clk; bist -45.0; mac_clk +345.2; shift met; 105015 logic cells; 131 lockup latches; stitch 48.1 mm; SLVT 12.8%; floorplan check 74 of 74
