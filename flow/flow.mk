@@ -114,6 +114,66 @@ $(ROUTE_ODB): $(GRT_ODB) $(FLOW_DIR)/detail_route.tcl
 	$(call stage,detail_route,5_2_route)
 
 # ---------------------------------------------------------------------------
+# Fill, final netlist and GDS
+# ---------------------------------------------------------------------------
+
+FINAL_DIR := $(BUILD_DIR)/final
+FINAL_ODB := $(FINAL_DIR)/6_final.odb
+FINAL_GDS := $(FINAL_DIR)/6_final.gds
+
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+KIT_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: final
+final: $(FINAL_GDS)
+
+$(FINAL_ODB): $(ROUTE_ODB) $(FLOW_DIR)/final.tcl
+	$(call stage,final,6_final)
+
+# KLayout reads the LEF paths of a .lyt relative to the DEF's folder, so the
+# technology file is written next to the DEF. The kit ships no GDS of the
+# fakeram macros, which stay empty cells of their LEF name.
+$(FINAL_GDS): $(FINAL_ODB)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FINAL_DIR)/asap7.lyt \
+	  --reference-dir $(FINAL_DIR) --lef-files $(KIT_LEFS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=darter_wqf \
+	  -rd in_def=$(FINAL_DIR)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	  -rd layer_map= -rd tech_file=$(FINAL_DIR)/asap7.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 || \
+	  { tail -20 $(BUILD_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+	grep -E "^\[(ERROR|WARNING)\]" $(BUILD_DIR)/logs/6_gds.log || true
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Each corner's timing model is written in a session of its own, so that
+# the fast model does not take the slow corner's delays. The SS session
+# extracts the SPEF that the FF session reads.
+VIEWS_DIR := $(BUILD_DIR)/views
+
+.PHONY: views
+views: $(VIEWS_DIR)/darter_wqf_ff.lib $(VIEWS_DIR)/darter_wqf.gds
+
+$(VIEWS_DIR)/darter_wqf_ss.lib: $(FINAL_ODB) $(FLOW_DIR)/views.tcl $(SDC_FILES)
+	mkdir -p $(BUILD_DIR)/logs
+	cd $(PROJECT_DIR) && CORNER=SS $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/logs/views_ss.log 2>&1 || \
+	  { tail -40 $(BUILD_DIR)/logs/views_ss.log; exit 1; }
+
+$(VIEWS_DIR)/darter_wqf_ff.lib: $(VIEWS_DIR)/darter_wqf_ss.lib
+	cd $(PROJECT_DIR) && CORNER=FF $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/logs/views_ff.log 2>&1 || \
+	  { tail -40 $(BUILD_DIR)/logs/views_ff.log; exit 1; }
+
+$(VIEWS_DIR)/darter_wqf.gds: $(FINAL_GDS) $(VIEWS_DIR)/darter_wqf_ss.lib $(SDC_FILES)
+	cp $(FINAL_DIR)/6_final.v $(VIEWS_DIR)/darter_wqf.v
+	cp $(SDC_FILES) $(VIEWS_DIR)/
+	cp $(FINAL_GDS) $@
+	ls -l $(VIEWS_DIR)
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 

@@ -1,0 +1,48 @@
+# ---------------------------------------------------------------------------
+# final.tcl   Filler cells, supply connection and final netlist
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] libs.tcl]
+set build $::env(BUILD_DIR)
+file mkdir $build/final
+
+read_db $build/5_2_route.odb
+read_kit_liberty SS
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Plain fillers only. Decap cells placed after routing can break the
+# spacing to wires already on M1.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+global_connect
+
+# ---------------------------------------------------------------------------
+# Database, DEF and netlist
+# ---------------------------------------------------------------------------
+
+write_db  $build/final/6_final.odb
+write_def $build/final/6_final.def
+
+# Taps and fillers have no function, so the netlist leaves them out
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/final/6_final.v
+
+set block [ord::get_db_block]
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    incr fillers
+  }
+}
+puts "FINAL [llength [$block getInsts]] instances, $fillers fillers"
