@@ -239,8 +239,15 @@ read::
    [INFO DRT-0195] Start 0th optimization iteration.
        Completing 30% with 79551 violations.
 
-The router used about 5 GB before its 0th iteration and the machine about
-23 GB during it.
+       Completing 80% with 218994 violations.
+       elapsed time = 00:52:50, memory = 26520.94 (MB).
+
+The router held 26.5 GB at 80% of its 0th iteration. The violations grow
+with the share of the die routed and sit mostly in the congested column, as
+expected from a global route with 72,994 of overflow. They are not a
+measure of the router on a routable layout, and the next step is to remove
+the overflow at placement (cell padding or a lower density in the column,
+or less logic in the slot table) before any further detailed route.
 
 Not run or not checked
 ----------------------
