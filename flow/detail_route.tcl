@@ -13,8 +13,9 @@ read_kit_liberty SS
 # Detailed route
 # ---------------------------------------------------------------------------
 
-# A trial run may bound the router's iterations with DROUTE_END_ITER. The
-# violations left are then written to the report like any others.
+# A trial run may bound the router with DROUTE_END_ITER, the last iteration
+# that it runs, counted from 0. The violations left are then written to the
+# report like any others.
 set end_iteration 64
 if {[info exists ::env(DROUTE_END_ITER)]} {
   set end_iteration $::env(DROUTE_END_ITER)

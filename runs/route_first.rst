@@ -229,25 +229,29 @@ Detailed route
 --------------
 
 ``detail_route.tcl`` was started on the trial global route with its
-iterations bounded by ``DROUTE_END_ITER``, so that the first routed database
-would exist within the time available. A first start with five iterations
-was stopped during its 0th iteration, since the later ones would not have
-ended in that time. The run with one iteration spent 20 minutes in pin
-access, under load from other jobs on the machine, and its 0th iteration
-read::
+iterations bounded by ``DROUTE_END_ITER``, so that a first routed database
+would exist within the time available. A first start with a bound of 5 was
+stopped in its 0th iteration, since the later ones would not have ended in
+that time. The second start, with a bound of 1, spent 20 minutes in pin
+access under load from other jobs, and 71 minutes in its 0th iteration::
 
-   [INFO DRT-0195] Start 0th optimization iteration.
-       Completing 30% with 79551 violations.
+   [INFO DRT-0199]   Number of violations = 301350.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0      2  28723   2053  14576    414  16751   1021   6949    870   7757    117    391
+   eolKeepOut           0      0  46074      0  20587      0  29644      0  16599      0   6493      0    409
+   [INFO DRT-0267] cpu time = 09:09:47, elapsed time = 01:11:03, memory = 27900.07 (MB), peak = 28236.28 (MB)
+   Total wire length = 2337145 um.
+   Total number of vias = 2573831.
 
-       Completing 80% with 218994 violations.
-       elapsed time = 00:52:50, memory = 26520.94 (MB).
-
-The router held 26.5 GB at 80% of its 0th iteration. The violations grow
-with the share of the die routed and sit mostly in the congested column, as
-expected from a global route with 72,994 of overflow. They are not a
-measure of the router on a routable layout, and the next step is to remove
-the overflow at placement (cell padding or a lower density in the column,
-or less logic in the slot table) before any further detailed route.
+A bound of 1 runs the 0th and the 1st iteration, so the router went on, and
+it was stopped at the start of the 1st. No routed database was written. The
+0th iteration left 301,350 violations, of which shorts (79,644) and
+end-of-line keep-outs (119,808) are most, on M2 to M6 and their vias. The
+wire is 2,337 mm, against 2,707 mm at global route, and none of it is on M8
+or M9. The violations are where the global route overflowed, so they are not
+a measure of the router on a routable layout. The next step is to remove the
+overflow at placement (cell padding or a lower density in the column, or
+less logic in the slot table) before another detailed route.
 
 Not run or not checked
 ----------------------
@@ -257,5 +261,6 @@ Not run or not checked
 * Shift hold is left at -134 ps (SS) and -109 ps (FF) on the crossings.
 * No ``repair_design`` after the tree (830 slew violations at SS).
 * Global route overflows, and the trial routed it anyway.
-* Timing at global route and after detailed route, extraction, the power
-  grid and the sign-off command were not run.
+* No routed database, so ``final.tcl``, the GDS merge and ``views.tcl``
+  have not run. Timing at global route and after detailed route,
+  extraction, the power grid and the sign-off command were not run.
