@@ -245,8 +245,8 @@ access under load from other jobs, and 71 minutes in its 0th iteration::
 
 A bound of 1 runs the 0th and the 1st iteration, so the router went on, and
 it was stopped at the start of the 1st. No routed database was written. The
-0th iteration left 301,350 violations, of which shorts (79,644) and
-end-of-line keep-outs (119,808) are most, on M2 to M6 and their vias. The
+0th iteration left 301,350 violations, of which shorts (79,624) and
+end-of-line keep-outs (119,806) are most, on M2 to M6 and their vias. The
 wire is 2,337 mm, against 2,707 mm at global route, and none of it is on M8
 or M9. The violations are where the global route overflowed, so they are not
 a measure of the router on a routable layout. The next step is to remove the
