@@ -74,4 +74,15 @@ reread hold in the translation unit (-31 ps), none with more than 31
 endpoints. Utilization at the floorplan is 51.07%, inside its bound of 52
 plus or minus 1 by 0.07 point.
 
+One further change was placed on the same flow (run
+``place_5a03c18_issue``, not kept): the tag table held a read's first slot a
+cycle before writing its pointer, as it does for the walk, which takes the
+slot table's free-queue read off the 64 pointers. It passed the bench with
+the same figures and saved 420 cells, yet placed at -113.5 ps, TNS -95.6 ns
+and 2,315 failing endpoints, with the translation unit's table-read address
+(``table_line``, -113.5 ps) and its result into the slot table (678
+endpoints) worst again. A change that small moves the placed worst slack by
+about 70 ps, so a figure within 50 ps of the bound should be read with that
+spread in mind. The change was taken back out of the tree.
+
 Not run: hold, the fast corner, clock trees and routing.

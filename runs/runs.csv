@@ -28,3 +28,4 @@ shift_hold_2aec0aa,cts,-633.8,-1863479,-134.2,,,,b1bc03f,2026-12-21,shift_hold.t
 grt_2aec0aa,grt,,,,72994,,,5c0732b,2026-12-21,trial copy of route.tcl with -allow_congestion and 5 congestion iterations after the stock run had not converged in 30 min; 2707 mm of global-route wire; 95% of the overflow between x 80 and 160 um; pt_out pins moved inside the die by hand
 place_5a03c18,place,-45.0,-2014,,,,,5a03c18,2026-12-21,flow of 25f930e; func core_clk; bist -45.0; mac_clk +345.2; shift met; 105015 logic cells; 131 lockup latches; stitch 48.1 mm; SLVT 12.8%; floorplan check 74 of 74
 route_2aec0aa,route,,,,72994,301350,,5c0732b,2026-12-21,detail_route.tcl on grt_2aec0aa; 0th iteration only in 71 min at 28.2 GB peak; 2337 mm of wire and 2.57 M vias; 79624 shorts and 119806 end-of-line keep-outs on M2 to M6; stopped in the 1st iteration and no database written
+place_5a03c18_issue,place,-113.5,-95643,,,,,5a03c18,2026-12-21,5a03c18 with the first-slot pointer write held a cycle; flow of 25f930e; func core_clk; bist -113.5; mac_clk +345.4; shift met; 104595 logic cells; not kept
