@@ -29,3 +29,5 @@ grt_2aec0aa,grt,,,,72994,,,5c0732b,2026-12-21,trial copy of route.tcl with -allo
 place_5a03c18,place,-45.0,-2014,,,,,5a03c18,2026-12-21,flow of 25f930e; func core_clk; bist -45.0; mac_clk +345.2; shift met; 105015 logic cells; 131 lockup latches; stitch 48.1 mm; SLVT 12.8%; floorplan check 74 of 74
 route_2aec0aa,route,,,,72994,301350,,5c0732b,2026-12-21,detail_route.tcl on grt_2aec0aa; 0th iteration only in 71 min at 28.2 GB peak; 2337 mm of wire and 2.57 M vias; 79624 shorts and 119806 end-of-line keep-outs on M2 to M6; stopped in the 1st iteration and no database written
 place_5a03c18_issue,place,-113.5,-95643,,,,,5a03c18,2026-12-21,5a03c18 with the first-slot pointer write held a cycle; flow of 25f930e; func core_clk; bist -113.5; mac_clk +345.4; shift met; 104595 logic cells; not kept
+repB_5c0732b_rate,place,-85.9,-102103,,,,,5c0732b+rate,2026-12-21,same placement as integ_5c0732b_rate; setup repair with rebuffering added; kept in 8051342; repair 18 min
+ci_e8a25d6,place,-41.5,-8561,,,,,e8a25d6,2026-12-21,CI command on a clean checkout with an empty HOME; timing and rate work joined; bist -41.5; mac_clk +345.1; shift met; 104842 logic cells; 127355 placed cells; SLVT 8.5%; 136 lockup latches; stitch 48.1 mm; utilization 51.00%

@@ -2,46 +2,52 @@
 
 Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC. For 512 queue pairs it reads posted descriptors from host memory ahead of use, translates each descriptor's buffer address through a 4-way, 1,024-entry cache of host page-table entries, and hands the descriptors to the NIC in ring order at one every two cycles. A 576-bit MAC receive bus crosses the block from west to east through two register stages that the block owns. The block is one flat ASAP7 design, `darter_wqf`, with 12 SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP, designed for 1.0 GHz.
 
-**The design is not signed off.** This is the trial netlist: the full RTL, its testbench and protocol models, the constraints of the three modes, and the flow through placement. Figures name the run and commit that gave them.
+**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow through placement are in place, and the placed trial netlist meets its timing bound. The stages after placement (clock trees, routing, fill, GDS and hand-off views) exist, but no run has reached a routed database yet, so the full sign-off has not been run. Figures name the run and commit that gave them.
 
 ![placement](runs/placed.png)
 
-Placement of the run `place_2aec0aa`, coloured by unit (slot table blue, tag table red, queue state green, completion intake pink, translation cyan, output brown, macros grey, pass-through bands at the west and east edges), drawn by `make picture`.
+Placement of the run `ci_e8a25d6`, coloured by unit (slot table blue, tag table red, queue state green, completion intake pink, translation cyan, output brown, macros grey, pass-through bands at the west and east edges), drawn by `make picture`.
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `place_2aec0aa` (`runs/place_2aec0aa.rst`), the CI command on a fresh clone of commit `543a3ae` (RTL `2aec0aa`), timed at SS with wires estimated from placement. Runs are listed in `runs/runs.csv`.
+The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `ci_e8a25d6`, the CI command on a clean checkout of commit `e8a25d6` with an empty `HOME`, timed at SS with wires estimated from placement (`runs/place_integrated.rst`). Clock-tree and hold figures come from the first trial of the stages after placement (`runs/route_first.rst`), on the older RTL `2aec0aa`. Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per descriptor, throughput workload | 2.0 at most | 2.047 (miss) | bench `test=workload`, RTL `2aec0aa` |
-| Host read latency of the workload | 390 ns at least | 396.0 ns | bench `test=workload`, RTL `2aec0aa` |
-| Doorbell to first host read | 8 cycles at most | 7 cycles | bench `test=workload`, RTL `2aec0aa` |
-| Memory test through the TAP | 50,000 cycles at most | 5,720 cycles | bench `test=mbist`, RTL `a4dbabd` |
-| Standard cells | About 50,000 | 105,464 logic cells (miss) | `place_2aec0aa` synthesis |
-| Setup, `core_clk`, func and bist, SS | 0 at sign-off; -50 ps after placement for the trial netlist | -530 ps (miss) | `place_2aec0aa` |
-| Setup, `mac_clk`, func, SS | as above, -59 ps after placement | +329 ps | `place_2aec0aa` |
-| Setup, shift, SS | as above | +847 ps | `place_2aec0aa` |
-| Hold, both corners, three modes | 0 | not yet measured (no clock tree) | |
-| Utilization at the floorplan | 52% | 51.9% | `place_2aec0aa` |
-| Aspect ratio, long side west to east | 1.6:1 | 1.600 (311.0 x 194.4 um die) | `place_2aec0aa` |
-| SLVT share | 25% at most | 10.6% of placed cells | `place_2aec0aa` |
-| Scan chains | 16, within ten flops | 16 of 1,737 to 1,738 flops, 133 lockup latches | `place_2aec0aa` |
-| Scan stitch wire | under 4% of routed signal wire | 4.29% of placed half-perimeter wire (estimate, miss) | netlist checks on the placed `fba9484` database |
+| Cycles per descriptor, throughput workload | 2.0 at most | 2.005 (miss) | bench `test=workload`, RTL `e8a25d6` |
+| Host read latency of the workload | 390 ns at least | 396.0 ns | bench `test=workload`, RTL `e8a25d6` |
+| Doorbell to first host read | 8 cycles at most | 7 cycles | bench `test=workload`, RTL `e8a25d6` |
+| Memory test through the TAP, RTL | 50,000 cycles at most | 5,720 cycles | bench `test=mbist`, RTL `e8a25d6` |
+| Memory test through the TAP, netlist | 50,000 cycles at most | 5,500 cycles (placed netlist) | netlist checks on `place_2aec0aa` |
+| Coverage of lines and branches | 90% | 100% and 100% on RTL `2aec0aa`, with the workload printing its rate instead of failing; not measured on the current RTL | `doc/testplan.rst`, commit `3faca34` |
+| Standard cells | About 50,000 | 104,842 logic cells (miss) | `ci_e8a25d6` synthesis |
+| Setup, `core_clk`, func, SS | -50 ps after placement for the trial netlist, 0 at sign-off | -41.5 ps | `ci_e8a25d6` |
+| Setup, `core_clk`, bist, SS | as above | -41.5 ps | `ci_e8a25d6` |
+| Setup, `mac_clk`, func, SS | -59 ps after placement, 0 at sign-off | +345.1 ps | `ci_e8a25d6` |
+| Setup, shift, SS | 0 | met (+4,714 ps) | `ci_e8a25d6` |
+| Hold, both corners, three modes | 0 | shift -134 ps at SS and -109 ps at FF on the tck to core_clk crossings, func -1.9 ps at FF (one endpoint), placement parasitics | `route_first`, RTL `2aec0aa` |
+| Utilization at the floorplan | 52% | 51.0% | `ci_e8a25d6` |
+| Aspect ratio, long side west to east | 1.6:1 | 1.600 (314.5 x 196.6 um die) | `ci_e8a25d6` |
+| SLVT share | 25% at most | 8.5% of placed cells | `ci_e8a25d6` |
+| Scan chains | 16, within ten flops | 16 of 1,763 to 1,764 flops, 136 lockup latches | `ci_e8a25d6` |
+| Scan stitch wire | under 4% of routed signal wire | not measured on a routed database; 3.24% of placed half-perimeter wire (estimate), 4.89% after the shift hold buffers of the first tree trial (estimate) | netlist checks on `place_2aec0aa` and `route_first` |
+| Global route on M2 to M7 | no overflow | 72,994 overflow, 81% on the horizontal layers between 80 and 160 um from the west edge (miss) | `route_first`, RTL `2aec0aa`, placement density 0.60 |
 | Static IR drop | 2.4% at the workload's power | not yet measured | |
-| Sign-off | SIGNOFF PASS | lock, design and bench only: SIGNOFF PARTIAL | `signoff run --only lock,design,bench` |
+| Sign-off | SIGNOFF PASS | lock, design, bench and coverage only: SIGNOFF PARTIAL, bench and coverage open on the workload rate | `signoff run --only lock,design,bench,coverage` in `ci_e8a25d6` |
 
 ## Status
 
-Closed: the interface specification, the specification with its derived sizes and protocol-model section, the review table, both Murphi models, the complete RTL at full size, the self-checking testbench with its reference model (9 of 10 runs pass), the constraints of `func`, `shift` and `bist`, the flow stages through synthesis, floorplan, power grid, scan swap, placement, scan stitch and repair, and the project's own netlist checks (scan shift through every chain, a four-state reset run, the targets that the sign-off command does not measure). `TAG_ENTRIES` is 64, the legal value nearest the planned cell count.
+Closed: the interface specification, the specification with its derived sizes and protocol-model section, the review table (DR-1 to DR-14), both Murphi models (updated to the two-cycle cancel and the head marks at claim), the complete RTL at full size, the self-checking testbench with its reference model (9 of 10 runs pass, 100% line and branch coverage over all runs), the constraints of `func`, `shift` and `bist`, the flow stages through synthesis, floorplan, power grid, scan swap, placement, scan stitch and repair, with the trial netlist's timing bound met after placement, and the project's own netlist checks (scan shift through every chain, a four-state reset run, the memory test through the TAP on the netlist, and the targets that the sign-off command does not measure). `TAG_ENTRIES` is 64, the legal value nearest the planned cell count.
 
-Open (the bench run and the two targets of the project's own checks also stand in `signoff/pending` with their figures):
+Open (the bench run, coverage and the project's own targets that miss also stand in `signoff/pending` with their figures):
 
-* `test=workload` gives 2.047 cycles per descriptor against 2.0.
+* `test=workload` gives 2.005 cycles per descriptor against 2.0. Bursts of translation misses that take all eight miss registers hold slots that other QPs' reads then lack (specification, section 5.1).
+* Coverage is judged by the sign-off command only when every run passes, so it stays open behind the workload. Mutants join CI when every run passes.
 * The cell count is about twice the plan. The slot table holds about 13,000 flops of per-slot fields.
-* `core_clk` misses by 530 ps after placement, mostly on long wires into the slot table and the tag table.
-* The scan stitch wire is estimated at 4.29% of signal wire against 4%.
-* Clock trees, routing, GDS, the full sign-off, coverage and mutants have not been run. Mutants join CI once every bench run passes.
+* Global route of the first trial overflowed in a column between the queue-state and cache macros, mainly on the horizontal layers. Detailed route, fill, GDS, the final netlist, the hand-off views and the full sign-off have not completed on any database.
+* Shift hold on the crossings between `tck` and `core_clk` is left at -134 ps, because the `tck` tree is not built toward the insertion delay of `core_clk`. The clock gates' clock arrives about 300 ps before their registers', which costs setup at the gates' enables after the tree.
+* The scan stitch wire is not measured on a routed database.
+* RTL freeze is not declared.
 * Flow stages are rebuilt by file dates, not by the content of their inputs.
 
 ## Tools
@@ -53,12 +59,17 @@ The project needs the `signoff` command of this machine, which is its sign-off, 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench`, synthesis and the flow through placement, `signoff run --early` on the placed database, and `check-floorplan` |
+| `make ci` | `signoff run --only lock,design,bench,coverage`, synthesis and the flow through placement, `signoff run --early` on the placed database, and `check-floorplan` |
 | `make -f tb/bench.mk bench` | The ten bench runs on the RTL with the project's macro models |
 | `make -f tb/bench.mk mbist-fault` | The memory test with a faulty macro model, which must fail |
-| `make model` | Both protocol models (outside CI, about 5 minutes) |
+| `make model` | Both protocol models and their variants (outside CI, about 6 minutes) |
 | `make -f tests/unit/unit.mk unit` | Unit benches of the pass-through, counters, MBIST and TAP |
-| `make netlist-checks` | Scan shift, four-state reset and target checks on the latest database |
+| `make place` | Synthesis, floorplan, power grid, scan swap, placement with scan stitch, repair and the placed timing of each mode |
+| `make cts`, `make route` | Clock trees with hold repair, then global and detailed route, each stage saving its database |
+| `make netlist-checks` | Scan shift, four-state reset, memory test through the TAP and target checks on the final database, or the newest stitched one |
+| `make signoff` | The flow to GDS, the sign-off command, then every netlist check on the final database; fails when either fails |
+| `bash tests/cases/netlist_faults.sh` | Every netlist check on its faulty input, which must fail (about 11 minutes) |
+| `bash tests/cases/moved_macro.sh`, `bash tests/cases/moved_bump.sh` | `check-floorplan` on a moved macro and on a stale bump point, which must fail |
 | `make picture` | `runs/placed.png` from the placed database |
 
 ## Layout of the repository
@@ -70,7 +81,7 @@ The project needs the `signoff` command of this machine, which is its sign-off, 
 | `model/` | Murphi models of the tag and slot protocol and the queue-state pipeline |
 | `constraints/` | SDC of the `func`, `shift` and `bist` modes |
 | `flow/` | Synthesis settings and the Tcl stages of the flow |
-| `signoff/` | Sign-off configuration, locked limits and pending items |
+| `signoff/` | Sign-off configuration, locked limits, bump feed points and pending items |
 | `doc/` | Specification, interface specification, review table, test plan, integration notes |
 | `runs/` | Run table and records |
 | `tests/` | Unit benches, cases and netlist checks |
