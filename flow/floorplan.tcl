@@ -55,23 +55,9 @@ set site_width   0.054
 # flush with the north edge still has its pins on the M4 tracks. The die adds
 # a margin of the same 2.16 um on every side, where the edge rails get their
 # vias, and has the 1.6 aspect ratio, which leaves the core slightly wider.
-# Of the two heights next to the ideal one, the one whose core comes nearer
-# the target utilization is taken, since a step of 8 rows moves it by about
-# a point.
 set margin    2.16
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set steps     [expr {sqrt($core_area / $aspect_ratio) / (8 * $row_height)}]
-set best      {}
-foreach step [list [expr {int(floor($steps))}] [expr {int(ceil($steps))}]] {
-  set step_height [expr {$step * 8 * $row_height}]
-  set step_die_width [expr {round(($step_height + 2 * $margin) * $aspect_ratio / $site_width) * $site_width}]
-  set step_area [expr {($step_die_width - 2 * $margin) * $step_height}]
-  set error [expr {abs(($cell_area + $macro_area) / $step_area - $utilization)}]
-  if {$best eq {} || $error < [lindex $best 0]} {
-    set best [list $error $step_height]
-  }
-}
-set height     [lindex $best 1]
+set height    [expr {round(sqrt($core_area / $aspect_ratio) / (8 * $row_height)) * 8 * $row_height}]
 set die_height [expr {$height + 2 * $margin}]
 set die_width  [expr {round($die_height * $aspect_ratio / $site_width) * $site_width}]
 set width      [expr {$die_width - 2 * $margin}]
