@@ -31,3 +31,4 @@ route_2aec0aa,route,,,,72994,301350,,5c0732b,2026-12-21,detail_route.tcl on grt_
 place_5a03c18_issue,place,-113.5,-95643,,,,,5a03c18,2026-12-21,5a03c18 with the first-slot pointer write held a cycle; flow of 25f930e; func core_clk; bist -113.5; mac_clk +345.4; shift met; 104595 logic cells; not kept
 repB_5c0732b_rate,place,-85.9,-102103,,,,,5c0732b+rate,2026-12-21,same placement as integ_5c0732b_rate; setup repair with rebuffering added; kept in 8051342; repair 18 min
 ci_e8a25d6,place,-41.5,-8561,,,,,e8a25d6,2026-12-21,CI command on a clean checkout with an empty HOME; timing and rate work joined; bist -41.5; mac_clk +345.1; shift met; 104842 logic cells; 127355 placed cells; SLVT 8.5%; 136 lockup latches; stitch 48.1 mm; utilization 51.00%
+ci_e566280,place,-56.0,-19737,,,,,e566280,2026-12-21,CI command on a clean checkout; core height nearer 52% utilization (52.2%, 311.04 x 194.40 um die); bist -56.0; mac_clk +347.5; 137 lockup latches; stitch 47.8 mm; outside the trial bound, reverted in 91fd7f3
