@@ -79,8 +79,13 @@ Utilization at the floorplan is 51.00%, inside its bound of 52 plus or minus
 1 by 0.002 point, because the floorplan rounds the core height to the
 nearer multiple of 8 rows and then widens the core to the die's aspect
 ratio. With a core height of 190.08 um instead of 192.24 um (one step of 8
-rows less) the same netlist would sit at 52.2%. Choosing the height that brings utilization nearest 52% is the next
-change of the floorplan.
+rows less) the same netlist would sit at 52.2%. Commit ``e566280`` took the height nearer 52% (52.2% on a 311.04 x
+194.40 um die), and the CI command on a clean checkout of it placed
+``core_clk`` at -56.0 ps in ``func`` and ``bist`` (TNS -19.7 ns, 1,014
+failing endpoints), outside the trial bound, with the same netlist. The
+change was reverted (``91fd7f3``), so the floorplan check's utilization item
+stays 0.002 point inside its bound, and a netlist a few hundred cells smaller
+would fail it.
 
 The early check of the sign-off command on the placed database passed its
 four checks (``SIGNOFF PARTIAL``, 4 passed), the floorplan check passed 75 of
