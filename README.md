@@ -47,6 +47,7 @@ Open (the bench run, coverage and the project's own targets that miss also stand
 * Global route of the first trial overflowed in a column between the queue-state and cache macros, mainly on the horizontal layers. Detailed route, fill, GDS, the final netlist, the hand-off views and the full sign-off have not completed on any database.
 * Shift hold on the crossings between `tck` and `core_clk` is left at -134 ps, because the `tck` tree is not built toward the insertion delay of `core_clk`. The clock gates' clock arrives about 300 ps before their registers', which costs setup at the gates' enables after the tree.
 * The scan stitch wire is not measured on a routed database.
+* Utilization at the floorplan is 51.00%, 0.002 point inside the floorplan check's bound. The core height nearer 52% placed `core_clk` at -56.0 ps and was reverted (`runs/place_integrated.rst`).
 * RTL freeze is not declared.
 * Flow stages are rebuilt by file dates, not by the content of their inputs.
 
