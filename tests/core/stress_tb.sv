@@ -502,6 +502,10 @@ module stress_tb;
   // head, ready head, and claimed by the output
   localparam int STAGES = 11;
   longint stage_total [STAGES];
+  longint stage_lost [STAGES];
+  longint stage_lost_count = 0;
+  longint lost_with_beat = 0;
+  longint empty_with_head = 0;
   bit     slot_written [256];
   bit     slot_claimed [256];
 
@@ -572,6 +576,12 @@ module stress_tb;
 
     if (in_window) begin
       foreach (counted[stage]) stage_total[stage] += counted[stage];
+      if (dut.write_phase && !dut.claim_accept) begin
+        foreach (counted[stage]) stage_lost[stage] += counted[stage];
+        stage_lost_count++;
+        if (dut.u_cpl_rx.skid_fill > 1) lost_with_beat++;
+      end
+      if (dut.write_phase && (dut.u_cpl_rx.skid_fill == 0) && (dut.ready_head != '0)) empty_with_head++;
       if (dut.write_phase && !dut.claim_accept && !dut.u_desc_out.pick_valid) begin
         if ($test$plusargs("snapshot") && ((idle_without_pick % 8) == 0)) snapshot();
         idle_without_pick++;
@@ -629,6 +639,98 @@ module stress_tb;
       if (dut.u_slot_table.at_write[slot]) slot_written[slot] = 1'b1;
       if (dut.u_slot_table.at_claim[slot]) slot_claimed[slot] = 1'b1;
       if (dut.u_slot_table.at_finish[slot] && !dut.deliver_valid) slot_claimed[slot] = 1'b0;
+    end
+  end
+
+  // Miss registers: busy count by cycle, time from grant to table read,
+  // beat and fill, and the slots that wait for a fill or stand behind a
+  // head that does. A write slot that finds the skid empty after four idle
+  // bus cycles is traced back to the cycles in which its read would have
+  // issued, one host latency and 16 to 48 cycles earlier: the free slots
+  // then, whether speculation was closed, and the descriptors issued.
+  localparam int HISTORY = 1024;
+  longint miss_busy_count [wqf_pkg::MISS_COUNT + 1];
+  longint miss_since [wqf_pkg::MISS_COUNT];
+  longint miss_sent_at [wqf_pkg::MISS_COUNT];
+  longint miss_back_at [wqf_pkg::MISS_COUNT];
+  longint miss_part [3];
+  longint miss_time_total = 0;
+  longint miss_time_max = 0;
+  longint miss_done = 0;
+  longint held_total = 0;
+  longint issued_total = 0;
+  int     free_history [HISTORY];
+  bit     closed_history [HISTORY];
+  int     issued_history [HISTORY];
+  longint starved_free_total = 0;
+  longint starved_closed = 0;
+  longint starved_issued = 0;
+  longint starved_count = 0;
+
+  always @(posedge core_clk) begin
+    int in_window;
+    int position;
+    in_window = (total >= window_first) && (total < window_last);
+    position  = int'(cycle % HISTORY);
+    free_history[position]   = int'(dut.u_slot_table.free_total);
+    closed_history[position] = !dut.u_fetch_sched.speculation_open;
+    issued_history[position] = dut.issue_valid ? int'(dut.u_slot_table.fetch_count) : 0;
+    if (in_window) begin
+      bit blocked [512];
+      foreach (blocked[qp]) blocked[qp] = 1'b0;
+      miss_busy_count[$countones(dut.u_xlat.miss_busy)]++;
+      if (dut.issue_valid) issued_total += dut.u_slot_table.fetch_count;
+      for (int slot = 0; slot < 256; slot++) begin
+        if (dut.u_slot_table.slot_busy[slot] && dut.u_slot_table.slot_head[slot] && dut.u_slot_table.slot_waits[slot]) begin
+          blocked[dut.u_slot_table.slot_qp[slot]] = 1'b1;
+        end
+      end
+      for (int slot = 0; slot < 256; slot++) begin
+        if (dut.u_slot_table.slot_busy[slot] && (dut.u_slot_table.slot_waits[slot] || blocked[dut.u_slot_table.slot_qp[slot]])) held_total++;
+      end
+      if (dut.write_phase && (dut.u_cpl_rx.skid_fill == 0) && (bus_idle == '1)) begin
+        starved_count++;
+        for (int back = latency_base + 16; back < latency_base + 48; back++) begin
+          starved_free_total += free_history[int'((cycle - back) % HISTORY)];
+          starved_closed     += closed_history[int'((cycle - back) % HISTORY)];
+          starved_issued     += issued_history[int'((cycle - back) % HISTORY)];
+        end
+      end
+    end
+    for (int miss = 0; miss < wqf_pkg::MISS_COUNT; miss++) begin
+      if (dut.tag_grant && (dut.u_xlat.miss_free == wqf_pkg::MISS_BITS'(miss))) miss_since[miss] = cycle;
+      if (host_rd_valid && host_rd_ready && (host_rd_addr >= TABLE_BASE) && dut.u_xlat.miss_busy[miss]
+          && (host_rd_tag == dut.u_xlat.miss_tag[miss])) miss_sent_at[miss] = cycle;
+      if (dut.u_xlat.return_hit[miss]) miss_back_at[miss] = cycle;
+      if (dut.fill_valid && (dut.fill_register == wqf_pkg::MISS_BITS'(miss)) && in_window) begin
+        miss_part[0] += miss_sent_at[miss] - miss_since[miss];
+        miss_part[1] += miss_back_at[miss] - miss_sent_at[miss];
+        miss_part[2] += cycle - miss_back_at[miss];
+        miss_time_total += cycle - miss_since[miss];
+        if (cycle - miss_since[miss] > miss_time_max) miss_time_max = cycle - miss_since[miss];
+        miss_done++;
+      end
+    end
+  end
+
+  final begin
+    if (sample_cycles != 0) begin
+      string line;
+      line = "miss registers busy, cycles by count:";
+      foreach (miss_busy_count[count]) line = {line, $sformatf(" %0d", miss_busy_count[count])};
+      $display("%s; all busy %0.2f%%", line, 100.0 * real'(miss_busy_count[wqf_pkg::MISS_COUNT]) / real'(sample_cycles));
+      $display("miss register grant to fill %0.1f cycles mean, %0d at most, %0d fills; slots waiting for a fill or behind such a head %0.1f",
+               miss_done ? real'(miss_time_total) / real'(miss_done) : 0.0, miss_time_max, miss_done, real'(held_total) / real'(sample_cycles));
+      if (miss_done != 0) begin
+        $display("miss register grant to table read %0.1f, to its beat %0.1f, to the fill %0.1f cycles mean",
+                 real'(miss_part[0]) / real'(miss_done), real'(miss_part[1]) / real'(miss_done), real'(miss_part[2]) / real'(miss_done));
+      end
+      if (starved_count != 0) begin
+        $display("empty write slots with no beat offered %0d; one latency before: free slots %0.1f, speculation closed %0.0f%%, descriptors issued a cycle %0.3f",
+                 starved_count, real'(starved_free_total) / real'(32 * starved_count), 100.0 * real'(starved_closed) / real'(32 * starved_count),
+                 real'(starved_issued) / real'(32 * starved_count));
+      end
+      $display("descriptors issued a cycle in the window %0.3f", real'(issued_total) / real'(sample_cycles));
     end
   end
 
@@ -695,6 +797,14 @@ module stress_tb;
       $display("stage: fill %0.1f, untranslated %0.1f, ready behind head %0.1f, ready head %0.1f, claimed %0.1f",
                real'(stage_total[6]) / sample_cycles, real'(stage_total[7]) / sample_cycles, real'(stage_total[8]) / sample_cycles,
                real'(stage_total[9]) / sample_cycles, real'(stage_total[10]) / sample_cycles);
+      if (stage_lost_count != 0) begin
+        string line;
+        line = "stage in write cycles without a claim, in the order above:";
+        foreach (stage_lost[stage]) line = {line, $sformatf(" %0.1f", real'(stage_lost[stage]) / real'(stage_lost_count))};
+        $display("%s", line);
+        $display("read slots without a claim while a second beat waits in the skid %0d; empty write slots with a ready head %0d",
+                 lost_with_beat, empty_with_head);
+      end
       $display("idle write cycles: no pick %0d, room %0d, retry hold %0d, reread %0d, claim refused %0d",
                idle_cause[0], idle_cause[1], idle_cause[2], idle_cause[3], idle_cause[4]);
       $display("idle without a pick: next head of the last claim ready %0d, head ready in the read cycle %0d, head ready in the write cycle %0d, none %0d",
