@@ -226,7 +226,49 @@ Slots waiting for a fill or held behind one        33.9           36.1
 Slots free                                         8.5            8.6
 ================================================== ============== ==============
 
-What is left comes from bursts of misses on the pages of several QPs at once. All 8 miss registers are then busy, the QPs that wait hold their slots, the other QPs' reads lack slots, and about 400 cycles later a few write slots find no completion beat. Each such write slot is a descriptor lost for good, because the write port and the output both run at the full rate. This agrees with the cycle model above, which reaches two cycles at one miss in 64 only with 288 slots.
+What is left is a shortage of slots during bursts of misses on the pages of several QPs at once, not a shortage of miss registers. The stress bench run ``+bench +post=512 +spread=1`` on RTL 4c655b8 measures the figures below over its steady window.
+
+=================================================== ==========================================
+Figure                                              Value
+=================================================== ==========================================
+All 8 miss registers busy                           1.1% of the cycles
+Miss register held, grant to fill                   415 cycles: 4 to the table read, 405 at
+                                                    the host (about 10 of them behind
+                                                    descriptor beats already due), 5 to the
+                                                    fill
+Slots waiting for a fill, mean                      16.9
+Slots waiting for a fill, in read slots without a   42.7
+claim
+Slots free, in read slots without a claim           6.5
+Read slots without a claim                          50, of which 48 with a second beat in
+                                                    the skid
+Write slots with an empty skid                      49, all with a ready head
+Free slots one host latency before an empty write   4.2, with speculation closed in 82% of
+slot with no beat offered                           those cycles
+=================================================== ==========================================
+
+When several QPs miss at once, their later descriptors wait for the fills and take about 43 slots. The ready descriptors of the other QPs then run out and read slots go unclaimed. The reads that would have refilled the buffer go out late, because fewer than 8 slots are free, so one host latency later their write slots find no beat. Either loss is a descriptor lost for good, because the write port and the output both run at the full rate. Nearly every lost read slot had a beat waiting, and every empty write slot had a ready head, so a buffer port that gave an idle slot to the other side would recover most of them. That changes the slot schedule of section 2.3 and lets the output claim in consecutive cycles, and it has not been made.
+
+The candidates measured against this loss are listed below, on RTL 4c655b8. Each ran ``test=workload`` and the stress bench's workload layout with 512 descriptors a QP over ten latency spreads (1, 2, 3, 4, 6, 8, 10, 12, 14 and 16 cycles) and with 128 a QP over twelve (1 to 12). The figures are cycles per descriptor and the stress figures are means. None is kept.
+
+=================================================== ========== =========== =========== ====================
+Candidate                                           Workload   Stress 512  Stress 128  Cost
+=================================================== ========== =========== =========== ====================
+RTL 4c655b8                                         2.005      2.017       2.024
+12 miss registers, slot detail field of 4 bits      2.012      2.018       2.018       About 630 flops
+16 miss registers, slot detail field of 4 bits      2.028      2.017       2.023       About 1,010 flops
+Speculative reads shrink to the free slots, down    2.023      2.017       2.021       A few gates
+to 6
+No speculative read for a QP whose head waits for   2.038      2.024       2.037       Not costed (measured
+a fill                                                                                 with a model of the
+                                                                                       QP map)
+A write in each read slot that neither the output   2.002      2.021       2.027       A few gates
+nor a reread takes
+=================================================== ========== =========== =========== ====================
+
+With 16 registers at most 11 are busy, and read slots without a claim still find 48 slots waiting for fills. Opening speculation at 5 free slots gives 2.020 and 2.039 on the two stress layouts, and shrinking speculative reads down to 4 gives 2.017 and 2.033, because the smaller reads fill the speculative stack and the lookup queue. Extra writes in idle read slots only leave more write slots empty later (99 against 49 in the run above), since the host does not deliver faster. The 2.002 of that candidate in ``test=workload`` is within the run-to-run spread of the stress bench and is not a gain.
+
+The same stress layout gives 2.000 without misses (``+page_run=100000``) and 2.006 with a miss in 128 descriptors. Host latencies shorter by 24 and 48 cycles, which take about 12 and 24 slots fewer at the host, give 2.004 and 2.000 (``+latency=371`` and ``+latency=347``). The runs of 128 descriptors a QP gain less from the shorter latencies (2.019 and 2.013), and the cause of that difference was not traced. This agrees with the cycle model above, which reaches two cycles at one miss in 64 only with 288 slots.
 
 5.2 Tags and host latency
 -------------------------
