@@ -241,6 +241,41 @@ proc clock_root {iterm} {
   }
 }
 
+# Nets of the scan enable, from its port through buffers
+proc scan_enable_nets {} {
+  set found {}
+  set pending [list [[$::block findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set onward [[$inst findITerm Y] getNet]
+        if {$onward ne "NULL"} { lappend pending $onward }
+      }
+    }
+  }
+  return $found
+}
+
+# A TAP scan mux takes the chain on the pin of its scan AND pair (A1, A2)
+# whose partner carries the scan enable, since repair may swap the two.
+proc mux_scan_pin {inst pin} {
+  if {$pin ni {A1 A2} || ![string match *_scan_mux [$inst getName]]} {
+    return 0
+  }
+  set partner [$inst findITerm [expr {$pin eq "A1" ? "A2" : "A1"}]]
+  set net [$partner getNet]
+  if {![info exists ::enable_nets]} {
+    set ::enable_nets [scan_enable_nets]
+  }
+  return [expr {$net ne "NULL" && [dict exists $::enable_nets [$net getName]]}]
+}
+
 # The scan load of a net, through buffers: a flop's SI, a TAP scan mux, a
 # lockup latch or a scan_out gate
 proc scan_load {net} {
@@ -250,7 +285,7 @@ proc scan_load {net} {
     set master [[$inst getMaster] getName]
     set pin    [[$iterm getMTerm] getName]
     if {$pin eq "SI" && [string match SDF* $master]} { return [list flop $inst] }
-    if {$pin eq "A2" && [string match *_scan_mux [$inst getName]]} {
+    if {[mux_scan_pin $inst $pin]} {
       return [list flop [$::block findInst [regsub {_scan_mux$} [$inst getName] {}]]]
     }
     if {$pin eq "D" && [string match DLL* $master]} { return [list lockup $inst] }

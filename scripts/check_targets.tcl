@@ -101,7 +101,7 @@ proc scan_loads {net from} {
     set hop    [manhattan $from $iterm]
     if {$pin eq "SI" && [string match SDF* $master]} {
       lappend loads [list flop $inst $iterm $hop]
-    } elseif {$pin eq "A2" && [string match *_scan_mux [$inst getName]]} {
+    } elseif {[mux_scan_pin $inst $pin]} {
       set flop [$::block findInst [string range [$inst getName] 0 end-9]]
       if {$flop eq "NULL"} {
         error "scan mux [$inst getName] has no flop"
@@ -164,6 +164,41 @@ proc output_net {inst} {
   error "[$inst getName] has no output"
 }
 
+# Nets of the scan enable, from its port through buffers
+proc scan_enable_nets {} {
+  set found {}
+  set pending [list [[$::block findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set onward [[$inst findITerm Y] getNet]
+        if {$onward ne "NULL"} { lappend pending $onward }
+      }
+    }
+  }
+  return $found
+}
+
+# A TAP scan mux takes the chain on the pin of its scan AND pair (A1, A2)
+# whose partner carries the scan enable, since repair may swap the two.
+proc mux_scan_pin {inst pin} {
+  if {$pin ni {A1 A2} || ![string match *_scan_mux [$inst getName]]} {
+    return 0
+  }
+  set partner [$inst findITerm [expr {$pin eq "A1" ? "A2" : "A1"}]]
+  set net [$partner getNet]
+  if {![info exists ::enable_nets]} {
+    set ::enable_nets [scan_enable_nets]
+  }
+  return [expr {$net ne "NULL" && [dict exists $::enable_nets [$net getName]]}]
+}
+
 # A scan pin takes the chain: a scan input, a lockup latch, the scan_out
 # gate, or a buffer whose output goes to scan pins alone
 proc scan_pin {iterm} {
@@ -171,7 +206,7 @@ proc scan_pin {iterm} {
   set master [[$inst getMaster] getName]
   set pin    [[$iterm getMTerm] getName]
   if {($pin eq "SI" && [string match SDF* $master]) ||
-      ($pin eq "A2" && [string match *_scan_mux [$inst getName]]) ||
+      [mux_scan_pin $inst $pin] ||
       ($pin eq "D" && [string match DLL* $master]) ||
       ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])} {
     return 1
