@@ -18,6 +18,18 @@ RTL_FILES := $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(wildcard $(PROJECT_DIR)/desig
 SDC_FILES := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 
 # ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A build folder can outlive the checkout that made it, and a new checkout
+# gives every source a new date. A stage therefore depends on a stamp of its
+# sources' content, which make rewrites only when that content changes.
+STAMP_DIR := $(BUILD_DIR)/stamps
+stamp = $(shell mkdir -p $(STAMP_DIR) && cat $(2) | sha256sum > $(STAMP_DIR)/$(1).new && \
+          { cmp -s $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1) && rm $(STAMP_DIR)/$(1).new || \
+            mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1); } && echo $(STAMP_DIR)/$(1))
+
+# ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
@@ -34,7 +46,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl
+$(SYNTH_NETLIST): $(call stamp,synth,$(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl)
 	rm -f $(BUILD_DIR)/synth/1_1_yosys_canonicalize.rtlil $(BUILD_DIR)/synth/1_2_yosys.v
 	$(ORFS) $(BUILD_DIR)/synth/1_2_yosys.v
 	cp $(BUILD_DIR)/synth/1_2_yosys.v $@
@@ -57,13 +69,13 @@ endef
 .PHONY: floorplan
 floorplan: $(BUILD_DIR)/2_3_scan.odb
 
-$(BUILD_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/libs.tcl
+$(BUILD_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) $(call stamp,floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/libs.tcl)
 	$(call stage,floorplan,2_1_floorplan)
 
-$(BUILD_DIR)/2_2_pdn.odb: $(BUILD_DIR)/2_1_floorplan.odb $(FLOW_DIR)/pdn.tcl
+$(BUILD_DIR)/2_2_pdn.odb: $(BUILD_DIR)/2_1_floorplan.odb $(call stamp,pdn,$(FLOW_DIR)/pdn.tcl)
 	$(call stage,pdn,2_2_pdn)
 
-$(BUILD_DIR)/2_3_scan.odb: $(BUILD_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan_swap.tcl
+$(BUILD_DIR)/2_3_scan.odb: $(BUILD_DIR)/2_2_pdn.odb $(call stamp,scan_swap,$(FLOW_DIR)/scan_swap.tcl)
 	$(call stage,scan_swap,2_3_scan)
 
 # ---------------------------------------------------------------------------
@@ -73,14 +85,14 @@ $(BUILD_DIR)/2_3_scan.odb: $(BUILD_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan_swap.tcl
 .PHONY: place
 place: $(PLACED_ODB) $(BUILD_DIR)/timing_func.txt $(BUILD_DIR)/timing_shift.txt $(BUILD_DIR)/timing_bist.txt
 
-$(BUILD_DIR)/3_1_place.odb: $(BUILD_DIR)/2_3_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(SDC_FILES)
+$(BUILD_DIR)/3_1_place.odb: $(BUILD_DIR)/2_3_scan.odb $(call stamp,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(SDC_FILES))
 	$(call stage,place,3_1_place)
 
-$(PLACED_ODB): $(BUILD_DIR)/3_1_place.odb $(FLOW_DIR)/repair.tcl $(SDC_FILES)
+$(PLACED_ODB): $(BUILD_DIR)/3_1_place.odb $(call stamp,repair,$(FLOW_DIR)/repair.tcl $(SDC_FILES))
 	$(call stage,repair,3_2_placed)
 
 # Placed timing of each mode, two threads each so that all three run at once
-$(BUILD_DIR)/timing_%.txt: $(PLACED_ODB) $(FLOW_DIR)/report_timing.tcl
+$(BUILD_DIR)/timing_%.txt: $(PLACED_ODB) $(call stamp,report_timing,$(FLOW_DIR)/report_timing.tcl $(SDC_FILES))
 	cd $(PROJECT_DIR) && MODE=$* openroad -exit -no_init -threads 2 $(FLOW_DIR)/report_timing.tcl \
 	  > $(BUILD_DIR)/logs/report_$*.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/report_$*.log; exit 1; }
 	cat $@
@@ -97,20 +109,20 @@ ROUTE_ODB := $(BUILD_DIR)/5_2_route.odb
 .PHONY: cts route
 cts: $(SHIFT_ODB)
 
-$(CTS_ODB): $(PLACED_ODB) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/libs.tcl $(SDC_FILES)
+$(CTS_ODB): $(PLACED_ODB) $(call stamp,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/libs.tcl $(SDC_FILES))
 	$(call stage,cts,4_1_cts)
 
 # Shift hold is repaired in a session of its own, without the functional
 # exceptions
-$(SHIFT_ODB): $(CTS_ODB) $(FLOW_DIR)/shift_hold.tcl $(SDC_FILES)
+$(SHIFT_ODB): $(CTS_ODB) $(call stamp,shift_hold,$(FLOW_DIR)/shift_hold.tcl $(SDC_FILES))
 	$(call stage,shift_hold,4_2_shift)
 
 route: $(ROUTE_ODB)
 
-$(GRT_ODB): $(SHIFT_ODB) $(FLOW_DIR)/route.tcl
+$(GRT_ODB): $(SHIFT_ODB) $(call stamp,route,$(FLOW_DIR)/route.tcl)
 	$(call stage,route,5_1_grt)
 
-$(ROUTE_ODB): $(GRT_ODB) $(FLOW_DIR)/detail_route.tcl
+$(ROUTE_ODB): $(GRT_ODB) $(call stamp,detail_route,$(FLOW_DIR)/detail_route.tcl)
 	$(call stage,detail_route,5_2_route)
 
 # ---------------------------------------------------------------------------
@@ -129,7 +141,7 @@ KIT_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 .PHONY: final
 final: $(FINAL_GDS)
 
-$(FINAL_ODB): $(ROUTE_ODB) $(FLOW_DIR)/final.tcl
+$(FINAL_ODB): $(ROUTE_ODB) $(call stamp,final,$(FLOW_DIR)/final.tcl)
 	$(call stage,final,6_final)
 
 # KLayout reads the LEF paths of a .lyt relative to the DEF's folder, so the
@@ -158,7 +170,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 .PHONY: views
 views: $(VIEWS_DIR)/darter_wqf_ff.lib $(VIEWS_DIR)/darter_wqf.gds
 
-$(VIEWS_DIR)/darter_wqf_ss.lib: $(FINAL_ODB) $(FLOW_DIR)/views.tcl $(SDC_FILES)
+$(VIEWS_DIR)/darter_wqf_ss.lib: $(FINAL_ODB) $(call stamp,views,$(FLOW_DIR)/views.tcl $(SDC_FILES))
 	mkdir -p $(BUILD_DIR)/logs
 	cd $(PROJECT_DIR) && CORNER=SS $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/logs/views_ss.log 2>&1 || \
 	  { tail -40 $(BUILD_DIR)/logs/views_ss.log; exit 1; }
@@ -167,7 +179,7 @@ $(VIEWS_DIR)/darter_wqf_ff.lib: $(VIEWS_DIR)/darter_wqf_ss.lib
 	cd $(PROJECT_DIR) && CORNER=FF $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/logs/views_ff.log 2>&1 || \
 	  { tail -40 $(BUILD_DIR)/logs/views_ff.log; exit 1; }
 
-$(VIEWS_DIR)/darter_wqf.gds: $(FINAL_GDS) $(VIEWS_DIR)/darter_wqf_ss.lib $(SDC_FILES)
+$(VIEWS_DIR)/darter_wqf.gds: $(FINAL_GDS) $(VIEWS_DIR)/darter_wqf_ss.lib $(call stamp,views_sdc,$(SDC_FILES))
 	cp $(FINAL_DIR)/6_final.v $(VIEWS_DIR)/darter_wqf.v
 	cp $(SDC_FILES) $(VIEWS_DIR)/
 	cp $(FINAL_GDS) $@
