@@ -266,7 +266,7 @@ A write in each read slot that neither the output   2.002      2.021       2.027
 nor a reread takes
 =================================================== ========== =========== =========== ====================
 
-With 16 registers at most 11 are busy, and read slots without a claim still find 48 slots waiting for fills. Opening speculation at 5 free slots gives 2.020 and 2.039 on the two stress layouts, and shrinking speculative reads down to 4 gives 2.017 and 2.033, because the smaller reads fill the speculative stack and the lookup queue. Extra writes in idle read slots only leave more write slots empty later (99 against 49 in the run above), since the host does not deliver faster. The 2.002 of that candidate in ``test=workload`` is within the run-to-run spread of the stress bench and is not a gain.
+With 16 registers at most 11 are busy, and read slots without a claim still find 48 slots waiting for fills. Opening speculation at 5 free slots, with reads still of full size, gives 2.020 and 2.039 on the two stress layouts, because picks are spent on reads that the decision stage then refuses. Shrinking speculative reads down to 4 gives 2.017 and 2.033, because the smaller reads fill the speculative stack and the lookup queue. Extra writes in idle read slots only leave more write slots empty later (99 against 49 in the run above), since the host does not deliver faster. The 2.002 of that candidate in ``test=workload`` is within the run-to-run spread of the stress bench and is not a gain.
 
 The same stress layout gives 2.000 without misses (``+page_run=100000``) and 2.006 with a miss in 128 descriptors. Host latencies shorter by 24 and 48 cycles, which take about 12 and 24 slots fewer at the host, give 2.004 and 2.000 (``+latency=371`` and ``+latency=347``). The runs of 128 descriptors a QP gain less from the shorter latencies (2.019 and 2.013), and the cause of that difference was not traced. This agrees with the cycle model above, which reaches two cycles at one miss in 64 only with 288 slots.
 
