@@ -249,7 +249,7 @@ slot with no beat offered                           those cycles
 
 When several QPs miss at once, their later descriptors wait for the fills and take about 43 slots. The ready descriptors of the other QPs then run out and read slots go unclaimed. The reads that would have refilled the buffer go out late, because fewer than 8 slots are free, so one host latency later their write slots find no beat. Either loss is a descriptor lost for good, because the write port and the output both run at the full rate. Nearly every lost read slot had a beat waiting, and every empty write slot had a ready head, so a buffer port that gave an idle slot to the other side would recover most of them. That changes the slot schedule of section 2.3 and lets the output claim in consecutive cycles, and it has not been made.
 
-In ``test=workload`` itself the window (7,317.5 to 13,065.5 ns) is 14 cycles longer than two cycles per descriptor, which is 7 read slots without a claim. The slot monitor of the core tests (``make -f tests/core/smoke.mk monitor``) places three of them between 8.0 and 8.3 us and four at about 8.9 us, where 7.6 miss registers are busy and 38 slots wait for fills on average. The window opens just after the cold start has settled. All 32 QPs miss at once at about 5.0 us, up to 137 slots are left untranslated and are read again one by one, and the last of them is translated at about 7.2 us. The 34 write slots that find the skid empty in the first 300 ns of the window are covered by ready descriptors and cost no read slot. The figure of this one run therefore moves with small changes of the start, by more than the gain being sought, and the candidates are judged on the stress bench means as well.
+In ``test=workload`` itself the window (7,317.5 to 13,065.5 ns) is 14 cycles longer than two cycles per descriptor, which is 7 read slots without a claim. The slot monitor of the core tests (``make -f tests/core/smoke.mk monitor``) places three of them between 8.0 and 8.3 us and four at about 8.9 us, where 7.6 miss registers are busy and 38 slots wait for fills on average. The window opens just after the cold start has settled. All 32 QPs miss at once at about 5.0 us, up to 137 slots are left untranslated and are read again one by one, and the last of them is translated at about 7.2 us. The 25 write slots that find the skid empty in the first 300 ns of the window are covered by ready descriptors and cost no read slot. The figure of this one run therefore moves with small changes of the start, by more than the gain being sought, and the candidates are judged on the stress bench means as well.
 
 The candidates measured against this loss are listed below, on RTL 4c655b8. Each ran ``test=workload`` and the stress bench's workload layout with 512 descriptors a QP over ten latency spreads (1, 2, 3, 4, 6, 8, 10, 12, 14 and 16 cycles) and with 128 a QP over twelve (1 to 12). The figures are cycles per descriptor and the stress figures are means. None is kept.
 
