@@ -272,6 +272,18 @@ With 16 registers at most 11 are busy, and read slots without a claim still find
 
 The same stress layout gives 2.000 without misses (``+page_run=100000``) and 2.006 with a miss in 128 descriptors. Host latencies shorter by 24 and 48 cycles, which take about 12 and 24 slots fewer at the host, give 2.004 and 2.000 (``+latency=371`` and ``+latency=347``). The runs of 128 descriptors a QP gain less from the shorter latencies (2.019 and 2.013), and the cause of that difference was not traced. This agrees with the cycle model above, which reaches two cycles at one miss in 64 only with 288 slots.
 
+A buffer port that lends idle slots both ways was then built and measured on a branch that was not merged. A beat was written in a read slot that no claim or reread held, and the output read in a write slot that the completion intake offered two cycles ahead. The output's way read took the cache port first in every cycle, and claims could come in consecutive cycles, which needed a second row register, an output queue of four and a rate credit at the output register to keep to one descriptor every two cycles. Its results are listed below. All other bench runs passed.
+
+=================================================== ========== =========== ===========
+Candidate                                           Workload   Stress 512  Stress 128
+=================================================== ========== =========== ===========
+RTL f7ec23e                                         2.005      2.017       2.024
+Slots lent both ways, with the rate credit          2.029      2.015       2.018
+Output borrows write slots only                     2.048      2.021       2.019
+=================================================== ========== =========== ===========
+
+The gain is capped by the output rate, since the output can make up at most about three descriptors after a loss. During the main loss at 7.7 to 8.2 us the host keeps the skid nearly full, so no write slot is idle to lend, and the slot monitor counted 51 lost descriptors in the window against 7 without the change. The change also cost about 1,900 flops (estimate). It is not kept, and ``test=workload`` stays at 2.005, a miss listed in the sign-off's pending items. The measurements above point at more buffer slots, which the architecture fixes at 256.
+
 5.2 Tags and host latency
 -------------------------
 
