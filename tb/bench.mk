@@ -15,6 +15,12 @@ BENCH_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.split()[0].sp
 KIT_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 BENCH_MODELS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $(KIT_CELLS)
+
+# Counts of cancel races inside dut. The sign-off bench runs without it,
+# because it reads RTL signals by hierarchical name.
+PROBE_FILES   := tb/wqf_case_probes.sv
+PROBE_FLAGS   := -DWQF_CASE_PROBES
+
 FAULT_MODELS  := tb/models/fakeram_256x64_stuck.v tb/models/fakeram_256x128.v $(KIT_CELLS)
 
 # Faulty 256x64 macros: every instance named u_macro, so all eight queue-state
@@ -27,9 +33,9 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 
 .PHONY: bench mbist-fault
 
-$(BENCH_DIR)/good/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
+$(BENCH_DIR)/good/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(PROBE_FILES)
 	mkdir -p $(BENCH_DIR)/good
-	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/good $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/good/build.log 2>&1 \
+	verilator $(VERILATOR_FLAGS) $(PROBE_FLAGS) --Mdir $(BENCH_DIR)/good $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) $(PROBE_FILES) > $(BENCH_DIR)/good/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/good/build.log; exit 1)
 
 $(BENCH_DIR)/fault/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(FAULT_MODELS)

@@ -144,6 +144,10 @@ module darter_wqf_tb;
     .tdo            (tdo)
   );
 
+`ifdef WQF_CASE_PROBES
+  wqf_case_probes probes ();
+`endif
+
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
@@ -183,6 +187,9 @@ module darter_wqf_tb;
   int           latency_jitter_ns     = 0;
   real          read_latency_ns [longint];
   real          line_latency_ns [longint unsigned];
+  real          start_latency_ns [longint];
+  realtime      start_due_time [longint];
+  realtime      line_due_time [longint unsigned];
   int           pt_mode               = PT_RANDOM;
 
   // Core reset and phase tracking
@@ -200,6 +207,7 @@ module darter_wqf_tb;
   int           mbist_start_edge      = -1;
   int           model_epoch           = 0;
   int           first_read_edge       = -1;
+  int           last_read_edge        = -1;
   int           first_cpl_edge        = -1;
 
   // Intake
@@ -266,8 +274,11 @@ module darter_wqf_tb;
     real base;
     if (read.table_read) begin
       base = line_latency_ns.exists(read.line) ? line_latency_ns[read.line] : table_latency_ns;
+      if (line_due_time.exists(read.line)) base = line_due_time[read.line] - $realtime;
     end else begin
       base = read_latency_ns.exists(longint'(read.qp) * 4096 + read.number) ? read_latency_ns[longint'(read.qp) * 4096 + read.number] : desc_latency_ns;
+      if (start_latency_ns.exists(wqf_ref_model::key(read.qp, read.first))) base = start_latency_ns[wqf_ref_model::key(read.qp, read.first)];
+      if (start_due_time.exists(wqf_ref_model::key(read.qp, read.first))) base = start_due_time[wqf_ref_model::key(read.qp, read.first)] - $realtime;
     end
     if (latency_jitter_ns > 0) base = base + real'(stimulus.below(latency_jitter_ns + 1));
     return base;
@@ -391,6 +402,7 @@ module darter_wqf_tb;
       if (model.busy.size() - 1 >= tag_entries - 8) fail($sformatf("speculative read of QP %0d issued with %0d tags free", read.qp, tag_entries - model.busy.size() + 1));
     end
     if (first_read_edge < 0) first_read_edge = core_edge;
+    if (!read.table_read) last_read_edge = core_edge;
     if (model.busy.size() > outstanding_max) outstanding_max = model.busy.size();
     if (int'(host_rd_tag) > tag_max) tag_max = int'(host_rd_tag);
     if (!read.table_read && read.qp == probe_qp && probe_doorbell_edge >= 0 && probe_read_edge < 0) probe_read_edge = core_edge;
@@ -1494,7 +1506,241 @@ module darter_wqf_tb;
              cascade, model.qps[cascade].rewind_victims, model.qps[cascade].rewind_count);
     if (model.qps[cascade].rewind_victims < 5) fail($sformatf("only %0d reads of QP %0d were cancelled while demand reads found no slot", model.qps[cascade].rewind_victims, cascade));
     if (model.qps[cascade].rewind_count > 1) fail($sformatf("QP %0d read %0d descriptors after its window halved to 1", cascade, model.qps[cascade].rewind_count));
+
+    cancel_races();
     check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cancel races
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_reads_in(input int qps [$], input int limit);
+    int count;
+    count = 0;
+    wait_packets_sent(limit);
+    foreach (qps[entry]) begin
+      while (model.qps[qps[entry]].read_end < model.qps[qps[entry]].pi || !model.all_read_data_arrived(qps[entry])) begin
+        @(negedge core_clk);
+        if (++count > limit) fail($sformatf("reads of QP %0d not in after %0d cycles", qps[entry], limit));
+      end
+    end
+  endtask
+
+  task automatic wait_read_issued(input int qp, input int index, input int limit);
+    int count;
+    count = 0;
+    while (model.qps[qp].read_end <= index) begin
+      @(negedge core_clk);
+      if (++count > limit) fail($sformatf("QP %0d did not read index %0d", qp, index));
+    end
+  endtask
+
+  task automatic wait_beats(input int qp, input int index, input int beats, input int limit);
+    int count;
+    count = 0;
+    while (!(model.qps[qp].read_of.exists(index) && model.qps[qp].read_of[index].beats_sent >= beats)) begin
+      @(negedge core_clk);
+      if (++count > limit) fail($sformatf("%0d beats of the read of QP %0d index %0d did not arrive", beats, qp, index));
+    end
+  endtask
+
+  // Two demand reads take the window to 32
+  task automatic widen_windows(input int qps [$]);
+    post(qps, 8);
+    wait_all_delivered(5000);
+    post(qps, 8);
+    wait_all_delivered(5000);
+  endtask
+
+  // The probe module counts what happens inside dut, and is built in by
+  // tb/bench.mk only.
+  function automatic void situation_mark();
+`ifdef WQF_CASE_PROBES
+    probes.mark();
+`endif
+  endfunction
+
+  task automatic situation_check(input string case_name, input string required [$]);
+`ifdef WQF_CASE_PROBES
+    string missing;
+    missing = probes.report(case_name, required);
+    if (missing != "") fail($sformatf("%s did not reach: %s", case_name, missing));
+`else
+    $display("%s: situations not counted, the bench is built without wqf_case_probes", case_name);
+`endif
+  endtask
+
+  // Eight fillers take 128 slots and eight victims the other 128, each with
+  // a demand read and a speculative read whose data is held back. The
+  // victims' data then arrives interleaved while the fillers' table reads
+  // return and hold up the lookups, and single-descriptor demand reads of
+  // new QPs cancel the victims one by one, the first just before its data
+  // and the others after one to three beats, so that beats and lookups of
+  // the victim are still queued when its slots free. The singles' own data
+  // returns at once, so that a stale event that met a reused slot would
+  // land after the new data.
+  task automatic cancel_data_in_flight(input int fillers [$], input int victims [$], input int singles [$]);
+    realtime due;
+    int      first [$];
+    int      cancelled;
+
+    situation_mark();
+    desc_ready_percent = 0;
+    latency_jitter_ns  = 0;
+    due = $realtime + 1000.0;
+    foreach (fillers[entry]) line_due_time[model.vpn_of(fillers[entry], model.qps[fillers[entry]].pi) >> 3] = due + 4.0 * entry;
+    foreach (victims[entry]) line_due_time[model.vpn_of(victims[entry], model.qps[victims[entry]].pi) >> 3] = due + 600.0;
+    foreach (singles[entry]) start_latency_ns[model.key(singles[entry], 0)] = 2.0;
+    post(fillers, 16);
+    wait_reads_in(fillers, 5000);
+    foreach (victims[entry]) begin
+      first.push_back(model.qps[victims[entry]].pi + 8);
+      start_due_time[model.key(victims[entry], first[entry])] = due + 40.0 * (victims.size() - 1 - entry);
+      void'(send_doorbell(victims[entry], first[entry] + 8));
+      wait_read_issued(victims[entry], first[entry], 2000);
+    end
+
+    cpl_oldest_first   = 0;
+    cpl_switch_percent = 50;
+    for (int entry = victims.size() - 1; entry >= 0; entry--) begin
+      if (entry < victims.size() - 1) begin
+        for (int index = 0; index < 7; index++) void'(send_doorbell(singles[8 * entry + index], 1));
+      end
+      if (entry == victims.size() - 1) begin
+        while ($realtime < start_due_time[model.key(victims[entry], first[entry])] - 6.0 * core_period_ns) @(negedge core_clk);
+      end else begin
+        wait_beats(victims[entry], first[entry], entry % 4, 5000);
+      end
+      void'(send_doorbell(singles[8 * entry + 7], 1));
+    end
+    cycles(300);
+
+    cpl_oldest_first   = 1;
+    cpl_switch_percent = 0;
+    desc_ready_percent = 100;
+    wait_all_delivered(20000);
+    cancelled = 0;
+    foreach (victims[entry]) if (model.qps[victims[entry]].rewind_victims > 0) cancelled++;
+    $display("cancel with data in flight: %0d of %0d speculative reads cancelled", cancelled, victims.size());
+    if (2 * cancelled < victims.size()) fail("fewer than half of the held-back speculative reads were cancelled");
+    situation_check("cancel with data in flight", '{"stale skid entry", "stale queued lookup", "dropped write", "dropped lookup result", "slot held by guard"});
+  endtask
+
+  // Fillers leave 16 slots, which a QP with a window of 32 takes with a
+  // demand read and a speculative read while a third read waits. Each
+  // demand read of a new QP cancels the speculative read, and the waiting
+  // read of the same QP competes with it for the freed slots. The demand
+  // read that loses asks for a cancel while the winner's slots are still
+  // being allocated.
+  task automatic cancel_beside_issue(input int fillers [$], input int wide [$], input int demands [$]);
+    situation_mark();
+    desc_ready_percent = 0;
+    post(fillers, 16);
+    wait_reads_in(fillers, 5000);
+    foreach (wide[entry]) begin
+      void'(send_doorbell(wide[entry], model.qps[wide[entry]].pi + 24));
+      cycles(60);
+      void'(send_doorbell(demands[2 * entry], model.qps[demands[2 * entry]].pi + 8));
+      cycles(150);
+      void'(send_doorbell(demands[2 * entry + 1], model.qps[demands[2 * entry + 1]].pi + 8));
+      cycles(150);
+    end
+    desc_ready_percent = 100;
+    wait_all_delivered(20000);
+    situation_check("cancel beside an issue", '{"cancel held behind a speculative read"});
+  endtask
+
+  // A chain QP with a window of 32 reads one descriptor at a time, so each
+  // of its reads after the first is speculative, and the fillers' data is
+  // held back so that only the chain is ready. Each single-cycle pulse of
+  // desc_ready lets the output claim one more chain slot and mark the next
+  // as the head, while two demand reads of new QPs want a cancel. The gap
+  // between the doorbells and the pulse steps through 0 to 11 cycles.
+  task automatic cancel_at_head_mark(input int fillers [$], input int chain, input int singles [$]);
+    situation_mark();
+    desc_ready_percent = 0;
+    foreach (fillers[entry]) begin
+      start_latency_ns[model.key(fillers[entry], model.qps[fillers[entry]].pi)]     = 2200.0;
+      start_latency_ns[model.key(fillers[entry], model.qps[fillers[entry]].pi + 8)] = 2200.0;
+    end
+    post(fillers, 16);
+    wait_packets_sent(1000);
+    cycles(200);
+    for (int step = 0; step < 16; step++) begin
+      void'(send_doorbell(chain, model.qps[chain].pi + 1));
+      cycles(20);
+    end
+    cycles(300);
+    for (int step = 0; step < 24; step++) begin
+      void'(send_doorbell(singles[2 * step], 1));
+      void'(send_doorbell(singles[2 * step + 1], 1));
+      cycles(step % 12);
+      desc_ready_percent = 100;
+      @(negedge core_clk);
+      desc_ready_percent = 0;
+      cycles(40);
+    end
+    desc_ready_percent = 100;
+    wait_all_delivered(20000);
+    situation_check("cancel at a head mark", '{"cancel with a promotion due"});
+  endtask
+
+  task automatic cancel_races();
+    int fillers [$];
+    int victims [$];
+    int demands [$];
+    int wide [$];
+    int singles [$];
+
+    for (int index = 0; index < 15; index++) fillers.push_back(400 + index);
+    for (int index = 0; index < 8; index++) victims.push_back(420 + index);
+    for (int index = 0; index < 6; index++) demands.push_back(430 + index);
+    for (int index = 0; index < 3; index++) wide.push_back(460 + index);
+    for (int index = 0; index < 112; index++) singles.push_back(index < 100 ? 100 + index : 220 + index);
+    configure({fillers, victims, demands, wide, 470, singles}, 7, 0, 64);
+    wait_packets_sent(2000);
+    desc_latency_ns    = 200.0;
+    table_latency_ns   = 200.0;
+    latency_jitter_ns  = 0;
+    cpl_gap_percent    = 0;
+    cpl_switch_percent = 0;
+    cpl_oldest_first   = 1;
+    desc_ready_percent = 100;
+    widen_windows({wide, 470});
+
+    cancel_data_in_flight(fillers[0:7], victims, singles[0:63]);
+    cancel_beside_issue(fillers, wide, demands);
+    cancel_at_head_mark(fillers, 470, singles[64:111]);
+    check_capacity(singles[0:19]);
+  endtask
+
+  // A slot that a race leaks is never listed again, and shows only as a
+  // smaller buffer. With the QPs' pages held back nothing becomes ready, so
+  // no descriptor waits in the output and every read holds its slots. Reads
+  // of eight descriptors then stop with at most seven slots free.
+  task automatic check_capacity(input int qps [$]);
+    int held;
+    int limit;
+    desc_ready_percent = 0;
+    foreach (qps[entry]) begin
+      for (int index = 0; index < 16; index++) begin
+        line_latency_ns[model.vpn_of(qps[entry], model.qps[qps[entry]].pi + index) >> 3] = 1000.0;
+      end
+    end
+    post(qps, 16);
+    wait_packets_sent(2000);
+    limit = 0;
+    while (core_edge < last_read_edge + 300) begin
+      @(negedge core_clk);
+      if (++limit > 5000) fail("descriptor reads did not stop with nothing leaving");
+    end
+    held = 0;
+    foreach (qps[entry]) held += model.qps[qps[entry]].read_end - model.qps[qps[entry]].delivered;
+    $display("buffer capacity after the cancel races: %0d descriptors read with none delivered", held);
+    if (held < 256 - 7) fail($sformatf("only %0d descriptors read with none leaving, so slots were lost", held));
+    desc_ready_percent = 100;
+    wait_all_delivered(20000);
   endtask
 
   // ---------------------------------------------------------------------------
