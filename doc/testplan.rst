@@ -9,6 +9,8 @@ The testbench ``darter_wqf_tb`` drives every port of ``darter_wqf`` at the clock
 
 The bench is written from the interface specification alone. It never looks inside ``dut``, and the choice of reads, the order across QPs and the cache contents are left to the block, as the specification requires.
 
+The directed cancel cases of section 3.1 replay counterexamples of the protocol models, and what they must provoke happens inside the block. The probe module ``wqf_case_probes`` counts the cycles in which each such situation occurs, and a case fails when a situation that it needs was not reached. The probe reads RTL signals by hierarchical name, so ``tb/bench.mk`` adds it (with the define ``WQF_CASE_PROBES``) and the bench that the sign-off command builds from ``design.json`` does not. That bench runs the same stimulus and scoreboard, prints that the situations were not counted, and stays usable on netlists. The probe only observes, and never changes a pass into a fail other than through a missing situation.
+
 2 Checks in every run
 =====================
 
@@ -66,13 +68,14 @@ Run                   What it does and checks                                   
                       the first two edges, five TMS-high clocks in mid-shift, IDCODE after
                       each, MBIST_CTRL cleared, the core runs on.
 ``cancel_slots``      A QP with a window of 32 whose later reads return first, slow            4.2, 11, DR-3,
-                      translation of its pages, demand reads that run the buffer dry, then     DR-4, DR-12
-                      churn with the buffer near full. At least one cancel, order and
+                      translation of its pages, demand reads that run the buffer dry, then     DR-4, DR-12,
+                      churn with the buffer near full. At least one cancel, order and          DR-13
                       content per QP, and no cancelled beat counted. Then a QP with a
                       window of 16 posts one descriptor at a time, so that its 15
                       speculative reads are the youngest when the buffer fills, and demand
                       reads of ten new QPs must cancel at least 5 of them. Its window is
-                      then 1, so its next read must ask for one descriptor.
+                      then 1, so its next read must ask for one descriptor. Then the three
+                      directed cancel cases of section 3.1.
 ``cancel_tags``       Demand reads beyond the tag table find its size. Speculative reads must  4.2, 4.4
                       keep 8 tags free, and demand reads of new QPs must issue within 100
                       cycles. Then more speculative reads than the block keeps records for.
@@ -94,7 +97,66 @@ Run                   What it does and checks                                   
 
 The ``mbist-fault`` target of ``tb/bench.mk`` rebuilds the bench with the stuck-cell model of ``fakeram_256x64`` in every queue-state and cache macro, and passes only when the ``mbist`` run reads fail bits 1 to 4 and 9 to 12 set and bits 5 to 8 clear.
 
-The ten runs took 28.6 s together at commit 3faca34 (``make -f tb/bench.mk bench``, Verilator 5.046), against the 40 s that the sign-off command allows them.
+The ten runs took 35.5 s together at commit ``9402653`` (``make -f tb/bench.mk bench``, Verilator 5.046, on a machine shared with other jobs), against the 40 s that the sign-off command allows them. The ``cancel_slots`` run simulates 50.1 us, of which the directed cases of section 3.1 take 13.7 us.
+
+3.1 Directed cancel cases
+-------------------------
+
+The ``cancel_slots`` run ends with three directed cases that replay the counterexamples of the tag and slot model for the rules GEN_CHECK, REALLOC_GUARD, ISSUE_FENCE and PROMOTE_WAIT (Darter-WQF specification, section 9.5). Each case uses QPs of its own, holds ``desc_ready`` low while it builds the race, and then delivers every descriptor under the scoreboard. The stimulus steps the timing of each race over several cycles, so that a change of a few cycles in the RTL's latencies still meets the race. The cases are listed below.
+
+============================ ====================================================== ============================
+Case                         Stimulus                                               Model variants
+============================ ====================================================== ============================
+Cancel with data in flight   Eight fillers and eight victims fill the buffer. The   GEN_CHECK, REALLOC_GUARD
+                             victims' speculative reads return interleaved while
+                             the fillers' table reads return, and single-
+                             descriptor demand reads of new QPs cancel them one by
+                             one, the first just before its first beat and the
+                             others after one to three beats. At least half of
+                             the victims must be cancelled.
+Cancel beside an issue       Fillers leave 16 slots. Three QPs with a window of 32  ISSUE_FENCE
+                             post 24 descriptors each, one after another, and two
+                             demand reads of new QPs follow each of them.
+Cancel at a head mark        A chain QP with a window of 32 reads 16 descriptors    PROMOTE_WAIT
+                             one at a time, the fillers' data is held back, and
+                             24 one-cycle pulses of ``desc_ready`` each follow
+                             two doorbells of new QPs by 0 to 11 cycles.
+============================ ====================================================== ============================
+
+The probe module counts the situations below in every cycle, and each case prints its counts. The counts given are those of the ``cancel_slots`` run at commit ``9402653``, for the cases with data in flight (A), beside an issue (B) and at a head mark (C). A case fails when a situation that it requires has a count of 0.
+
+=================================== ================================================================ ================== =========
+Situation                           Counted in a cycle in which                                      Cycles             Required
+=================================== ================================================================ ================== =========
+stale skid entry                    A skid entry names a slot that is not allocated                  A 3                A
+stale walk                          The completion walk names such a slot                            0
+stale queued lookup                 A queued lookup names such a slot                                A 21               A
+stale lookup                        The lookup in its cache read or result stage names such a slot   A 26
+stale reread                        A reread names such a slot                                       0
+dropped write                       The slot table drops a buffer write                              A 2                A
+dropped lookup result               The slot table drops a lookup result                             A 14               A
+write on a reused slot              A buffer write meets its slot allocated with another generation  0
+lookup result on a reused slot      A lookup result meets its slot allocated with another generation 0
+slot held by guard                  The free-slot search finds a slot that an event names, and the   A 6                A
+                                    slot stays out of the queue
+cancel behind a read                A cancel waits or is requested while a read is issued,           A 5, B 6, C 7
+                                    allocated or in the write register
+cancel behind a speculative read    As above, for a speculative read                                 B 6
+cancel held behind a speculative    A cancel has waited for a cycle and still waits, with a          B 5                B
+read                                speculative read open
+cancel behind a read of the top's   As the second row above, for a read of the QP whose read is on   B 6
+QP                                  top of the stack
+cancel with a mark due              A cancel waits or is requested while a head mark or a promotion  C 7
+                                    is due
+cancel with a promotion due         As above, with the marked slot speculative or the promotion      C 6                C
+                                    registered
+=================================== ================================================================ ================== =========
+
+No case reaches the walk stage or a reread with a freed slot. The walk names a slot for one cycle after its beat. A reread starts only with the lookup queue empty and a miss register free, and names its slot for four cycles. The two reuse counts stay at 0 on the RTL, because the guard keeps every slot that an event names out of the free queue, so the generation compare never decides.
+
+After the three cases the run posts 16 descriptors on each of 20 QPs with nothing leaving and their pages held back, and at least 249 descriptors must be read (256 at commit ``9402653``). Reads of eight descriptors stop with at most seven slots free, so a smaller count means that a race lost slots, which the ports show in no other way.
+
+The results of each case on copies of the RTL with its rule switched off are given with the counterexamples in the Darter-WQF specification, section 9.5.
 
 4 Coverage
 ==========
@@ -159,7 +221,7 @@ The mutants check (``signoff run signoff/darter_wqf.toml --only mutants``) was r
 5 What is not checked
 =====================
 
-The bench cannot see slots, the speculative stack or the cache, so the cases of DR-4 and DR-12 are reached by traffic that makes them likely, not by construction. A cancel is seen only when the QP reads the same index again. The points below are also left open.
+Apart from the probe counts of section 3.1, the bench cannot see slots, the speculative stack or the cache. The case of DR-12, a miss register whose table read returns after its slot was reused, is reached by traffic that makes it likely, and no probe counts it. A cancel is seen at the ports only when the QP reads the same index again. The points below are also left open.
 
 * The round-robin order across QPs and its bound of 255. The doubling and halving of W is checked only against the bound of 32, and in the ``cancel_slots`` case that halves it to 1.
 * The reread counter, which is held to 0 only in the ``errors`` run and printed elsewhere.
