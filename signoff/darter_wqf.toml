@@ -46,6 +46,20 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain changes clock tree; transparent while their clock is low, so the next tree takes the bit a half cycle later"
 
+[[allow]]
+what   = "constant_output"
+names  = [
+  "desc_data[521]", "desc_data[522]", "desc_data[523]", "desc_data[524]", "desc_data[525]", "desc_data[526]",
+  "desc_data[527]", "desc_data[546]", "desc_data[547]", "desc_data[548]", "desc_data[549]", "desc_data[550]",
+  "desc_data[551]", "desc_data[552]", "desc_data[553]", "desc_data[554]", "desc_data[555]", "desc_data[556]",
+  "desc_data[557]", "desc_data[558]", "desc_data[559]", "desc_data[560]", "desc_data[561]", "desc_data[562]",
+  "desc_data[563]", "desc_data[564]", "desc_data[565]", "desc_data[566]", "desc_data[567]", "desc_data[568]",
+  "desc_data[569]", "desc_data[570]", "desc_data[571]", "desc_data[572]", "desc_data[573]", "desc_data[574]",
+  "desc_data[575]", "host_rd_addr[0]", "host_rd_addr[1]", "host_rd_addr[2]", "host_rd_addr[3]", "host_rd_addr[4]",
+  "host_rd_addr[5]", "host_rd_tag[6]", "host_rd_tag[7]",
+]
+reason = "zero by the interface specification: the descriptor sideband's reserved bits 527:521 and 575:548 and status code bits 547:546 (codes 0 to 3), the low six bits of a host read address (64-byte lines) and the top two tag bits (64 tags)"
+
 # ---------------------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
@@ -84,7 +98,7 @@ reason = "TRST* asserts the TAP's reset at once and is released through a two-fl
 
 [[crossing]]
 scheme = "other"
-from   = ["pt_out_data", "u_tap.data_shift"]
+from   = ["pt_out_data"]
 to     = ["scan_out"]
 modes  = ["shift"]
 reason = "in scan shift every clock port carries the one 10 ns scan clock, timed together by shift.sdc; a chain's last flop reaches its scan_out port through the scan_mode gate"
