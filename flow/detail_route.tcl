@@ -21,11 +21,10 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
   set end_iteration $::env(DROUTE_END_ITER)
 }
 
-# Signals stay on M2 to M7, clocks on M4 to M7. The router follows the
-# guides, and its own layer bounds keep repairs off M8 and M9 too.
+# Signals stay on M2 to M7, clocks on M4 to M7. The router takes its layer
+# bounds from the same setting.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/5_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter $end_iteration -drc_report_iter_step 5 -verbose 1
 
 # ---------------------------------------------------------------------------
