@@ -30,7 +30,16 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 report_worst_slack -min
 report_tns -min
 
-repair_timing -hold -hold_margin 10
+# The margin is that of the functional repair
+repair_timing -hold -hold_margin 5
+
+# Delay cells on the scan links and at the scan_out gates can leave a slow
+# edge behind them, so slew is repaired after the hold buffers, and hold is
+# repaired once more where that took delay away.
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
 
 detailed_placement
 check_placement -verbose
@@ -40,6 +49,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set hold_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
