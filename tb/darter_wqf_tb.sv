@@ -1571,52 +1571,66 @@ module darter_wqf_tb;
 `endif
   endtask
 
-  // Eight fillers take 128 slots and eight victims the other 128, each with
-  // a demand read and a speculative read whose data is held back. The
-  // victims' data then arrives interleaved while the fillers' table reads
-  // return and hold up the lookups, and single-descriptor demand reads of
-  // new QPs cancel the victims one by one, the first just before its data
-  // and the others after one to three beats, so that beats and lookups of
-  // the victim are still queued when its slots free. The singles' own data
-  // returns at once, so that a stale event that met a reused slot would
-  // land after the new data.
-  task automatic cancel_data_in_flight(input int fillers [$], input int victims [$], input int singles [$]);
-    realtime due;
+  // Table reads of the pages of a QP's next descriptors return at a set time
+  function automatic void hold_pages(input int qp, input int count, input realtime due);
+    for (int index = 0; index < count; index++) begin
+      line_due_time[model.vpn_of(qp, model.qps[qp].pi + index) >> 3] = due;
+    end
+  endfunction
+
+  // Eleven fillers, eight victims and a pad fill the buffer exactly, with
+  // every page held back so that the output holds nothing. Each victim has
+  // a demand read of eight and a speculative read of one, and the host
+  // holds the speculative data of victims and fillers. A single-descriptor
+  // demand read of a new QP then cancels the youngest victim. A filler's
+  // eight beats are released 0 to 7 cycles after that doorbell and the
+  // victim's beat three cycles later, ahead of them, so that for some
+  // victims the beat and its lookup wait behind the filler's when the slot
+  // frees. The freed slot is then the only one for the free-slot search.
+  task automatic cancel_data_in_flight(input int fillers [$], input int pad, input int victims [$], input int singles [$]);
+    realtime held;
     int      first [$];
+    int      noise [$];
     int      cancelled;
 
     situation_mark();
     desc_ready_percent = 0;
     latency_jitter_ns  = 0;
-    due = $realtime + 1000.0;
-    foreach (fillers[entry]) line_due_time[model.vpn_of(fillers[entry], model.qps[fillers[entry]].pi) >> 3] = due + 4.0 * entry;
-    foreach (victims[entry]) line_due_time[model.vpn_of(victims[entry], model.qps[victims[entry]].pi) >> 3] = due + 600.0;
-    foreach (singles[entry]) start_latency_ns[model.key(singles[entry], 0)] = 2.0;
+    cpl_oldest_first   = 1;
+    cpl_switch_percent = 100;
+    held = $realtime + 2000.0;
+    foreach (fillers[entry]) begin
+      hold_pages(fillers[entry], 16, held + 4.0 * entry);
+      noise.push_back(model.qps[fillers[entry]].pi + 8);
+      start_due_time[model.key(fillers[entry], noise[entry])] = held;
+    end
+    foreach (victims[entry]) hold_pages(victims[entry], 9, held);
+    hold_pages(pad, 8, held);
     post(fillers, 16);
-    wait_reads_in(fillers, 5000);
+    foreach (fillers[entry]) wait_read_issued(fillers[entry], noise[entry], 5000);
     foreach (victims[entry]) begin
       first.push_back(model.qps[victims[entry]].pi + 8);
-      start_due_time[model.key(victims[entry], first[entry])] = due + 40.0 * (victims.size() - 1 - entry);
-      void'(send_doorbell(victims[entry], first[entry] + 8));
+      start_due_time[model.key(victims[entry], first[entry])] = held;
+      void'(send_doorbell(victims[entry], first[entry] + 1));
       wait_read_issued(victims[entry], first[entry], 2000);
     end
 
-    cpl_oldest_first   = 0;
-    cpl_switch_percent = 50;
-    for (int entry = victims.size() - 1; entry >= 0; entry--) begin
-      if (entry < victims.size() - 1) begin
-        for (int index = 0; index < 7; index++) void'(send_doorbell(singles[8 * entry + index], 1));
-      end
-      if (entry == victims.size() - 1) begin
-        while ($realtime < start_due_time[model.key(victims[entry], first[entry])] - 6.0 * core_period_ns) @(negedge core_clk);
-      end else begin
-        wait_beats(victims[entry], first[entry], entry % 4, 5000);
-      end
-      void'(send_doorbell(singles[8 * entry + 7], 1));
-    end
-    cycles(300);
+    // A speculative read is picked only with eight slots free, so the pad's
+    // demand read takes the last eight
+    void'(send_doorbell(pad, model.qps[pad].pi + 8));
+    wait_reads_in({pad}, 2000);
+    cycles(100);
 
-    cpl_oldest_first   = 1;
+    for (int entry = victims.size() - 1; entry >= 0; entry--) begin
+      void'(send_doorbell(singles[entry], 1));
+      cycles(victims.size() - 1 - entry);
+      model.qps[fillers[entry]].read_of[noise[entry]].due_time = $realtime;
+      cycles(3);
+      model.qps[victims[entry]].read_of[first[entry]].due_time = $realtime - 100.0;
+      cycles(60);
+    end
+
+    while ($realtime < held) @(negedge core_clk);
     cpl_switch_percent = 0;
     desc_ready_percent = 100;
     wait_all_delivered(20000);
@@ -1624,7 +1638,7 @@ module darter_wqf_tb;
     foreach (victims[entry]) if (model.qps[victims[entry]].rewind_victims > 0) cancelled++;
     $display("cancel with data in flight: %0d of %0d speculative reads cancelled", cancelled, victims.size());
     if (2 * cancelled < victims.size()) fail("fewer than half of the held-back speculative reads were cancelled");
-    situation_check("cancel with data in flight", '{"stale skid entry", "stale queued lookup", "dropped write", "dropped lookup result", "slot held by guard"});
+    situation_check("cancel with data in flight", '{"stale skid entry", "stale lookup", "dropped write", "dropped lookup result", "slot held by guard"});
   endtask
 
   // Fillers leave 16 slots, which a QP with a window of 32 takes with a
@@ -1698,7 +1712,7 @@ module darter_wqf_tb;
     for (int index = 0; index < 6; index++) demands.push_back(430 + index);
     for (int index = 0; index < 3; index++) wide.push_back(460 + index);
     for (int index = 0; index < 112; index++) singles.push_back(index < 100 ? 100 + index : 220 + index);
-    configure({fillers, victims, demands, wide, 470, singles}, 7, 0, 64);
+    configure({fillers, victims, demands, 436, wide, 470, singles}, 7, 0, 64);
     wait_packets_sent(2000);
     desc_latency_ns    = 200.0;
     table_latency_ns   = 200.0;
@@ -1709,7 +1723,7 @@ module darter_wqf_tb;
     desc_ready_percent = 100;
     widen_windows({wide, 470});
 
-    cancel_data_in_flight(fillers[0:7], victims, singles[0:63]);
+    cancel_data_in_flight(fillers[0:10], 436, victims, singles[0:7]);
     cancel_beside_issue(fillers, wide, demands);
     cancel_at_head_mark(fillers, 470, singles[64:111]);
     check_capacity(singles[0:19]);

@@ -70,6 +70,8 @@ module wqf_case_probes;
   wire                            refill_found    = darter_wqf_tb.dut.u_slot_table.refill_found;
   wire                            refill_guarded  = darter_wqf_tb.dut.u_slot_table.refill_guarded;
   wire                            refill          = darter_wqf_tb.dut.u_slot_table.refill;
+  wire [4:0]                      queue_fill      = darter_wqf_tb.dut.u_slot_table.queue_fill;
+  wire [3:0]                      queue_pending   = darter_wqf_tb.dut.u_slot_table.engine_remaining;
 
   wire                            cancel_pending  = darter_wqf_tb.dut.u_fetch_sched.cancel_pending;
   wire                            cancel_request  = darter_wqf_tb.dut.u_fetch_sched.cancel_request;
@@ -108,6 +110,7 @@ module wqf_case_probes;
     bit spec_open;
     bit same_open;
     bit mark_due;
+    bit queue_room;
     bit promotion_due;
     if (running) begin
       cancel_waits  = cancel_pending || cancel_request;
@@ -117,12 +120,13 @@ module wqf_case_probes;
                                   || (engine_active && engine_spec && engine_qp == top_qp)
                                   || (written_valid && written_spec && written_qp == top_qp));
       mark_due      = head_event || promote_valid;
+      queue_room    = (queue_fill + 5'(queue_pending)) < 5'd16;
       promotion_due = promote_valid || (head_event && |(select_head & slot_busy & slot_spec));
 
       if (stale(SKID_FIRST, WALK_ENTRY - 1))               counts[0]++;
       if (stale(WALK_ENTRY, WALK_ENTRY))                   counts[1]++;
       if (stale(QUEUE_FIRST, LOOKUP_ENTRY - 1))            counts[2]++;
-      if (stale(LOOKUP_ENTRY, LOOKUP_ENTRY))               counts[3]++;
+      if (stale(QUEUE_FIRST, LOOKUP_ENTRY))                counts[3]++;
       if (stale(REREAD_ENTRY, REREAD_ENTRY))               counts[4]++;
       if (write_valid && !write_accept)                    counts[5]++;
       if (result_valid && !result_take)                    counts[6]++;
@@ -130,7 +134,8 @@ module wqf_case_probes;
                                                            counts[7]++;
       if (result_valid && slot_busy[result_slot] && result_gen != slot_gen[result_slot])
                                                            counts[8]++;
-      if (refill_found && refill_guarded && !refill)       counts[9]++;
+      if (refill_found && refill_guarded && queue_room && !refill)
+                                                           counts[9]++;
       if (cancel_waits && read_open)                       counts[10]++;
       if (cancel_waits && spec_open)                       counts[11]++;
       if (cancel_pending && pending_before && spec_open)   counts[12]++;
