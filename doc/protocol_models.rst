@@ -156,9 +156,9 @@ The cases added for GEN_CHECK, REALLOC_GUARD, ISSUE_FENCE and PROMOTE_WAIT end t
 4. QP 1 issues demand read {0} into slot 0, which is written as generation 0.
 5. The skid entry is written into slot 0, and QP 1's slot holds QP 0's descriptor 1.
 
-No earlier bench run reached step 3 with a beat of the victim still queued. In every run the probe counted no cycle in which a skid entry, the walk stage, a lookup or a reread named a freed slot. At full size the case fills the buffer with eight demand and eight speculative reads, holds back the speculative reads' data, and cancels them one by one with single-descriptor demand reads of new QPs while their beats arrive interleaved and the fillers' table reads return and hold up the lookup queue. The triggers step from just before a victim's first beat to after its third, so that the cancel meets beats in the skid and lookups in the queue wherever the decision falls within a few cycles.
+No earlier bench run reached step 3 with a beat of the victim still queued. In every run the probe counted no cycle in which a skid entry, the walk stage, a lookup or a reread named a freed slot. At full size the case fills the buffer exactly, with every page held back so that the output holds nothing. Eight victims each have a demand read of eight and a speculative read of one, whose data the host holds. A single-descriptor demand read of a new QP then finds no free slot and cancels the youngest victim, and the host releases a filler's eight beats and then the victim's one beat 0 to 7 and 3 to 10 cycles after that doorbell. For some of the eight victims the beat, or its lookup, is still queued behind the filler's when the slot frees, whichever cycle the decision takes within that range.
 
-In the RTL, step 4 does not follow, because the guard of rule 4 keeps every slot that an event names out of the free queue whatever its generation. A stale event therefore finds its slot unallocated and is dropped on the busy flag before the generation compare decides. The case counts the drops (``dropped write`` and ``dropped lookup result``) as the situation of step 5. In the ``cancel_slots`` run at commit ``9402653`` it counted 3 cycles with a stale skid entry, 21 with a stale queued lookup, 2 dropped writes and 14 dropped lookup results.
+In the RTL, step 4 does not follow, because the guard of rule 4 keeps every slot that an event names out of the free queue whatever its generation. A stale event therefore finds its slot unallocated and is dropped on the busy flag before the generation compare decides. The case counts the drops (``dropped write`` and ``dropped lookup result``) as the situation of step 5. In the ``cancel_slots`` run at commit ``1be6626`` it counted 4 cycles with a stale skid entry, 6 with a stale lookup, 2 dropped writes and 3 dropped lookup results.
 
 On a copy of the RTL in which the write and the lookup result are not dropped at all (neither the busy flag nor the generation is compared), the case fails with ``cancel with data in flight did not reach: dropped write, dropped lookup result``. On a copy with the generation compare and the guard both removed, the case fails only on the guard's count (below). No stale write or lookup result met a reused slot there, because every stale event had drained before its slot was allocated again, so the scoreboard cannot show step 5 at full size. The case passes on the real RTL.
 
@@ -171,7 +171,7 @@ On a copy of the RTL in which the write and the lookup result are not dropped at
 5. QP 1 issues demand read {0} into slot 0, generation 1 again.
 6. The skid entry from step 2 matches and writes QP 0's descriptor 2 into QP 1's slot.
 
-At full size the case is the one given for GEN_CHECK. The probe counts the cycles in which the free-slot search finds a slot that a pending event names and the guard holds it back (``slot held by guard``), which is the point at which step 4 would reissue the slot. The run at commit ``9402653`` counted 6 such cycles. Step 4 itself, a second reuse of the slot while the event waits, is not reached by any bench run, because a skid entry lives at most about eight cycles and a queued lookup not much longer, while the next cancel of a read in that slot needs a new speculative read, its write edge and another decision. On a copy of the RTL without the guard the scoreboard passes, because the stale events drained before their slots were reused (both reuse counts of the testbench plan stayed at 0), and the case fails with ``cancel with data in flight did not reach: slot held by guard``. It passes on the real RTL.
+At full size the case is the one given for GEN_CHECK. The probe counts the cycles in which the free-slot search finds a slot that a pending event names and the guard holds it back (``slot held by guard``), which is the point at which step 4 would reissue the slot. The run at commit ``1be6626`` counted 2 such cycles. The freed slot is the only free one, so the search returns to it while the event waits. Step 4 itself, a second reuse of the slot while the event waits, is not reached by any bench run, because a skid entry lives at most about eight cycles and a queued lookup not much longer, while the next cancel of a read in that slot needs a new speculative read, its write edge and another decision. On a copy of the RTL without the guard the scoreboard passes, because the stale events drained before their slots were reused (both reuse counts of the testbench plan stayed at 0), and the case fails with ``cancel with data in flight did not reach: slot held by guard``. It passes on the real RTL.
 
 **MISS_WAIT off (DR-12).** Bench case ``test=cancel_slots``.
 
@@ -197,7 +197,7 @@ The shortest trace frees the slot once by a cancel and once by a delivery. The d
 2. Cycle 5, QP 0 issues speculative read C {2} into slot 2. No slot is free.
 3. In the same cycle QP 1's demand read finds no free slot and the cancel is decided. C is pushed only at the next edge, so the top of the stack is B, and FI would rewind to 1 and lose C's read.
 
-At full size fillers leave 16 slots, and a QP with a window of 32 takes them with a demand read and a speculative read while its third read waits. Each demand read of a new QP then cancels the speculative read, and the waiting read of the same QP competes with the demand read for the freed slots. When the speculative read wins, the demand read asks for a cancel while the winner's slots are still being allocated, which is step 3 with the cancel held back. The probe counts the cycles in which the cancel has waited for a cycle and still waits with a speculative read open (``cancel held behind a speculative read``), 5 in the run at commit ``9402653``. In 6 cycles a cancel waited while the open read belonged to the QP whose read was on top of the stack, which is the state of step 3.
+At full size fillers leave 16 slots, and a QP with a window of 32 takes them with a demand read and a speculative read while its third read waits. Each demand read of a new QP then cancels the speculative read, and the waiting read of the same QP competes with the demand read for the freed slots. When the speculative read wins, the demand read asks for a cancel while the winner's slots are still being allocated, which is step 3 with the cancel held back. The probe counts the cycles in which the cancel has waited for a cycle and still waits with a speculative read open (``cancel held behind a speculative read``), 5 in the run at commit ``1be6626``. In 6 cycles a cancel waited while the open read belonged to the QP whose read was on top of the stack, which is the state of step 3.
 
 On a copy of the RTL in which the scheduler requests the cancel without waiting for an issued read, the ``cancel_slots`` run fails at the slot table's own assertion that no cancel is decided during an allocation, in the churn before this case. With the RTL's assertions also removed, the run fails in the cascade of single-descriptor cancels (``only 0 reads of QP 7 were cancelled``), and the three cases run alone fail with ``cancel beside an issue did not reach: cancel held behind a speculative read``. The scoreboard had not failed by then. The case passes on the real RTL.
 
@@ -208,7 +208,7 @@ On a copy of the RTL in which the scheduler requests the cancel without waiting 
 3. Cycle 7, QP 1's demand read finds no free slot and the cancel of C is decided. Slot 0 is marked as the head at that edge and B's promotion is set up, but the cancel takes the shared broadcast register, so the promotion names C.
 4. B stays on the stack with its first descriptor as the head. A later cancel would take it while the output holds its slot.
 
-At full size a chain QP with a window of 32 reads one descriptor at a time, so that every read after its first is speculative, and the fillers' data is held back so that only the chain's descriptors are ready. Each one-cycle pulse of ``desc_ready`` lets the output claim one more chain slot and mark the next one, whose read is speculative, while two demand reads of new QPs want a cancel. The delay between the doorbells and the pulse steps through 0 to 11 cycles, so that some cancel falls on a mark or a promotion wherever the RTL's latencies put it. The probe counts the cycles in which a cancel is wanted or requested while the promotion of a speculative read is due (``cancel with a promotion due``), 6 in the run at commit ``9402653``. On a copy of the RTL in which neither the scheduler nor the tag table holds a cancel back for a mark or a promotion, the case fails at the scoreboard with ``QP 470 index 26 delivered before its read data arrived``. It passes on the real RTL.
+At full size a chain QP with a window of 32 reads one descriptor at a time, so that every read after its first is speculative, and the fillers' data is held back so that only the chain's descriptors are ready. Each one-cycle pulse of ``desc_ready`` lets the output claim one more chain slot and mark the next one, whose read is speculative, while two demand reads of new QPs want a cancel. The delay between the doorbells and the pulse steps through 0 to 11 cycles, so that some cancel falls on a mark or a promotion wherever the RTL's latencies put it. The probe counts the cycles in which a cancel is wanted or requested while the promotion of a speculative read is due (``cancel with a promotion due``), 6 in the run at commit ``1be6626``. On a copy of the RTL in which neither the scheduler nor the tag table holds a cancel back for a mark or a promotion, the case fails at the scoreboard with ``QP 470 index 26 delivered before its read data arrived``. It passes on the real RTL.
 
 **FREE_EDGE off (DR-13).** No bench case. The scheduler's fence prevents the issue of step 3 in the RTL, so a bench run cannot show this fault.
 

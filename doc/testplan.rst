@@ -97,7 +97,7 @@ Run                   What it does and checks                                   
 
 The ``mbist-fault`` target of ``tb/bench.mk`` rebuilds the bench with the stuck-cell model of ``fakeram_256x64`` in every queue-state and cache macro, and passes only when the ``mbist`` run reads fail bits 1 to 4 and 9 to 12 set and bits 5 to 8 clear.
 
-The ten runs took 35.5 s together at commit ``9402653`` (``make -f tb/bench.mk bench``, Verilator 5.046, on a machine shared with other jobs), against the 40 s that the sign-off command allows them. The ``cancel_slots`` run simulates 50.1 us, of which the directed cases of section 3.1 take 13.7 us.
+The ten runs took 35.2 s together at commit ``1be6626`` (``make -f tb/bench.mk bench``, Verilator 5.046, on a machine shared with other jobs), against the 40 s that the sign-off command allows them. The ``cancel_slots`` run simulates 51.5 us, of which the directed cases of section 3.1 take 15.1 us.
 
 3.1 Directed cancel cases
 -------------------------
@@ -107,13 +107,15 @@ The ``cancel_slots`` run ends with three directed cases that replay the countere
 ============================ ====================================================== ============================
 Case                         Stimulus                                               Model variants
 ============================ ====================================================== ============================
-Cancel with data in flight   Eight fillers and eight victims fill the buffer. The   GEN_CHECK, REALLOC_GUARD
-                             victims' speculative reads return interleaved while
-                             the fillers' table reads return, and single-
-                             descriptor demand reads of new QPs cancel them one by
-                             one, the first just before its first beat and the
-                             others after one to three beats. At least half of
-                             the victims must be cancelled.
+Cancel with data in flight   Eleven fillers, eight victims and a pad fill the       GEN_CHECK, REALLOC_GUARD
+                             buffer exactly, with every page held back. Each
+                             victim has a demand read of eight and a speculative
+                             read of one, whose data the host holds. A single-
+                             descriptor demand read of a new QP cancels each
+                             victim in turn, and a filler's eight held beats and
+                             then the victim's beat are released 0 to 7 and 3 to
+                             10 cycles after its doorbell. At least half of the
+                             victims must be cancelled.
 Cancel beside an issue       Fillers leave 16 slots. Three QPs with a window of 32  ISSUE_FENCE
                              post 24 descriptors each, one after another, and two
                              demand reads of new QPs follow each of them.
@@ -123,23 +125,24 @@ Cancel at a head mark        A chain QP with a window of 32 reads 16 descriptors
                              two doorbells of new QPs by 0 to 11 cycles.
 ============================ ====================================================== ============================
 
-The probe module counts the situations below in every cycle, and each case prints its counts. The counts given are those of the ``cancel_slots`` run at commit ``9402653``, for the cases with data in flight (A), beside an issue (B) and at a head mark (C). A case fails when a situation that it requires has a count of 0.
+The probe module counts the situations below in every cycle, and each case prints its counts. The counts given are those of the ``cancel_slots`` run at commit ``1be6626``, for the cases with data in flight (A), beside an issue (B) and at a head mark (C). A case fails when a situation that it requires has a count of 0.
 
 =================================== ================================================================ ================== =========
 Situation                           Counted in a cycle in which                                      Cycles             Required
 =================================== ================================================================ ================== =========
-stale skid entry                    A skid entry names a slot that is not allocated                  A 3                A
+stale skid entry                    A skid entry names a slot that is not allocated                  A 4                A
 stale walk                          The completion walk names such a slot                            0
-stale queued lookup                 A queued lookup names such a slot                                A 21               A
-stale lookup                        The lookup in its cache read or result stage names such a slot   A 26
+stale queued lookup                 A queued lookup names such a slot                                0
+stale lookup                        A queued lookup, or the lookup in its cache read or result       A 6                A
+                                    stage, names such a slot
 stale reread                        A reread names such a slot                                       0
 dropped write                       The slot table drops a buffer write                              A 2                A
-dropped lookup result               The slot table drops a lookup result                             A 14               A
+dropped lookup result               The slot table drops a lookup result                             A 3                A
 write on a reused slot              A buffer write meets its slot allocated with another generation  0
 lookup result on a reused slot      A lookup result meets its slot allocated with another generation 0
-slot held by guard                  The free-slot search finds a slot that an event names, and the   A 6                A
-                                    slot stays out of the queue
-cancel behind a read                A cancel waits or is requested while a read is issued,           A 5, B 6, C 7
+slot held by guard                  The free-slot search finds a slot that an event names, and the   A 2                A
+                                    slot stays out of the queue although the queue has room
+cancel behind a read                A cancel waits or is requested while a read is issued,           B 6, C 7
                                     allocated or in the write register
 cancel behind a speculative read    As above, for a speculative read                                 B 6
 cancel held behind a speculative    A cancel has waited for a cycle and still waits, with a          B 5                B
@@ -152,9 +155,11 @@ cancel with a promotion due         As above, with the marked slot speculative o
                                     registered
 =================================== ================================================================ ================== =========
 
+The first case needs the completion skid or the lookup pipeline to hold the victim's beat for a few cycles after the cancel, and the freed slot to be the only one that the free-slot search meets. A buffer port that wrote every beat at once while ``desc_ready`` is low would leave its counts at 0, and the case would then need a stimulus that keeps the write side busy. Its counts are small, and a change of the skid, the lookup queue or the free-slot search can move them to 0.
+
 No case reaches the walk stage or a reread with a freed slot. The walk names a slot for one cycle after its beat. A reread starts only with the lookup queue empty and a miss register free, and names its slot for four cycles. The two reuse counts stay at 0 on the RTL, because the guard keeps every slot that an event names out of the free queue, so the generation compare never decides.
 
-After the three cases the run posts 16 descriptors on each of 20 QPs with nothing leaving and their pages held back, and at least 249 descriptors must be read (256 at commit ``9402653``). Reads of eight descriptors stop with at most seven slots free, so a smaller count means that a race lost slots, which the ports show in no other way.
+After the three cases the run posts 16 descriptors on each of 20 QPs with nothing leaving and their pages held back, and at least 249 descriptors must be read (256 at commit ``1be6626``). Reads of eight descriptors stop with at most seven slots free, so a smaller count means that a race lost slots, which the ports show in no other way.
 
 The results of each case on copies of the RTL with its rule switched off are given with the counterexamples in the Darter-WQF specification, section 9.5.
 
