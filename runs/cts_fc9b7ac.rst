@@ -26,7 +26,8 @@ average, as its lines in the first trial show::
 A gate then sits above a tree that spans its whole group, which is why it
 was 300 ps early and why its enable lost those 300 ps.
 
-Three smaller causes were found on the way:
+Three smaller causes were found in trials of the tree alone on an earlier
+placed database of the same design (RTL ``5a03c18``):
 
 * The SDC drives every input with ``BUFx2``. On the 24 fF wire from the
   ``core_clk`` pin to a root buffer in the middle of the block that cost
