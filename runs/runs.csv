@@ -34,3 +34,9 @@ ci_e8a25d6,place,-41.5,-8561,,,,,e8a25d6,2026-12-21,CI command on a clean checko
 ci_e566280,place,-56.0,-19737,,,,,e566280,2026-12-21,CI command on a clean checkout; core height nearer 52% utilization (52.2%, 311.04 x 194.40 um die); bist -56.0; mac_clk +347.5; 137 lockup latches; stitch 47.8 mm; outside the trial bound, reverted in 91fd7f3
 cts_fc9b7ac,cts,-99.7,-36896,1.4,,,,fc9b7ac,2026-12-21,cts.tcl on the placed database of 4c655b8 (RTL e8a25d6); func at SS and FF in one session; 24 min with 3 threads; 879 clock gates with 3396 copies and 541 leaf buffers below a tree of 480 buffers; core_clk registers 372.2 to 440.9 ps at SS (mean 403.7); 2429 hold buffers; 135618 cells; binds on the queue-state macro inputs
 shift_hold_fc9b7ac,cts,-138.0,-41546,-2.0,,,,fc9b7ac,2026-12-21,shift_hold.tcl on cts_fc9b7ac with a BUFx16f at the scan_mode pin (not committed in that form); 18 min with 4 threads; report_stage.tcl one corner a session: func and bist SS setup -138.0 (1648 and 1495 failing); func and bist FF hold -2.0 (31 input registers); shift FF hold -2.0 (32); 9607 shift hold buffers and 12036 in all; 145226 cells; clock-pin slew at most 53.1 ps at TT; 17 pins over the slew limit
+place_main_668dcbe,place,-41.5,-8561,,,,,668dcbe,2026-12-21,make place on a fresh build folder of main (RTL e8a25d6); repeats ci_e8a25d6 exactly; bist -41.5; mac_clk +345.1; shift met; check_floorplan 75 of 75
+grtprobe_main,grt,,,,15,,,668dcbe,2026-12-21,global route of 3_1_place.odb before repair and without a tree; 5 extra iterations; 1706 mm; 107295 nets
+cts_be1,cts,-161.8,-11140,7.2,,,,4c655b8,2026-12-21,cts.tcl of 4c655b8 on place_main_668dcbe; 34 min on 8 threads; core_clk flop mean 580.3 ps SS and 300.3 ps FF; -325.7 before setup repair; 136298 cells; 5038 tree and 3723 hold buffers
+shift_be1,cts,,,-154.5,,,,4c655b8,2026-12-21,shift_hold.tcl on cts_be1; 17265 hold buffers; shift hold left on the tck to core_clk crossings; 153563 cells
+grt_be1g,grt,,,,4830,,,668dcbe,2026-12-21,route.tcl with -allow_congestion and 10 extra iterations on shift_be1 (the stage's own run at 3.5 min an iteration was stopped at its 12th of 50); 2437 mm; overflow in a column from 85 to 115 um
+route_be1g,route,,,,4830,202621,,92d25bf,2026-12-21,detail_route.tcl on grt_be1g; 0th iteration only in 47 min at 28 GB peak on 10 threads; 2062 mm and 2.44 M vias; 44736 eolKeepOut and 18815 shorts on M2; stopped at the 1st iteration and no database written

@@ -1,0 +1,183 @@
+First route of the trial netlist
+================================
+
+The placed database of main (RTL ``e8a25d6``, flow of ``668dcbe``) was taken
+through the clock-tree, shift-hold, global-route and detailed-route stages in
+build folders of their own (``be1``, then ``be1g``). The aim was the first
+routed database of the current RTL, so that every class of violation is
+known. The clock-tree stage was the version of ``4c655b8``, from before the
+tree rework of ``fc9b7ac``.
+
+Placement
+---------
+
+``make place`` on a fresh build folder repeated the CI run ``ci_e8a25d6``
+exactly, which confirms that the flow repeats at a fixed thread count::
+
+   TIMING func  core_clk WNS    -41.5 ps  TNS    -8560.9 ps  failing 719
+   TIMING bist  core_clk WNS    -41.5 ps  TNS    -8430.2 ps  failing 705
+   TIMING func  mac_clk  WNS    345.1 ps  TNS        0.0 ps  failing 0
+   TIMING shift core_clk WNS   4714.0 ps  TNS        0.0 ps  failing 0
+
+Routability at placement
+------------------------
+
+The first trial (``runs/route_first.rst``, RTL ``2aec0aa``) overflowed by
+72,994 at global route. Before any new tree was built, global route was run
+on placed databases alone, with 5 extra iterations, to see whether that was
+still so. The RTL work since then has removed it.
+
+.. list-table:: Global route without a clock tree, 5 extra iterations
+   :header-rows: 1
+
+   * - Database
+     - Nets
+     - Wire (mm)
+     - Overflow
+   * - ``route_first``, RTL ``2aec0aa``, density 0.60, with tree and hold buffers
+     - not recorded
+     - 2,707
+     - 72,994
+   * - RTL ``6e842f6`` with the rate work, density 0.75, after repair
+     - 123,312
+     - 1,987
+     - 425
+   * - main, RTL ``e8a25d6``, density 0.75, before repair
+     - 107,295
+     - 1,706
+     - 15
+
+Clock tree and shift hold
+-------------------------
+
+``cts.tcl`` of ``4c655b8`` took 34 minutes on 8 threads. The tree is as
+deep and as early at the clock gates as in the first trial::
+
+   CLOCK core_clk flop mean arrival 580.3 ps late at SS, 300.3 ps early at FF
+   worst slack max -325.66     (after the tree, before repair)
+   worst slack max -161.81     (after bounded setup repair)
+   worst slack min 7.19
+   CELLS 136298, tree buffers 5038, hold buffers 3723
+
+``shift_hold.tcl`` then found 17,253 endpoints with hold violations in
+shift, added 17,265 buffers in 15 minutes and left the crossings between
+``tck`` and ``core_clk`` at -154.4 ps::
+
+   [INFO RSZ-0046] Found 17253 endpoints with hold violations.
+   worst slack min -154.45
+   CELLS 153563, hold buffers 20988
+
+Global route
+------------
+
+With the 26,000 tree and hold buffers, global route no longer converged in
+time. The stage's own run, which allows no overflow, had reached its 12th of
+50 extra iterations after 45 minutes, about 3.5 minutes an iteration, and
+was stopped. A copy that allows congestion after 10 extra iterations ended
+in 26 minutes::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1231665        614423           49.89%             3 /  1 / 357
+   M4             1339999        711619           53.11%             5 /  1 / 2192
+   M6             1003791        496786           49.49%             4 /  1 / 1523
+   M7             1110736        176886           15.93%             1 /  4 / 275
+   Total          7837406       3512884           44.82%            16 / 14 / 4830
+   [INFO GRT-0018] Total wirelength: 2436598 um
+
+The tree and hold buffers added 730 mm of wire to the 1,706 mm of the
+placed netlist. The overflow lies in one column from 85 to 115 um, over the
+whole height between the queue-state and cache macros, and a spot near the
+output at (265, 55) um. In that column a fifth of the nets that the report
+names are clock nets, the rest mostly repair and synthesis nets. The table
+below sums the overflow of the congestion report's gcells (2,278 in all,
+against the router's 4,830, which counts each layer) with
+``scripts/congestion_map.py``, which also draws ``runs/congestion_be1g.png``
+(horizontal overflow magenta, vertical yellow, north up).
+
+.. list-table:: Overflow by place (sum over gcells), horizontal and vertical
+   :header-rows: 1
+
+   * - y (um)
+     - x 40 to 80
+     - x 80 to 120
+     - x 120 to 160
+     - x 240 to 280
+   * - 150 to 200
+     - 0
+     - 577
+     - 0
+     - 0
+   * - 100 to 150
+     - 15
+     - 650
+     - 10
+     - 0
+   * - 50 to 100
+     - 0
+     - 255
+     - 76
+     - 517
+   * - 0 to 50
+     - 1
+     - 102
+     - 75
+     - 0
+
+Sign-off logic checks on the tree database
+------------------------------------------
+
+The shift-hold database was given to the sign-off command as a final
+database (``--only size,structure,crossings,equiv,rtl``). Size and
+equivalence with the synthesized netlist passed. Structure found 45
+constant outputs, all zero by the interface specification (the sideband's
+reserved bits and status bits 3:2, the six line-offset bits of the read
+address and the top two tag bits), and crossings found that the shift entry
+named ``u_tap.data_shift``, which no chain ends on any more. Both are now
+listed correctly, and the two checks passed on the same database (12 of 12
+crossings, 7 of 7 structure items).
+
+The ``rtl`` check, which compares the netlist with the RTL, grew to 35 GB
+and was killed by the kernel's out-of-memory handler on the 47 GB machine,
+while two global routes and a clock-tree run held about 12 GB::
+
+   Out of memory: Killed process 14659 (python3) total-vm:36649576kB, anon-rss:35146656kB
+
+A full sign-off run of this design therefore needs the machine to itself.
+
+Detailed route
+--------------
+
+``detail_route.tcl`` was started on that global route with 10 threads and
+its iterations bounded at 8. Its first start stopped at once, because the
+router's own ``-bottom_routing_layer`` is refused in this OpenROAD
+(``DRT-0509``); the stage now takes its layers from ``set_routing_layers``
+alone. Pin access took 14 minutes and the 0th iteration 47 minutes at a
+peak of 28 GB::
+
+   [INFO DRT-0199]   Number of violations = 202621.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   5043      0   3501      0    501      0    191      0
+   EOL                  0   9817      0   5160      0   3858      0    909      0    162      0     33
+   Metal Spacing       37   5187      0   9096      0   3365      0   1454      0    346      0     47
+   Rect Only            0      0      0      0      0    183      0     78      0    330      0   1671
+   Short                0  18815   1294  10280    257   7907    294   2329    123   1500     56    148
+   eolKeepOut           0  44736      0  16559      0  21275      0   4823      0    821      0    122
+   Total wire length = 2061512 um.
+   Total number of vias = 2438627.
+
+Most of the violations are on M2 and M3, where the cells' pins are reached.
+Cell area per 10 by 20 um bin of the same database (instances without taps
+and fill) shows why: the band from 100 to 140 um in y, which holds the slot
+table, is 80% to 96% covered from the west edge to 170 um, against the 75%
+that placement aimed at, because the tree and hold buffers were legalized
+into it. The run was stopped at the start of its 1st iteration, since the
+remaining iterations would not have ended in the time left, and no routed
+database was written.
+
+Not run or not checked
+----------------------
+
+* No routed database, so fill, the GDS merge, the final netlist, the views
+  and the full sign-off run have not run on this RTL.
+* Timing after global or detailed route was not measured.
+* The ``rtl`` check of the sign-off command did not finish (out of memory).
