@@ -2,7 +2,7 @@
 
 Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC. For 512 queue pairs it reads posted descriptors from host memory ahead of use, translates each descriptor's buffer address through a 4-way, 1,024-entry cache of host page-table entries, and hands the descriptors to the NIC in ring order at one every two cycles. A 576-bit MAC receive bus crosses the block from west to east through two register stages that the block owns. The block is one flat ASAP7 design, `darter_wqf`, with 12 SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP, designed for 1.0 GHz.
 
-**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow through placement are in place, and the placed trial netlist meets its timing bound. The stages after placement (clock trees, routing, fill, GDS and hand-off views) exist, but no run has reached a routed database yet, so the full sign-off has not been run. Figures name the run and commit that gave them.
+**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow through placement are in place, and the placed trial netlist meets its timing bound. The stages after placement (clock trees, routing, fill, GDS and hand-off views) exist. The clock trees now meet hold in every mode but a few endpoints at FF, and global and detailed route have run on the current RTL, but no run has reached a routed database yet, so the full sign-off has not been run. Figures name the run and commit that gave them.
 
 ![placement](runs/placed.png)
 
@@ -10,7 +10,7 @@ Placement of the run `ci_e8a25d6`, coloured by unit (slot table blue, tag table 
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `ci_e8a25d6`, the CI command on a clean checkout of commit `e8a25d6` with an empty `HOME`, timed at SS with wires estimated from placement (`runs/place_integrated.rst`). Clock-tree and hold figures come from the first trial of the stages after placement (`runs/route_first.rst`), on the older RTL `2aec0aa`. Runs are listed in `runs/runs.csv`.
+The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `ci_e8a25d6`, the CI command on a clean checkout of commit `e8a25d6` with an empty `HOME`, timed at SS with wires estimated from placement (`runs/place_integrated.rst`). Clock-tree and hold figures come from the tree stage of commit `fc9b7ac` on the placed database of the same RTL (`runs/cts_fc9b7ac.rst`, one mode and one corner a session, wires estimated from placement), and routing figures from the first route of the current RTL (`runs/route_main.rst`). Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,31 +25,34 @@ The table below gives each target of the specification against the latest measur
 | Setup, `core_clk`, bist, SS | as above | -41.5 ps | `ci_e8a25d6` |
 | Setup, `mac_clk`, func, SS | -59 ps after placement, 0 at sign-off | +345.1 ps | `ci_e8a25d6` |
 | Setup, shift, SS | 0 | met (+4,714 ps) | `ci_e8a25d6` |
-| Hold, both corners, three modes | 0 | shift -134 ps at SS and -109 ps at FF on the tck to core_clk crossings, func -1.9 ps at FF (one endpoint), placement parasitics | `route_first`, RTL `2aec0aa` |
+| Setup, `core_clk`, func and bist, SS, after the tree | 0 | -138.0 ps (1,648 endpoints in func), on the queue-state macro inputs behind the early macro branch | `cts_fc9b7ac` |
+| Hold, both corners, three modes | 0 | met at SS; -2.0 ps at FF on 31 to 32 endpoints in each mode | `cts_fc9b7ac` |
 | Utilization at the floorplan | 52% | 51.0% | `ci_e8a25d6` |
 | Aspect ratio, long side west to east | 1.6:1 | 1.600 (314.5 x 196.6 um die) | `ci_e8a25d6` |
 | SLVT share | 25% at most | 8.5% of placed cells | `ci_e8a25d6` |
 | Scan chains | 16, within ten flops | 16 of 1,763 to 1,764 flops, 136 lockup latches | `ci_e8a25d6` |
 | Scan stitch wire | under 4% of routed signal wire | not measured on a routed database; 3.24% of placed half-perimeter wire (estimate), 4.89% after the shift hold buffers of the first tree trial (estimate) | netlist checks on `place_2aec0aa` and `route_first` |
-| Global route on M2 to M7 | no overflow | 72,994 overflow, 81% on the horizontal layers between 80 and 160 um from the west edge (miss) | `route_first`, RTL `2aec0aa`, placement density 0.60 |
+| Global route on M2 to M7 | no overflow | 4,830 after 10 extra iterations, in a column from 85 to 115 um, with the 26,000 buffers of the older tree stage (miss); 15 on the placed netlist without a tree | `grt_be1g`, `grtprobe_main`, RTL `e8a25d6` |
+| Detailed route | no violation | 202,621 after the 0th iteration, mostly end-of-line and shorts on M2 (stopped; no routed database) | `route_be1g`, RTL `e8a25d6` |
 | Static IR drop | 2.4% at the workload's power | not yet measured | |
 | Sign-off | SIGNOFF PASS | lock, design, bench and coverage only: SIGNOFF PARTIAL, bench and coverage open on the workload rate | `signoff run --only lock,design,bench,coverage` in `ci_e8a25d6` |
 
 ## Status
 
-Closed: the interface specification, the specification with its derived sizes and protocol-model section, the review table (DR-1 to DR-14), both Murphi models (updated to the two-cycle cancel and the head marks at claim), the complete RTL at full size, the self-checking testbench with its reference model (9 of 10 runs pass, 100% line and branch coverage over all runs), the constraints of `func`, `shift` and `bist`, the flow stages through synthesis, floorplan, power grid, scan swap, placement, scan stitch and repair, with the trial netlist's timing bound met after placement, and the project's own netlist checks (scan shift through every chain, a four-state reset run, the memory test through the TAP on the netlist, and the targets that the sign-off command does not measure). `TAG_ENTRIES` is 64, the legal value nearest the planned cell count.
+Closed: the interface specification, the specification with its derived sizes and protocol-model section, the review table (DR-1 to DR-14), both Murphi models (updated to the two-cycle cancel and the head marks at claim), the complete RTL at full size, the self-checking testbench with its reference model (9 of 10 runs pass, 100% line and branch coverage over all runs, directed cases for the tag and slot model's counterexamples in `cancel_slots`), the constraints of `func`, `shift` and `bist`, the flow stages through synthesis, floorplan, power grid, scan swap, placement, scan stitch and repair, with the trial netlist's timing bound met after placement, and the project's own netlist checks (scan shift through every chain, a four-state reset run, the memory test through the TAP on the netlist, and the targets that the sign-off command does not measure). `TAG_ENTRIES` is 64, the legal value nearest the planned cell count. Flow stages are rebuilt when the content of their scripts, constraints or RTL changes, not their dates, so a kept build folder serves a new checkout.
 
 Open (the bench run, coverage and the project's own targets that miss also stand in `signoff/pending` with their figures):
 
-* `test=workload` gives 2.005 cycles per descriptor against 2.0. Bursts of translation misses that take all eight miss registers hold slots that other QPs' reads then lack (specification, section 5.1).
-* Coverage is judged by the sign-off command only when every run passes, so it stays open behind the workload. Mutants join CI when every run passes.
+* `test=workload` gives 2.005 cycles per descriptor against 2.0. When several QPs miss at once, about 43 slots wait for fills, read slots go unclaimed and late reads leave write slots empty. More miss registers, three speculation rules and a buffer port that lends idle slots both ways were measured and none gained. The specification's cycle model needs 288 slots, and the architecture fixes 256 (specification, section 5.1).
+* Coverage is judged by the sign-off command only when every run passes, so it stays open behind the workload. Mutants cannot join CI for the same reason.
 * The cell count is about twice the plan. The slot table holds about 13,000 flops of per-slot fields.
-* Global route of the first trial overflowed in a column between the queue-state and cache macros, mainly on the horizontal layers. Detailed route, fill, GDS, the final netlist, the hand-off views and the full sign-off have not completed on any database.
-* Shift hold on the crossings between `tck` and `core_clk` is left at -134 ps, because the `tck` tree is not built toward the insertion delay of `core_clk`. The clock gates' clock arrives about 300 ps before their registers', which costs setup at the gates' enables after the tree.
+* Routing. The tree and hold buffers are legalized into the slot table's band, which reaches 80 to 96% cell cover, and the first detailed route left 202,621 violations after its 0th iteration. The reworked tree stage halves the buffers, and its effect on routing is being measured. Detailed route, fill, GDS, the final netlist, the hand-off views and the full sign-off have not completed on any database.
+* Setup after the tree is -138 ps at SS, on the queue-state macro inputs, because the macro branch's offset is 2.3 times larger at SS than the 44 ps that it is sized for at FF.
+* The `rtl` check of the sign-off command grew to 35 GB on the tree database and was killed by the out-of-memory handler, so a full run needs the 47 GB machine to itself.
 * The scan stitch wire is not measured on a routed database.
 * Utilization at the floorplan is 51.00%, 0.002 point inside the floorplan check's bound. The core height nearer 52% placed `core_clk` at -56.0 ps and was reverted (`runs/place_integrated.rst`).
+* The directed cases of the tag and slot model reach the stale events and the guard, but a stale event that lands on a reused slot cannot be steered from the ports (`doc/protocol_models.rst`).
 * RTL freeze is not declared.
-* Flow stages are rebuilt by file dates, not by the content of their inputs.
 
 ## Tools
 
@@ -71,6 +74,7 @@ The project needs the `signoff` command of this machine, which is its sign-off, 
 | `make signoff` | The flow to GDS, the sign-off command, then every netlist check on the final database; fails when either fails |
 | `bash tests/cases/netlist_faults.sh` | Every netlist check on its faulty input, which must fail (about 11 minutes) |
 | `bash tests/cases/moved_macro.sh`, `bash tests/cases/moved_bump.sh` | `check-floorplan` on a moved macro and on a stale bump point, which must fail |
+| `bash tests/cases/tap_mux_pins.sh` | `check-floorplan` on a TAP scan mux with its scan pair swapped, which must pass, and with its chain moved to the functional pair, which must fail |
 | `make picture` | `runs/placed.png` from the placed database |
 
 ## Layout of the repository
