@@ -56,7 +56,7 @@ if {[llength [concat {*}[dict values $macro_groups]]] != 12} {
 # ---------------------------------------------------------------------------
 
 # Synthesis gives one ICG to each enable, and its registers lie anywhere in
-# the unit (a median half-perimeter of about 90 um). Built as a tree of its
+# the unit (a median half-perimeter of 77 um, up to 357 um). Built as a tree of its
 # own below the gate, such a group put the gate 300 ps ahead of its flops,
 # and the enable lost those 300 ps. Each gate is therefore cloned so that
 # every copy drives one local group directly, and the free-running registers
@@ -328,9 +328,9 @@ foreach root {mac_clk tck} {
 # The hold budget into a macro is drawn up at FF, so the 40 ps offset is
 # met there. A macro's clock pin is 25 fF, so each macro gets a BUFx12 at
 # its pin, and the four of a group share a BUFx12 at their centre. That
-# buffer taps the tree a few levels above the leaf net nearest to the group,
-# where the offset is measured and the tap moved up or down a level until
-# it comes closest. Cell delay sets the offset, so at SS it comes out about
+# buffer taps the tree through a BUFx4 a few levels above the leaf net
+# nearest to the group, where the offset is measured and the tap moved up
+# or down a level until it comes closest. Cell delay sets the offset, so at SS it comes out about
 # twice as large.
 set offset 40.0
 set buffer_master [master BUFx12_ASAP7_75t_L]
@@ -388,7 +388,13 @@ dict for {group macros} $macro_groups {
   set y [expr {$y / [llength $macros]}]
   set branch [drive_loads $buffer_master ${group}_macro_clk_buf "" $loads]
   place_at $branch $x $y
-  set branch_input [$branch findITerm A]
+
+  # A BUFx4 at the tap keeps the branch's wire off the tree. Hung on the
+  # tree net directly, that wire slowed every flop below the tap, and two
+  # leaves of the tree came 88 ps apart at SS.
+  set tap_buffer [drive_loads [master BUFx4_ASAP7_75t_R] ${group}_macro_tap "" \
+    [list [list [$branch findITerm A] $x $y]]]
+  set branch_input [$tap_buffer findITerm A]
 
   # Leaf net whose driver is nearest to the group
   set nearest {}
@@ -408,6 +414,7 @@ dict for {group macros} $macro_groups {
       $branch_input disconnect
     }
     $branch_input connect [lindex $path $level]
+    place_at $tap_buffer {*}[lrange [[net_driver [lindex $path $level]] getAvgXY] 1 2]
     estimate_parasitics -placement
     set early [expr {[mean_arrival core_clk min] - [macro_arrival $macros min]}]
     dict set tried $level $early
@@ -428,6 +435,7 @@ dict for {group macros} $macro_groups {
   if {[$branch_input getNet] ne [lindex $path [lindex $best 0]]} {
     $branch_input disconnect
     $branch_input connect [lindex $path [lindex $best 0]]
+    place_at $tap_buffer {*}[lrange [[net_driver [lindex $path [lindex $best 0]]] getAvgXY] 1 2]
     estimate_parasitics -placement
   }
   puts [format "CLOCK %s macros on %s, %d levels above the leaves: %.1f ps early at FF, %.1f ps at SS" \
