@@ -16,8 +16,8 @@ KIT_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 
 BENCH_MODELS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $(KIT_CELLS)
 
-# Counts of cancel races inside dut. The sign-off bench runs without it,
-# because it reads RTL signals by hierarchical name.
+# Counts of cancel and queue-state races inside dut. The sign-off bench
+# runs without it, because it reads RTL signals by hierarchical name.
 PROBE_FILES   := tb/wqf_case_probes.sv
 PROBE_FLAGS   := -DWQF_CASE_PROBES
 

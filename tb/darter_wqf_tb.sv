@@ -1853,6 +1853,7 @@ module darter_wqf_tb;
     configure(qps, 6, 0, 64);
     void'(send_config(10, 4, 1, ring_base(10, 0)));
     wait_drain();
+    qstate_bypass(40);
 
     // Completion error on a descriptor beat
     model.error_first_read[model.key(11, 1)] = 1;
@@ -2014,6 +2015,37 @@ module darter_wqf_tb;
     desc_ready_percent = 100;
     wait_all_delivered(5000);
     check_counters();
+  endtask
+
+  // Doorbells on one idle QP follow each other by 1 to 4 cycles, and the
+  // write-back of its single-descriptor reads by 0 to 5 cycles, so each
+  // later operation reads the queue-state word while the older one is still
+  // in the pipeline. A stale word would read a descriptor twice, which the
+  // scoreboard takes for a cancel and its rewind, or skip one. Nothing here
+  // can cancel, so a rewind is an error.
+  task automatic qstate_bypass(input int qp);
+    int gaps [4] = '{0, 2, 3, 4};
+    int rewinds;
+    int pi;
+
+    configure({qp}, 6, 0, 64);
+    wait_packets_sent(100);
+    situation_mark();
+    desc_ready_percent = 100;
+    latency_jitter_ns  = 0;
+    rewinds = model.rewinds;
+    pi      = model.qps[qp].pi;
+    for (int step = 0; step < 12; step++) begin
+      void'(send_doorbell(qp, ++pi));
+      cycles(gaps[step % 4]);
+      void'(send_doorbell(qp, ++pi));
+      wait_qp_delivered(qp, 3000);
+      cycles(step % 6);
+    end
+    wait_reads_done(3000);
+    $display("queue-state bypass: %0d descriptors of QP %0d in %0d reads", pi, qp, model.qps[qp].reads);
+    if (model.rewinds != rewinds) fail($sformatf("QP %0d read a descriptor again with no cancel possible", qp));
+    situation_check("queue-state bypass", '{"doorbell held behind its QP", "doorbell bypassed from a doorbell", "doorbell bypassed from a write-back"});
   endtask
 
   // ---------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// wqf_case_probes.sv   Cycle counts of cancel races inside dut
+// wqf_case_probes.sv   Cycle counts of cancel and queue-state races
 // ---------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -20,7 +20,7 @@ module wqf_case_probes;
   localparam int REREAD_ENTRY  = 14;
   localparam int GUARD_ENTRIES = 15;
 
-  localparam int COUNT = 16;
+  localparam int COUNT = 19;
 
   localparam string NAMES [COUNT] = '{
     "stale skid entry",
@@ -38,12 +38,16 @@ module wqf_case_probes;
     "cancel held behind a speculative read",
     "cancel behind a read of the top's QP",
     "cancel with a mark due",
-    "cancel with a promotion due"
+    "cancel with a promotion due",
+    "doorbell held behind its QP",
+    "doorbell bypassed from a doorbell",
+    "doorbell bypassed from a write-back"
   };
 
   int unsigned counts [COUNT];
   int unsigned marks  [COUNT];
   bit          pending_before;
+  logic [2:0]  write_op;
 
   // ---------------------------------------------------------------------------
   // Signals
@@ -91,6 +95,18 @@ module wqf_case_probes;
   wire                            head_event      = darter_wqf_tb.dut.u_slot_table.head_event;
   wire                            promote_valid   = darter_wqf_tb.dut.u_slot_table.promote_valid;
 
+  wire                            qstate_rx_valid    = darter_wqf_tb.dut.u_qstate.rx_valid;
+  wire                            qstate_rx_config   = darter_wqf_tb.dut.u_qstate.rx_config;
+  wire [8:0]                      qstate_rx_qp       = darter_wqf_tb.dut.u_qstate.rx_qp;
+  wire                            qstate_read_valid  = darter_wqf_tb.dut.u_qstate.stage_read.valid;
+  wire [2:0]                      qstate_read_op     = darter_wqf_tb.dut.u_qstate.stage_read.op;
+  wire [8:0]                      qstate_read_qp     = darter_wqf_tb.dut.u_qstate.stage_read.qp;
+  wire                            qstate_data_valid  = darter_wqf_tb.dut.u_qstate.stage_data.valid;
+  wire [8:0]                      qstate_data_qp     = darter_wqf_tb.dut.u_qstate.stage_data.qp;
+  wire [2:0]                      qstate_apply_op    = darter_wqf_tb.dut.u_qstate.apply_op;
+  wire                            qstate_write_valid = darter_wqf_tb.dut.u_qstate.write_valid;
+  wire [8:0]                      qstate_write_qp    = darter_wqf_tb.dut.u_qstate.write_qp;
+
   // ---------------------------------------------------------------------------
   // Counts
   // ---------------------------------------------------------------------------
@@ -112,6 +128,8 @@ module wqf_case_probes;
     bit mark_due;
     bit queue_room;
     bit promotion_due;
+    bit doorbell_held;
+    bit doorbell_bypassed;
     if (running) begin
       cancel_waits  = cancel_pending || cancel_request;
       read_open     = issue_valid || fetch_valid || engine_active || written_valid;
@@ -122,6 +140,10 @@ module wqf_case_probes;
       mark_due      = head_event || promote_valid;
       queue_room    = (queue_fill + 5'(queue_pending)) < 5'd16;
       promotion_due = promote_valid || (head_event && |(select_head & slot_busy & slot_spec));
+      doorbell_held     = qstate_rx_valid && !qstate_rx_config
+                       && ((qstate_read_valid && qstate_read_qp == qstate_rx_qp) || (qstate_data_valid && qstate_data_qp == qstate_rx_qp));
+      doorbell_bypassed = qstate_read_valid && qstate_read_op == wqf_pkg::OP_DOORBELL
+                       && qstate_write_valid && qstate_write_qp == qstate_read_qp;
 
       if (stale(SKID_FIRST, WALK_ENTRY - 1))               counts[0]++;
       if (stale(WALK_ENTRY, WALK_ENTRY))                   counts[1]++;
@@ -142,8 +164,16 @@ module wqf_case_probes;
       if (cancel_waits && same_open)                       counts[13]++;
       if (cancel_waits && mark_due)                        counts[14]++;
       if (cancel_waits && promotion_due)                   counts[15]++;
+      if (doorbell_held)                                   counts[16]++;
+      if (doorbell_bypassed && write_op == wqf_pkg::OP_DOORBELL)
+                                                           counts[17]++;
+      if (doorbell_bypassed && write_op == wqf_pkg::OP_WRITEBACK)
+                                                           counts[18]++;
     end
     pending_before = running && cancel_pending;
+
+    // The apply stage's operation is in the write stage after this edge
+    write_op = qstate_apply_op;
   end
 
   // ---------------------------------------------------------------------------
