@@ -146,7 +146,7 @@ The rules below are the ones the models needed. Rules 2, 3, 4, 5, 10, 12, 13 and
 
 Each counterexample below is the variant's shortest trace, written as the sequence that the testbench must replay at full size. QPs are numbered as in the model, a read {a-b} covers ring indices a to b, and cycle n ends at the n-th edge of the trace. Steps that play no part in the fault are left out.
 
-The cases added for GEN_CHECK, REALLOC_GUARD, ISSUE_FENCE and PROMOTE_WAIT end the ``cancel_slots`` run. The bench's ports cannot show whether the situation of a trace was reached, so the probe module of the testbench plan (section 3.1) counts the cycles in which it occurs inside the block, and the case fails when a count is zero. Each of these cases was also run on a copy of the RTL with its rule switched off. The copies are not kept, and the results are given below with each counterexample.
+The cases added for GEN_CHECK, REALLOC_GUARD, ISSUE_FENCE and PROMOTE_WAIT end the ``cancel_slots`` run, and the case for BYPASS_MODIFY, BYPASS_DATA and HOLD starts the ``errors`` run. The bench's ports cannot show whether the situation of a trace was reached, so the probe module of the testbench plan (section 3.1) counts the cycles in which it occurs inside the block, and the case fails when a count is zero. Each of these cases was also run on a copy of the RTL with its rule switched off. The copies are not kept, and the results are given below with each counterexample.
 
 **GEN_CHECK off (DR-4).** Bench case ``test=cancel_slots``, cancel with data in flight.
 
@@ -216,24 +216,28 @@ At full size a chain QP with a window of 32 reads one descriptor at a time, so t
 2. Cycle 5, QP 1's demand read finds no free slot and the cancel of {1-2} is decided. The free map takes slots 0 and 2 at that edge, while they are still busy.
 3. Cycle 6, QP 1 issues demand read {0} into slot 0, which still holds QP 0's descriptor 1 until the broadcast at the end of the cycle. The broadcast then frees slot 0 under QP 1's read.
 
-**BYPASS_MODIFY off.** Bench case ``test=qstate_bypass`` (to be added).
+**BYPASS_MODIFY off.** Bench case ``test=errors``, queue-state bypass.
 
 1. Cycle 1, a doorbell of QP 0 reads the word. Cycle 2, a second doorbell of QP 0 reads it.
 2. Cycle 4, the first doorbell writes while the second computes from the word read in cycle 2.
 
-**BYPASS_DATA off.** Bench case ``test=qstate_bypass`` (to be added).
+**BYPASS_DATA off.** Bench case ``test=errors``, queue-state bypass.
 
 1. Cycle 1, a doorbell of QP 0 reads the word. Cycle 3, a second doorbell of QP 0 reads it.
 2. Cycle 4, the first doorbell writes while the second takes the word read in cycle 3 into its data stage, and computes from it in cycle 5.
 
-In the traces the doorbells issue no read, and only the stale word shows the fault. The BYPASS_MODIFY and BYPASS_DATA traces are in the four-stage form. At full size the first doorbell finds the QP idle and issues a read, so a stale word would make the second doorbell issue the same read again. The bench case sends doorbells, and write-backs from short reads, to one idle QP one and two cycles apart, and checks that no descriptor is read twice and none is skipped.
-
-**HOLD off.** Bench case ``test=qstate_bypass`` (to be added).
+**HOLD off.** Bench case ``test=errors``, queue-state bypass.
 
 1. Five-stage form. Cycle 1, a doorbell of QP 0 reads the word. Cycle 2, a second doorbell of QP 0 reads it.
 2. Cycle 5, the first doorbell writes. The second computed in cycle 4 from the word read in cycle 2.
 
-**CANCEL_FENCE off.** Bench case ``test=cancel_fence`` (to be added).
+In the traces the doorbells issue no read, and only the stale word shows the fault. The BYPASS_MODIFY and BYPASS_DATA traces are in the four-stage form. ``wqf_qstate`` is the five-stage form, in which the hold keeps a doorbell out of the pipeline while an operation of its QP is in the data or modify stage. The second doorbell of the BYPASS_MODIFY trace therefore meets the hold in the RTL, and the second doorbell of the BYPASS_DATA trace meets the forward from the write stage to the data stage, three behind. At full size the first doorbell finds the QP idle and issues a read, so a stale word would make the second doorbell issue the same read again.
+
+The queue-state case runs at the start of the ``errors`` run, on a QP of its own with a ring of 64 descriptors. In each of 12 steps two doorbells, each posting one descriptor, are offered 1, 2, 3 or 4 cycles apart. When both descriptors have left, the next step's first doorbell is offered 0 to 5 cycles after the last delivery, so that it meets the write-back of DI. Each doorbell issues a read of one descriptor. The scoreboard fails a read that skips an index, and takes a read that starts again at an earlier read for the rewind of a cancel. No cancel can occur in the case, so it fails on any rewind. The probe counts the cycles in which a doorbell waits while an operation of its QP is in the data or modify stage (``doorbell held behind its QP``), and those in which a doorbell in the data stage takes the word of the write stage from a doorbell or a write-back of its QP (``doorbell bypassed from a doorbell``, ``doorbell bypassed from a write-back``). The case fails when any of the three counts is 0. In the ``errors`` run at commit ``569f6d4`` it counted 20, 10 and 6 cycles, and all 24 descriptors were read in 24 reads.
+
+On a copy of the RTL without the forward from the write stage to the data stage, the ``errors`` run fails in this case at the scoreboard with ``QP 40 index 2 content differs from the last read of it``, because index 2 was read twice and the second read was taken for a rewind. On a copy in which an operation no longer waits while one of its QP is in the data or modify stage, the run fails in this case with ``QP 40 index 8 content differs from the last read of it``. The case passes on the real RTL.
+
+**CANCEL_FENCE off.** No bench case. Step 3 needs a write-back, a fetch request and the cancel of one QP to enter the pipeline in three consecutive cycles after the cancel was decided. The decision cycle cannot be steered from the ports, and no probe counts the situation, so whether any run reaches it is not known. The rule rests on the model alone.
 
 1. QP 0 rings doorbells to PI 1 and PI 3, and a fetch request follows. The first doorbell finds no free resources and issues nothing. The second finds QP 0 idle and issues A {0}, and the fetch request issues speculative read B {1}.
 2. The tag table decides to cancel B.

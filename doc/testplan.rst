@@ -9,7 +9,7 @@ The testbench ``darter_wqf_tb`` drives every port of ``darter_wqf`` at the clock
 
 The bench is written from the interface specification alone. It never looks inside ``dut``, and the choice of reads, the order across QPs and the cache contents are left to the block, as the specification requires.
 
-The directed cancel cases of section 3.1 replay counterexamples of the protocol models, and what they must provoke happens inside the block. The probe module ``wqf_case_probes`` counts the cycles in which each such situation occurs, and a case fails when a situation that it needs was not reached. The probe reads RTL signals by hierarchical name, so ``tb/bench.mk`` adds it (with the define ``WQF_CASE_PROBES``) and the bench that the sign-off command builds from ``design.json`` does not. That bench runs the same stimulus and scoreboard, prints that the situations were not counted, and stays usable on netlists. The probe only observes, and never changes a pass into a fail other than through a missing situation.
+The directed cases of sections 3.1 and 3.2 replay counterexamples of the protocol models, and what they must provoke happens inside the block. The probe module ``wqf_case_probes`` counts the cycles in which each such situation occurs, and a case fails when a situation that it needs was not reached. The probe reads RTL signals by hierarchical name, so ``tb/bench.mk`` adds it (with the define ``WQF_CASE_PROBES``) and the bench that the sign-off command builds from ``design.json`` does not. That bench runs the same stimulus and scoreboard, prints that the situations were not counted, and stays usable on netlists. The probe only observes, and never changes a pass into a fail other than through a missing situation.
 
 2 Checks in every run
 =====================
@@ -79,9 +79,9 @@ Run                   What it does and checks                                   
 ``cancel_tags``       Demand reads beyond the tag table find its size. Speculative reads must  4.2, 4.4
                       keep 8 tags free, and demand reads of new QPs must issue within 100
                       cycles. Then more speculative reads than the block keeps records for.
-``errors``            Statuses 1, 2 (invalid entry, twice on one page, and VA above 48 bits)   3, 5, 6.2, 9.3,
-                      and 3, unknown tags, bad opcodes and lengths of one to four beats,       11
-                      rejected QP_CONFIG,
+``errors``            The queue-state case of section 3.2, then statuses 1, 2 (invalid         3, 5, 6.2, 9.3,
+                      entry, twice on one page, and VA above 48 bits) and 3, unknown tags,     11
+                      bad opcodes and lengths of one to four beats, rejected QP_CONFIG,
                       ring overrun idle and with the ring fully fetched, ring wrap, a read
                       cut at the ring end, disabled QPs,
                       repeated doorbells, a new table base. Every counter exact, the
@@ -97,7 +97,7 @@ Run                   What it does and checks                                   
 
 The ``mbist-fault`` target of ``tb/bench.mk`` rebuilds the bench with the stuck-cell model of ``fakeram_256x64`` in every queue-state and cache macro, and passes only when the ``mbist`` run reads fail bits 1 to 4 and 9 to 12 set and bits 5 to 8 clear.
 
-The ten runs took 35.2 s together at commit ``1be6626`` (``make -f tb/bench.mk bench``, Verilator 5.046, on a machine shared with other jobs), against the 40 s that the sign-off command allows them. The ``cancel_slots`` run simulates 51.5 us, of which the directed cases of section 3.1 take 15.1 us.
+The ten runs took 38.8 s together at commit ``569f6d4`` (``make -f tb/bench.mk bench``, Verilator 5.046, on a machine shared with other jobs), against the 40 s that the sign-off command allows them. The ``cancel_slots`` run simulates 51.5 us, of which the directed cases of section 3.1 take 15.1 us. The queue-state case of section 3.2 adds 1.9 us to the 32.9 us of the ``errors`` run. Run alone, ``errors`` took between 3.1 and 3.9 s with and without the case on the same loaded machine, so the total depends on the load far more than on the case, and leaves little margin under 40 s.
 
 3.1 Directed cancel cases
 -------------------------
@@ -162,6 +162,25 @@ No case reaches the walk stage or a reread with a freed slot. The walk names a s
 After the three cases the run posts 16 descriptors on each of 20 QPs with nothing leaving and their pages held back, and at least 249 descriptors must be read (256 at commit ``1be6626``). Reads of eight descriptors stop with at most seven slots free, so a smaller count means that a race lost slots, which the ports show in no other way.
 
 The results of each case on copies of the RTL with its rule switched off are given with the counterexamples in the Darter-WQF specification, section 9.5.
+
+3.2 Queue-state case
+--------------------
+
+The ``errors`` run starts with a case that replays the counterexamples of the queue-state pipeline model for the rules BYPASS_MODIFY, BYPASS_DATA and HOLD (Darter-WQF specification, section 9.5). A QP of its own, with a ring of 64 descriptors, gets 12 pairs of doorbells that each post one descriptor. The two doorbells of a pair are offered 1, 2, 3 or 4 cycles apart, and the first doorbell of the next pair is offered 0 to 5 cycles after the last delivery of the pair, so that it meets the write-back of DI. Each doorbell finds the QP idle or one read ahead and issues a read of one descriptor. The scoreboard fails a read that skips an index, and the case fails when any read starts again at an earlier one, because no cancel can occur while the buffer is nearly empty.
+
+The probe module counts the situations below, and the case fails when any of them has a count of 0. The counts are those of the ``errors`` run at commit ``569f6d4``.
+
+=================================== ================================================================ =========
+Situation                           Counted in a cycle in which                                      Cycles
+=================================== ================================================================ =========
+doorbell held behind its QP         A doorbell waits at the queue-state pipeline while an operation  20
+                                    of its QP is in the data or modify stage
+doorbell bypassed from a doorbell   A doorbell in the data stage takes the word of the write stage,  10
+                                    which holds a doorbell of its QP
+doorbell bypassed from a write-back As above, with a write-back of its QP in the write stage         6
+=================================== ================================================================ =========
+
+The CANCEL_FENCE counterexample has no bench case, because the cycle of a cancel decision cannot be steered from the ports and no probe counts the situation.
 
 4 Coverage
 ==========
