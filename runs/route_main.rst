@@ -174,6 +174,65 @@ into it. The run was stopped at the start of its 1st iteration, since the
 remaining iterations would not have ended in the time left, and no routed
 database was written.
 
+Global route with the reworked tree
+-----------------------------------
+
+The shift-hold database of the reworked tree stage (``runs/cts_fc9b7ac.rst``,
+same placement, 145,225 cells, 2,429 functional and 9,607 shift hold
+buffers) was routed the same way, with congestion allowed after 10 extra
+iterations, in 23 minutes on 4 threads::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1226244        589416           48.07%             3 /  0 / 282
+   M4             1339999        690527           51.53%             4 /  0 / 448
+   M6             1003791        487214           48.54%             2 /  0 / 432
+   Total          7831985       3394745           43.34%            12 /  4 / 1182
+   [INFO GRT-0018] Total wirelength: 2354753 um
+
+The overflow fell from 4,830 to 1,182, and the spot near the output is gone.
+The column from 80 to 120 um stays (``runs/congestion_be2g.png``), with
+1,136 of the 1,152 gcell overflow of the report between 80 and 160 um. At
+its north end it lies in the channel between the two queue-state macros of
+pair 1, whose pins face each other there on M4, and at its south end near
+the channel of the first two cache macros.
+
+Placement trials for routability
+--------------------------------
+
+The global placer's routability mode was tried at the same density, and a
+lower density, on the same netlist. Placement sees almost no congestion,
+because the buffers that crowd the band come later, so the mode found
+nothing to inflate::
+
+   [INFO GPL-1005] Routability final weighted congestion: 0.7599
+   [INFO GPL-1012] Total routability artificial inflation: 0.00 (+0.00%)
+
+A target congestion of 0.70 instead of 1.01 also inflated nothing, and that
+run was stopped. A density of 0.70 placed ``core_clk`` at -61.0 ps after
+repair (TNS -19.4 ns), against -41.5 ps at 0.75, outside the trial bound, so
+the spread that routing would need costs timing that the block does not
+have. Neither setting is kept.
+
+.. list-table:: Placement trials on the netlist of ``e8a25d6``
+   :header-rows: 1
+
+   * - Placement
+     - Routability mode
+     - ``core_clk`` after repair, SS
+     - Kept
+   * - density 0.75
+     - off
+     - -41.5 ps (TNS -8.6 ns)
+     - yes
+   * - density 0.75
+     - on, no inflation
+     - stopped before repair
+     - no
+   * - density 0.70
+     - on, no inflation
+     - -61.0 ps (TNS -19.4 ns)
+     - no
+
 Not run or not checked
 ----------------------
 

@@ -40,3 +40,5 @@ cts_be1,cts,-161.8,-11140,7.2,,,,4c655b8,2026-12-21,cts.tcl of 4c655b8 on place_
 shift_be1,cts,,,-154.5,,,,4c655b8,2026-12-21,shift_hold.tcl on cts_be1; 17265 hold buffers; shift hold left on the tck to core_clk crossings; 153563 cells
 grt_be1g,grt,,,,4830,,,668dcbe,2026-12-21,route.tcl with -allow_congestion and 10 extra iterations on shift_be1 (the stage's own run at 3.5 min an iteration was stopped at its 12th of 50); 2437 mm; overflow in a column from 85 to 115 um
 route_be1g,route,,,,4830,202621,,92d25bf,2026-12-21,detail_route.tcl on grt_be1g; 0th iteration only in 47 min at 28 GB peak on 10 threads; 2062 mm and 2.44 M vias; 44736 eolKeepOut and 18815 shorts on M2; stopped at the 1st iteration and no database written
+grt_be2g,grt,,,,1182,,,fc9b7ac,2026-12-21,route.tcl with -allow_congestion and 10 extra iterations on the shift-hold database of the reworked tree stage (145225 cells); 23 min on 4 threads; 2355 mm; the column from 80 to 120 um remains
+place_d70,place,-61.0,-19381,,,,,9f8b562,2026-12-21,trial: density 0.70 with the routability mode (no inflation); outside the trial bound; not kept
