@@ -4,12 +4,12 @@ Runs of `make -f tb/bench.mk bench` that fail on the RTL, with the rule of the D
 
 ## workload: descriptor rate above 2.0 cycles
 
-- Run: `+test=workload` on commit 3faca34 (RTL as of 2aec0aa), fails at 14,988 ns when the figures are checked.
-- Seen: `FIGURE desc_interval_cycles 2.047` over the steady window 7,401.5 to 13,271.5 ns (15% to 85% of 4,096 descriptors). `host_latency_ns` is 396.0 and `doorbell_read_cycles` 7, both within their limits.
-- Activity: 646 descriptor reads (6.3 descriptors a read), 97 translation reads, at most 44 tags in use, 15 rewinds of FI after cancels.
+- Run: `+test=workload` on RTL e8a25d6 (unchanged to commit 9f8b562), fails when the figures are checked.
+- Seen: `FIGURE desc_interval_cycles 2.005` over the steady window 7,317.5 to 13,065.5 ns. `host_latency_ns` is 396.0 and `doorbell_read_cycles` 7, both within their limits.
+- Cause: when several QPs miss at once, about 43 slots wait for fills, read slots go unclaimed and reads issued late leave write slots empty one host latency later (Darter-WQF specification, section 5.1, with the slot monitor's counts and the candidates that were measured and not kept).
 - Rule: section 12, cycles per descriptor 2.0 at most for the throughput workload in steady state.
 - Effect on sign-off: the coverage and mutants checks of the sign-off command need every run to pass, so both stop at this run and give no figure (section 4 of the Darter-WQF testbench plan).
-- History: 2.480 at commit fba9484.
+- History: 2.480 at commit fba9484, 2.047 at commit 3faca34.
 
 ## cancel_tags: speculative read pushed onto a full record stack (fixed)
 
