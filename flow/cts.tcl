@@ -56,12 +56,12 @@ if {[llength [concat {*}[dict values $macro_groups]]] != 12} {
 # ---------------------------------------------------------------------------
 
 # Synthesis gives one ICG to each enable, and its registers lie anywhere in
-# the unit (a median half-perimeter of 77 um, up to 357 um). Built as a tree of its
-# own below the gate, such a group put the gate 300 ps ahead of its flops,
-# and the enable lost those 300 ps. Each gate is therefore cloned so that
-# every copy drives one local group directly, and the free-running registers
-# get a buffer for each local group. The tree is then built to these leaf
-# drivers alone, so every register sits exactly one driver below it.
+# the unit (a median half-perimeter of 77 um, up to 357 um). Built as a tree
+# of its own below the gate, such a group put the gate 300 ps ahead of its
+# flops, and the enable lost those 300 ps. Each gate is therefore cloned so
+# that every copy drives one local group directly, and the free-running
+# registers get a buffer for each local group. The tree is then built to
+# these leaf drivers alone, so every register sits one driver below it.
 #
 # ICGx3 and BUFx3 have the same delay within 1 ps from 4 to 16 fF at SS, so
 # gated and free-running registers arrive together. A group is split until

@@ -21,6 +21,35 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# ---------------------------------------------------------------------------
+# scan_mode port
+# ---------------------------------------------------------------------------
+
+# scan_mode is held by case analysis in every mode, and repair_design leaves
+# a constant net alone. Driven by the SDC's BUFx2, its wire to the scan_out
+# gates and the TAP reset muxes reached 586 ps of slew at SS, so it gets a
+# BUFx16f at its pin, and its case analysis is lifted while design rules are
+# repaired below.
+set block [ord::get_db_block]
+set port_net [$block findNet scan_mode]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] scan_mode_port_buffer]
+set buffered_net [odb::dbNet_create $block scan_mode_port_buffer_out]
+foreach term [$port_net getITerms] {
+  if {[$term isInputSignal]} {
+    $term disconnect
+    $term connect $buffered_net
+  }
+}
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm Y] connect $buffered_net
+set pin_box [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+estimate_parasitics -placement
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # ---------------------------------------------------------------------------
@@ -37,7 +66,9 @@ repair_timing -hold -hold_margin 5
 # edge behind them, so slew is repaired after the hold buffers, and hold is
 # repaired once more where that took delay away.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 1 [get_ports scan_mode]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
 
