@@ -31,7 +31,7 @@ route_2aec0aa,route,,,,72994,301350,,5c0732b,2026-12-21,detail_route.tcl on grt_
 place_5a03c18_issue,place,-113.5,-95643,,,,,5a03c18,2026-12-21,5a03c18 with the first-slot pointer write held a cycle; flow of 25f930e; func core_clk; bist -113.5; mac_clk +345.4; shift met; 104595 logic cells; not kept
 repB_5c0732b_rate,place,-85.9,-102103,,,,,5c0732b+rate,2026-12-21,same placement as integ_5c0732b_rate; setup repair with rebuffering added; kept in 8051342; repair 18 min
 ci_e8a25d6,place,-41.5,-8561,,,,,e8a25d6,2026-12-21,CI command on a clean checkout with an empty HOME; timing and rate work joined; bist -41.5; mac_clk +345.1; shift met; 104842 logic cells; 127355 placed cells; SLVT 8.5%; 136 lockup latches; stitch 48.1 mm; utilization 51.00%
-ci_e566280,place,-56.0,-19737,,,,,e566280,2026-12-21,CI command on a clean checkout; core height nearer 52% utilization (52.2%, 311.04 x 194.40 um die); bist -56.0; mac_clk +347.5; 137 lockup latches; stitch 47.8 mm; outside the trial bound, reverted in 91fd7f3
+ci_e566280,place,-56.0,-19737,,,,,e566280,2026-12-21,CI command on a clean checkout; core height nearer 52% utilization (52.2% on a 311.04 x 194.40 um die); bist -56.0; mac_clk +347.5; 137 lockup latches; stitch 47.8 mm; outside the trial bound and reverted in 91fd7f3
 cts_fc9b7ac,cts,-99.7,-36896,1.4,,,,fc9b7ac,2026-12-21,cts.tcl on the placed database of 4c655b8 (RTL e8a25d6); func at SS and FF in one session; 24 min with 3 threads; 879 clock gates with 3396 copies and 541 leaf buffers below a tree of 480 buffers; core_clk registers 372.2 to 440.9 ps at SS (mean 403.7); 2429 hold buffers; 135618 cells; binds on the queue-state macro inputs
 shift_hold_fc9b7ac,cts,-138.0,-41546,-2.0,,,,fc9b7ac,2026-12-21,shift_hold.tcl on cts_fc9b7ac with a BUFx16f at the scan_mode pin (not committed in that form); 18 min with 4 threads; report_stage.tcl one corner a session: func and bist SS setup -138.0 (1648 and 1495 failing); func and bist FF hold -2.0 (31 input registers); shift FF hold -2.0 (32); 9607 shift hold buffers and 12036 in all; 145226 cells; clock-pin slew at most 53.1 ps at TT; 17 pins over the slew limit
 place_main_668dcbe,place,-41.5,-8561,,,,,668dcbe,2026-12-21,make place on a fresh build folder of main (RTL e8a25d6); repeats ci_e8a25d6 exactly; bist -41.5; mac_clk +345.1; shift met; check_floorplan 75 of 75
