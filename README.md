@@ -2,7 +2,7 @@
 
 Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC. For 512 queue pairs it reads posted descriptors from host memory ahead of use, translates each descriptor's buffer address through a 4-way, 1,024-entry cache of host page-table entries, and hands the descriptors to the NIC in ring order at one every two cycles. A 576-bit MAC receive bus crosses the block from west to east through two register stages that the block owns. The block is one flat ASAP7 design, `darter_wqf`, with 12 SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP, designed for 1.0 GHz.
 
-**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow through placement are in place, and the placed trial netlist meets its timing bound. The stages after placement (clock trees, routing, fill, GDS and hand-off views) exist. The clock trees now meet hold in every mode but a few endpoints at FF, and global and detailed route have run on the current RTL, but no run has reached a routed database yet, so the full sign-off has not been run. Figures name the run and commit that gave them.
+**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow through placement are in place, and the placed trial netlist meets its timing bound. The stages after placement (clock trees, routing, fill, GDS and hand-off views) exist. The clock trees now meet hold in every mode and corner, and global and detailed route have run on the current RTL, but no run has reached a routed database yet, so the full sign-off has not been run. Figures name the run and commit that gave them.
 
 ![placement](runs/placed.png)
 
@@ -10,7 +10,7 @@ Placement of the run `ci_e8a25d6`, coloured by unit (slot table blue, tag table 
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `ci_e8a25d6`, the CI command on a clean checkout of commit `e8a25d6` with an empty `HOME`, timed at SS with wires estimated from placement (`runs/place_integrated.rst`). Clock-tree and hold figures come from the tree stage of commit `fc9b7ac` on the placed database of the same RTL (`runs/cts_fc9b7ac.rst`, one mode and one corner a session, wires estimated from placement), and routing figures from the first route of the current RTL (`runs/route_main.rst`). Runs are listed in `runs/runs.csv`.
+The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `ci_e8a25d6`, the CI command on a clean checkout of commit `e8a25d6` with an empty `HOME`, timed at SS with wires estimated from placement (`runs/place_integrated.rst`). Clock-tree and hold figures come from the tree and shift-hold stages of commit `c1bb604` on the placed database of the same RTL (`runs/cts_c1bb604.rst`, one mode and one corner a session, wires estimated from placement, macros on their typical-only Liberty, so estimates), and routing figures from the first route of the current RTL (`runs/route_main.rst`). Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,8 +25,8 @@ The table below gives each target of the specification against the latest measur
 | Setup, `core_clk`, bist, SS | as above | -41.5 ps | `ci_e8a25d6` |
 | Setup, `mac_clk`, func, SS | -59 ps after placement, 0 at sign-off | +345.1 ps | `ci_e8a25d6` |
 | Setup, shift, SS | 0 | met (+4,714 ps) | `ci_e8a25d6` |
-| Setup, `core_clk`, func and bist, SS, after the tree | 0 | -138.0 ps (1,648 endpoints in func), on the queue-state macro inputs behind the early macro branch | `cts_fc9b7ac` |
-| Hold, both corners, three modes | 0 | met at SS; -2.0 ps at FF on 31 to 32 endpoints in each mode | `cts_fc9b7ac` |
+| Setup, `core_clk`, func and bist, SS, after the tree | 0 | -81.7 ps (1,338 endpoints in func), across leaves 62 ps apart and on macro inputs behind the early branch | `shift_hold_c1bb604` |
+| Hold, both corners, three modes | 0 | met in every mode and corner (worst +2.7 ps at FF) | `shift_hold_c1bb604` |
 | Utilization at the floorplan | 52% | 51.0% | `ci_e8a25d6` |
 | Aspect ratio, long side west to east | 1.6:1 | 1.600 (314.5 x 196.6 um die) | `ci_e8a25d6` |
 | SLVT share | 25% at most | 8.5% of placed cells | `ci_e8a25d6` |
@@ -47,7 +47,7 @@ Open (the bench run, coverage and the project's own targets that miss also stand
 * Coverage is judged by the sign-off command only when every run passes, so it stays open behind the workload. Mutants cannot join CI for the same reason.
 * The cell count is about twice the plan. The slot table holds about 13,000 flops of per-slot fields.
 * Routing. The tree and hold buffers are legalized into the slot table's band, which reaches 80 to 96% cell cover, and the first detailed route left 202,621 violations after its 0th iteration. The reworked tree stage halves the buffers and takes global route from 4,830 to 1,182 overflow, which stays in a column from 80 to 120 um between the channels of the queue-state and cache macro pairs. A lower placement density costs setup that the block does not have (-61.0 ps at 0.70). Detailed route, fill, GDS, the final netlist, the hand-off views and the full sign-off have not completed on any database.
-* Setup after the tree is -138 ps at SS, on the queue-state macro inputs, because the macro branch's offset is 2.3 times larger at SS than the 44 ps that it is sized for at FF.
+* Setup after the tree is -81.7 ps at SS against -41.5 ps after placement: paths between leaves up to 62 ps apart, macro inputs that lose the early branch's offset, which at SS is about twice its value at FF, and enables of the gate copies. Shift hold takes 9,617 of the 11,900 hold buffers, because the chains are stitched before the tree and neighbours hang on different branches.
 * The `rtl` check of the sign-off command grew to 35 GB on the tree database and was killed by the out-of-memory handler, so a full run needs the 47 GB machine to itself.
 * The scan stitch wire is not measured on a routed database.
 * Utilization at the floorplan is 51.00%, 0.002 point inside the floorplan check's bound. The core height nearer 52% placed `core_clk` at -56.0 ps and was reverted (`runs/place_integrated.rst`).
