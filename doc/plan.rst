@@ -540,6 +540,8 @@ Macro to macro                                    240 + 55 + 30 ps leave 675 ps,
 
 The early branch is therefore planned at 40 ps (plus or minus 10 ps) ahead of the flops' mean arrival, and the flops on port paths stay within the sign-off's port skew bar of that mean.
 
+The tree is built to leaf drivers. Each clock gate is cloned so that every copy drives one local group of at most 16 flops, free-running flops get a buffer for each such group, and the tree builder runs on the port nets alone, so no tree is built below a gate and gated flops arrive with the free-running ones. On the placed trial netlist this gives ``core_clk`` a mean arrival of 404 ps at SS, with registers from 348 to 450 ps (``runs/cts_c1bb604.rst``, placement parasitics), above the 300 ps estimate above. The early branch is an offset in cell delay, so it comes out about twice as large at SS as at FF, and the setup budgets into the macros above are read at the SS value.
+
 ``mac_clk`` enters at the west edge and drives both pass-through bands, about 230 um apart. Both bands hold port registers, so their arrivals must agree within the port skew bar. The trunk runs on M6 from the west pin to the middle of the block and splits there into two branches of equal length, one to each band. The data of stage 1 reaches stage 2 over the same 230 um with repeaters in about 150 ps (estimate), well inside 1.176 ns, and the wire keeps hold safe.
 
 ``tck`` enters at the east edge and drives the TAP at the south end of that edge, a small tree. ``tdo`` is driven on the falling edge.
