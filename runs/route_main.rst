@@ -233,6 +233,18 @@ have. Neither setting is kept.
      - -61.0 ps (TNS -19.4 ns)
      - no
 
+Next
+----
+
+Three causes are left for a routable layout of this RTL. Shift hold takes
+four fifths of the hold buffers, because the chains are stitched before the
+tree exists, so a second stitch in tree order after the tree should remove
+most of them. The channels of the queue-state and cache macro pairs are 12
+um wide and the placer fills them with logic, so soft blockages over them
+are the next placement trial. The slot table's band is still the densest
+part of the block, and any RTL change that shrinks the slot table's
+per-slot fields frees it.
+
 Not run or not checked
 ----------------------
 
