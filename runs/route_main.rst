@@ -196,6 +196,19 @@ its north end it lies in the channel between the two queue-state macros of
 pair 1, whose pins face each other there on M4, and at its south end near
 the channel of the first two cache macros.
 
+The same detailed-route stage on this global route (8 threads) spent 63
+minutes in its 0th iteration at a peak of 27 GB and left 172,008
+violations, against 202,621 with the older tree. Most are still
+end-of-line keep-outs and shorts on M2 and M3, where the cells' pins are
+reached, so the crowding of the band, not the tree, is the main cause. The
+run was stopped at the start of its 1st iteration::
+
+   [INFO DRT-0199]   Number of violations = 172008.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0      3  15785   1079   7798    208   5642    204   1338     90    879     29     40
+   eolKeepOut           0      0  42351      0  13375      0  16385      0   2582      0    282      0     28
+   Total wire length = 1993451 um.
+
 Placement trials for routability
 --------------------------------
 

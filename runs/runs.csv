@@ -45,3 +45,4 @@ place_d70,place,-61.0,-19381,,,,,9f8b562,2026-12-21,trial: density 0.70 with the
 cts_f34ce34,cts,-79.6,-27367,3.2,,,,f34ce34,2026-12-21,cts.tcl with the macro taps through a BUFx4 on the placed database of 4c655b8; func at SS and FF in one session; 27 min with 4 threads; core_clk registers and macros 348.0 to 449.5 ps at SS (mean 407.5); macro branches 16.7 to 36.9 ps early at FF; 2283 hold buffers; 135473 cells
 shift_hold_c1bb604,cts,-81.7,-27763,2.7,,,,c1bb604,2026-12-21,shift_hold.tcl on cts_f34ce34 with the scan_mode port buffered; 15 min with 4 threads; report_stage.tcl one corner a session: func SS setup -81.7 (1338 failing) and bist -81.7 (1284); hold met in every mode and corner (FF +2.7 and SS +8.2 in shift); 9617 shift hold buffers and 11900 in all; 145092 cells; clock-pin slew at most 53.1 ps at TT; 12 pins over the slew limit at most 351 ps; macro inputs hold +12.7 ps at FF
 ci_a351fa8,place,-41.5,-8561,,,,,a351fa8,2026-12-21,CI command on a clean clone of a351fa8 with an empty HOME; exit 0; signoff-lock OPEN on test=workload only; bist -41.5; early signoff PARTIAL 4 passed; check_floorplan 75 of 75
+route_be2g,route,,,,1182,172008,,a351fa8,2026-12-21,detail_route.tcl on grt_be2g; 0th iteration only in 63 min at 27 GB peak on 8 threads; 1993 mm; 42351 eolKeepOut and 15785 shorts on M2; stopped at the 1st iteration and no database written

@@ -33,7 +33,7 @@ The table below gives each target of the specification against the latest measur
 | Scan chains | 16, within ten flops | 16 of 1,763 to 1,764 flops, 136 lockup latches | `ci_e8a25d6` |
 | Scan stitch wire | under 4% of routed signal wire | not measured on a routed database; 3.24% of placed half-perimeter wire (estimate), 4.89% after the shift hold buffers of the first tree trial (estimate) | netlist checks on `place_2aec0aa` and `route_first` |
 | Global route on M2 to M7 | no overflow | 1,182 after 10 extra iterations with the reworked tree, in a column from 80 to 120 um (miss); 4,830 with the older tree stage's 26,000 buffers; 15 on the placed netlist without a tree | `grt_be2g`, `grt_be1g`, `grtprobe_main`, RTL `e8a25d6` |
-| Detailed route | no violation | 202,621 after the 0th iteration, mostly end-of-line and shorts on M2 (stopped; no routed database) | `route_be1g`, RTL `e8a25d6` |
+| Detailed route | no violation | 172,008 after the 0th iteration with the reworked tree (202,621 with the older one), mostly end-of-line and shorts on M2 and M3 (stopped; no routed database) | `route_be2g`, `route_be1g`, RTL `e8a25d6` |
 | Static IR drop | 2.4% at the workload's power | not yet measured | |
 | Sign-off | SIGNOFF PASS | lock, design, bench and coverage only: SIGNOFF PARTIAL, bench and coverage open on the workload rate | `signoff run --only lock,design,bench,coverage` in `ci_e8a25d6` |
 
@@ -46,7 +46,7 @@ Open (the bench run, coverage and the project's own targets that miss also stand
 * `test=workload` gives 2.005 cycles per descriptor against 2.0. When several QPs miss at once, about 43 slots wait for fills, read slots go unclaimed and late reads leave write slots empty. More miss registers, three speculation rules and a buffer port that lends idle slots both ways were measured and none gained. The specification's cycle model needs 288 slots, and the architecture fixes 256 (specification, section 5.1).
 * Coverage is judged by the sign-off command only when every run passes, so it stays open behind the workload. Mutants cannot join CI for the same reason.
 * The cell count is about twice the plan. The slot table holds about 13,000 flops of per-slot fields.
-* Routing. The tree and hold buffers are legalized into the slot table's band, which reaches 80 to 96% cell cover, and the first detailed route left 202,621 violations after its 0th iteration. The reworked tree stage halves the buffers and takes global route from 4,830 to 1,182 overflow, which stays in a column from 80 to 120 um between the channels of the queue-state and cache macro pairs. A lower placement density costs setup that the block does not have (-61.0 ps at 0.70). Detailed route, fill, GDS, the final netlist, the hand-off views and the full sign-off have not completed on any database.
+* Routing. The tree and hold buffers are legalized into the slot table's band, which reaches 80 to 96% cell cover, and detailed route left 202,621 violations after its 0th iteration, 172,008 with the reworked tree. The reworked tree stage halves the buffers and takes global route from 4,830 to 1,182 overflow, which stays in a column from 80 to 120 um between the channels of the queue-state and cache macro pairs. A lower placement density costs setup that the block does not have (-61.0 ps at 0.70). Detailed route, fill, GDS, the final netlist, the hand-off views and the full sign-off have not completed on any database.
 * Setup after the tree is -81.7 ps at SS against -41.5 ps after placement: paths between leaves up to 62 ps apart, macro inputs that lose the early branch's offset, which at SS is about twice its value at FF, and enables of the gate copies. Shift hold takes 9,617 of the 11,900 hold buffers, because the chains are stitched before the tree and neighbours hang on different branches.
 * The `rtl` check of the sign-off command grew to 35 GB on the tree database and was killed by the out-of-memory handler, so a full run needs the 47 GB machine to itself.
 * The scan stitch wire is not measured on a routed database.
