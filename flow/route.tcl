@@ -32,12 +32,11 @@ set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.47e-01
 # Global route
 # ---------------------------------------------------------------------------
 
-# Any overflow stops the flow here, with the congestion report and the
-# failed database left for inspection.
-if {[catch {global_route -congestion_report_file $build/reports/congestion.rpt -verbose} message]} {
-  write_db $build/5_1_grt-failed.odb
-  error "global route overflows: $message"
-}
+# Overflow left after ten extra iterations is accepted, so that a crowded
+# layout still reaches detailed route and sign-off, which count what it
+# leaves. The congestion report names the gcells that overflow.
+global_route -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # ---------------------------------------------------------------------------
 # Antennas
