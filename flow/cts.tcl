@@ -235,10 +235,49 @@ foreach root $root_nets {
 # double-spaced rule can stop post-tree repair with ODB-0445. Dummy loads are
 # left out, because with two corners loaded the builder finds no master for
 # its dummy cell (CTS-0118).
+set tree_sinks {}
+foreach root $tree_roots {
+  foreach load [net_loads [$block findNet $root]] {
+    lappend tree_sinks [list [lindex $load 0] $root]
+  }
+}
+
 clock_tree_synthesis -clk_nets $tree_roots \
   -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 50 \
   -repair_clock_nets -no_insertion_delay -apply_ndr none -dont_use_dummy_load
+
+# Open sinks after the tree
+#
+# The builder leaves the clock pin of one of the 4,816 leaf drivers
+# (clock_gate_clone_1334) unconnected, without a message. Each sink left
+# open is joined to the nearest leaf net of its own tree, and more than a
+# few stop the stage.
+set open_sinks 0
+foreach sink $tree_sinks {
+  lassign $sink term root
+  if {[$term getNet] ne "NULL"} continue
+  lassign [$term getAvgXY] found x y
+  set nearest {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_$root [$inst getName]]} continue
+    lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list [[$inst findITerm Y] getNet] $distance]
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf net of $root for the open sink [[$term getInst] getName]"
+  }
+  $term connect [lindex $nearest 0]
+  incr open_sinks
+  puts [format "SINK %s/%s joined to %s, %.1f um away" [[$term getInst] getName] \
+    [[$term getMTerm] getName] [[lindex $nearest 0] getName] [expr {[lindex $nearest 1] / double($dbu)}]]
+}
+if {$open_sinks > 4} {
+  error "$open_sinks clock sinks left open by the tree builder"
+}
 
 foreach buffer $port_buffers {
   $buffer setPlacementStatus PLACED
