@@ -101,8 +101,9 @@ $(BUILD_DIR)/timing_%.txt: $(PLACED_ODB) $(call stamp,report_timing,$(FLOW_DIR)/
 # Clock trees and routing
 # ---------------------------------------------------------------------------
 
-CTS_ODB   := $(BUILD_DIR)/4_1_cts.odb
-SHIFT_ODB := $(BUILD_DIR)/4_2_shift.odb
+CTS_ODB    := $(BUILD_DIR)/4_1_cts.odb
+STITCH_ODB := $(BUILD_DIR)/4_1_stitch.odb
+SHIFT_ODB  := $(BUILD_DIR)/4_2_shift.odb
 GRT_ODB   := $(BUILD_DIR)/5_1_grt.odb
 ROUTE_ODB := $(BUILD_DIR)/5_2_route.odb
 
@@ -112,9 +113,14 @@ cts: $(SHIFT_ODB)
 $(CTS_ODB): $(PLACED_ODB) $(call stamp,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/libs.tcl $(SDC_FILES))
 	$(call stage,cts,4_1_cts)
 
+# The chains are stitched again in tree order once the tree exists, and the
+# chain description is rewritten with them
+$(STITCH_ODB): $(CTS_ODB) $(call stamp,scan_restitch,$(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/libs.tcl $(SDC_FILES))
+	$(call stage,scan_restitch,4_1_stitch)
+
 # Shift hold is repaired in a session of its own, without the functional
 # exceptions
-$(SHIFT_ODB): $(CTS_ODB) $(call stamp,shift_hold,$(FLOW_DIR)/shift_hold.tcl $(SDC_FILES))
+$(SHIFT_ODB): $(STITCH_ODB) $(call stamp,shift_hold,$(FLOW_DIR)/shift_hold.tcl $(SDC_FILES))
 	$(call stage,shift_hold,4_2_shift)
 
 route: $(ROUTE_ODB)

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] libs.tcl]
 set build $::env(BUILD_DIR)
 
-read_db $build/4_1_cts.odb
+read_db $build/4_1_stitch.odb
 read_kit_liberty_corners
 
 source $::env(PLATFORM_DIR)/setRC.tcl
