@@ -64,3 +64,8 @@ PYTHON_EXE ?= python3
 picture: $(PLACED_ODB)
 	LAYOUT_ODB=$(PLACED_ODB) LAYOUT_BOXES=$(BUILD_DIR)/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/boxes.txt runs/placed.png
+
+# runs/routed.png is generated here from the final GDS and committed
+.PHONY: picture-routed
+picture-routed: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/routed_picture.py $(FINAL_GDS) runs/routed.png
