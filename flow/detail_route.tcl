@@ -27,6 +27,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/5_route_drc.rpt \
   -droute_end_iter $end_iteration -drc_report_iter_step 5 -verbose 1
 
+# The database is written ahead of the checks, so that a failing report
+# cannot lose the route
+write_db $build/5_2_route.odb
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
@@ -34,16 +38,6 @@ detailed_route -output_drc $build/reports/5_route_drc.rpt \
 check_antennas
 report_design_area
 
+# The router's own log gives the wire length
 set block [ord::get_db_block]
-set wire 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire_object [$net getWire]
-  if {$wire_object ne "NULL"} {
-    incr wire [$wire_object getLength]
-  }
-}
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-puts [format "ROUTE signal wire %.0f um, %d instances" [expr {$wire / double($dbu)}] [llength [$block getInsts]]]
-
-write_db $build/5_2_route.odb
+puts "ROUTE [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
