@@ -14,8 +14,10 @@ read_kit_liberty SS
 # ---------------------------------------------------------------------------
 
 # Plain fillers only. Decap cells placed after routing can break the
-# spacing to wires already on M1.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to wires already on M1. The placer matches a filler's implant to
+# its neighbours', so every Vt's fillers are offered.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 global_connect

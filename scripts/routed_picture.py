@@ -9,23 +9,22 @@ import klayout.lay as lay
 
 gds_file, picture_file = sys.argv[1], sys.argv[2]
 
-# ASAP7 GDS layers of M1 to M9, lowest drawn first
+# ASAP7 GDS layers of the signal metals M2 to M7, lowest drawn first. M1
+# inside the cells and the supply straps above M7 would hide the routing.
 metals = [
-    ("M1", 19, 0x4f7fbf),
     ("M2", 20, 0x5aa05a),
     ("M3", 30, 0xc05050),
     ("M4", 40, 0xd0a030),
     ("M5", 50, 0x9060c0),
     ("M6", 60, 0x40b0b0),
     ("M7", 70, 0xe07030),
-    ("M8", 80, 0x808080),
-    ("M9", 90, 0x404040),
 ]
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 index = view.load_layout(gds_file, True)
 layout = view.cellview(index).layout()
 view.max_hier()
