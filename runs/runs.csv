@@ -46,3 +46,13 @@ cts_f34ce34,cts,-79.6,-27367,3.2,,,,f34ce34,2026-12-21,cts.tcl with the macro ta
 shift_hold_c1bb604,cts,-81.7,-27763,2.7,,,,c1bb604,2026-12-21,shift_hold.tcl on cts_f34ce34 with the scan_mode port buffered; 15 min with 4 threads; report_stage.tcl one corner a session: func SS setup -81.7 (1338 failing) and bist -81.7 (1284); hold met in every mode and corner (FF +2.7 and SS +8.2 in shift); 9617 shift hold buffers and 11900 in all; 145092 cells; clock-pin slew at most 53.1 ps at TT; 12 pins over the slew limit at most 351 ps; macro inputs hold +12.7 ps at FF
 ci_a351fa8,place,-41.5,-8561,,,,,a351fa8,2026-12-21,CI command on a clean clone of a351fa8 with an empty HOME; exit 0; signoff-lock OPEN on test=workload only; bist -41.5; early signoff PARTIAL 4 passed; check_floorplan 75 of 75
 route_be2g,route,,,,1182,172008,,a351fa8,2026-12-21,detail_route.tcl on grt_be2g; 0th iteration only in 63 min at 27 GB peak on 8 threads; 1993 mm; 42351 eolKeepOut and 15785 shorts on M2; stopped at the 1st iteration and no database written
+place_main_4e6b249,place,-41.5,-8561,,,,,4e6b249,2026-12-21,make place on an empty build folder of 4e6b249 (RTL e8a25d6); placed database byte for byte that of place_main_668dcbe; bench run again at freeze with the same figures
+cts_main_4e6b249,cts,-79.6,-27367,3.2,,,,4e6b249,2026-12-21,cts.tcl on place_main_4e6b249 with 8 threads; 135473 cells and 2283 hold buffers as in cts_f34ce34 at 4 threads; the builder left clock_gate_clone_1334/CLK open (four slot-table flops unclocked) without a message
+shift_main_4e6b249,cts,,,4.3,,,,4e6b249,2026-12-21,shift_hold.tcl on cts_main_4e6b249; 9617 shift hold buffers; 145092 cells and 11900 hold buffers; repair did not see the four unclocked flops
+grt_main_4e6b249,grt,,,,1204,,,4e6b249,2026-12-21,route.tcl on shift_main_4e6b249 with 8 threads in 29 min; M2 306 M4 461 M6 420; 2346 mm; 0 antenna violations
+stitch_h1,cts,,,,,,,bc9a60a,2026-12-21,scan_restitch.tcl on cts_main_4e6b249 with the open clock pin joined by hand in a copy; 4 threads; 26 min and 3.5 GB; 128 lockup latches against 136; 62.7 mm of stitch wire against 51.5; estimate of 2602 links needing hold buffers against 9894
+shift_h1,cts,-92.5,,2.7,,,,5d4fbe8,2026-12-21,shift_hold.tcl on stitch_h1; 4874 shift hold buffers against 9617; 140340 cells; shift hold +6.6 SS and +2.7 FF (core_clk); func setup SS -92.5 (2076 failing) against -81.7 (1381)
+grt_h1,grt,,,,1159,,,5d4fbe8,2026-12-21,route.tcl on shift_h1 with 4 threads in 31 min; M2 282 M4 472 M6 395; 2344 mm; halving the hold buffers in the slot-table band leaves the overflow where it was
+cts_probe_bc9a60a,cts,,,,,,,bc9a60a,2026-12-21,cts.tcl with the open-sink join on place_main_4e6b249 with 4 threads; SINK clock_gate_clone_1334/CLK joined to clknet_leaf_136 1.4 um away; the pin is open straight after clock_tree_synthesis
+route_main_4e6b249,route,,,,1204,82555,,4e6b249,2026-12-21,detail_route.tcl on grt_main_4e6b249 with 10 threads and iterations bounded at 1; 170536 after the 0th and 82555 after the 1st; 1985 mm and 2.38 M vias; 1 h 44 min at 29.7 GB peak; stopped in its own wire count before writing the database (lost)
+final_trial,final,,,,,,,91f42cb,2026-12-21,final.tcl on the unrouted global-route database as a trial of the stage; DPL-0050 with L fillers alone; with every Vt 800650 fillers and a GDS in 26 s
