@@ -56,3 +56,4 @@ grt_h1,grt,,,,1159,,,5d4fbe8,2026-12-21,route.tcl on shift_h1 with 4 threads in 
 cts_probe_bc9a60a,cts,,,,,,,bc9a60a,2026-12-21,cts.tcl with the open-sink join on place_main_4e6b249 with 4 threads; SINK clock_gate_clone_1334/CLK joined to clknet_leaf_136 1.4 um away; the pin is open straight after clock_tree_synthesis
 route_main_4e6b249,route,,,,1204,82555,,4e6b249,2026-12-21,detail_route.tcl on grt_main_4e6b249 with 10 threads and iterations bounded at 1; 170536 after the 0th and 82555 after the 1st; 1985 mm and 2.38 M vias; 1 h 44 min at 29.7 GB peak; stopped in its own wire count before writing the database (lost)
 final_trial,final,,,,,,,91f42cb,2026-12-21,final.tcl on the unrouted global-route database as a trial of the stage; DPL-0050 with L fillers alone; with every Vt 800650 fillers and a GDS in 26 s
+route_r2,route,-640.8,-426315,-104.6,1159,168901,,91f42cb,2026-12-21,detail_route.tcl of 91f42cb on grt_h1 with 14 threads bounded at the 0th iteration; 51 min at 29.0 GB; 1987 mm and 2.34 M vias; final.tcl of e67b9b7 with 817332 fillers and the GDS by hand; WNS TNS and hold are signoff func SS on its own extraction of this route (4451 setup and 31 hold endpoints failing); LVS 4169 shorts; scan shift reset-x and MBIST (5500 cycles) pass on the final netlist
