@@ -80,7 +80,7 @@ run was made, and ``rtl``, ``gatesim`` and ``mutants`` were not run.
 
 The table below gives each check's result as the command printed it, or
 the state it had reached when the records were written. Timing runs one
-mode and corner at a time, and only func at SS had ended.
+mode and corner at a time, and three of its nine sessions had ended.
 
 .. list-table:: Sign-off groups on ``route_r2``
    :header-rows: 1
@@ -98,9 +98,9 @@ mode and corner at a time, and only func at SS had ended.
    * - ``routing``, ``power``, ``ir``
      - not ended; the routing check was still working through its tiles
    * - ``drc``
-     - not ended; the deck was still running on its 128 windows
+     - FAIL, 3 of 25 items: 22 rules broken on the 128 windows of 640 that the deck ran, most of them around (83, 128) um in the crowded column
    * - ``corners`` to ``exceptions``
-     - not ended; func at SS had 4,451 failing setup endpoints (worst -640.8 ps) and 31 failing hold endpoints (worst -104.6 ps) on the extracted route, with about 6,900 pins over their slew limit (worst 1,118 ps against 320) and 19 over their capacitance limit
+     - not ended after func at SS, bist at TT and shift at SS. Shift at SS met setup (+605.6 ps) and missed hold on 139 endpoints (worst -104.6 ps), bist at TT missed setup on 13 (worst -241.4 ps) and hold on 94 (worst -111.9 ps), and func at SS had 4,451 failing setup endpoints (worst -640.8 ps) and 31 failing hold endpoints (worst -104.6 ps) on the extracted route, with about 6,900 pins over their slew limit (worst 1,118 ps against 320) and 19 over their capacitance limit
 
 The LVS failure names the shorts that a route stopped at its 0th iteration
 leaves::
@@ -124,6 +124,19 @@ detoured on this route. Its excerpt::
 The worst hold path ends on ``u_host_rx.fifo_enable[2]``, whose gate copy
 (``clock_gate_clone_2796``) drives 26 fF at a 147 ps slew on this route, so
 its clock arrives 250 ps after the launch clock.
+
+The DRC markers gather where global route overflows, with 2,286 of M4.S.2,
+1,507 of M4.AUX.3 and 1,252 of M4.S.1 first. Two rules lie apart from the
+routing: M4.W.3 at the west edge (x 0) and M5.W.3 and M7.AUX.3 along the
+north edge (y 196), where the pins are. They were not traced, and must be
+looked at on the pin shapes, since a clean route will not remove them::
+
+   FAIL  drc          3 of 25 items passed, 1684 s
+           fail rule/M4.AUX.3: 1507 of 'M4 may not bend' at (83.41, 128.52) in darter_wqf, ...
+           fail rule/M4.W.3: 28 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (0.00, 122.84) in darter_wqf, ...
+           fail rule/M5.W.3: 154 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (201.71, 196.56) in darter_wqf, ...
+           note: the deck ran on 128 of the die's 640 windows; --seed draws others
+           note: 109381 markers lie in 19 rules that stock blocks break too, and are not judged
 
 5. What follows
 ---------------

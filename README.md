@@ -36,7 +36,7 @@ The table below gives each target of the specification against the latest measur
 | Global route on M2 to M7 | no overflow | 1,159 after 10 extra iterations with the restitched chains, 1,204 without, in a column from 80 to 120 um (miss); 15 on the placed netlist without a tree | `grt_h1`, `grt_main_4e6b249`, `grtprobe_main`, RTL `e8a25d6` |
 | Detailed route | no violation | 168,901 after the 0th iteration (stopped there), mostly end-of-line keep-out and shorts on M2 to M4; 82,555 after the 1st iteration on the database without the restitch, whose route was lost | `route_r2`, `route_main_4e6b249` |
 | Static IR drop | 2.4% at the workload's power | not measured: the `power` and `ir` checks on `route_r2` had not ended | `route_r2` |
-| Sign-off | SIGNOFF PASS | not signed off: run in groups on `route_r2` (SIGNOFF PARTIAL each); size, equiv, structure, crossings, placement, grid and macros pass; LVS fails on 4,169 shorts, func setup at SS is -640.8 ps on the extracted unfinished route, and routing, DRC, power, IR and the other timing modes had not ended; `rtl`, `gatesim` and `mutants` not run | `signoff run --only` on `route_r2` |
+| Sign-off | SIGNOFF PASS | not signed off: run in groups on `route_r2` (SIGNOFF PARTIAL each); size, equiv, structure, crossings, placement, grid and macros pass; LVS fails on 4,169 shorts, DRC on 22 of its 25 items in the sampled windows, func setup at SS is -640.8 ps on the extracted unfinished route, and routing, power, IR and the other timing modes had not ended; `rtl`, `gatesim` and `mutants` not run | `signoff run --only` on `route_r2` |
 
 ## Status
 
