@@ -80,7 +80,7 @@ run was made, and ``rtl``, ``gatesim`` and ``mutants`` were not run.
 
 The table below gives each check's result as the command printed it, or
 the state it had reached when the records were written. Timing runs one
-mode and corner at a time, and three of its nine sessions had ended.
+mode and corner at a time, and four of its nine sessions had ended.
 
 .. list-table:: Sign-off groups on ``route_r2``
    :header-rows: 1
@@ -100,7 +100,7 @@ mode and corner at a time, and three of its nine sessions had ended.
    * - ``drc``
      - FAIL, 3 of 25 items: 22 rules broken on the 128 windows of 640 that the deck ran, most of them around (83, 128) um in the crowded column
    * - ``corners`` to ``exceptions``
-     - not ended after func at SS, bist at TT and shift at SS. Shift at SS met setup (+605.6 ps) and missed hold on 139 endpoints (worst -104.6 ps), bist at TT missed setup on 13 (worst -241.4 ps) and hold on 94 (worst -111.9 ps), and func at SS had 4,451 failing setup endpoints (worst -640.8 ps) and 31 failing hold endpoints (worst -104.6 ps) on the extracted route, with about 6,900 pins over their slew limit (worst 1,118 ps against 320) and 19 over their capacitance limit
+     - not ended after func at SS, bist at TT and FF, and shift at SS. Bist at FF missed hold on 320 endpoints (worst -116.3 ps) and setup on 2 (worst -46.8 ps), shift at SS met setup (+605.6 ps) and missed hold on 139 endpoints (worst -104.6 ps), bist at TT missed setup on 13 (worst -241.4 ps) and hold on 94 (worst -111.9 ps), and func at SS had 4,451 failing setup endpoints (worst -640.8 ps) and 31 failing hold endpoints (worst -104.6 ps) on the extracted route, with about 6,900 pins over their slew limit (worst 1,118 ps against 320) and 19 over their capacitance limit
 
 The LVS failure names the shorts that a route stopped at its 0th iteration
 leaves::

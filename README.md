@@ -2,7 +2,7 @@
 
 Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC. For 512 queue pairs it reads posted descriptors from host memory ahead of use, translates each descriptor's buffer address through a 4-way, 1,024-entry cache of host page-table entries, and hands the descriptors to the NIC in ring order at one every two cycles. A 576-bit MAC receive bus crosses the block from west to east through two register stages that the block owns. The block is one flat ASAP7 design, `darter_wqf`, with 12 SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP, designed for 1.0 GHz.
 
-**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow through placement are in place, and the placed trial netlist meets its timing bound. The stages after placement (clock trees, scan restitch in tree order, routing, fill, GDS and hand-off views) exist, and the first routed database, its final netlist and its GDS were made from the frozen RTL (run `route_r2`). Its detailed route was stopped after the 0th iteration and holds 168,901 violations, so that every class of violation is known. The sign-off command was run on it in groups, not as one whole run, and the whole run is still open. Figures name the run and commit that gave them.
+**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow through placement are in place, and the placed trial netlist meets its timing bound. The stages after placement (clock trees, scan restitch in tree order, routing, fill, GDS and hand-off views) exist, and the first routed database, its final netlist and its GDS were made from the frozen RTL (run `route_r2`). Its detailed route was stopped after the 0th iteration and holds 168,901 violations. Its stages after global route were run from copies of the flow's scripts with the commands that make uses, and `make signoff` has not yet been run from a clean checkout. The sign-off command was run on it in groups, not as one whole run, and the whole run is still open. Figures name the run and commit that gave them.
 
 ![placement](runs/placed.png)
 
@@ -36,7 +36,7 @@ The table below gives each target of the specification against the latest measur
 | Global route on M2 to M7 | no overflow | 1,159 after 10 extra iterations with the restitched chains, 1,204 without, in a column from 80 to 120 um (miss); 15 on the placed netlist without a tree | `grt_h1`, `grt_main_4e6b249`, `grtprobe_main`, RTL `e8a25d6` |
 | Detailed route | no violation | 168,901 after the 0th iteration (stopped there), mostly end-of-line keep-out and shorts on M2 to M4; 82,555 after the 1st iteration on the database without the restitch, whose route was lost | `route_r2`, `route_main_4e6b249` |
 | Static IR drop | 2.4% at the workload's power | not measured: the `power` and `ir` checks on `route_r2` had not ended | `route_r2` |
-| Sign-off | SIGNOFF PASS | not signed off: run in groups on `route_r2` (SIGNOFF PARTIAL each); size, equiv, structure, crossings, placement, grid and macros pass; LVS fails on 4,169 shorts, DRC on 22 of its 25 items in the sampled windows, func setup at SS is -640.8 ps on the extracted unfinished route, and routing, power, IR and the other timing modes had not ended; `rtl`, `gatesim` and `mutants` not run | `signoff run --only` on `route_r2` |
+| Sign-off | SIGNOFF PASS | not signed off: run in groups on `route_r2`; size, equiv, structure, crossings, placement, grid and macros pass; LVS fails on 4,169 shorts, DRC on 22 of its 25 items in the sampled windows, func setup at SS is -640.8 ps on the extracted unfinished route, and routing, power, IR and the other timing modes had not ended; `rtl`, `gatesim` and `mutants` not run | `signoff run --only` on `route_r2` |
 
 ## Status
 
