@@ -201,6 +201,7 @@ module darter_wqf_tb;
   int           drain_edge            = -1;
   int           rx_rise_edge          = -1;
   bit           core_held             = 0;
+  bit           core_reset_seen       = 0;
   bit           ever_released         = 0;
   int           ready_low_run         = 0;
   bit           mbist_started         = 0;
@@ -307,6 +308,7 @@ module darter_wqf_tb;
       model.core_reset();
       model_epoch++;
       core_held        = 1;
+      core_reset_seen  = 1;
       held_edge        = core_edge;
       mbist_started    = 0;
       mbist_start_edge = -1;
@@ -387,6 +389,10 @@ module darter_wqf_tb;
     rd_last_transfer = transfer;
     rd_last_payload  = {host_rd_addr, host_rd_len, host_rd_tag};
     if (!transfer) return;
+
+    // Until the first reset has acted, the port flops hold their power-up
+    // values and no transfer is defined
+    if (!core_reset_seen) return;
 
     why = model.judge_read(host_rd_addr, int'(host_rd_len), int'(host_rd_tag), $realtime, read);
     if (why != "") begin
@@ -507,7 +513,7 @@ module darter_wqf_tb;
     // One descriptor every two cycles on average. The credit counts half
     // descriptors and lets the output stage empty after a stall.
     if (desc_credit < 2 * OUTPUT_BURST) desc_credit++;
-    if (transfer) begin
+    if (transfer && core_reset_seen) begin
       if (desc_credit < 2) fail($sformatf("descriptors leave faster than one every two cycles, beyond a burst of %0d", OUTPUT_BURST));
       desc_credit -= 2;
       why = model.judge_descriptor(desc_data);
