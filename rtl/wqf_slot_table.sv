@@ -340,9 +340,16 @@ module wqf_slot_table
   assign refill_others = free_map & ~(refill_found ? refill_select : '0)
                        & ~(candidate_found ? decode(candidate_slot) : '0);
 
+  // free_any is reset because the search feeds back through the candidate
+  // and would otherwise carry its power-up phase through reset, which decides
+  // the order of the first free slots and with it the output order.
   always_ff @(posedge clk) begin
     for (int group = 0; group < 8; group++) begin
-      free_any[group]   <= |refill_others[group * 32 +: 32];
+      if (!rst_n) begin
+        free_any[group] <= 1'b0;
+      end else begin
+        free_any[group] <= |refill_others[group * 32 +: 32];
+      end
       free_first[group] <= '0;
       for (int bit_index = 31; bit_index >= 0; bit_index--) begin
         if (refill_others[group * 32 + bit_index]) begin

@@ -62,3 +62,43 @@ What was not rerun
 Coverage and the mutants were not run again at freeze. CI runs the bench
 and coverage on every landing (``signoff run --only
 lock,design,bench,coverage``), so a change in them would show there.
+
+Changes after freeze
+--------------------
+
+The gate simulation of the sign-off command runs the bench on the
+synthesized and final netlists from three random start states and from all
+ones. On the netlists of ``route_r2`` the workload gave 2.036 cycles per
+descriptor from two of the starts and 2.005 from the other two, while the
+RTL gave 2.005. The RTL shows the same spread under random starts, and the
+port traces of RTL and netlist agree cycle for cycle once their start states
+match, so synthesis is not the cause.
+
+The slot table's free-slot search (``free_any`` and ``free_first``) had no
+reset and feeds back on itself through the candidate slot. With every slot
+free during reset it alternates between slot 0 and slot 1 every cycle, and
+the phase that it had at power-up decided which of the two reached the free
+queue first. The output's round-robin runs over slot numbers, so the order
+of QPs at the output, and with it the rate, followed the start state. The
+function and each QP's ring order were the same either way.
+
+``free_any`` now has a synchronous reset (8 flops), which stops the search
+during reset. The bench (``make -f tb/bench.mk bench``) then gives the
+figures below, the same from every start that was tried. The 2.005 of the
+freeze came from the lucky order.
+
+.. list-table:: Bench before and after the reset of the free-slot search
+   :header-rows: 1
+
+   * - Run
+     - RTL of freeze
+     - With the reset
+   * - ``test=workload``, cycles per descriptor
+     - 2.005 (2.036 from other starts)
+     - 2.027 (miss)
+   * - Other nine runs
+     - pass
+     - pass
+
+The layout runs of this record's session were made from the netlist of the
+freeze, without this change.
