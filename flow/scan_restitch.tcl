@@ -530,10 +530,10 @@ proc improve {units} {
 }
 
 # Second stage of a synchronizer, the scan element that its first stage
-# feeds through at most three inverters or buffers
+# feeds through at most six inverters, buffers or hold delay cells
 proc follower {output} {
   set nets [list [$output getNet]]
-  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -546,7 +546,7 @@ proc follower {output} {
         if {[regexp {^(.*)_scan_mux$} [$inst getName] -> flop] && $iterm ne [mux_scan_input $inst]} {
           return $::by_name($flop)
         }
-        if {[string match INV* $master] || [string match BUF* $master]} {
+        if {[string match INV* $master] || [string match BUF* $master] || [string match HB* $master]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
