@@ -58,10 +58,16 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_D
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-# One stage: its script, its database and its log
+# Detailed route runs alone and is the longest stage, so it takes more
+# threads. Its result depends on the count, which is therefore fixed.
+ROUTE_THREADS := 12
+
+# One stage: its script, its database and its log, and optionally a thread
+# count of its own
 define stage
 	mkdir -p $(BUILD_DIR)/logs
-	cd $(PROJECT_DIR) && $(OPENROAD) $(FLOW_DIR)/$(1).tcl > $(BUILD_DIR)/logs/$(2).log 2>&1 || \
+	cd $(PROJECT_DIR) && openroad -exit -no_init -threads $(or $(3),$(THREADS)) \
+	  $(FLOW_DIR)/$(1).tcl > $(BUILD_DIR)/logs/$(2).log 2>&1 || \
 	  { tail -40 $(BUILD_DIR)/logs/$(2).log; exit 1; }
 	grep -h "^[A-Z]* " $(BUILD_DIR)/logs/$(2).log | grep -v "^\[" || true
 endef
@@ -129,7 +135,7 @@ $(GRT_ODB): $(SHIFT_ODB) $(call stamp,route,$(FLOW_DIR)/route.tcl)
 	$(call stage,route,5_1_grt)
 
 $(ROUTE_ODB): $(GRT_ODB) $(call stamp,detail_route,$(FLOW_DIR)/detail_route.tcl)
-	$(call stage,detail_route,5_2_route)
+	$(call stage,detail_route,5_2_route,$(ROUTE_THREADS))
 
 # ---------------------------------------------------------------------------
 # Fill, final netlist and GDS

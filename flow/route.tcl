@@ -20,7 +20,17 @@ read_sdc constraints/func.sdc
 # Signals stay on M2 to M7, clocks on M4 to M7. M8 and M9 carry only the
 # power grid.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Capacity kept back for the detailed router. The lower layers keep a
+# quarter for pin access. M6 and M7 have no pins under them and over the
+# macros M6 is the only horizontal layer, where a quarter held back left
+# overflow along the cache row.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform gives M8 and M9 no resistance. These are the extraction
@@ -32,10 +42,10 @@ set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.47e-01
 # Global route
 # ---------------------------------------------------------------------------
 
-# Overflow left after ten extra iterations is accepted, so that a crowded
+# Overflow left after 30 extra iterations is accepted, so that a crowded
 # layout still reaches detailed route and sign-off, which count what it
 # leaves. The congestion report names the gcells that overflow.
-global_route -allow_congestion -congestion_iterations 10 \
+global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # ---------------------------------------------------------------------------

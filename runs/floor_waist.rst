@@ -1,0 +1,101 @@
+Cache row, macro channels and global route capacity
+===================================================
+
+Global route of ``grt_h1`` left 1,159 overflow, all but 6 of it horizontal
+(M2 282, M4 472, M6 395), in one column from x 100 to 130 um over the full
+height of the die. This record traces that column to the floorplan and
+gives the runs that removed it: ``floor_e1`` (floorplan, placement, tree,
+restitch, shift hold and global route of the changed floorplan at 8
+threads) and ``grt_e1b`` (global route of the same tree database with
+capacities per layer). All runs are on the netlist of the frozen RTL
+(``e8a25d6``).
+
+1. Cause
+--------
+
+The congestion report of ``grt_h1``, summed in 20 um bins, put 1,039 of the
+1,159 in the bins from x 100 to 140::
+
+   y \ x    80  100  120  140
+   160       4  138    0    0
+   140      54  120    0    0
+   100      31  121   39    0
+    40      15   25  102    2
+
+The queue-state row stood from x 22.1 to 113.0 um at the north edge and the
+cache row from 96.3 to 187.1 um at the south edge. The macros block M1 to
+M4, so between x 96 and 113 a west-to-east net had M2 and M4 over only 108
+of the 192 um of core height, and M6 alone over the other 84. The nets
+whose pins lie on both sides of that line were counted on the tree database
+by their pins' bounding boxes: 4,584 cross x = 110 um, against 4,467 at
+x = 85 and 4,236 at x = 135, so the demand is flat across the middle and
+the column follows the capacity. The rest of the overflow sat at the mouths
+of the channels between facing macros (x 84 to 96 under the queue-state
+row, x 113 to 125 over the cache row), which the placer had filled with
+logic.
+
+2. Changes
+----------
+
+.. list-table:: Floorplan and flow changes of ``floor_e1``
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The cache row starts 14 um east of the queue-state row (x 127.0 to
+       217.9 um), and the descriptor pins start 2 um east of it
+     - No vertical line crosses both macro rows
+   * - A soft placement blockage over each of the six macro channels
+     - Global placement keeps logic out of the channels, and repair and hold
+       buffers still legalize into them
+   * - Routability-driven global placement
+     - Its estimate found no overflow (``GPL-0041 Total routing overflow:
+       0.0000``), so it inflated no cell and changed nothing
+   * - Pins at their layer's minimum width (0.024 um on M4 and M5, 0.032 um
+       on M6 and M7)
+     - The 0.048 um pins broke M4.W.3 and M5.W.3 (even multiples of the
+       minimum width) and bent the wires that met them (M7.AUX.3) in the
+       DRC of ``route_r2``
+
+3. Results
+----------
+
+.. list-table:: Global route before and after
+   :header-rows: 1
+
+   * - Run
+     - Overflow (M2 / M4 / M6)
+     - Wire (mm)
+     - Time
+   * - ``grt_h1``, old floorplan, 0.25 held back on every layer
+     - 1,159 (282 / 472 / 395)
+     - 2,344
+     - 28 min
+   * - ``floor_e1``, new floorplan, 0.25 on every layer
+     - 619 (132 / 251 / 222)
+     - 2,365
+     - 24 min
+   * - ``grt_e1b``, new floorplan, 0.25 on M2 and M3, 0.20 on M4, 0.15 on M5,
+       0.10 on M6 and M7, 30 extra iterations
+     - 0
+     - 2,237
+     - 17 min
+
+With the new floorplan the overflow left in ``floor_e1`` lay from x 100 to
+140 in the south half, 98 of its 344 gcells there over the cache row, where
+M6 is the only horizontal layer. M6 and M7 have no cell pins, so the router
+needs less of their capacity held back, and with 0.10 held back there the
+route has no overflow. Usage is then 45% on M2 and M3, 48% on M4, 47% on M6,
+29% on M5 and 12% on M7.
+
+The cost is setup. The same netlist placed at -107.1 ps at SS (1,690
+failing endpoints) against -41.5 ps (719) on the old floorplan, and after
+the tree, restitch and shift hold at -161.2 ps (2,811) against -92.5 ps
+(2,076), on wires estimated from placement. The paths from the translation
+unit into the slot table lead in both (783 endpoints against 368 at
+placement). Three other floorplans were placed to find the cause: the cache
+row 2 um east of a queue-state row moved 6 um west, with and without the
+channel blockages and with and without routability-driven placement. All
+three placed between -101.7 and -105.7 ps, so neither the size of the move,
+the blockages nor the placement mode explains the loss on its own. The
+cause is not yet traced.
