@@ -57,3 +57,8 @@ cts_probe_bc9a60a,cts,,,,,,,bc9a60a,2026-12-21,cts.tcl with the open-sink join o
 route_main_4e6b249,route,,,,1204,82555,,4e6b249,2026-12-21,detail_route.tcl on grt_main_4e6b249 with 10 threads and iterations bounded at 1; 170536 after the 0th and 82555 after the 1st; 1985 mm and 2.38 M vias; 1 h 44 min at 29.7 GB peak; stopped in its own wire count before writing the database (lost)
 final_trial,final,,,,,,,91f42cb,2026-12-21,final.tcl on the unrouted global-route database as a trial of the stage; DPL-0050 with L fillers alone; with every Vt 800650 fillers and a GDS in 26 s
 route_r2,route,-640.8,-426315,-104.6,1159,168901,,91f42cb,2026-12-21,detail_route.tcl of 91f42cb on grt_h1 with 14 threads bounded at the 0th iteration; 51 min at 29.0 GB; 1987 mm and 2.34 M vias; final.tcl of e67b9b7 with 817332 fillers and the GDS by hand; WNS TNS and hold are signoff func SS on its own extraction of this route (4451 setup and 31 hold endpoints failing); LVS 4169 shorts; scan shift reset-x and MBIST (5500 cycles) pass on the final netlist
+floor_e1,grt,-161.2,-140951,3.8,619,,,3ff492f,2026-12-21,floorplan of 3ff492f (cache row east of the queue-state row; channel blockages; minimum-width pins) with the capacities of d7d675d; 8 threads; placed -107.1 ps (1690 failing) against -41.5; WNS and TNS func SS after shift hold on estimated wires (2811 failing); hold is the shift-hold stage's worst at both corners; 141092 cells; M2 132 M4 251 M6 222; 2365 mm
+floor_e2,place,-104.3,,,,,,3ff492f,2026-12-21,cache row 2 um east of a queue-state row moved 6 um west; placement repair's worst slack at SS; 4 threads; restitch stopped on a hold cell between synchronizer stages (fixed in 8491aa7)
+floor_e3,place,-105.7,,,,,,3ff492f,2026-12-21,as floor_e2 without the channel blockages; 3 threads; stopped after placement
+floor_e4,place,-101.7,,,,,,3ff492f,2026-12-21,as floor_e2 without routability-driven placement; 3 threads
+grt_e1b,grt,,,,0,,,3ff492f,2026-12-21,route.tcl of 3ff492f on the tree database of floor_e1; 0.25 held back on M2 M3 0.20 M4 0.15 M5 0.10 M6 M7; 30 extra iterations (13 used); 2237 mm; 17 min at 8 threads
