@@ -131,7 +131,7 @@ proc place_macro_at {name x y orientation} {
 # first stage keeps the strip along the west edge.
 set qstate_macros [unit_macros fakeram_256x64 *qstate*]
 set qstate_height 42.0
-set qstate_east [place_facing_pairs $qstate_macros 20.0 [expr {$height - $qstate_height}] 12.0]
+place_facing_pairs $qstate_macros 20.0 [expr {$height - $qstate_height}] 12.0
 
 # Prefetch buffer, north-east. The completion intake takes the band between
 # it and the north edge, and the pass-through's second stage, the TAP and the
@@ -143,13 +143,10 @@ place_facing_pairs $buffer_macros [expr {$width - 30.0 - $buffer_width}] \
   [expr {$height - 24.0 - $buffer_height}] 16.0
 
 # Translation cache, centre-south, flush with the south edge, west of the
-# descriptor output. It starts a gap east of the queue-state row. Where both
-# rows share an x range, M2 and M4 are blocked over 84 of the 192 um that
-# every west-to-east net must cross, and global route overflowed along that
-# column.
+# descriptor output.
 set xlat_macros [unit_macros fakeram_256x64 *xlat*]
-set xlat_gap    14.0
-set xlat_east [place_facing_pairs $xlat_macros [expr {$qstate_east + $xlat_gap}] 0.0 12.0]
+set xlat_width  [expr {4 * 16.72 + 2 * 12.0}]
+place_facing_pairs $xlat_macros [expr {0.45 * $width - $xlat_width / 2}] 0.0 12.0
 
 # Overlaps would only surface at detailed placement
 set placed [lmap name [concat $qstate_macros $buffer_macros $xlat_macros] {$block findInst $name}]
@@ -250,7 +247,7 @@ spread_pins [bus host_cpl_data 512] north $buffer_left [expr {$width - 30.0}] $n
 
 # South: descriptors, east of the translation cache
 spread_pins [concat desc_valid desc_ready [bus desc_data 576]] \
-  south [expr {$xlat_east + 2.0}] [expr {$width - 12.0}] $north
+  south [expr {0.62 * $width}] [expr {$width - 12.0}] $north
 
 # West: pass-through input over the full height, its clock and reset mid-edge
 set west {M4 M6}
@@ -280,26 +277,5 @@ tapcell -distance 30 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master  TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
-
-# ---------------------------------------------------------------------------
-# Macro channels
-# ---------------------------------------------------------------------------
-
-# The placer filled the channels between facing macros with logic, and
-# global route overflowed at their mouths, where the macro pins turn. A soft
-# blockage keeps global placement out of each channel, while the repair and
-# hold buffers that the pins need still legalize into it.
-set channels 0
-foreach group [list $qstate_macros $buffer_macros $xlat_macros] {
-  foreach {first second} $group {
-    set west [[$block findInst $first] getBBox]
-    set east [[$block findInst $second] getBBox]
-    set blockage [odb::dbBlockage_create $block \
-      [$west xMax] [$west yMin] [$east xMin] [$east yMax]]
-    $blockage setSoft
-    incr channels
-  }
-}
-puts "CHANNELS $channels soft placement blockages"
 
 write_db $build/2_1_floorplan.odb

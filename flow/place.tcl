@@ -126,10 +126,8 @@ remove_buffers
 # 150,000 cells, and repair.tcl buffers the placed netlist once instead.
 # The target density packs the logic closer than the 52% outline would, so
 # that nets into the slot table cross less of the die (-168 ps against
-# -444 ps at 0.60, same netlist and repair). Routability-driven placement
-# inflates cells where the estimated routing demand is high, since the
-# placer alone left a column of horizontal overflow for global route.
-global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+# -444 ps at 0.60, same netlist and repair).
+global_placement -timing_driven -keep_resize_below_overflow 0 \
   -timing_driven_net_reweight_overflow {30} \
   -density 0.75 -pad_left 1 -pad_right 1
 

@@ -5,10 +5,12 @@ Global route of ``grt_h1`` left 1,159 overflow, all but 6 of it horizontal
 (M2 282, M4 472, M6 395), in one column from x 100 to 130 um over the full
 height of the die. This record traces that column to the floorplan and
 gives the runs that removed it: ``floor_e1`` (floorplan, placement, tree,
-restitch, shift hold and global route of the changed floorplan at 8
-threads) and ``grt_e1b`` (global route of the same tree database with
-capacities per layer). All runs are on the netlist of the frozen RTL
-(``e8a25d6``).
+restitch, shift hold and global route of a changed floorplan at 8 threads),
+``grt_e1b`` (global route of the same tree database with capacities per
+layer) and ``grt_h1b`` (the same global route on the tree database of
+``grt_h1``, on the old floorplan). All runs are on the netlist of the frozen
+RTL (``e8a25d6``). The capacities alone remove the overflow, so the flow
+keeps the old floorplan and its placement, with only the pins changed.
 
 1. Cause
 --------
@@ -34,8 +36,8 @@ of the channels between facing macros (x 84 to 96 under the queue-state
 row, x 113 to 125 over the cache row), which the placer had filled with
 logic.
 
-2. Changes
-----------
+2. Changes tried
+----------------
 
 .. list-table:: Floorplan and flow changes of ``floor_e1``
    :header-rows: 1
@@ -99,3 +101,30 @@ channel blockages and with and without routability-driven placement. All
 three placed between -101.7 and -105.7 ps, so neither the size of the move,
 the blockages nor the placement mode explains the loss on its own. The
 cause is not yet traced.
+
+4. Capacities alone
+-------------------
+
+The global route of ``grt_e1b`` was then run on the tree database of
+``grt_h1``, whose floorplan has both macro rows over x 96 to 113 um
+(``grt_h1b``, 4 threads, 17 minutes). It also ends without overflow, with
+2,199 mm of wire::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1226256        549814           44.84%             0 /  0 /  0
+   M4             1353173        641982           47.44%             0 /  0 /  0
+   M6             1301835        576454           44.28%             0 /  0 /  0
+   Total          8670876       3176384           36.63%             0 /  0 /  0
+
+The floorplan change is therefore not needed for global route, and it costs
+69 ps of setup after the tree. The flow keeps the old macro places, channels
+and placement, and takes over only the pins at minimum width and the
+capacities. A placement of the old floorplan with the new pins
+(``place_e5``) gave the same 127,355 cells and -41.5 ps as before, so the
+pins do not move the placement.
+
+The detailed route of ``floor_e1`` (``route_e1``) was already running when
+``grt_h1b`` ended, and it was left to run, since it is the first route
+without global overflow. Its figures describe the routability of a layout
+without overflow; its timing belongs to the floorplan that was given up.
+

@@ -62,3 +62,5 @@ floor_e2,place,-104.3,,,,,,3ff492f,2026-12-21,cache row 2 um east of a queue-sta
 floor_e3,place,-105.7,,,,,,3ff492f,2026-12-21,as floor_e2 without the channel blockages; 3 threads; stopped after placement
 floor_e4,place,-101.7,,,,,,3ff492f,2026-12-21,as floor_e2 without routability-driven placement; 3 threads
 grt_e1b,grt,,,,0,,,3ff492f,2026-12-21,route.tcl of 3ff492f on the tree database of floor_e1; 0.25 held back on M2 M3 0.20 M4 0.15 M5 0.10 M6 M7; 30 extra iterations (13 used); 2237 mm; 17 min at 8 threads
+place_e5,place,-41.5,,,,,,d7d675d,2026-12-21,floorplan of d7d675d with pins at minimum width; 3 threads; 127355 cells and the same worst slack as place of d7d675d
+grt_h1b,grt,,,,0,,,3ff492f,2026-12-21,route.tcl of 3ff492f on the tree database of grt_h1 (old floorplan); 4 threads; 17 min; 2199 mm; M2 44.8% M4 47.4% M6 44.3%
