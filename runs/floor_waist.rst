@@ -128,3 +128,50 @@ The detailed route of ``floor_e1`` (``route_e1``) was already running when
 without global overflow. Its figures describe the routability of a layout
 without overflow; its timing belongs to the floorplan that was given up.
 
+
+5. Detailed route without global overflow
+-----------------------------------------
+
+``route_e1`` ran ``detail_route.tcl`` on the global route of ``grt_e1b`` at
+12 threads. Pin access took 16 minutes, the 0th iteration 42 and the 1st
+53, at a peak of 29.1 GB. The run was stopped in its 2nd iteration at the
+end of the session, so it wrote no database::
+
+   [INFO DRT-0199]   Number of violations = 172846.
+   [INFO DRT-0199]   Number of violations = 102448.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   3668      0   2382      0    252      0    181      0
+   EOL                  0   5083      0   2774      0   2910      0    667      0    173      0     19
+   Metal Spacing       10   2371      0   5809      0   2178      0    559      0    199      0     19
+   Short                0   8224    544   5050    124   5663    133   1068     28    598     12     25
+   eolKeepOut           0  20631      0   8908      0  15837      0   3475      0    921      0     60
+
+.. list-table:: Detailed route violations by iteration
+   :header-rows: 1
+
+   * - Run
+     - Global overflow
+     - 0th
+     - 1st
+   * - ``route_main_4e6b249`` (10 threads)
+     - 1,204
+     - 170,536
+     - 82,555
+   * - ``route_r2`` (14 threads)
+     - 1,159
+     - 168,901
+     - not run
+   * - ``route_e1`` (12 threads)
+     - 0
+     - 172,846
+     - 102,448
+
+Global overflow is therefore not what holds the detailed route back in its
+first iterations. The violations are end-of-line keep-out, shorts and
+spacing on M2 to M4. The router writes their places only in its report at
+the end (or every fifth iteration), so where they stand was not seen in
+this run. Global placement packs the cells to a target density of 75%, and
+the slot table's band reached 80 to 96% cell cover after the tree, which
+crowds the pins on M1 and M2. Each iteration takes about an hour, so a
+route to the end needs a session of its own, started from a global route
+that is ready at its start.

@@ -64,3 +64,5 @@ floor_e4,place,-101.7,,,,,,3ff492f,2026-12-21,as floor_e2 without routability-dr
 grt_e1b,grt,,,,0,,,3ff492f,2026-12-21,route.tcl of 3ff492f on the tree database of floor_e1; 0.25 held back on M2 M3 0.20 M4 0.15 M5 0.10 M6 M7; 30 extra iterations (13 used); 2237 mm; 17 min at 8 threads
 place_e5,place,-41.5,,,,,,d7d675d,2026-12-21,floorplan of d7d675d with pins at minimum width; 3 threads; 127355 cells and the same worst slack as place of d7d675d
 grt_h1b,grt,,,,0,,,3ff492f,2026-12-21,route.tcl of 3ff492f on the tree database of grt_h1 (old floorplan); 4 threads; 17 min; 2199 mm; M2 44.8% M4 47.4% M6 44.3%
+route_e1,route,,,,0,102448,,3ff492f,2026-12-21,detail_route.tcl on grt_e1b at 12 threads; pin access 16 min; 172846 after the 0th iteration (42 min) and 102448 after the 1st (53 min); 29.1 GB peak; stopped in the 2nd iteration at the end of the session without a database
+ci_12ff976,place,-55.8,-10884,,,,,12ff976,2026-12-21,the CI command on a clean clone with an empty HOME (rc 0); RTL cf63a2b; func SS on wires estimated from placement (739 failing); 28219 flops in 16 chains of 1763 to 1765 with 132 lockup latches; bench 14 of 15 items with test=workload at 2.027

@@ -2,7 +2,7 @@
 
 Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC. For 512 queue pairs it reads posted descriptors from host memory ahead of use, translates each descriptor's buffer address through a 4-way, 1,024-entry cache of host page-table entries, and hands the descriptors to the NIC in ring order at one every two cycles. A 576-bit MAC receive bus crosses the block from west to east through two register stages that the block owns. The block is one flat ASAP7 design, `darter_wqf`, with 12 SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP, designed for 1.0 GHz.
 
-**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow through placement are in place, and the placed trial netlist meets its timing bound. The stages after placement (clock trees, scan restitch in tree order, routing, fill, GDS and hand-off views) exist, and the first routed database, its final netlist and its GDS were made from the frozen RTL (run `route_r2`). Its detailed route was stopped after the 0th iteration and holds 168,901 violations. Its stages after global route were run from copies of the flow's scripts with the commands that make uses, and `make signoff` has not yet been run from a clean checkout. The sign-off command was run on it in groups, not as one whole run, and the whole run is still open. Figures name the run and commit that gave them.
+**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow through placement are in place. The placed netlist met its timing bound of -50 ps on the RTL of `e8a25d6` (-41.5 ps) and misses it by 5.8 ps since the reset of the free-slot search (`ci_12ff976`). The stages after placement (clock trees, scan restitch in tree order, routing, fill, GDS and hand-off views) exist. The first routed database, its final netlist and its GDS (run `route_r2`) were made from the frozen RTL with a detailed route stopped after its 0th iteration (168,901 violations), and the sign-off command was run on them in groups, not as one whole run. Global route now ends without overflow (runs `grt_h1b` and `grt_e1b`, `runs/floor_waist.rst`), and the first detailed route from a global route without overflow (`route_e1`) was stopped in its 2nd iteration at the end of the session, with 102,448 violations after its 1st. `make signoff` has not yet been run from a clean checkout. Figures name the run and commit that gave them.
 
 ![placement](runs/placed.png)
 
@@ -10,46 +10,46 @@ Placement of the run `ci_e8a25d6`, coloured by unit (slot table blue, tag table 
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `ci_e8a25d6`, the CI command on a clean checkout of commit `e8a25d6` with an empty `HOME`, timed at SS with wires estimated from placement (`runs/place_integrated.rst`). Clock-tree and hold figures come from the tree and shift-hold stages of commit `c1bb604` on the placed database of the same RTL (`runs/cts_c1bb604.rst`, one mode and one corner a session, wires estimated from placement, macros on their typical-only Liberty, so estimates), scan restitch figures from the runs of `runs/stitch_tree_order.rst`, and routing and sign-off figures from the routed database `route_r2` (`runs/route_r2.rst`). Runs are listed in `runs/runs.csv`.
+The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `ci_12ff976`, the CI command on a clean checkout of commit `12ff976` with an empty `HOME`, timed at SS with wires estimated from placement (`runs/runs.csv`); the tree and routing figures below were made from the netlist of the RTL of `e8a25d6`. Clock-tree and hold figures come from the tree and shift-hold stages of commit `c1bb604` on the placed database of the same RTL (`runs/cts_c1bb604.rst`, one mode and one corner a session, wires estimated from placement, macros on their typical-only Liberty, so estimates), scan restitch figures from the runs of `runs/stitch_tree_order.rst`, and routing and sign-off figures from the routed database `route_r2` (`runs/route_r2.rst`). Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per descriptor, throughput workload | 2.0 at most | 2.005 (miss) | bench `test=workload`, RTL `e8a25d6` |
-| Host read latency of the workload | 390 ns at least | 396.0 ns | bench `test=workload`, RTL `e8a25d6` |
-| Doorbell to first host read | 8 cycles at most | 7 cycles | bench `test=workload`, RTL `e8a25d6` |
-| Memory test through the TAP, RTL | 50,000 cycles at most | 5,720 cycles | bench `test=mbist`, RTL `e8a25d6` |
+| Cycles per descriptor, throughput workload | 2.0 at most | 2.027 (miss), the same from every start; 2.005 or 2.036 by start state on the RTL of `e8a25d6` | bench `test=workload`, RTL `cf63a2b` |
+| Host read latency of the workload | 390 ns at least | 396.0 ns | bench `test=workload`, RTL `cf63a2b` |
+| Doorbell to first host read | 8 cycles at most | 7 cycles | bench `test=workload`, RTL `cf63a2b` |
+| Memory test through the TAP, RTL | 50,000 cycles at most | 5,720 cycles | bench `test=mbist`, RTL `cf63a2b` |
 | Memory test through the TAP, netlist | 50,000 cycles at most | 5,500 cycles on the final netlist | netlist checks on `route_r2` |
 | Coverage of lines and branches | 90% | 100% and 100% on RTL `2aec0aa`, with the workload printing its rate instead of failing; not measured on the current RTL | `doc/testplan.rst`, commit `3faca34` |
-| Standard cells | About 50,000 | 104,842 logic cells (miss) | `ci_e8a25d6` synthesis |
-| Setup, `core_clk`, func, SS | -50 ps after placement for the trial netlist, 0 at sign-off | -41.5 ps | `ci_e8a25d6` |
-| Setup, `core_clk`, bist, SS | as above | -41.5 ps | `ci_e8a25d6` |
-| Setup, `mac_clk`, func, SS | -59 ps after placement, 0 at sign-off | +345.1 ps | `ci_e8a25d6` |
-| Setup, shift, SS | 0 | met (+4,714 ps) | `ci_e8a25d6` |
+| Standard cells | About 50,000 | 104,886 logic cells (miss) | `ci_12ff976` synthesis |
+| Setup, `core_clk`, func, SS | -50 ps after placement for the trial netlist, 0 at sign-off | -55.8 ps (739 endpoints, miss of the bound); -41.5 ps on the RTL of `e8a25d6` | `ci_12ff976`, `ci_e8a25d6` |
+| Setup, `core_clk`, bist, SS | as above | -55.8 ps | `ci_12ff976` |
+| Setup, `mac_clk`, func, SS | -59 ps after placement, 0 at sign-off | +345.3 ps | `ci_12ff976` |
+| Setup, shift, SS | 0 | met (+4,714 ps) | `ci_12ff976` |
 | Setup, `core_clk`, func and bist, SS, after the tree | 0 | -81.7 ps (1,338 endpoints in func), across leaves 62 ps apart and on macro inputs behind the early branch; -92.5 ps (2,076 endpoints) with the chains restitched in tree order | `shift_hold_c1bb604`, `shift_h1` |
 | Hold, both corners, three modes | 0 | met in every mode and corner (worst +2.7 ps at FF) | `shift_hold_c1bb604`, `shift_h1` |
-| Utilization at the floorplan | 52% | 51.0% | `ci_e8a25d6` |
-| Aspect ratio, long side west to east | 1.6:1 | 1.600 (314.5 x 196.6 um die) | `ci_e8a25d6` |
-| SLVT share | 25% at most | 8.5% of placed cells | `ci_e8a25d6` |
+| Utilization at the floorplan | 52% | 51.0% | `ci_12ff976` |
+| Aspect ratio, long side west to east | 1.6:1 | 1.600 (314.5 x 196.6 um die) | `ci_12ff976` |
+| SLVT share | 25% at most | 7.8% of placed cells | `ci_12ff976` |
 | Scan chains | 16, within ten flops | 16 of 1,763 to 1,764 flops, 128 lockup latches at the 128 changes of clock tree; every chain shifts on the final netlist | netlist checks on `route_r2` |
 | Scan stitch wire | under 4% of routed signal wire | the check could not complete on the routed database, whose route of some nets is split; 4.80% of half-perimeter wire after the restitch and shift hold (estimate, miss), 4.95% with the placement stitch | netlist checks on `route_r2` and `shift_h1` |
 | Shift hold buffers | | 4,874 with the restitch in tree order, against 9,617 with the placement stitch | `shift_h1`, `shift_main_4e6b249` |
-| Global route on M2 to M7 | no overflow | 1,159 after 10 extra iterations with the restitched chains, 1,204 without, in a column from 80 to 120 um (miss); 15 on the placed netlist without a tree | `grt_h1`, `grt_main_4e6b249`, `grtprobe_main`, RTL `e8a25d6` |
-| Detailed route | no violation | 168,901 after the 0th iteration (stopped there), mostly end-of-line keep-out and shorts on M2 to M4; 82,555 after the 1st iteration on the database without the restitch, whose route was lost | `route_r2`, `route_main_4e6b249` |
+| Global route on M2 to M7 | no overflow | 0 with 0.25 of the capacity held back on M2 and M3, 0.20 on M4, 0.15 on M5 and 0.10 on M6 and M7, on the tree database of `grt_h1`; 1,159 with 0.25 on every layer, in the column from x 96 to 113 um where both macro rows block M2 and M4 | `grt_h1b`, `grt_h1`, commit `3ff492f` |
+| Detailed route | no violation | 102,448 after the 1st iteration from a global route without overflow, stopped in the 2nd; 172,846 after the 0th; mostly end-of-line keep-out and shorts on M2 to M4 (miss). `route_r2`, stopped after its 0th (168,901), is the database that was signed off in groups | `route_e1`, `route_r2` |
 | Static IR drop | 2.4% at the workload's power | not measured: the `power` and `ir` checks on `route_r2` had not ended | `route_r2` |
 | Sign-off | SIGNOFF PASS | not signed off: run in groups on `route_r2`; size, equiv, structure, crossings, placement, grid and macros pass; LVS fails on 4,169 shorts, DRC on 22 of its 25 items in the sampled windows, func setup at SS is -640.8 ps on the extracted unfinished route, and routing, power, IR and the other timing modes had not ended; `rtl`, `gatesim` and `mutants` not run | `signoff run --only` on `route_r2` |
 
 ## Status
 
-Closed: the interface specification, the specification with its derived sizes and protocol-model section, the review table (DR-1 to DR-14), both Murphi models (updated to the two-cycle cancel and the head marks at claim), the complete RTL at full size, the self-checking testbench with its reference model (9 of 10 runs pass, 100% line and branch coverage over all runs, directed cases for the tag and slot model's counterexamples in `cancel_slots`), the constraints of `func`, `shift` and `bist`, the flow stages through synthesis, floorplan, power grid, scan swap, placement, scan stitch and repair, with the trial netlist's timing bound met after placement, and the project's own netlist checks (scan shift through every chain, a four-state reset run, the memory test through the TAP on the netlist, and the targets that the sign-off command does not measure). The flow runs from the placed database to GDS: clock trees, the scan restitch in tree order, shift hold repair, global and detailed route, fill, final netlist and GDS. On the final netlist of `route_r2` every chain shifts, no control output is unknown after reset, and the memory test through the TAP passes in 5,500 cycles. `TAG_ENTRIES` is 64, the legal value nearest the planned cell count. The RTL is frozen at its content of commit `e8a25d6`, with the workload's rate and the cell count carried past freeze as misses (`runs/rtl_freeze.rst`), so an RTL change now needs a reason from a report, a review or a failing test. Flow stages are rebuilt when the content of their scripts, constraints or RTL changes, not their dates, so a kept build folder serves a new checkout.
+Closed: the interface specification, the specification with its derived sizes and protocol-model section, the review table (DR-1 to DR-14), both Murphi models (updated to the two-cycle cancel and the head marks at claim), the complete RTL at full size, the self-checking testbench with its reference model (9 of 10 runs pass, 100% line and branch coverage over all runs, directed cases for the tag and slot model's counterexamples in `cancel_slots`), the constraints of `func`, `shift` and `bist`, the flow stages through synthesis, floorplan, power grid, scan swap, placement, scan stitch and repair, with the trial netlist's timing bound met after placement on the RTL of freeze, and the project's own netlist checks (scan shift through every chain, a four-state reset run, the memory test through the TAP on the netlist, and the targets that the sign-off command does not measure). The flow runs from the placed database to GDS: clock trees, the scan restitch in tree order, shift hold repair, global and detailed route, fill, final netlist and GDS. On the final netlist of `route_r2` every chain shifts, no control output is unknown after reset, and the memory test through the TAP passes in 5,500 cycles. `TAG_ENTRIES` is 64, the legal value nearest the planned cell count. The RTL is frozen at its content of commit `e8a25d6`, with the workload's rate and the cell count carried past freeze as misses (`runs/rtl_freeze.rst`), so an RTL change now needs a reason from a report, a review or a failing test. One change has been made since, a reset of the slot table's free-slot search (`cf63a2b`), for the start-dependent rate that the gate simulation showed. Flow stages are rebuilt when the content of their scripts, constraints or RTL changes, not their dates, so a kept build folder serves a new checkout.
 
 Open (the bench run, coverage and the project's own targets that miss also stand in `signoff/pending` with their figures):
 
-* `test=workload` gives 2.005 cycles per descriptor against 2.0. When several QPs miss at once, about 43 slots wait for fills, read slots go unclaimed and late reads leave write slots empty. More miss registers, three speculation rules and a buffer port that lends idle slots both ways were measured and none gained. The specification's cycle model needs 288 slots, and the architecture fixes 256 (specification, section 5.1).
+* `test=workload` gives 2.027 cycles per descriptor against 2.0. When several QPs miss at once, about 43 slots wait for fills, read slots go unclaimed and late reads leave write slots empty. More miss registers, three speculation rules and a buffer port that lends idle slots both ways were measured and none gained. The specification's cycle model needs 288 slots, and the architecture fixes 256 (specification, section 5.1). The 2.005 of the freeze depended on the power-up state of the slot table's free-slot search, which now has a reset (`runs/rtl_freeze.rst`).
 * Coverage is judged by the sign-off command only when every run passes, so it stays open behind the workload. Mutants cannot join CI for the same reason.
 * The cell count is about twice the plan. The slot table holds about 13,000 flops of per-slot fields.
-* Routing. Global route still overflows by 1,159 in a column from 80 to 120 um between the channels of the queue-state and cache macro pairs, and the slot table's band reaches 80 to 96% cell cover. Halving the shift hold buffers by the restitch in tree order moved the overflow only from 1,204 to 1,159, so the column is not made by the hold buffers. The first routed database (`route_r2`) was stopped after the 0th iteration of detailed route with 168,901 violations. A lower placement density costs setup that the block does not have (-61.0 ps at 0.70).
+* Routing. The column of horizontal overflow came from the queue-state and cache rows, which both block M2 and M4 between x 96 and 113 um. Holding back less capacity on M5 to M7 leaves no overflow on the same floorplan (`grt_h1b`), and a moved cache row, tried first, cost 69 ps of setup after the tree and was given up (`runs/floor_waist.rst`). Detailed route still holds about 170,000 violations after its 0th iteration with or without overflow (`route_e1`, `route_r2`), mostly end-of-line keep-out and shorts on M2 to M4, and no detailed route has yet run to its end. It takes about an hour an iteration at 12 threads and 29 GB.
 * Setup after the tree is -81.7 ps at SS against -41.5 ps after placement: paths between leaves up to 62 ps apart, macro inputs that lose the early branch's offset, which at SS is about twice its value at FF, and enables of the gate copies. The restitch in tree order costs another 10.8 ps (-92.5 ps), probably because the longer links load the flops' functional outputs; this was not traced.
-* Sign-off on `route_r2` was run in groups (`runs/route_r2.rst`). Size, equivalence, structure, crossings, placement, grid and macros pass, antenna is not applicable to the kit, and the other checks stand in `signoff/pending`. The `rtl` check grew to 35 GB on the tree database and needs the 47 GB machine to itself, and `gatesim` and a whole run have not been made.
+* Sign-off on `route_r2` was run in groups (`runs/route_r2.rst`). Size, equivalence, structure, crossings, placement, grid and macros pass, antenna is not applicable to the kit, and the other checks stand in `signoff/pending`. The gate simulation passes 18 of its 20 items on the netlists of `route_r2` once the bench leaves the outputs' power-up values alone, and fails only the workload's rate. The `rtl` check grew to 35 GB on the tree database and needs the 47 GB machine to itself, and a whole run has not been made.
 * The scan stitch wire could not be measured on `route_r2`, because a route stopped at its 0th iteration leaves some nets split. On half-perimeter wire it stands at 4.80% after the restitch (estimate), above the 4% limit.
 * The hand-off views have been written only from a trial on the unrouted database, without SPEF.
 * Utilization at the floorplan is 51.00%, 0.002 point inside the floorplan check's bound. The core height nearer 52% placed `core_clk` at -56.0 ps and was reverted (`runs/place_integrated.rst`).
