@@ -5,7 +5,7 @@ Darter-WQF integration notes
 1 Block
 =======
 
-Darter-WQF is delivered as one hardened ASAP7 block, ``darter_wqf``, of about 262 x 164 um, which the two-port NIC places twice. These notes give what the chip needs to place it, clock and reset it, feed it, time it and test it. The ports and registers are specified in the Darter-WQF interface specification, and the structure, budgets and floorplan in the Darter-WQF specification.
+Darter-WQF is delivered as one hardened ASAP7 block, ``darter_wqf``, of 314.496 x 196.560 um, which the two-port NIC places twice. These notes give what the chip needs to place it, clock and reset it, feed it, time it and test it. The ports and registers are specified in the Darter-WQF interface specification, and the structure, budgets and floorplan in the Darter-WQF specification.
 
 2 Hand-off views
 ================
@@ -16,12 +16,13 @@ The Makefile builds every view from a clean checkout of the block. The views are
 View                  Contents
 ===================== ==========================================================================================
 GDS                   The final layout, with the kit's SRAM macros merged
-LEF                   Outline, signal pins (M5 on the north and south edges, M4 on the east and west edges),
+LEF                   Outline, signal pins (M5 and M7 in turn on the north and south edges, M4 and M6 on the
+                      west edge, M6 for the pass-through and M4 for scan and TAP on the east edge),
                       obstructions on M1 to M7 over the core, and VDD and VSS pins on the M9 straps
-Liberty               One file for each corner (SS, TT and FF), each written in a session that holds only
+Liberty               One file for each corner (SS and FF), each written in a session that holds only
                       that corner, from constraints without a driving cell on the clock ports
 Netlist               The final netlist, with scan flops, lockup latches and the clock tree
-SPEF                  One file for each corner, extracted from the final layout
+SPEF                  One file, extracted from the final layout with the kit's one set of extraction rules
 SDC                   One file for each mode (``func``, ``shift`` and ``bist``)
 Scan chains           For each of the 16 chains: its ``scan_in`` and ``scan_out`` pins, the flops in shift
                       order with the inversion parity of each, and the lockup latches with their clocks
@@ -89,53 +90,16 @@ After ``core_rst_n`` alone, the block clears its macros in a sweep of 256 cycles
 6.1 Feed
 --------
 
-The block has one supply domain, VDD and VSS at 0.7 V nominal. It is fed from bumps at a 50 um pitch for each rail, with the VSS bumps offset by 25 um in x. Its M9 straps, which are its supply pins, lie under the bump columns as listed below, in um from the block's south-west corner.
+The block has one supply domain, VDD and VSS at 0.7 V nominal. It is fed from bumps at a 50 um pitch for each rail, with the VSS bumps offset by 25 um in x and y. Its M9 straps, which are its supply pins, run north to south under the bump columns, and its M8 straps run west to east under the bump rows. The bump places of the built layout are listed below, in um from the block's south-west corner.
 
-======== ======================================== ====================================================
-Rail     M9 strap groups (x)                      Bump pad rows (y)
-======== ======================================== ====================================================
-VDD      25, 75, 125, 175, 225                    32, 82, 132
-VSS      50, 100, 150, 200, 250                   32, 82, 132
-======== ======================================== ====================================================
+======== ============================================= ============================
+Rail     Bump columns, M9 straps (x)                   Bump rows, M8 straps (y)
+======== ============================================= ============================
+VDD      51.36, 101.36, 151.36, 201.36, 251.36, 301.36 51.36, 101.36, 151.36
+VSS      26.36, 76.36, 126.36, 176.36, 226.36, 276.36  26.36, 76.36, 126.36, 176.36
+======== ============================================= ============================
 
-Each group is four 2 um straps under a 16 um pad. The chip places its bumps, or its own metal from the bumps, over these groups, and the block's grid takes the current from there. The throughput workload draws about 67 mW (estimate), which is about 96 mA on each rail and about 6.4 mA for each of the 15 pads of a rail. The power is to be measured by the sign-off power check on the final netlist with the workload's activity.
-
-6.2 IR drop share
------------------
-
-In a hierarchy the drops of the levels add, so the IR-drop limit is shared between them. The block's share is the specification's 3% of the supply at 1.25 times peak load, which is 2.4% at the workload's own power, measured from the feed points on the block's M9 straps under each pad down to every cell. The block's drop is estimated at 0.48% at the workload's power, and is to be measured by the sign-off drop check of the final layout. The chip must budget its own drop in bumps, package and any metal between a bump and the block's M9 straps on top of the block's share.
-
-7 Two copies
-============
-
-The two-port NIC carries two copies, one for each port. Each copy passes its own port's MAC receive bus, on its own ``mac_clk`` and ``mac_rst_n``, and no signal runs between the copies. Each copy has its own bumps and draws its own power, so the NIC's estimate is twice the block's. Each copy has its own TAP and its own 16 scan chains.
-
-8 Scan and TAP
-==============
-
-The test pins are listed below.
-
-======================= ======== ==================================================================================
-Pins                    Dir      Use
-======================= ======== ==================================================================================
-``scan_mode``           in       1 for scan test, 0 in functional use and in memory test
-``scan_en``             in       1 to shift, 0 to capture and in functional use
-``scan_in[15:0]``       in       Chain inputs
-``scan_out[15:0]``      out      Chain outputs, 0 while ``scan_mode`` is 0
-``tck``                 in       Test clock
-``tms``, ``tdi``        in       IEEE 1149.1 mode select and data in
-``tdo``                 out      IEEE 1149.1 data out, changed on the falling edge of ``tck``, driven at all times
-``trst_n``              in       IEEE 1149.1 test reset, asynchronous, active low
-======================= ======== ==================================================================================
-
-Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` at 1. The chains invert, because the scan flop has only an inverting output, and the chain description gives the parity of each flop. A chain holds about 1,400 flops (estimate), and the lengths are to be measured from the chain description of the final netlist. The block places a lockup latch wherever one of its chains changes clock tree. Where the chip joins a block chain to a chain of its own on another clock tree, it places its own lockup latch at the join.
-
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and IDCODE 0x10001001 in both copies. It has no boundary register, which the chip provides. On the chip's TAP chain the two copies stand as two devices in series, told apart by position. ``tdo`` has no enable, so the chip selects it in its own TAP chain. While ``scan_mode`` is 1 the TAP is held out of reset.
-
-The memory test is started and read through the TAP and runs on ``core_clk``, which must run throughout, for about 5,200 cycles. A core reset is needed after it before traffic resumes, because the test leaves March data in every macro. The pass result and ``mbist_cycles`` on the final netlist are to be measured by the bench run ``test=mbist`` in the gate simulation of the final netlist.
-
-9 Figures to be measured
-========================
+That gives 18 VDD and 24 VSS bumps. Each strap is 1.6 um wide. The chip places its bumps, or its own metal from the bumps, over the crossings of the straps of each rail, and the block's grid takes the current from there. The throughput workload draws about 67 mW (estimate from the plan, before the cell count doubled), about 96 mA on each rail. The power is to be measured by the sign-off power check on the final netlist with the workload's activity.
 
 The figures that need runs are listed below with the run that gives each.
 
@@ -143,7 +107,7 @@ The figures that need runs are listed below with the run that gives each.
 Figure                             Estimate              Run
 ================================== ===================== ===============================================================
 Standard cells                     About 50,000          Synthesis at the chosen ``TAG_ENTRIES``
-Outline and utilization            262 x 164 um, 52%     ``check_floorplan`` on the placed design
+Outline and utilization            314.5 x 196.6 um, 51% ``check_floorplan`` on the placed design
 Power at the throughput workload   67 mW                 Sign-off power check, with ``test=workload`` activity
 Static IR drop                     0.48%                 Sign-off drop check of the final layout
 Clock latency of each tree         300 ps (``core_clk``) Sign-off timing of the final layout
