@@ -10,7 +10,7 @@ Placement of the run `ci_e8a25d6`, coloured by unit (slot table blue, tag table 
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `ci_12ff976`, the CI command on a clean checkout of commit `12ff976` with an empty `HOME`, timed at SS with wires estimated from placement (`runs/runs.csv`); the tree and routing figures below were made from the netlist of the RTL of `e8a25d6`. Clock-tree and hold figures come from the tree and shift-hold stages of commit `c1bb604` on the placed database of the same RTL (`runs/cts_c1bb604.rst`, one mode and one corner a session, wires estimated from placement, macros on their typical-only Liberty, so estimates), scan restitch figures from the runs of `runs/stitch_tree_order.rst`, and routing and sign-off figures from the routed database `route_r2` (`runs/route_r2.rst`). Runs are listed in `runs/runs.csv`.
+The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `ci_12ff976`, the CI command on a clean checkout of commit `12ff976` with an empty `HOME`, timed at SS with wires estimated from placement (`runs/runs.csv`); the tree and routing figures below were made from the netlist of the RTL of `e8a25d6`. Clock-tree and hold figures come from the tree and shift-hold stages of commit `c1bb604` on the placed database of the same RTL (`runs/cts_c1bb604.rst`, one mode and one corner a session, wires estimated from placement, macros on their typical-only Liberty, so estimates), scan restitch figures from the runs of `runs/stitch_tree_order.rst`, global and detailed route figures from `grt_h1b`, `grt_e1b` and `route_e1` (`runs/floor_waist.rst`), and sign-off figures from the routed database `route_r2` (`runs/route_r2.rst`). Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
