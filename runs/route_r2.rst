@@ -147,3 +147,31 @@ The next route needs global route without overflow first: the column from
 80 to 120 um stays whether the shift hold buffers are there or not, so the
 channels of the queue-state and cache macro pairs and the cell cover of the
 slot table's band must change.
+
+6. Later checks on the same database
+------------------------------------
+
+The gate simulation and the RTL comparison were run on this database in a
+later session, each with its own output folder, from a checkout whose RTL
+is that of the freeze. The gate simulation first failed every run from all
+ones at 1.5 ns, on the power-up value of ``host_rd_valid``, which the bench
+judged as a transfer. With the bench's power-up window (the interface
+specification, section 10.1) it gave::
+
+   OPEN  gatesim      18 of 20 items passed, 661 s
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL 2.036 cycles per descriptor ...
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL 2.036 cycles per descriptor ...
+
+Its figure depends on the start state, which ``runs/rtl_freeze.rst``
+traces to the slot table's free-slot search. The RTL comparison took 54
+minutes at 37.5 GB and left points unmatched, which is not yet traced::
+
+   OPEN  rtl          3 of 6 items passed, 3226 s
+           fail outputs: 7 of 1233 outputs differ from the RTL: desc_data[521], desc_data[522], ...
+           fail registers: 2976 of 27585 registers' next states differ from the RTL: claim_high[2], ...
+           fail macros: 1014 of 1156 macro inputs differ from the RTL: u_xlat.g_way[3].u_way.u_macro/addr_in[0], ...
+           note: 1510 registers of the RTL have no partner: u_slot_table.slot_index[128][14], ...
+           note: 1252 registers of the final netlist have no partner: _196601_, _197084_, ...
+
+The list of points that the check writes names each of them as unmatched,
+not as a counterexample.

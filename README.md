@@ -36,7 +36,7 @@ The table below gives each target of the specification against the latest measur
 | Global route on M2 to M7 | no overflow | 0 with 0.25 of the capacity held back on M2 and M3, 0.20 on M4, 0.15 on M5 and 0.10 on M6 and M7, on the tree database of `grt_h1`; 1,159 with 0.25 on every layer, in the column from x 96 to 113 um where both macro rows block M2 and M4 | `grt_h1b`, `grt_h1`, commit `3ff492f` |
 | Detailed route | no violation | 102,448 after the 1st iteration from a global route without overflow, stopped in the 2nd; 172,846 after the 0th; mostly end-of-line keep-out and shorts on M2 to M4 (miss). `route_r2`, stopped after its 0th (168,901), is the database that was signed off in groups | `route_e1`, `route_r2` |
 | Static IR drop | 2.4% at the workload's power | not measured: the `power` and `ir` checks on `route_r2` had not ended | `route_r2` |
-| Sign-off | SIGNOFF PASS | not signed off: run in groups on `route_r2`; size, equiv, structure, crossings, placement, grid and macros pass; LVS fails on 4,169 shorts, DRC on 22 of its 25 items in the sampled windows, func setup at SS is -640.8 ps on the extracted unfinished route, and routing, power, IR and the other timing modes had not ended; `rtl`, `gatesim` and `mutants` not run | `signoff run --only` on `route_r2` |
+| Sign-off | SIGNOFF PASS | not signed off: run in groups on `route_r2`; size, equiv, structure, crossings, placement, grid and macros pass; LVS fails on 4,169 shorts, DRC on 22 of its 25 items in the sampled windows, func setup at SS is -640.8 ps on the extracted unfinished route, and routing, power, IR and the other timing modes had not ended; `gatesim` passes 18 of 20 items and fails the workload's rate, `rtl` leaves points unmatched, `mutants` not run | `signoff run --only` on `route_r2` |
 
 ## Status
 
@@ -49,7 +49,7 @@ Open (the bench run, coverage and the project's own targets that miss also stand
 * The cell count is about twice the plan. The slot table holds about 13,000 flops of per-slot fields.
 * Routing. The column of horizontal overflow came from the queue-state and cache rows, which both block M2 and M4 between x 96 and 113 um. Holding back less capacity on M5 to M7 leaves no overflow on the same floorplan (`grt_h1b`), and a moved cache row, tried first, cost 69 ps of setup after the tree and was given up (`runs/floor_waist.rst`). Detailed route still holds about 170,000 violations after its 0th iteration with or without overflow (`route_e1`, `route_r2`), mostly end-of-line keep-out and shorts on M2 to M4, and no detailed route has yet run to its end. It takes about an hour an iteration at 12 threads and 29 GB.
 * Setup after the tree is -81.7 ps at SS against -41.5 ps after placement: paths between leaves up to 62 ps apart, macro inputs that lose the early branch's offset, which at SS is about twice its value at FF, and enables of the gate copies. The restitch in tree order costs another 10.8 ps (-92.5 ps), probably because the longer links load the flops' functional outputs; this was not traced.
-* Sign-off on `route_r2` was run in groups (`runs/route_r2.rst`). Size, equivalence, structure, crossings, placement, grid and macros pass, antenna is not applicable to the kit, and the other checks stand in `signoff/pending`. The gate simulation passes 18 of its 20 items on the netlists of `route_r2` once the bench leaves the outputs' power-up values alone, and fails only the workload's rate. The `rtl` check grew to 35 GB on the tree database and needs the 47 GB machine to itself, and a whole run has not been made.
+* Sign-off on `route_r2` was run in groups (`runs/route_r2.rst`). Size, equivalence, structure, crossings, placement, grid and macros pass, antenna is not applicable to the kit, and the other checks stand in `signoff/pending`. The gate simulation passes 18 of its 20 items on the netlists of `route_r2` once the bench leaves the outputs' power-up values alone, and fails only the workload's rate. The `rtl` check on the final netlist of `route_r2`, against the frozen RTL, took 54 minutes and 37.5 GB and left 7 outputs (the reserved descriptor bits), 2,976 register next states and 1,014 macro inputs unmatched, with 1,510 RTL registers and 1,252 netlist registers without a partner, which is not yet traced. A whole run has not been made.
 * The scan stitch wire could not be measured on `route_r2`, because a route stopped at its 0th iteration leaves some nets split. On half-perimeter wire it stands at 4.80% after the restitch (estimate), above the 4% limit.
 * The hand-off views have been written only from a trial on the unrouted database, without SPEF.
 * Utilization at the floorplan is 51.00%, 0.002 point inside the floorplan check's bound. The core height nearer 52% placed `core_clk` at -56.0 ps and was reverted (`runs/place_integrated.rst`).
