@@ -92,10 +92,14 @@ route has no overflow. Usage is then 45% on M2 and M3, 48% on M4, 47% on M6,
 
 The cost is setup. The same netlist placed at -107.1 ps at SS (1,690
 failing endpoints) against -41.5 ps (719) on the old floorplan, and after
-the tree, restitch and shift hold at -161.2 ps (2,811) against -92.5 ps
-(2,076), on wires estimated from placement. The paths from the translation
-unit into the slot table lead in both (783 endpoints against 368 at
-placement). Three other floorplans were placed to find the cause: the cache
+the tree, restitch and shift hold at -161.2 ps (2,811) against -103.1 ps
+(2,187), both from one report script with propagated clocks on wires
+estimated from placement (the shift-hold stage's own report had given
+-92.5 ps for the old floorplan). The paths from the translation
+unit into the slot table lead in both (592 endpoints against 368 at
+placement, 783 against 898 after shift hold), and the moved row adds
+failing paths into the slot table from the unnamed logic (507) and from
+the MBIST controller into the buffer (162). Three other floorplans were placed to find the cause: the cache
 row 2 um east of a queue-state row moved 6 um west, with and without the
 channel blockages and with and without routability-driven placement. All
 three placed between -101.7 and -105.7 ps, so neither the size of the move,
@@ -117,7 +121,7 @@ The global route of ``grt_e1b`` was then run on the tree database of
    Total          8670876       3176384           36.63%             0 /  0 /  0
 
 The floorplan change is therefore not needed for global route, and it costs
-69 ps of setup after the tree. The flow keeps the old macro places, channels
+58 ps of setup after the tree. The flow keeps the old macro places, channels
 and placement, and takes over only the pins at minimum width and the
 capacities. A placement of the old floorplan with the new pins
 (``place_e5``) gave the same 127,355 cells and -41.5 ps as before, so the

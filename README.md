@@ -47,7 +47,7 @@ Open (the bench run, coverage and the project's own targets that miss also stand
 * `test=workload` gives 2.027 cycles per descriptor against 2.0. When several QPs miss at once, about 43 slots wait for fills, read slots go unclaimed and late reads leave write slots empty. More miss registers, three speculation rules and a buffer port that lends idle slots both ways were measured and none gained. The specification's cycle model needs 288 slots, and the architecture fixes 256 (specification, section 5.1). The 2.005 of the freeze depended on the power-up state of the slot table's free-slot search, which now has a reset (`runs/rtl_freeze.rst`).
 * Coverage is judged by the sign-off command only when every run passes, so it stays open behind the workload. Mutants cannot join CI for the same reason.
 * The cell count is about twice the plan. The slot table holds about 13,000 flops of per-slot fields.
-* Routing. The column of horizontal overflow came from the queue-state and cache rows, which both block M2 and M4 between x 96 and 113 um. Holding back less capacity on M5 to M7 leaves no overflow on the same floorplan (`grt_h1b`), and a moved cache row, tried first, cost 69 ps of setup after the tree and was given up (`runs/floor_waist.rst`). Detailed route still holds about 170,000 violations after its 0th iteration with or without overflow (`route_e1`, `route_r2`), mostly end-of-line keep-out and shorts on M2 to M4, and no detailed route has yet run to its end. It takes about an hour an iteration at 12 threads and 29 GB.
+* Routing. The column of horizontal overflow came from the queue-state and cache rows, which both block M2 and M4 between x 96 and 113 um. Holding back less capacity on M5 to M7 leaves no overflow on the same floorplan (`grt_h1b`), and a moved cache row, tried first, cost 58 ps of setup after the tree and was given up (`runs/floor_waist.rst`). Detailed route still holds about 170,000 violations after its 0th iteration with or without overflow (`route_e1`, `route_r2`), mostly end-of-line keep-out and shorts on M2 to M4, and no detailed route has yet run to its end. It takes about an hour an iteration at 12 threads and 29 GB.
 * Setup after the tree is -81.7 ps at SS against -41.5 ps after placement: paths between leaves up to 62 ps apart, macro inputs that lose the early branch's offset, which at SS is about twice its value at FF, and enables of the gate copies. The restitch in tree order costs another 10.8 ps (-92.5 ps), probably because the longer links load the flops' functional outputs; this was not traced.
 * Sign-off on `route_r2` was run in groups (`runs/route_r2.rst`). Size, equivalence, structure, crossings, placement, grid and macros pass, antenna is not applicable to the kit, and the other checks stand in `signoff/pending`. The gate simulation passes 18 of its 20 items on the netlists of `route_r2` once the bench leaves the outputs' power-up values alone, and fails only the workload's rate. The `rtl` check on the final netlist of `route_r2`, against the frozen RTL, took 54 minutes and 37.5 GB and left 7 outputs (the reserved descriptor bits), 2,976 register next states and 1,014 macro inputs unmatched, with 1,510 RTL registers and 1,252 netlist registers without a partner, which is not yet traced. A whole run has not been made.
 * The scan stitch wire could not be measured on `route_r2`, because a route stopped at its 0th iteration leaves some nets split. On half-perimeter wire it stands at 4.80% after the restitch (estimate), above the 4% limit.
