@@ -66,4 +66,4 @@ place_e5,place,-41.5,,,,,,d7d675d,2026-12-21,floorplan of d7d675d with pins at m
 grt_h1b,grt,,,,0,,,3ff492f,2026-12-21,route.tcl of 3ff492f on the tree database of grt_h1 (old floorplan); 4 threads; 17 min; 2199 mm; M2 44.8% M4 47.4% M6 44.3%
 route_e1,route,,,,0,102448,,3ff492f,2026-12-21,detail_route.tcl on grt_e1b at 12 threads; pin access 16 min; 172846 after the 0th iteration (42 min) and 102448 after the 1st (53 min); 29.1 GB peak; stopped in the 2nd iteration at the end of the session without a database
 ci_12ff976,place,-55.8,-10884,,,,,12ff976,2026-12-21,the CI command on a clean clone with an empty HOME (rc 0); RTL cf63a2b; func SS on wires estimated from placement (739 failing); 28219 flops in 16 chains of 1763 to 1765 with 132 lockup latches; bench 14 of 15 items with test=workload at 2.027
-main_cf63a2b,grt,-131.6,-50472,4.1,,,,12ff976,2026-12-21,make place and the tree stages of the committed flow on RTL cf63a2b at 8 threads in the main build; placed -55.8 ps (same as ci_12ff976); tree -87.6 ps after repair with two open sinks joined; restitch 118 lockup latches and 63399 um of stitch wire; 141631 cells; WNS and TNS func SS after shift hold by the report with propagated clocks (1710 failing) against -103.1 ps (2187) for grt_h1's tree database by the same report; global route not ended when the records were written
+main_cf63a2b,grt,-131.6,-50472,4.1,,,,12ff976,2026-12-21,make place and the tree stages of the committed flow on RTL cf63a2b at 8 threads in the main build; placed -55.8 ps (same as ci_12ff976); tree -87.6 ps after repair with two open sinks joined; restitch 118 lockup latches and 63399 um of stitch wire; 141631 cells; WNS and TNS func SS after shift hold by the report with propagated clocks (1710 failing) against -103.1 ps (2187) for grt_h1's tree database by the same report; global route was in its 16th of 30 extra iterations, so with overflow left to clear, when the records were written
