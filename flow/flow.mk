@@ -110,11 +110,13 @@ $(BUILD_DIR)/timing_%.txt: $(PLACED_ODB) $(call stamp,report_timing,$(FLOW_DIR)/
 CTS_ODB    := $(BUILD_DIR)/4_1_cts.odb
 STITCH_ODB := $(BUILD_DIR)/4_1_stitch.odb
 SHIFT_ODB  := $(BUILD_DIR)/4_2_shift.odb
+SETUP_ODB  := $(BUILD_DIR)/4_3_setup.odb
+HOLD_ODB   := $(BUILD_DIR)/4_4_hold.odb
 GRT_ODB   := $(BUILD_DIR)/5_1_grt.odb
 ROUTE_ODB := $(BUILD_DIR)/5_2_route.odb
 
 .PHONY: cts route
-cts: $(SHIFT_ODB)
+cts: $(HOLD_ODB)
 
 $(CTS_ODB): $(PLACED_ODB) $(call stamp,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/libs.tcl $(SDC_FILES))
 	$(call stage,cts,4_1_cts)
@@ -129,9 +131,17 @@ $(STITCH_ODB): $(CTS_ODB) $(call stamp,scan_restitch,$(FLOW_DIR)/scan_restitch.t
 $(SHIFT_ODB): $(STITCH_ODB) $(call stamp,shift_hold,$(FLOW_DIR)/shift_hold.tcl $(SDC_FILES))
 	$(call stage,shift_hold,4_2_shift)
 
+# Every functional endpoint is repaired once the scan stages are done, and
+# shift hold is checked again after it
+$(SETUP_ODB): $(SHIFT_ODB) $(call stamp,setup_repair,$(FLOW_DIR)/setup_repair.tcl $(SDC_FILES))
+	$(call stage,setup_repair,4_3_setup)
+
+$(HOLD_ODB): $(SETUP_ODB) $(call stamp,shift_recheck,$(FLOW_DIR)/shift_recheck.tcl $(SDC_FILES))
+	$(call stage,shift_recheck,4_4_hold)
+
 route: $(ROUTE_ODB)
 
-$(GRT_ODB): $(SHIFT_ODB) $(call stamp,route,$(FLOW_DIR)/route.tcl)
+$(GRT_ODB): $(HOLD_ODB) $(call stamp,route,$(FLOW_DIR)/route.tcl)
 	$(call stage,route,5_1_grt)
 
 $(ROUTE_ODB): $(GRT_ODB) $(call stamp,detail_route,$(FLOW_DIR)/detail_route.tcl)

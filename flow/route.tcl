@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] libs.tcl]
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
 
-read_db $build/4_2_shift.odb
+read_db $build/4_4_hold.odb
 read_kit_liberty SS
 
 # The router takes its clock nets from the timer
