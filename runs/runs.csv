@@ -67,3 +67,5 @@ grt_h1b,grt,,,,0,,,3ff492f,2026-12-21,route.tcl of 3ff492f on the tree database 
 route_e1,route,,,,0,102448,,3ff492f,2026-12-21,detail_route.tcl on grt_e1b at 12 threads; pin access 16 min; 172846 after the 0th iteration (42 min) and 102448 after the 1st (53 min); 29.1 GB peak; stopped in the 2nd iteration at the end of the session without a database
 ci_12ff976,place,-55.8,-10884,,,,,12ff976,2026-12-21,the CI command on a clean clone with an empty HOME (rc 0); RTL cf63a2b; func SS on wires estimated from placement (739 failing); 28219 flops in 16 chains of 1763 to 1765 with 132 lockup latches; bench 14 of 15 items with test=workload at 2.027
 main_cf63a2b,grt,-131.6,-50472,4.1,,,,12ff976,2026-12-21,make place and the tree stages of the committed flow on RTL cf63a2b at 8 threads in the main build; placed -55.8 ps (same as ci_12ff976); tree -87.6 ps after repair with two open sinks joined; restitch 118 lockup latches and 63399 um of stitch wire; 141631 cells; WNS and TNS func SS after shift hold by the report with propagated clocks (1710 failing) against -103.1 ps (2187) for grt_h1's tree database by the same report; global route was in its 16th of 30 extra iterations, so with overflow left to clear, when the records were written
+grt_m2,grt,,,,0,,,8593bcf,2026-12-22,route.tcl of 3ff492f on main_cf63a2b's shift hold database at 8 threads; 0 overflow after 21 of 30 extra iterations; 2468 mm; 53 min; M2 46.0% M4 49.8% M6 49.0%
+setup_m2,setup,-2.9,-12,5.0,,,,744f472,2026-12-22,setup_repair.tcl and shift_recheck.tcl on main_cf63a2b's shift hold database at 8 threads; func SS from -108.3 ps (TNS -34538) by the stage timer; -41.3 ps by the report of main_cf63a2b (from -131.6); 791 resized and 113 inserted in 763 s; shift hold +5.0 ps with 6 delay cells; 141678 cells

@@ -1,0 +1,86 @@
+Functional setup repair after the scan stages
+=============================================
+
+The tree stage repairs setup on the worst 5% of endpoints only, and the
+scan restitch and the shift hold buffers that follow it load the flops'
+outputs again. On the main build of the RTL of ``cf63a2b`` (commit
+``8593bcf``) the shift hold database stood at -108.3 ps in ``func`` at SS,
+with 1,424 failing endpoints, by the timer of the stages (both corners
+loaded, clock wires on M5, wires estimated from placement). The report
+script of ``runs/floor_waist.rst`` (SS alone, the platform's clock wire)
+gave -131.6 ps on the same database.
+
+1. Change
+---------
+
+Two stages now follow shift hold repair, each in a session of its own:
+
+* ``setup_repair.tcl`` (``4_3_setup.odb``) reads ``func.sdc`` with both
+  corners, repairs setup on every endpoint with the default move sequence,
+  then repairs functional hold with the 5 ps margin of the tree stage, and
+  legalizes.
+* ``shift_recheck.tcl`` (``4_4_hold.odb``) times ``shift`` alone and
+  repairs any hold that the faster cells took from the scan links.
+
+Global route now starts from ``4_4_hold.odb``.
+
+2. Results
+----------
+
+The stages ran with the committed scripts (``744f472``) on the shift hold
+database of the main build, 8 threads. The table below compares the
+database before and after them.
+
+.. list-table:: Shift hold database before and after the two stages
+   :header-rows: 1
+
+   * - Figure
+     - Before (``4_2_shift``)
+     - After (``4_4_hold``)
+   * - ``func`` setup at SS, timer of the stages
+     - -108.3 ps, TNS -34,538 ps
+     - -2.9 ps, TNS -12.2 ps
+   * - ``func`` setup at SS, report script
+     - -131.6 ps
+     - -41.3 ps
+   * - ``func`` hold, both corners
+     - +5.0 ps
+     - +5.1 ps
+   * - ``shift`` hold, both corners
+     - +4.1 ps
+     - +5.0 ps (6 delay cells)
+   * - Cells
+     - 141,631
+     - 141,678
+
+The repair resized 791 cells (304 upsized, 487 to a faster threshold
+voltage), inserted 113 buffers and removed 73, in 763 seconds::
+
+   [INFO RSZ-0059] Removed 73 buffers.
+   [INFO RSZ-0040] Inserted 113 buffers.
+   [INFO RSZ-0051] Resized 791 instances: 304 up, 0 up match, 0 down, 487 VT
+   worst slack max -2.90
+   tns max -12.16
+   worst slack min 5.11
+
+The worst path by the report script is still the one that led before
+(``next_head_slot[2]`` to ``promote_valid``), now 90 ps faster in its data
+path. What is left is clock skew: the launch flop's clock arrives at
+508 ps and the capture flop's at 390 ps, of which the common path takes
+back 24 ps. The launch side's leaf buffer (``clock_leaf_buffer_469``)
+takes 94.5 ps against 51.6 ps on the capture side::
+
+     12   32.6   32.3   69.1  413.2 ^ clkbuf_leaf_300_core_clk_port_buffer_clk/Y (BUFx16f_ASAP7_75t_L)
+      6   11.1   62.9   94.5  507.7 ^ clock_leaf_buffer_469/Y (BUFx3_ASAP7_75t_R)
+   ...
+     12   17.6   22.6   32.7 1335.7 ^ clkbuf_leaf_102_core_clk_port_buffer_clk/Y (BUFx16f_ASAP7_75t_L)
+      7   12.9   70.5   51.6 1387.2 ^ clock_leaf_buffer_130/Y (BUFx3_ASAP7_75t_R)
+                              -41.3   slack (VIOLATED)
+
+3. What was not run
+-------------------
+
+No route has yet been made from ``4_4_hold.odb``. The routed database of
+this session's sign-off run (``runs/signoff_first.rst``) comes from the
+flow before these stages. The ``bist`` mode was not timed on the new
+database, and the skew between leaf drivers was not worked on.
