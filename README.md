@@ -70,7 +70,7 @@ The project needs the `signoff` command of this machine, which is its sign-off, 
 | `make model` | Both protocol models and their variants (outside CI, about 6 minutes) |
 | `make -f tests/unit/unit.mk unit` | Unit benches of the pass-through, counters, MBIST and TAP |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement with scan stitch, repair and the placed timing of each mode |
-| `make cts`, `make route` | Clock trees with hold repair, the scan restitch in tree order and shift hold repair, then global and detailed route, each stage saving its database |
+| `make cts`, `make route` | Clock trees with hold repair, the scan restitch in tree order, shift hold repair, functional setup repair of every endpoint and a shift hold check, then global and detailed route, each stage saving its database |
 | `make final`, `make views` | Fill, final netlist and GDS; then the hand-off views (LEF, Liberty at SS and FF, SPEF, netlist, SDC, GDS) |
 | `make netlist-checks` | Scan shift, four-state reset, memory test through the TAP and target checks on the final database, or the newest stitched one |
 | `make signoff` | The flow to GDS, the sign-off command, then every netlist check on the final database; fails when either fails |
