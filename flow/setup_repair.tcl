@@ -10,9 +10,11 @@ read_kit_liberty_corners
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
-# scan_en stays free as in the tree stage, so that hold repair below also
-# sees the shift paths
+# Port budgets are read once the wires are estimated, because they count
+# from the mean clock arrival at the registers. scan_en stays free as in
+# the tree stage, so that hold repair below also sees the shift paths.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]

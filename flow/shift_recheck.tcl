@@ -10,6 +10,7 @@ read_kit_liberty_corners
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # Shift is timed in a session of its own, as in the shift hold stage,
 # because upsized and faster cells of the setup repair can take hold slack
