@@ -69,3 +69,4 @@ ci_12ff976,place,-55.8,-10884,,,,,12ff976,2026-12-21,the CI command on a clean c
 main_cf63a2b,grt,-131.6,-50472,4.1,,,,12ff976,2026-12-21,make place and the tree stages of the committed flow on RTL cf63a2b at 8 threads in the main build; placed -55.8 ps (same as ci_12ff976); tree -87.6 ps after repair with two open sinks joined; restitch 118 lockup latches and 63399 um of stitch wire; 141631 cells; WNS and TNS func SS after shift hold by the report with propagated clocks (1710 failing) against -103.1 ps (2187) for grt_h1's tree database by the same report; global route was in its 16th of 30 extra iterations, so with overflow left to clear, when the records were written
 grt_m2,grt,,,,0,,,8593bcf,2026-12-22,route.tcl of 3ff492f on main_cf63a2b's shift hold database at 8 threads; 0 overflow after 21 of 30 extra iterations; 2468 mm; 53 min; M2 46.0% M4 49.8% M6 49.0%
 setup_m2,setup,-2.9,-12,5.0,,,,744f472,2026-12-22,setup_repair.tcl and shift_recheck.tcl on main_cf63a2b's shift hold database at 8 threads; func SS from -108.3 ps (TNS -34538) by the stage timer; -41.3 ps by the report of main_cf63a2b (from -131.6); 791 resized and 113 inserted in 763 s; shift hold +5.0 ps with 6 delay cells; 141678 cells
+grt_f1,grt,-0.1,-0.1,-18.2,0,,,744f472,2026-12-22,setup_repair.tcl and shift_recheck.tcl of 744f472 then route.tcl on main_cf63a2b's shift hold database at 8 threads (nice); 0 overflow after 19 extra iterations; 2450 mm; 50 min; WNS TNS and hold func on wires from the global route with both corners by a report script (hold -87.9 ps TNS; 63 pins over the slew limit)
