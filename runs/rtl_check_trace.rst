@@ -1,0 +1,114 @@
+Unmatched points of the RTL comparison
+======================================
+
+The sign-off command's ``rtl`` check compared the final netlist of
+``route_r2`` with the RTL of ``e8a25d6`` and left 7 outputs, 2,976 of
+27,585 register next states and 1,014 of 1,156 macro inputs unmatched,
+with 1,510 RTL registers and 1,252 netlist registers without a partner
+(``runs/route_r2.rst``). This record traces them from the check's own
+files (its report, ``points.txt`` and the netlist it exported) and from
+the synthesized netlist. The check was not run again.
+
+1. Where the names part
+-----------------------
+
+Every one of the 28,219 flop names of the synthesized netlist is found
+unchanged in the final netlist. The scan swap changes only cell types, and
+no flow stage after synthesis renames a register. The differences all arise
+in synthesis, where two passes change names that the check pairs by:
+
+* ``memory -nomap`` regroups arrays. ``memory_share`` and ``opt_mem_widen``
+  pack several entries into one wider word, so netlist bit ``X[w][b]`` holds
+  RTL entry ``X[w*K + b/W][b%W]``, and ``memory_dff`` folds the RTL's head
+  registers into new read-address flops named ``_NNN_``. The check reads
+  the RTL with ``memory_collect`` and ``memory_map`` and keeps one word per
+  entry.
+* ``opt_merge`` merges registers with equal next states, among them the
+  command and compare registers of eleven of the twelve macro collars into
+  the twelfth.
+
+The table below groups the 1,510 RTL registers without a partner by cause.
+
+.. list-table:: RTL registers without a partner
+   :header-rows: 1
+
+   * - Cause
+     - Registers
+     - Largest groups
+   * - Array words regrouped
+     - 1,115
+     - ``slot_detail`` 762, ``order`` 150, ``group_first`` of the scheduler 70
+   * - Queue bits renumbered after constant bits were dropped
+     - 14
+     - ``u_desc_out.queue[k][540..545,576]``
+   * - Merged with an equal register
+     - 345
+     - macro collar ``command_*`` and ``compare_*`` 209, ``fifo_producer`` 40, ``apply_stage_base`` 58
+   * - Head register folded into a read port
+     - 20
+     - ``snoop_slot``, ``snoop_way``, ``op_qp``, ``op_config``
+   * - Constant or unread, removed
+     - 9
+     - ``desc_data[521..527]``, ``cancel_op[105]``, ``left_status[0]``
+   * - Same name on both sides, left out by the check's recoding attempts
+     - 7
+     - ``issue_record[0..4]``, ``u_host_rx.fifo_read[0..1]``
+
+On the netlist side, 1,015 registers are regrouped array bits, 10 are the
+``_NNN_`` read-address flops (each equal to an RTL register on 4,096 random
+patterns), 125 are scan lockup latches and 95 are clock gates that clock a
+lockup latch. No unmatched point depends on a lockup latch or a clock gate.
+
+2. Where the unmatched points come from
+---------------------------------------
+
+Each unmatched point's one-cycle cone in the final netlist was sorted by
+the registers it reads. Every point reads at least one regrouped, renamed
+or merged register, and none was found to differ for another reason.
+
+.. list-table:: Unmatched points by the registers in their cone
+   :header-rows: 1
+
+   * - Points
+     - Count
+     - Registers read
+   * - Register next states
+     - 1,760
+     - regrouped or renamed array registers only
+   * - Register next states
+     - 1,060
+     - registers kept by a merge only
+   * - Register next states
+     - 153
+     - both
+   * - Register next states
+     - 3
+     - ``cancel_op[105]``, tied to 1 by synthesis, and two recoding points
+   * - Macro inputs
+     - 946
+     - the merged collar registers only
+   * - Macro inputs
+     - 68
+     - the merged collar and the folded head registers
+   * - Outputs
+     - 7
+     - ``desc_data[521..527]``, read from mispaired queue bits
+
+The merged collar also runs against the design. The wrappers register the
+MBIST controller's broadcast beside each macro because the controller sits
+up to 200 um away, and after the merge one set of registers drives all
+twelve macros. The folded head registers likewise put the wide selects
+that the RTL kept behind registers back in front of them.
+
+3. Change that follows
+----------------------
+
+Synthesis now maps every array word by word before the coarse passes
+(``proc``, ``flatten``, ``memory_collect``, ``memory_map``), as the check
+reads the RTL, and keeps the collar registers (``keep`` on the flops that
+drive ``command_*`` and ``compare_*``). The run of this synthesis is
+recorded in ``runs/runs.csv``. The ``rtl`` check has not been run on a
+netlist of it.
+
+Not done: a proof of the pairings above (they rest on random patterns and
+cone structure), and any timing of the collar or head registers.
