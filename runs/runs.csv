@@ -69,6 +69,7 @@ ci_12ff976,place,-55.8,-10884,,,,,12ff976,2026-12-21,the CI command on a clean c
 main_cf63a2b,grt,-131.6,-50472,4.1,,,,12ff976,2026-12-21,make place and the tree stages of the committed flow on RTL cf63a2b at 8 threads in the main build; placed -55.8 ps (same as ci_12ff976); tree -87.6 ps after repair with two open sinks joined; restitch 118 lockup latches and 63399 um of stitch wire; 141631 cells; WNS and TNS func SS after shift hold by the report with propagated clocks (1710 failing) against -103.1 ps (2187) for grt_h1's tree database by the same report; global route was in its 16th of 30 extra iterations, so with overflow left to clear, when the records were written
 grt_m2,grt,,,,0,,,8593bcf,2026-12-22,route.tcl of 3ff492f on main_cf63a2b's shift hold database at 8 threads; 0 overflow after 21 of 30 extra iterations; 2468 mm; 53 min; M2 46.0% M4 49.8% M6 49.0%
 setup_m2,setup,-2.9,-12,5.0,,,,744f472,2026-12-22,setup_repair.tcl and shift_recheck.tcl on main_cf63a2b's shift hold database at 8 threads; func SS from -108.3 ps (TNS -34538) by the stage timer; -41.3 ps by the report of main_cf63a2b (from -131.6); 791 resized and 113 inserted in 763 s; shift hold +5.0 ps with 6 delay cells; 141678 cells
-grt_f1,grt,-0.1,-0.1,-18.2,0,,,744f472,2026-12-22,setup_repair.tcl and shift_recheck.tcl of 744f472 then route.tcl on main_cf63a2b's shift hold database at 8 threads (nice); 0 overflow after 19 extra iterations; 2450 mm; 50 min; WNS TNS and hold func on wires from the global route with both corners by a report script (hold -87.9 ps TNS; 63 pins over the slew limit)
+grt_f1,grt,,,,0,,,744f472,2026-12-22,setup_repair.tcl and shift_recheck.tcl of 744f472 then route.tcl on main_cf63a2b's shift hold database at 8 threads (nice); 0 overflow after 19 extra iterations; 2450 mm; 50 min; a report of it after read_guides estimated no wires from the guides (GRT-0008) and is not used
 route_m2,route,,,,0,131737,,8593bcf,2026-12-22,detail_route.tcl on grt_m2 at 12 threads with DROUTE_END_ITER=2; pin access 16 min; 200526 after the 0th iteration (47 min) and 131737 after the 1st (49 min); killed by the kernel for want of memory at the start of the 2nd (29.3 GB resident) when a synthesis beside it took 18.5 GB; no database
 synth_s1,synth,,,,,,,e229bd7,2026-12-22,synth.tcl with arrays mapped word by word ahead of the coarse passes and keep on the macro collar registers; 106372 logic and 117030 cells against 104886 and 115482; 28344 flops against 28126 (12 collar register sets instead of 1); 18 min and 18.5 GB peak against 12 min and 1.0 GB
+grt_f2,grt,-2.9,-12,5.0,0,,,903144c,2026-12-22,setup_repair.tcl and shift_recheck.tcl of 903144c (wires estimated before the constraints) then route.tcl on main_cf63a2b's shift hold database at 8 threads (nice); WNS TNS and shift hold from the stages on wires estimated from placement; 0 overflow after 18 extra iterations; 2424 mm; 45 min

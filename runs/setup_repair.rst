@@ -77,32 +77,26 @@ takes 94.5 ps against 51.6 ps on the capture side::
       7   12.9   70.5   51.6 1387.2 ^ clock_leaf_buffer_130/Y (BUFx3_ASAP7_75t_R)
                               -41.3   slack (VIOLATED)
 
-3. Timing on the global route
------------------------------
+3. Global route
+---------------
 
-Global route of the committed flow on this database (``grt_f1``, 0
-overflow after 19 extra iterations, 2,449.5 mm, 50 minutes) was timed with
-wires from the global route, both corners loaded and the platform's clock
-wire, by a report script outside the flow. Setup holds within a fraction
-of a picosecond, and hold and slew now miss::
+Global route of the committed flow on this database ended with no
+overflow: ``grt_f1`` (stages of ``744f472``) after 19 extra iterations with
+2,449.5 mm of wire in 50 minutes, and ``grt_f2`` (stages of ``903144c``,
+which estimate the wires before reading the constraints) after 18 with
+2,423.7 mm in 45 minutes. ``grt_f2`` gives -2.9 ps (TNS -12.0 ps) after the
+setup stage and +5.0 ps of shift hold after the check, as ``grt_f1``.
 
-   worst slack max -0.07
-   tns max -0.07
-   worst slack min -18.18
-   tns min -87.87
+A report script outside the flow first timed these databases after
+``read_guides`` and ``estimate_parasitics -global_routing``. The tool
+answers that with a warning and estimates nothing from the guides::
 
-The worst setup path is the port path ``host_cpl_data[393]`` to
-``return_data[393]``, and the next ones meet by 5.1 and 10.2 ps. The worst
-hold path is the port path ``host_cpl_tag[6]`` to ``beat_tag[6]`` at FF
-(-16.9 ps), whose register's clock arrives 23 ps after the tree's mean.
-63 pins are over their slew limit, the worst a scan link from
-``scan_lockup_9_1756`` to ``pt_out_data[302]`` at 532 ps against 320 ps.
+   [WARNING GRT-0008] The read_guides command does not allow parasitics estimation from the guides file.
 
-In this run, as in the stage scripts of ``744f472``, the constraints were
-read before the wires were estimated, so the port budgets counted from a
-mean clock arrival without wires. The stages now estimate the wires first
-(``903144c``), and their run on that order (``grt_f2``) is recorded in
-``runs/runs.csv``. No repair runs on wires from the global route yet.
+Its figures (for ``grt_f2`` in ``func`` -16.6 ps setup and -17.9 ps hold,
+in ``shift`` -72.5 ps hold) are therefore not wires from the global route,
+and are not used. Timing on global-route wires needs the report, and any
+repair, in the session of the global route itself.
 
 4. What was not run
 -------------------
