@@ -101,7 +101,7 @@ repair, in the session of the global route itself.
 4. What was not run
 -------------------
 
-No route has yet been made from ``4_4_hold.odb``. The routed database of
-this session's sign-off run (``runs/signoff_first.rst``) comes from the
-flow before these stages. The ``bist`` mode was not timed on the new
-database, and the skew between leaf drivers was not worked on.
+No detailed route has yet been made from ``4_4_hold.odb``, and no timing
+on wires from the global route or from extraction. The ``bist`` mode was
+not timed on the new database, and the skew between leaf drivers was not
+worked on.
