@@ -6,22 +6,6 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_rtlil $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Arrays as written
-# Each array is mapped to registers word by word ahead of the coarse
-# passes. Left to them, memory_share and opt_mem_widen regroup an array's
-# words into wider ones and renumber their bits, and memory_dff folds the
-# RTL's head registers into the read ports, so the register names of the
-# netlist no longer follow the RTL.
-yosys proc
-flatten
-memory_collect
-memory_map
-
-# BIST collar registers
-# Every macro wrapper registers the controller's broadcast next to its
-# macro, and opt_merge would fold the twelve copies into one.
-setattr -set keep 1 w:*.command_* w:*.compare_* %u %ci1 t:$*dff* %i
-
 # Coarse and fine synthesis, flat
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

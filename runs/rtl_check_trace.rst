@@ -100,15 +100,57 @@ up to 200 um away, and after the merge one set of registers drives all
 twelve macros. The folded head registers likewise put the wide selects
 that the RTL kept behind registers back in front of them.
 
-3. Change that follows
-----------------------
+3. Synthesis with arrays mapped as written
+------------------------------------------
 
-Synthesis now maps every array word by word before the coarse passes
-(``proc``, ``flatten``, ``memory_collect``, ``memory_map``), as the check
-reads the RTL, and keeps the collar registers (``keep`` on the flops that
-drive ``command_*`` and ``compare_*``). The run of this synthesis is
-recorded in ``runs/runs.csv``. The ``rtl`` check has not been run on a
-netlist of it.
+Synthesis was run with every array mapped word by word ahead of the coarse
+passes (``proc``, ``flatten``, ``memory_collect``, ``memory_map``), as the
+check reads the RTL, and with ``keep`` on the flops that drive the collars'
+``command_*`` and ``compare_*`` (``synth_s1``). The names then follow the
+RTL (``u_slot_table.slot_index[128][14]`` is a register of the netlist),
+and the twelve collars keep their own registers. The table below compares
+it with the synthesis of the flow.
+
+.. list-table:: Synthesis and placement with arrays mapped as written
+   :header-rows: 1
+
+   * - Figure
+     - Flow's synthesis
+     - Arrays mapped as written
+   * - Logic cells
+     - 104,886
+     - 106,372
+   * - Flops
+     - 28,126
+     - 28,344
+   * - Synthesis time and peak memory
+     - 12 min, 1.0 GB
+     - 18 min, 18.5 GB
+   * - Placed ``func`` setup at SS
+     - -55.8 ps (739 failing)
+     - -112.6 ps (1,801 failing)
+
+The placed timing is what decided. Its worst path starts at
+``u_xlat.chosen[2]``, one of the read-address registers that ``memory_dff``
+had folded into a read port. Folded, the register sat after the array's
+read multiplexer, and the synthesis of the flow had in effect moved it
+across the multiplexer. Mapped as written, the multiplexer and the logic
+behind it share one cycle::
+
+   0.0    ^ u_xlat.chosen[2]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+   80.8   ^ u_xlat.chosen[2]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+   158.6  ^ fanout37900/Y (BUFx2_ASAP7_75t_L)     fanout 15
+   239.6  ^ fanout37899/Y (BUFx2_ASAP7_75t_L)     fanout 16
+   ...
+   1057.3 v table_line[36]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+   -112.6   slack (VIOLATED)
+
+The change was therefore taken back, and the flow keeps its synthesis.
+Names that follow the RTL need the read registers that timing wants after
+the multiplexers to be written that way in the RTL, or a synthesis that
+keeps ``memory_dff`` but not ``memory_share`` and ``opt_mem_widen``, with
+the ten read-address flops left for the check to pair. Neither has been
+run through the check.
 
 Not done: a proof of the pairings above (they rest on random patterns and
-cone structure), and any timing of the collar or head registers.
+cone structure), and any timing of the collar registers.

@@ -14,7 +14,7 @@ The table below gives each target of the specification against the latest measur
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per descriptor, throughput workload | 2.0 at most | 2.027 (miss), the same from every start; 2.005 or 2.036 by start state on the RTL of `e8a25d6` | bench `test=workload`, RTL `cf63a2b` |
+| Cycles per descriptor, throughput workload | 2.0 at most | 2.027 (miss), the same from every start; 39 read slots of the window go unused while 6 to 8 QPs wait for fills at once, and six RTL variants tried on copies did not reach 2.0 (`runs/workload_rate.rst`) | bench `test=workload`, RTL `cf63a2b` |
 | Host read latency of the workload | 390 ns at least | 396.0 ns | bench `test=workload`, RTL `cf63a2b` |
 | Doorbell to first host read | 8 cycles at most | 7 cycles | bench `test=workload`, RTL `cf63a2b` |
 | Memory test through the TAP, RTL | 50,000 cycles at most | 5,720 cycles | bench `test=mbist`, RTL `cf63a2b` |
@@ -26,15 +26,16 @@ The table below gives each target of the specification against the latest measur
 | Setup, `mac_clk`, func, SS | -59 ps after placement, 0 at sign-off | +345.3 ps | `ci_12ff976` |
 | Setup, shift, SS | 0 | met (+4,714 ps) | `ci_12ff976` |
 | Setup, `core_clk`, func and bist, SS, after the tree | 0 | -81.7 ps (1,338 endpoints in func), across leaves 62 ps apart and on macro inputs behind the early branch; -92.5 ps (2,076 endpoints) with the chains restitched in tree order | `shift_hold_c1bb604`, `shift_h1` |
-| Hold, both corners, three modes | 0 | met in every mode and corner (worst +2.7 ps at FF) | `shift_hold_c1bb604`, `shift_h1` |
+| Setup, `core_clk`, func, SS, after the setup repair stage | 0 | -2.9 ps (TNS -12.0 ps) from -108.3 ps, on wires estimated from placement, with 791 cells resized and 113 buffers inserted; not yet timed on wires from the global route | `setup_m2`, `grt_f2`, `runs/setup_repair.rst` |
+| Hold, both corners, three modes | 0 | met in func and shift at both corners after the setup repair and shift check stages on estimated wires (+5.1 ps func, +5.0 ps shift); bist not timed on that database | `setup_m2` |
 | Utilization at the floorplan | 52% | 51.0% | `ci_12ff976` |
 | Aspect ratio, long side west to east | 1.6:1 | 1.600 (314.5 x 196.6 um die) | `ci_12ff976` |
 | SLVT share | 25% at most | 7.8% of placed cells | `ci_12ff976` |
 | Scan chains | 16, within ten flops | 16 of 1,763 to 1,764 flops, 128 lockup latches at the 128 changes of clock tree; every chain shifts on the final netlist | netlist checks on `route_r2` |
 | Scan stitch wire | under 4% of routed signal wire | the check could not complete on the routed database, whose route of some nets is split; 4.80% of half-perimeter wire after the restitch and shift hold (estimate, miss), 4.95% with the placement stitch | netlist checks on `route_r2` and `shift_h1` |
 | Shift hold buffers | | 4,874 with the restitch in tree order, against 9,617 with the placement stitch | `shift_h1`, `shift_main_4e6b249` |
-| Global route on M2 to M7 | no overflow | 0 with 0.25 of the capacity held back on M2 and M3, 0.20 on M4, 0.15 on M5 and 0.10 on M6 and M7, on the tree database of `grt_h1`; 1,159 with 0.25 on every layer, in the column from x 96 to 113 um where both macro rows block M2 and M4 | `grt_h1b`, `grt_h1`, commit `3ff492f` |
-| Detailed route | no violation | 102,448 after the 1st iteration from a global route without overflow, stopped in the 2nd; 172,846 after the 0th; mostly end-of-line keep-out and shorts on M2 to M4 (miss). `route_r2`, stopped after its 0th (168,901), is the database that was signed off in groups | `route_e1`, `route_r2` |
+| Global route on M2 to M7 | no overflow | 0 on the RTL of `cf63a2b` (2,467.5 mm, 21 of 30 extra iterations, 53 min) and 0 after the setup repair stages (2,423.7 mm, 45 min), with 0.25 of the capacity held back on M2 and M3, 0.20 on M4, 0.15 on M5 and 0.10 on M6 and M7 | `grt_m2`, `grt_f2` |
+| Detailed route | no violation | 131,737 after the 1st iteration and 200,526 after the 0th, mostly end-of-line keep-out and shorts on M2 to M4 (miss); killed by the kernel for want of memory at the start of the 2nd, without a database. `route_r2`, stopped after its 0th (168,901), is the database that was signed off in groups | `route_m2`, `route_r2` |
 | Static IR drop | 2.4% at the workload's power | not measured: the `power` and `ir` checks on `route_r2` had not ended | `route_r2` |
 | Sign-off | SIGNOFF PASS | not signed off: run in groups on `route_r2`; size, equiv, structure, crossings, placement, grid and macros pass; LVS fails on 4,169 shorts, DRC on 22 of its 25 items in the sampled windows, func setup at SS is -640.8 ps on the extracted unfinished route, and routing, power, IR and the other timing modes had not ended; `gatesim` passes 18 of 20 items and fails the workload's rate, `rtl` leaves points unmatched, `mutants` not run | `signoff run --only` on `route_r2` |
 
@@ -44,12 +45,12 @@ Closed: the interface specification, the specification with its derived sizes an
 
 Open (the bench run, coverage and the project's own targets that miss also stand in `signoff/pending` with their figures):
 
-* `test=workload` gives 2.027 cycles per descriptor against 2.0. When several QPs miss at once, about 43 slots wait for fills, read slots go unclaimed and late reads leave write slots empty. More miss registers, three speculation rules and a buffer port that lends idle slots both ways were measured and none gained. The specification's cycle model needs 288 slots, and the architecture fixes 256 (specification, section 5.1). The 2.005 of the freeze depended on the power-up state of the slot table's free-slot search, which now has a reset (`runs/rtl_freeze.rst`).
+* `test=workload` gives 2.027 cycles per descriptor against 2.0. Of the window's 2,906 read slots, 39 go unused, 36 of them with no ready head, in four bursts while 6 to 8 QPs wait at once for translation fills. About 199 slots are then in flight to the host, which leaves about 50 for data that has arrived (`runs/workload_rate.rst`). More miss registers, three speculation rules, a buffer port that lends idle slots both ways, QP round-robin at the output and demand reads picked first were measured, and none reached 2.0 within the bench's other runs. The specification's cycle model needs 288 slots, and the architecture fixes 256 (specification, section 5.1). The 2.005 of the freeze depended on the power-up state of the slot table's free-slot search, which now has a reset (`runs/rtl_freeze.rst`).
 * Coverage is judged by the sign-off command only when every run passes, so it stays open behind the workload. Mutants cannot join CI for the same reason.
 * The cell count is about twice the plan. The slot table holds about 13,000 flops of per-slot fields.
-* Routing. The column of horizontal overflow came from the queue-state and cache rows, which both block M2 and M4 between x 96 and 113 um. Holding back less capacity on M5 to M7 leaves no overflow on the same floorplan (`grt_h1b`), and a moved cache row, tried first, cost 58 ps of setup after the tree and was given up (`runs/floor_waist.rst`). Detailed route still holds about 170,000 violations after its 0th iteration with or without overflow (`route_e1`, `route_r2`), mostly end-of-line keep-out and shorts on M2 to M4, and no detailed route has yet run to its end. It takes about an hour an iteration at 12 threads and 29 GB.
-* Setup after the tree is -81.7 ps at SS against -41.5 ps after placement: paths between leaves up to 62 ps apart, macro inputs that lose the early branch's offset, which at SS is about twice its value at FF, and enables of the gate copies. The restitch in tree order costs another 10.8 ps (-92.5 ps), probably because the longer links load the flops' functional outputs; this was not traced.
-* Sign-off on `route_r2` was run in groups (`runs/route_r2.rst`). Size, equivalence, structure, crossings, placement, grid and macros pass, antenna is not applicable to the kit, and the other checks stand in `signoff/pending`. The gate simulation passes 18 of its 20 items on the netlists of `route_r2` once the bench leaves the outputs' power-up values alone, and fails only the workload's rate. The `rtl` check on the final netlist of `route_r2`, against the frozen RTL, took 54 minutes and 37.5 GB and left 7 outputs (the reserved descriptor bits), 2,976 register next states and 1,014 macro inputs unmatched, with 1,510 RTL registers and 1,252 netlist registers without a partner, which is not yet traced. A whole run has not been made.
+* Routing. The column of horizontal overflow came from the queue-state and cache rows, which both block M2 and M4 between x 96 and 113 um. Holding back less capacity on M5 to M7 leaves no overflow on the same floorplan (`grt_h1b`) and on the current RTL (`grt_m2`, `grt_f2`), and a moved cache row, tried first, cost 58 ps of setup after the tree and was given up (`runs/floor_waist.rst`). Detailed route holds 170,000 to 200,000 violations after its 0th iteration and 102,000 to 132,000 after its 1st (`route_e1`, `route_m2`), mostly end-of-line keep-out and shorts on M2 to M4, and no detailed route has yet run to its end. It takes about 50 minutes an iteration at 12 threads and reaches 30 GB, so it must run with no other large job beside it: `route_m2` was killed by the kernel when a synthesis (18.5 GB) ran at the same time.
+* Setup. The tree stage repairs the worst 5% of endpoints only, and after the restitch and shift hold `func` stood at -108.3 ps at SS. A stage that repairs every endpoint after the scan stages, followed by a shift hold check, brings it to -2.9 ps on wires estimated from placement (`runs/setup_repair.rst`). What is left on the worst path is skew between leaf drivers (508 ps launch against 390 ps capture). No repair yet runs on wires from the global route, and a report in a later session cannot estimate them from the guides (GRT-0008), so the timing report and any repair must join the global route's own session.
+* Sign-off on `route_r2` was run in groups (`runs/route_r2.rst`). Size, equivalence, structure, crossings, placement, grid and macros pass, antenna is not applicable to the kit, and the other checks stand in `signoff/pending`. The gate simulation passes 18 of its 20 items on the netlists of `route_r2` once the bench leaves the outputs' power-up values alone, and fails only the workload's rate. The `rtl` check on the final netlist of `route_r2`, against the frozen RTL, took 54 minutes and 37.5 GB and left 7 outputs (the reserved descriptor bits), 2,976 register next states and 1,014 macro inputs unmatched, with 1,510 RTL registers and 1,252 netlist registers without a partner, Every one of them reads a register that synthesis renamed or merged (array words regrouped by `memory_share` and `opt_mem_widen`, head registers folded into read ports, and eleven macro collars merged into one), and no flow stage after synthesis renames a register (`runs/rtl_check_trace.rst`). A synthesis that maps arrays word by word and keeps the collar registers gives names that follow the RTL, but placed `func` at -112.6 ps against -55.8 ps, because the read-address registers that `memory_dff` had moved past their multiplexers stay ahead of them; it was taken back (`synth_s1`, `place_s1`). A whole run has not been made.
 * The scan stitch wire could not be measured on `route_r2`, because a route stopped at its 0th iteration leaves some nets split. On half-perimeter wire it stands at 4.80% after the restitch (estimate), above the 4% limit.
 * The hand-off views have been written only from a trial on the unrouted database, without SPEF.
 * Utilization at the floorplan is 51.00%, 0.002 point inside the floorplan check's bound. The core height nearer 52% placed `core_clk` at -56.0 ps and was reverted (`runs/place_integrated.rst`).
