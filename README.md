@@ -2,7 +2,7 @@
 
 Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC. For 512 queue pairs it reads posted descriptors from host memory ahead of use, translates each descriptor's buffer address through a 4-way, 1,024-entry cache of host page-table entries, and hands the descriptors to the NIC in ring order at one every two cycles. A 576-bit MAC receive bus crosses the block from west to east through two register stages that the block owns. The block is one flat ASAP7 design, `darter_wqf`, with 12 SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP, designed for 1.0 GHz.
 
-**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow through placement are in place. The placed netlist met its timing bound of -50 ps on the RTL of `e8a25d6` (-41.5 ps) and misses it by 5.8 ps since the reset of the free-slot search (`ci_12ff976`). The stages after placement (clock trees, scan restitch in tree order, routing, fill, GDS and hand-off views) exist. The first routed database, its final netlist and its GDS (run `route_r2`) were made from the frozen RTL with a detailed route stopped after its 0th iteration (168,901 violations), and the sign-off command was run on them in groups, not as one whole run. Global route now ends without overflow (runs `grt_h1b` and `grt_e1b`, `runs/floor_waist.rst`), and the first detailed route from a global route without overflow (`route_e1`) was stopped in its 2nd iteration at the end of the session, with 102,448 violations after its 1st. `make signoff` has not yet been run from a clean checkout. Figures name the run and commit that gave them.
+**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow stages from synthesis to GDS are in place, but no detailed route has yet run to its end and no whole sign-off run has been made. The first routed database (`route_r2`, a detailed route stopped after its 0th iteration) was signed off in groups. Global route now ends without overflow on the current RTL (`grt_m2`, `grt_f2`), and a stage that repairs every functional endpoint after the scan stages brings `func` at SS from -108.3 to -2.9 ps on wires estimated from placement (`setup_m2`, `runs/setup_repair.rst`). The latest detailed route (`route_m2`) reached 131,737 violations after its 1st iteration and was then killed by the kernel for want of memory, because a synthesis ran beside it. The throughput workload misses its rate by 1.3% (2.027 cycles per descriptor), which also holds back coverage, mutants, gate simulation and the power and IR checks (`runs/workload_rate.rst`). The `rtl` comparison's unmatched points are traced to names that synthesis changes (`runs/rtl_check_trace.rst`). `make signoff` has not yet been run from a clean checkout. Figures name the run and commit that gave them.
 
 ![placement](runs/placed.png)
 
@@ -10,7 +10,7 @@ Placement of the run `ci_e8a25d6`, coloured by unit (slot table blue, tag table 
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `ci_12ff976`, the CI command on a clean checkout of commit `12ff976` with an empty `HOME`, timed at SS with wires estimated from placement (`runs/runs.csv`); the tree and routing figures below were made from the netlist of the RTL of `e8a25d6`. Clock-tree and hold figures come from the tree and shift-hold stages of commit `c1bb604` on the placed database of the same RTL (`runs/cts_c1bb604.rst`, one mode and one corner a session, wires estimated from placement, macros on their typical-only Liberty, so estimates), scan restitch figures from the runs of `runs/stitch_tree_order.rst`, global and detailed route figures from `grt_h1b`, `grt_e1b` and `route_e1` (`runs/floor_waist.rst`), and sign-off figures from the routed database `route_r2` (`runs/route_r2.rst`). Runs are listed in `runs/runs.csv`.
+The table below gives each target of the specification against the latest measured result, with the run that gave it. Bench figures come from `make -f tb/bench.mk bench` on the RTL named. Placement figures come from the run `ci_12ff976`, the CI command on a clean checkout of commit `12ff976` with an empty `HOME`, timed at SS with wires estimated from placement (`runs/runs.csv`); the setup repair, global route and detailed route figures of `setup_m2`, `grt_m2`, `grt_f2` and `route_m2` come from the main build of the RTL of `cf63a2b` at commits `8593bcf` to `903144c` (`runs/setup_repair.rst`), and the other tree and routing figures below were made from the netlist of the RTL of `e8a25d6`. Clock-tree and hold figures come from the tree and shift-hold stages of commit `c1bb604` on the placed database of the same RTL (`runs/cts_c1bb604.rst`, one mode and one corner a session, wires estimated from placement, macros on their typical-only Liberty, so estimates), scan restitch figures from the runs of `runs/stitch_tree_order.rst`, earlier global and detailed route figures from `grt_h1b`, `grt_e1b` and `route_e1` (`runs/floor_waist.rst`), and sign-off figures from the routed database `route_r2` (`runs/route_r2.rst`). Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
