@@ -146,11 +146,13 @@ behind it share one cycle::
    -112.6   slack (VIOLATED)
 
 The change was therefore taken back, and the flow keeps its synthesis.
-Names that follow the RTL need the read registers that timing wants after
-the multiplexers to be written that way in the RTL, or a synthesis that
-keeps ``memory_dff`` but not ``memory_share`` and ``opt_mem_widen``, with
-the ten read-address flops left for the check to pair. Neither has been
-run through the check.
+Running ``memory_dff`` ahead of ``memory_collect`` and ``memory_map``, on
+the netlist straight after ``proc`` and ``flatten``, did not fold these
+registers either (``place_s3``, 106,385 logic cells, placed at -113.1 ps).
+Names that follow the RTL therefore need the read registers that timing
+wants after the multiplexers to be written that way in the RTL, which is an
+RTL change after freeze with this record as its reason. It has not been
+made or run through the check.
 
 Not done: a proof of the pairings above (they rest on random patterns and
 cone structure), and any timing of the collar registers.
