@@ -76,3 +76,4 @@ grt_f2,grt,-2.9,-12,5.0,0,,,903144c,2026-12-22,setup_repair.tcl and shift_rechec
 place_s1,place,-112.6,-66818,,,,,331f255,2026-12-22,make place on the synthesis of synth_s1 at 8 threads; 128910 cells; utilization 51.3%; SLVT 7.6%; 16 chains of 1776 to 1779 with 129 lockup latches; worst path from u_xlat.chosen[2] through the read multiplexer that memory_dff had placed ahead of it; the synthesis change was taken back
 ci_3954e9f,place,-55.8,-10884,,,,,3954e9f,2026-12-22,the CI command on a clean clone with an empty HOME (rc 0; 42 min); synthesis 8.5 min at 1.0 GB peak; 128082 cells; bench 14 of 15 items with test=workload at 2.027; utilization 51.00%
 place_s3,place,-113.1,-83580,,,,,3954e9f,2026-12-22,synth.tcl of synth_s1 with memory_dff ahead of memory_collect and memory_map (106385 logic cells; 28337 flops; 18 min; 18.6 GB) and make place at 8 threads; 129735 cells; u_xlat.chosen stays a register ahead of its multiplexer; not kept
+grt_f3,grt,-957.2,-723361,-88.2,0,,,3954e9f,2026-12-22,route.tcl of 3954e9f with a repair added in the global route's session (not committed) on grt_f2's input at 8 threads (nice); 0 overflow after 23 extra iterations; 2472 mm; 65 min; func WNS TNS and hold on wires from the global route with both corners before repair; repair_design had not finished its first pass after 20 min and the trial was stopped

@@ -98,6 +98,26 @@ in ``shift`` -72.5 ps hold) are therefore not wires from the global route,
 and are not used. Timing on global-route wires needs the report, and any
 repair, in the session of the global route itself.
 
+A trial of that (``grt_f3``) added a repair to the global route's session:
+wires estimated from the global route, the constraints read again,
+``repair_design``, setup and hold repair, and an incremental global route.
+The global route itself again ended with no overflow, with 2,471.6 mm of
+wire in 65 minutes, against 1,540.6 mm of half-perimeter wire after
+placement. Timed on those wires, ``func`` misses by far more than on
+estimated wires::
+
+   worst slack max -957.22
+   tns max -723361.25
+   worst slack min -88.23
+   tns min -40646.48
+
+This agrees in size with the sign-off timing of the extracted ``route_r2``
+(-640.8 ps, ``runs/route_r2.rst``), so the wires of the route, not the
+logic, set the timing after routing. The paths behind the figure were not
+reported, and ``repair_design`` had not finished its first pass after 20
+minutes when the trial was stopped, so the change to ``route.tcl`` was
+not kept.
+
 4. What was not run
 -------------------
 
