@@ -41,7 +41,7 @@ The table below gives each target of the specification against the latest measur
 
 ## Status
 
-Closed: the interface specification, the specification with its derived sizes and protocol-model section, the review table (DR-1 to DR-14), both Murphi models (updated to the two-cycle cancel and the head marks at claim), the complete RTL at full size, the self-checking testbench with its reference model (9 of 10 runs pass, 100% line and branch coverage over all runs, directed cases for the tag and slot model's counterexamples in `cancel_slots`), the constraints of `func`, `shift` and `bist`, the flow stages through synthesis, floorplan, power grid, scan swap, placement, scan stitch and repair, with the trial netlist's timing bound met after placement on the RTL of freeze, and the project's own netlist checks (scan shift through every chain, a four-state reset run, the memory test through the TAP on the netlist, and the targets that the sign-off command does not measure). The flow runs from the placed database to GDS: clock trees, the scan restitch in tree order, shift hold repair, global and detailed route, fill, final netlist and GDS. On the final netlist of `route_r2` every chain shifts, no control output is unknown after reset, and the memory test through the TAP passes in 5,500 cycles. `TAG_ENTRIES` is 64, the legal value nearest the planned cell count. The RTL is frozen at its content of commit `e8a25d6`, with the workload's rate and the cell count carried past freeze as misses (`runs/rtl_freeze.rst`), so an RTL change now needs a reason from a report, a review or a failing test. One change has been made since, a reset of the slot table's free-slot search (`cf63a2b`), for the start-dependent rate that the gate simulation showed. Flow stages are rebuilt when the content of their scripts, constraints or RTL changes, not their dates, so a kept build folder serves a new checkout.
+Closed: the interface specification, the specification with its derived sizes and protocol-model section, the review table (DR-1 to DR-14), both Murphi models (updated to the two-cycle cancel and the head marks at claim), the complete RTL at full size, the self-checking testbench with its reference model (9 of 10 runs pass, 100% line and branch coverage over all runs, directed cases for the tag and slot model's counterexamples in `cancel_slots`), the constraints of `func`, `shift` and `bist`, the flow stages through synthesis, floorplan, power grid, scan swap, placement, scan stitch and repair, with the trial netlist's timing bound met after placement on the RTL of freeze, and the project's own netlist checks (scan shift through every chain, a four-state reset run, the memory test through the TAP on the netlist, and the targets that the sign-off command does not measure). The flow runs from the placed database to GDS: clock trees, the scan restitch in tree order, shift hold repair, functional setup repair of every endpoint with a shift hold check after it, global and detailed route, fill, final netlist and GDS. On the final netlist of `route_r2` every chain shifts, no control output is unknown after reset, and the memory test through the TAP passes in 5,500 cycles. `TAG_ENTRIES` is 64, the legal value nearest the planned cell count. The RTL is frozen at its content of commit `e8a25d6`, with the workload's rate and the cell count carried past freeze as misses (`runs/rtl_freeze.rst`), so an RTL change now needs a reason from a report, a review or a failing test. One change has been made since, a reset of the slot table's free-slot search (`cf63a2b`), for the start-dependent rate that the gate simulation showed. Flow stages are rebuilt when the content of their scripts, constraints or RTL changes, not their dates, so a kept build folder serves a new checkout.
 
 Open (the bench run, coverage and the project's own targets that miss also stand in `signoff/pending` with their figures):
 
