@@ -114,14 +114,23 @@ estimated wires::
 This agrees in size with the sign-off timing of the extracted ``route_r2``
 (-640.8 ps, ``runs/route_r2.rst``), so the wires of the route, not the
 logic, set the timing after routing. The paths behind the figure were not
-reported, and ``repair_design`` had not finished its first pass after 20
-minutes when the trial was stopped, so the change to ``route.tcl`` was
-not kept.
+reported. A count over the guides of ``grt_f2`` gives 2,004.6 mm of guide
+(box lengths less one gcell each) against 1,319.9 mm of half-perimeter
+over the nets' pin shapes on M1 (ports and macro pins left out), with
+279.5 mm of the excess on 2,905 nets
+that run more than 50 um beyond their pin box. Among the longest are the
+descriptor sideband outputs: ``desc_data[534]`` is driven from x 88 um,
+y 110 um, where the logic that also reads it lies, and runs about 450 um
+to its pin at x 292.7 um on the south edge, where the pins' bit order puts
+it. Fanout trees of up to 16 loads from placement repair take up to three
+times their pin box. Beyond that the figure is untraced, and
+``repair_design`` had not finished its first pass after 20 minutes when
+the trial was stopped, so the change to ``route.tcl`` was not kept.
 
 4. What was not run
 -------------------
 
-No detailed route has yet been made from ``4_4_hold.odb``, and no timing
-on wires from the global route or from extraction. The ``bist`` mode was
+No detailed route has yet been made from ``4_4_hold.odb``, no timing on
+extracted wires, and no repair on wires from the global route. The ``bist`` mode was
 not timed on the new database, and the skew between leaf drivers was not
 worked on.
