@@ -49,7 +49,7 @@ Open (the bench run, coverage and the project's own targets that miss also stand
 * Coverage is judged by the sign-off command only when every run passes, so it stays open behind the workload. Mutants cannot join CI for the same reason.
 * The cell count is about twice the plan. The slot table holds about 13,000 flops of per-slot fields.
 * Routing. The column of horizontal overflow came from the queue-state and cache rows, which both block M2 and M4 between x 96 and 113 um. Holding back less capacity on M5 to M7 leaves no overflow on the same floorplan (`grt_h1b`) and on the current RTL (`grt_m2`, `grt_f2`), and a moved cache row, tried first, cost 58 ps of setup after the tree and was given up (`runs/floor_waist.rst`). Detailed route holds 170,000 to 200,000 violations after its 0th iteration and 102,000 to 132,000 after its 1st (`route_e1`, `route_m2`), mostly end-of-line keep-out and shorts on M2 to M4, and no detailed route has yet run to its end. It takes about 50 minutes an iteration at 12 threads and reaches 30 GB, so it must run with no other large job beside it: `route_m2` was killed by the kernel when a synthesis (18.5 GB) ran at the same time.
-* Setup. The tree stage repairs the worst 5% of endpoints only, and after the restitch and shift hold `func` stood at -108.3 ps at SS. A stage that repairs every endpoint after the scan stages, followed by a shift hold check, brings it to -2.9 ps on wires estimated from placement (`runs/setup_repair.rst`). What is left on the worst path is skew between leaf drivers (508 ps launch against 390 ps capture). On wires from the global route the same database stands at -957.2 ps and -88.2 ps of hold (`grt_f3`), close to the -640.8 ps of the extracted `route_r2`, so after routing the wires, not the logic, set the timing. The paths behind it were not reported. A report in a later session cannot estimate those wires from the guides (GRT-0008), so the report and any repair must join the global route's own session, where a first trial of `repair_design` did not finish its first pass.
+* Setup. The tree stage repairs the worst 5% of endpoints only, and after the restitch and shift hold `func` stood at -108.3 ps at SS. A stage that repairs every endpoint after the scan stages, followed by a shift hold check, brings it to -2.9 ps on wires estimated from placement (`runs/setup_repair.rst`). What is left on the worst path is skew between leaf drivers (508 ps launch against 390 ps capture). On wires from the global route the same database stands at -957.2 ps and -88.2 ps of hold (`grt_f3`), close to the -640.8 ps of the extracted `route_r2`, so after routing the wires, not the logic, set the timing. The paths behind it were not reported, but the guides show the descriptor sideband outputs running about 450 um from the logic that also reads them (x 88 to 180 um) to their pins at x 292 um, where the bit order puts them. A report in a later session cannot estimate those wires from the guides (GRT-0008), so the report and any repair must join the global route's own session, where a first trial of `repair_design` did not finish its first pass.
 * Sign-off on `route_r2` was run in groups (`runs/route_r2.rst`). Size, equivalence, structure, crossings, placement, grid and macros pass, antenna is not applicable to the kit, and the other checks stand in `signoff/pending`. The gate simulation passes 18 of its 20 items on the netlists of `route_r2` once the bench leaves the outputs' power-up values alone, and fails only the workload's rate. The `rtl` check on the final netlist of `route_r2`, against the frozen RTL, took 54 minutes and 37.5 GB and left 7 outputs (the reserved descriptor bits), 2,976 register next states and 1,014 macro inputs unmatched, with 1,510 RTL registers and 1,252 netlist registers without a partner, Every one of them reads a register that synthesis renamed or merged (array words regrouped by `memory_share` and `opt_mem_widen`, head registers folded into read ports, and eleven macro collars merged into one), and no flow stage after synthesis renames a register (`runs/rtl_check_trace.rst`). A synthesis that maps arrays word by word and keeps the collar registers gives names that follow the RTL, but placed `func` at -112.6 ps against -55.8 ps, because the read-address registers that `memory_dff` had moved past their multiplexers stay ahead of them; it was taken back (`synth_s1`, `place_s1`). A whole run has not been made.
 * The scan stitch wire could not be measured on `route_r2`, because a route stopped at its 0th iteration leaves some nets split. On half-perimeter wire it stands at 4.80% after the restitch (estimate), above the 4% limit.
 * The hand-off views have been written only from a trial on the unrouted database, without SPEF.
