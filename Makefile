@@ -39,10 +39,11 @@ FINAL_GDS ?= $(BUILD_DIR)/final/6_final.gds
 # and the recursive make stand on lines of their own, so that make -n does
 # not start a sign-off run.
 SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
+SIGNOFF_ARGS   ?=
 
 signoff: $(FINAL_ODB) $(FINAL_GDS)
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(CONFIG) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory netlist-checks NETLIST_FLOW=$(BUILD_DIR) NETLIST_ODB=$(FINAL_ODB) \
 	  || echo "netlist-checks" >> $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
