@@ -77,3 +77,7 @@ place_s1,place,-112.6,-66818,,,,,331f255,2026-12-22,make place on the synthesis 
 ci_3954e9f,place,-55.8,-10884,,,,,3954e9f,2026-12-22,the CI command on a clean clone with an empty HOME (rc 0; 42 min); synthesis 8.5 min at 1.0 GB peak; 128082 cells; bench 14 of 15 items with test=workload at 2.027; utilization 51.00%
 place_s3,place,-113.1,-83580,,,,,3954e9f,2026-12-22,synth.tcl of synth_s1 with memory_dff ahead of memory_collect and memory_map (106385 logic cells; 28337 flops; 18 min; 18.6 GB) and make place at 8 threads; 129735 cells; u_xlat.chosen stays a register ahead of its multiplexer; not kept
 grt_f3,grt,-957.2,-723361,-88.2,0,,,3954e9f,2026-12-22,route.tcl of 3954e9f with a repair added in the global route's session (not committed) on grt_f2's input at 8 threads (nice); 0 overflow after 23 extra iterations; 2472 mm; 65 min; func WNS TNS and hold on wires from the global route with both corners before repair; repair_design had not finished its first pass after 20 min and the trial was stopped
+route_m3,route,-921.4,,-141.3,0,50546,,38fc3fc,2026-12-22,make signoff on a fresh checkout with an empty build folder at 8 threads (detailed route 12) with DROUTE_END_ITER=7; every stage to global route repeated setup_m2 and grt_f2 exactly (-2.9 ps after setup repair; 141677 cells; 0 overflow; 2424 mm); detailed route 197305 after the 0th iteration to 50546 after the 7th in 1 h 44 min at 30.0 GB; 2074 mm and 2.45 M vias; 7 in 10 markers in x 120-180 y 100-160 um; WNS and worst hold are signoff's on the extracted route (func SS setup; shift SS hold)
+signoff_m3,signoff,-921.4,,-141.3,,50546,22410,38fc3fc,2026-12-22,whole signoff run on route_m3 with --record -j 12 in 1 h 58 min; SIGNOFF FAIL with 13 checks passed; rtl killed by the kernel for want of memory beside an experiment; lvs 774 shorts; clocks port skew 121.2 ps; netlist checks pass chains reset and MBIST (5500 cycles) and fail cell count and stitch wire (split net)
+grt_r1,grt,-386.9,-243754,-2.6,0,,,38fc3fc,2026-12-22,trial (not committed) of repair_design then repair_timing setup and hold in a global route session on route_m3's 4_4_hold.odb at 3 threads; both corners; -817.0 ps before; -505.4 after repair_design; -271.2 after setup repair; -386.9 after hold repair; 145605 cells; 1 h 23 min
+dens_p1,route,-28.7,-2285,5.1,0,147890,,38fc3fc,2026-12-22,trial (not committed) of global placement at target density 0.65 against 0.75; placed -96.2 ps; -28.7 ps after the setup repair stage; 143428 cells; global route 0 overflow and 2561 mm; detailed route 147890 after the 0th iteration against 197305; stopped at the start of its 1st iteration to keep memory for the sign-off run

@@ -2,7 +2,7 @@
 
 Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC. For 512 queue pairs it reads posted descriptors from host memory ahead of use, translates each descriptor's buffer address through a 4-way, 1,024-entry cache of host page-table entries, and hands the descriptors to the NIC in ring order at one every two cycles. A 576-bit MAC receive bus crosses the block from west to east through two register stages that the block owns. The block is one flat ASAP7 design, `darter_wqf`, with 12 SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP, designed for 1.0 GHz.
 
-**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow stages from synthesis to GDS are in place, but no detailed route has yet run to its end and no whole sign-off run has been made. The first routed database (`route_r2`, a detailed route stopped after its 0th iteration) was signed off in groups. Global route now ends without overflow on the current RTL (`grt_m2`, `grt_f2`), and a stage that repairs every functional endpoint after the scan stages brings `func` at SS from -108.3 to -2.9 ps on wires estimated from placement (`setup_m2`, `runs/setup_repair.rst`). The latest detailed route (`route_m2`) reached 131,737 violations after its 1st iteration and was then killed by the kernel for want of memory, because a synthesis ran beside it. The throughput workload misses its rate by 1.3% (2.027 cycles per descriptor), which also holds back coverage, mutants, gate simulation and the power and IR checks (`runs/workload_rate.rst`). The `rtl` comparison's unmatched points are traced to names that synthesis changes (`runs/rtl_check_trace.rst`). `make signoff` has not yet been run from a clean checkout. Figures name the run and commit that gave them.
+**The design is not signed off.** The full RTL, its testbench and protocol models, the constraints of the three modes and the flow stages from synthesis to GDS are in place. `make signoff` has run from a fresh checkout of `38fc3fc` with an empty build folder to GDS, a whole sign-off run and the netlist checks (`route_m3`, `runs/route_m3.rst`), with the detailed route bounded at its 7th iteration, where 50,546 violations were left, seven in ten of them in one block of 60 by 60 um of the slot table's update logic. The sign-off run ended `SIGNOFF FAIL`: 13 checks pass, and the misses stand in `signoff/pending` with their figures. On the extracted route `func` misses setup at SS by 921.4 ps, on long nets that the global route takes around the prefetch buffer and on one late clock leaf. The throughput workload misses its rate by 1.3% (2.027 cycles per descriptor), which also holds back coverage, mutants, gate simulation, the goals and the power and IR checks (`runs/workload_rate.rst`). Figures name the run and commit that gave them.
 
 ![placement](runs/placed.png)
 
@@ -18,7 +18,7 @@ The table below gives each target of the specification against the latest measur
 | Host read latency of the workload | 390 ns at least | 396.0 ns | bench `test=workload`, RTL `cf63a2b` |
 | Doorbell to first host read | 8 cycles at most | 7 cycles | bench `test=workload`, RTL `cf63a2b` |
 | Memory test through the TAP, RTL | 50,000 cycles at most | 5,720 cycles | bench `test=mbist`, RTL `cf63a2b` |
-| Memory test through the TAP, netlist | 50,000 cycles at most | 5,500 cycles on the final netlist | netlist checks on `route_r2` |
+| Memory test through the TAP, netlist | 50,000 cycles at most | 5,500 cycles on the final netlist | netlist checks on `route_m3` |
 | Coverage of lines and branches | 90% | 100% and 100% on RTL `2aec0aa`, with the workload printing its rate instead of failing; not measured on the current RTL | `doc/testplan.rst`, commit `3faca34` |
 | Standard cells | About 50,000 | 104,886 logic cells (miss) | `ci_12ff976` synthesis |
 | Setup, `core_clk`, func, SS | -50 ps after placement for the trial netlist, 0 at sign-off | -55.8 ps (739 endpoints, miss of the bound); -41.5 ps on the RTL of `e8a25d6` | `ci_12ff976`, `ci_e8a25d6` |
@@ -26,7 +26,7 @@ The table below gives each target of the specification against the latest measur
 | Setup, `mac_clk`, func, SS | -59 ps after placement, 0 at sign-off | +345.3 ps | `ci_12ff976` |
 | Setup, shift, SS | 0 | met (+4,714 ps) | `ci_12ff976` |
 | Setup, `core_clk`, func and bist, SS, after the tree | 0 | -81.7 ps (1,338 endpoints in func), across leaves 62 ps apart and on macro inputs behind the early branch; -92.5 ps (2,076 endpoints) with the chains restitched in tree order | `shift_hold_c1bb604`, `shift_h1` |
-| Setup, `core_clk`, func, SS, after the setup repair stage | 0 | -2.9 ps (TNS -12.0 ps) from -108.3 ps, on wires estimated from placement, with 791 cells resized and 113 buffers inserted; -957.2 ps (TNS -723 ns) and hold -88.2 ps on wires from the global route of the same database (miss) | `setup_m2`, `grt_f2`, `grt_f3`, `runs/setup_repair.rst` |
+| Setup, `core_clk`, func, SS, after the setup repair stage | 0 | -2.9 ps (TNS -12.0 ps) from -108.3 ps, on wires estimated from placement; -698.4 ps on wires from the global route, of which 198 ps is skew between leaves, and -386.9 ps after a repair in the global route's session (miss) | `setup_m2`, `route_m3`, `grt_r1`, `runs/route_m3.rst` |
 | Hold, both corners, three modes | 0 | met in func and shift at both corners after the setup repair and shift check stages on estimated wires (+5.1 ps func, +5.0 ps shift); bist not timed on that database | `setup_m2` |
 | Utilization at the floorplan | 52% | 51.0% | `ci_12ff976` |
 | Aspect ratio, long side west to east | 1.6:1 | 1.600 (314.5 x 196.6 um die) | `ci_12ff976` |
@@ -35,9 +35,9 @@ The table below gives each target of the specification against the latest measur
 | Scan stitch wire | under 4% of routed signal wire | the check could not complete on the routed database, whose route of some nets is split; 4.80% of half-perimeter wire after the restitch and shift hold (estimate, miss), 4.95% with the placement stitch | netlist checks on `route_r2` and `shift_h1` |
 | Shift hold buffers | | 4,874 with the restitch in tree order, against 9,617 with the placement stitch | `shift_h1`, `shift_main_4e6b249` |
 | Global route on M2 to M7 | no overflow | 0 on the RTL of `cf63a2b` (2,467.5 mm, 21 of 30 extra iterations, 53 min) and 0 after the setup repair stages (2,423.7 mm, 45 min), with 0.25 of the capacity held back on M2 and M3, 0.20 on M4, 0.15 on M5 and 0.10 on M6 and M7 | `grt_m2`, `grt_f2` |
-| Detailed route | no violation | 131,737 after the 1st iteration and 200,526 after the 0th, mostly end-of-line keep-out and shorts on M2 to M4 (miss); killed by the kernel for want of memory at the start of the 2nd, without a database. `route_r2`, stopped after its 0th (168,901), is the database that was signed off in groups | `route_m2`, `route_r2` |
-| Static IR drop | 2.4% at the workload's power | not measured: the `power` and `ir` checks on `route_r2` had not ended | `route_r2` |
-| Sign-off | SIGNOFF PASS | not signed off: run in groups on `route_r2`; size, equiv, structure, crossings, placement, grid and macros pass; LVS fails on 4,169 shorts, DRC on 22 of its 25 items in the sampled windows, func setup at SS is -640.8 ps on the extracted unfinished route, and routing, power, IR and the other timing modes had not ended; `gatesim` passes 18 of 20 items and fails the workload's rate, `rtl` leaves points unmatched, `mutants` not run | `signoff run --only` on `route_r2` |
+| Detailed route | no violation | 50,546 after the 7th iteration, to which the route was bounded (197,305 after the 0th), seven in ten of them in one block of 60 by 60 um of the slot table's update logic (miss); a target density of 0.65 left 147,890 after the 0th iteration | `route_m3`, `dens_p1`, `runs/route_m3.rst` |
+| Static IR drop | 2.4% at the workload's power | not measured: the `power` check runs the throughput workload on the final netlist, which misses its rate, so `power` and `ir` stop with an error | `signoff_m3` |
+| Sign-off | SIGNOFF PASS | not signed off: `SIGNOFF FAIL` in the whole run on `route_m3` (13 checks pass; failed power, ir, clocks, goals, and parasitics and record for stale pending rows; open bench, coverage, mutants, gatesim, rtl, routing, drc, lvs, slack, electrical). The netlist checks pass chains, reset and memory test and fail the cell count and the stitch wire | `signoff_m3`, `runs/route_m3.rst` |
 
 ## Status
 
