@@ -516,10 +516,10 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# Setup is bounded to the worst 5% of endpoints, since the RTL, not this
-# stage, has to close what placement left. Rebuffering is in the sequence
-# for the enable nets of the gate copies, which repair_design buffered for
-# slew and fanout alone.
+# Setup is bounded to the worst 5% of endpoints here, because the setup
+# repair stage takes every endpoint once the chains are restitched.
+# Rebuffering is in the sequence for the enable nets of the gate copies,
+# which repair_design buffered for slew and fanout alone.
 repair_timing -setup -sequence vt_swap,sizeup,swap,buffer -repair_tns 5 -skip_last_gasp
 
 # The HB delay cells, barred with every *xp* cell by the platform, take the
