@@ -81,3 +81,7 @@ route_m3,route,-921.4,,-141.3,0,50546,,38fc3fc,2026-12-22,make signoff on a fres
 signoff_m3,signoff,-921.4,,-141.3,,50546,22410,38fc3fc,2026-12-22,whole signoff run on route_m3 with --record -j 12 in 1 h 58 min; SIGNOFF FAIL with 13 checks passed; rtl killed by the kernel for want of memory beside an experiment; lvs 774 shorts; clocks port skew 121.2 ps; netlist checks pass chains reset and MBIST (5500 cycles) and fail cell count and stitch wire (split net)
 grt_r1,grt,-386.9,-243754,-2.6,0,,,38fc3fc,2026-12-22,trial (not committed) of repair_design then repair_timing setup and hold in a global route session on route_m3's 4_4_hold.odb at 3 threads; both corners; -817.0 ps before; -505.4 after repair_design; -271.2 after setup repair; -386.9 after hold repair; 145605 cells; 1 h 23 min
 dens_p1,route,-28.7,-2285,5.1,0,147890,,38fc3fc,2026-12-22,trial (not committed) of global placement at target density 0.65 against 0.75; placed -96.2 ps; -28.7 ps after the setup repair stage; 143428 cells; global route 0 overflow and 2561 mm; detailed route 147890 after the 0th iteration against 197305; stopped at the start of its 1st iteration to keep memory for the sign-off run
+main_m4,grt,-2.9,-12,5.1,0,,,2a4463d,2026-12-22,rebuild of every stage from a fresh checkout with an empty build folder at 8 threads; synthesis to global route repeated route_m3 exactly (-55.8 ps placed; -2.9 ps after setup repair; 141677 cells; 0 overflow after 18 extra iterations; 2423727 um; global route 46 min); WNS TNS and hold on wires estimated from placement; detailed route not run again
+pad_p1,route,-4.5,-7,5.0,0,201514,,2a4463d,2026-12-22,trial (not committed) of one site of detailed-placement padding on each side of cells with four or more signal pins at 0.6 or more pins a site; placed -56.5 ps; -4.5 ps after setup repair; 141495 cells; global route 0 overflow and 2472 mm; detailed route 201514 after the 0th iteration against 197305 (47 min after 11 min of pin access at 12 threads; 27.5 GB); stopped and not taken (runs/route_hot_block.rst)
+reg_r1,grt,,,,,,,2a4463d,2026-12-22,trial (not committed) on pad_p1's database of a tenth more capacity held back in every layer over x 120-180 y 100-160 um in global route; still removing overflow in its 23rd extra iteration after 2 h 17 min (19 iterations and 50 min without it); stopped without a detailed route (runs/route_hot_block.rst)
+blk_p1,place,-62.4,-26611,,,,,56ebb39,2026-12-22,trial (not committed) of a partial placement blockage of 40% maximum density over x 120-180 y 100-160 um in global placement; block cell density 20-26% against 52-64%; displaced cells went to x 280-300 y 80-140; WNS and TNS are the repair stage's before legalization (-45.6 ps and -6266 ps on main_m4 at that point); detailed placement failed on 286 repair buffers (DPL-0036) (runs/route_hot_block.rst)
