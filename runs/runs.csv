@@ -85,3 +85,7 @@ main_m4,grt,-2.9,-12,5.1,0,,,2a4463d,2026-12-22,rebuild of every stage from a fr
 pad_p1,route,-4.5,-7,5.0,0,201514,,2a4463d,2026-12-22,trial (not committed) of one site of detailed-placement padding on each side of cells with four or more signal pins at 0.6 or more pins a site; placed -56.5 ps; -4.5 ps after setup repair; 141495 cells; global route 0 overflow and 2472 mm; detailed route 201514 after the 0th iteration against 197305 (47 min after 11 min of pin access at 12 threads; 27.5 GB); stopped and not taken (runs/route_hot_block.rst)
 reg_r1,grt,,,,,,,2a4463d,2026-12-22,trial (not committed) on pad_p1's database of a tenth more capacity held back in every layer over x 120-180 y 100-160 um in global route; still removing overflow in its 23rd extra iteration after 2 h 17 min (19 iterations and 50 min without it); stopped without a detailed route (runs/route_hot_block.rst)
 blk_p1,place,-62.4,-26611,,,,,56ebb39,2026-12-22,trial (not committed) of a partial placement blockage of 40% maximum density over x 120-180 y 100-160 um in global placement; block cell density 20-26% against 52-64%; displaced cells went to x 280-300 y 80-140; WNS and TNS are the repair stage's before legalization (-45.6 ps and -6266 ps on main_m4 at that point); detailed placement failed on 286 repair buffers (DPL-0036) (runs/route_hot_block.rst)
+grt_c1,route,-90.7,-23052,7.3,0,242163,,e78e322,2026-12-23,trial (not committed) of global_route -critical_nets_percentage 10 -resistance_aware after estimate_parasitics -placement on main_m4's shift check database at 6 threads; 0 overflow after 18 extra iterations; 2352 mm; 1817131 vias against 1697347; 56 min; WNS TNS and hold on the global route's wires in its session at SS (-698.4 ps and -108.7 ps hold in arrival order); detailed route 242163 after the 0th iteration against 197305 with more markers in the register rows at y 60-120 and on V3 and V4 (runs/route_spread.rst)
+rd_p1,place,,,,,,,e78e322,2026-12-23,trial (not committed) of global placement with -routability_driven; with full layer capacity its weighted congestion was 0.806 against a target of 1.01 and no cell was inflated; with the flow's layer adjustments set first 12 rounds inflated 0.2 to 0.7% of cell area each and reached 1.068; stopped in global placement (runs/route_spread.rst)
+spread_s2,route,-2.9,-7,5.0,0,185946,,e78e322,2026-12-23,trial (not committed) of a partial placement blockage of 65% over x 120-180 y 100-160 um in global placement removed before legalization; placed -137.7 ps; -2.9 ps after the setup repair stage; 142372 cells; global route in arrival order 0 overflow after 22 extra iterations and 2594 mm; detailed route 185946 after the 0th iteration against 197305 (44 min after 15 min of pin access at 12 threads; 28.5 GB) with the block nearly clean and 2322 to 3483 markers a bin at x 0-80 y 100-120 (runs/route_spread.rst)
+ci_d504d0d,place,-137.7,-19882,,,,,d504d0d,2026-12-23,the CI command on a clean clone of the blockage commit (branch spread; not on main) with an empty HOME beside a detailed route; rc 0; 51 min; the placement repeated spread_s2
