@@ -191,7 +191,7 @@ at y 60 to 100 um. The table below follows the run through the flow.
      - 0 overflow after 22 extra iterations, 2,488.3 mm
    * - Detailed route on it, 0th iteration
      - 242,163 (``grt_c1``)
-     - SPREAD_DRT
+     - 229,253
 
 The worst placed path after legalization (-137.7 ps) runs from
 ``beat_tag[7]`` through the long wires of the completion intake to
@@ -217,6 +217,10 @@ displaced logic went, now hold 2,322 to 3,483 markers a bin::
      120     761    733   1078   1102    357    221    236    258    141     22
      100    2322   3483   2882   2790    261    175    407    684    490     60
       80     165    581   1505    589    519    585    750   1615   1653    360
+
+On the guides by slack (``spread_s1``) the 0th iteration took 51 minutes
+after pin access and left 229,253 violations against 242,163 on
+``grt_c1``, 5% fewer, the same share as in arrival order.
 
 Spreading the block therefore moved most of its violations to the rows
 that took its neighbours, and the count over the die fell by little. The

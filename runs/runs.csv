@@ -89,3 +89,4 @@ grt_c1,route,-90.7,-23052,7.3,0,242163,,e78e322,2026-12-23,trial (not committed)
 rd_p1,place,,,,,,,e78e322,2026-12-23,trial (not committed) of global placement with -routability_driven; with full layer capacity its weighted congestion was 0.806 against a target of 1.01 and no cell was inflated; with the flow's layer adjustments set first 12 rounds inflated 0.2 to 0.7% of cell area each and reached 1.068; stopped in global placement (runs/route_spread.rst)
 spread_s2,route,-2.9,-7,5.0,0,185946,,e78e322,2026-12-23,trial (not committed) of a partial placement blockage of 65% over x 120-180 y 100-160 um in global placement removed before legalization; placed -137.7 ps; -2.9 ps after the setup repair stage; 142372 cells; global route in arrival order 0 overflow after 22 extra iterations and 2594 mm; detailed route 185946 after the 0th iteration against 197305 (44 min after 15 min of pin access at 12 threads; 28.5 GB) with the block nearly clean and 2322 to 3483 markers a bin at x 0-80 y 100-120 (runs/route_spread.rst)
 ci_d504d0d,place,-137.7,-19882,,,,,d504d0d,2026-12-23,the CI command on a clean clone of the blockage commit (branch spread; not on main) with an empty HOME beside a detailed route; rc 0; 51 min; the placement repeated spread_s2
+spread_s1,route,-2.9,-7,5.0,0,229253,,e78e322,2026-12-23,trial (not committed) of spread_s2's placement with the global route by slack of grt_c1; 0 overflow after 22 extra iterations; 2488 mm; 1828243 vias; 62 min; detailed route 229253 after the 0th iteration against 242163 on grt_c1 (51 min at 12 threads; 28.9 GB); WNS TNS and hold from the stages on wires estimated from placement (runs/route_spread.rst)
