@@ -66,7 +66,7 @@ place_e5,place,-41.5,,,,,,d7d675d,2026-12-21,floorplan of d7d675d with pins at m
 grt_h1b,grt,,,,0,,,3ff492f,2026-12-21,route.tcl of 3ff492f on the tree database of grt_h1 (old floorplan); 4 threads; 17 min; 2199 mm; M2 44.8% M4 47.4% M6 44.3%
 route_e1,route,,,,0,102448,,3ff492f,2026-12-21,detail_route.tcl on grt_e1b at 12 threads; pin access 16 min; 172846 after the 0th iteration (42 min) and 102448 after the 1st (53 min); 29.1 GB peak; stopped in the 2nd iteration at the end of the session without a database
 ci_12ff976,place,-55.8,-10884,,,,,12ff976,2026-12-21,the CI command on a clean clone with an empty HOME (rc 0); RTL cf63a2b; func SS on wires estimated from placement (739 failing); 28219 flops in 16 chains of 1763 to 1765 with 132 lockup latches; bench 14 of 15 items with test=workload at 2.027
-main_cf63a2b,grt,-131.6,-50472,4.1,,,,12ff976,2026-12-21,make place and the tree stages of the committed flow on RTL cf63a2b at 8 threads in the main build; placed -55.8 ps (same as ci_12ff976); tree -87.6 ps after repair with two open sinks joined; restitch 118 lockup latches and 63399 um of stitch wire; 141631 cells; WNS and TNS func SS after shift hold by the report with propagated clocks (1710 failing) against -103.1 ps (2187) for grt_h1's tree database by the same report; global route was in its 16th of 30 extra iterations, so with overflow left to clear, when the records were written
+main_cf63a2b,grt,-131.6,-50472,4.1,,,,12ff976,2026-12-21,"make place and the tree stages of the committed flow on RTL cf63a2b at 8 threads in the main build; placed -55.8 ps (same as ci_12ff976); tree -87.6 ps after repair with two open sinks joined; restitch 118 lockup latches and 63399 um of stitch wire; 141631 cells; WNS and TNS func SS after shift hold by the report with propagated clocks (1710 failing) against -103.1 ps (2187) for grt_h1's tree database by the same report; global route was in its 16th of 30 extra iterations, so with overflow left to clear, when the records were written"
 grt_m2,grt,,,,0,,,8593bcf,2026-12-22,route.tcl of 3ff492f on main_cf63a2b's shift hold database at 8 threads; 0 overflow after 21 of 30 extra iterations; 2468 mm; 53 min; M2 46.0% M4 49.8% M6 49.0%
 setup_m2,setup,-2.9,-12,5.0,,,,744f472,2026-12-22,setup_repair.tcl and shift_recheck.tcl on main_cf63a2b's shift hold database at 8 threads; func SS from -108.3 ps (TNS -34538) by the stage timer; -41.3 ps by the report of main_cf63a2b (from -131.6); 791 resized and 113 inserted in 763 s; shift hold +5.0 ps with 6 delay cells; 141678 cells
 grt_f1,grt,,,,0,,,744f472,2026-12-22,setup_repair.tcl and shift_recheck.tcl of 744f472 then route.tcl on main_cf63a2b's shift hold database at 8 threads (nice); 0 overflow after 19 extra iterations; 2450 mm; 50 min; a report of it after read_guides estimated no wires from the guides (GRT-0008) and is not used
@@ -95,3 +95,7 @@ g65_slack,grt,-66.8,-14557,-6.1,0,,,e20eacb,2026-12-23,trial on g65_old's databa
 cugr_m4,grt,,,,162581,,,129d22e,2026-12-23,trial of global_route -use_cugr on main_m4's database; 2 min; 2806 mm; its own overflow count 162581 on 90736 nets; not taken; no detailed route (runs/route_density.rst)
 dsp,place,-98.8,-7978,,,,,e20eacb,2026-12-23,trial of density 0.65 with the 65% blockage of spread_s2; placed -98.8 ps; the scan restitch stage stopped twice with a segmentation fault in the timer at its hold report; -196.4 ps after the setup repair stage with sta::network_changed added to pass it (runs/route_density.rst)
 ci_e20eacb,place,,,,,,,e20eacb,2026-12-23,the CI command on a clean clone of the density commit (branch dens65) with an empty HOME beside a detailed route at low priority; rc 0; 74 min
+adj_dA,grt,-3331.2,-2000446,-143.8,1167,,,e20eacb,2026-12-23,trial on d65's shift check database of a larger reserve on the lower layers (M2 0.55 M3 0.45 M4 0.30 M5 0.15 M6 0.10 M7 0.05) from a session script; 30 extra iterations; 2991 mm; overflow mostly horizontal over the slot table and translation unit; 3 h 41 min beside four other routes; not taken; no detailed route (runs/route_layer_reserve.rst)
+adj_dB,grt,-2298.3,-1782885,-101.0,2926,,,e20eacb,2026-12-23,as adj_dA with M2 0.65 M3 0.50 M4 0.30 M5 0.10 M6 0.10 M7 0.00; 3097 mm; 3 h 54 min; not taken; no detailed route (runs/route_layer_reserve.rst)
+adj_rAres,grt,,,,1071,,,e20eacb,2026-12-23,as adj_dA with -critical_nets_percentage 10 -resistance_aware and a repair in the same session; 2993 mm; stopped in its repair because the route overflowed; no timing figure (runs/route_layer_reserve.rst)
+adj_mA,grt,,,,,,,2a4463d,2026-12-23,as adj_dA on main_m4's shift check database (density 0.75); stopped in its 19th extra iteration; no figure (runs/route_layer_reserve.rst)
