@@ -128,6 +128,14 @@ table and the translation unit, and almost all of them are horizontal.
 Detours around them add 17% of wire and leave ``func`` 3.3 ns short on
 the route's wires.
 
+The guides of ``g65_old`` were read for the horizontal demand over that
+area (guide area on M2, M4 and M6 within x 120 to 200 and y 0 to 120 um).
+Nets less than 20 um wide give 33% of it, nets 20 to 60 um wide 47%, and
+nets over 120 um wide 1%. Nets that lie wholly inside the area give 52%,
+and nets of the ports 0.3%. The demand is therefore the local wiring of the
+slot table's and the translation unit's logic, not buses passing through
+or the pin order.
+
 The die therefore has no horizontal capacity to spare for the reserve
 that the detailed router needs on M2 at this placement. A reserve on the
 lower layers cannot be bought by the global route's settings, and neither
