@@ -142,8 +142,14 @@ Extraction of the whole die took 9 to 11 minutes at 3 threads and 4.4 GB.
 --------------------------------
 
 The flow's detailed route ran on the global route in arrival order at 12
-threads, with no bound on its iterations. It was still in its 3rd
-iteration when it was stopped, so no routed database was written.
+threads, with no bound on its iterations. It finished its 3rd iteration
+and was stopped early in its 4th by the end of the working session, so no
+routed database was written. The router's own lines::
+
+   [INFO DRT-0199]   Number of violations = 147890.
+   [INFO DRT-0199]   Number of violations = 76223.
+   [INFO DRT-0199]   Number of violations = 76019.
+   [INFO DRT-0199]   Number of violations = 26664.
 
 .. list-table:: Violations after each iteration
    :header-rows: 1
@@ -156,21 +162,26 @@ iteration when it was stopped, so no routed database was written.
      - 197,305
    * - 1st
      - 76,223 (51 min)
-     - not recorded here
+     - 129,095
    * - 2nd
      - 76,019 (41 min)
-     - not recorded here
+     - 134,546
    * - 3rd
-     - stopped
+     - 26,664 (30 min)
      - 79,564
+   * - 4th
+     - stopped
+     - 64,915
 
 The 2nd iteration removed only 204 violations, and it ran beside the CI
 rehearsal of ``e20eacb`` and the ``dsp`` stages at low priority, so its
-time is not the router's alone. Peak memory was 29.9 GB. Whether the count
-falls faster in the later iterations, as it did for ``route_m3``, was not
-seen. The density change therefore stays on its branch: its CI rehearsal
-passed (``ci_e20eacb``), but the detailed route has not yet shown that it
-ends.
+time is not the router's alone. The 3rd iteration left a third of the
+violations that ``route_m3`` left at the same point. Peak memory was 29.9 GB. The figure
+of the 3rd iteration was read from the router's log after the run had
+been recorded as stopped in that iteration, and this section was
+corrected to it. The density change still stays on its branch: its CI
+rehearsal passed (``ci_e20eacb``), but the detailed route has not yet
+shown that it ends.
 
 7. Not run
 ----------
