@@ -90,7 +90,7 @@ rd_p1,place,,,,,,,e78e322,2026-12-23,trial (not committed) of global placement w
 spread_s2,route,-2.9,-7,5.0,0,185946,,e78e322,2026-12-23,trial (not committed) of a partial placement blockage of 65% over x 120-180 y 100-160 um in global placement removed before legalization; placed -137.7 ps; -2.9 ps after the setup repair stage; 142372 cells; global route in arrival order 0 overflow after 22 extra iterations and 2594 mm; detailed route 185946 after the 0th iteration against 197305 (44 min after 15 min of pin access at 12 threads; 28.5 GB) with the block nearly clean and 2322 to 3483 markers a bin at x 0-80 y 100-120 (runs/route_spread.rst)
 ci_d504d0d,place,-137.7,-19882,,,,,d504d0d,2026-12-23,the CI command on a clean clone of the blockage commit (branch spread; not on main) with an empty HOME beside a detailed route; rc 0; 51 min; the placement repeated spread_s2
 spread_s1,route,-2.9,-7,5.0,0,229253,,e78e322,2026-12-23,trial (not committed) of spread_s2's placement with the global route by slack of grt_c1; 0 overflow after 22 extra iterations; 2488 mm; 1828243 vias; 62 min; detailed route 229253 after the 0th iteration against 242163 on grt_c1 (51 min at 12 threads; 28.9 GB); WNS TNS and hold from the stages on wires estimated from placement (runs/route_spread.rst)
-g65_old,route,-441.0,-241078,-181.7,0,147890,,e20eacb,2026-12-23,trial of target density 0.65 (branch dens65; not on main); placed -54.7 ps; -28.7 ps after setup repair; 143435 cells; global route in arrival order 0 overflow after 16 extra iterations 2561 mm 1667078 vias 28 min; WNS TNS and hold on the global route's wires at SS; detailed route 147890 after the 0th iteration 76223 after the 1st and 76019 after the 2nd; stopped in the 3rd at the end of the session (runs/route_density.rst)
+g65_old,route,-441.0,-241078,-181.7,0,26664,,e20eacb,2026-12-23,trial of target density 0.65 (branch dens65; not on main); placed -54.7 ps; -28.7 ps after setup repair; 143435 cells; global route in arrival order 0 overflow after 16 extra iterations 2561 mm 1667078 vias 28 min; WNS TNS and hold on the global route's wires at SS; detailed route 147890 after the 0th iteration 76223 after the 1st 76019 after the 2nd and 26664 after the 3rd; stopped in the 4th at the end of the session (runs/route_density.rst)
 g65_slack,grt,-66.8,-14557,-6.1,0,,,e20eacb,2026-12-23,trial on g65_old's database of global_route -critical_nets_percentage 10 -resistance_aware; 2492 mm; 1788335 vias; 44 min; with -critical_nets_percentage alone the route equals g65_old; no detailed route (runs/route_density.rst)
 cugr_m4,grt,,,,162581,,,129d22e,2026-12-23,trial of global_route -use_cugr on main_m4's database; 2 min; 2806 mm; its own overflow count 162581 on 90736 nets; not taken; no detailed route (runs/route_density.rst)
 dsp,place,-98.8,-7978,,,,,e20eacb,2026-12-23,trial of density 0.65 with the 65% blockage of spread_s2; placed -98.8 ps; the scan restitch stage stopped twice with a segmentation fault in the timer at its hold report; -196.4 ps after the setup repair stage with sta::network_changed added to pass it (runs/route_density.rst)
@@ -99,3 +99,5 @@ adj_dA,grt,-3331.2,-2000446,-143.8,1167,,,e20eacb,2026-12-23,trial on d65's shif
 adj_dB,grt,-2298.3,-1782885,-101.0,2926,,,e20eacb,2026-12-23,as adj_dA with M2 0.65 M3 0.50 M4 0.30 M5 0.10 M6 0.10 M7 0.00; 3097 mm; 3 h 54 min; not taken; no detailed route (runs/route_layer_reserve.rst)
 adj_rAres,grt,,,,1071,,,e20eacb,2026-12-23,as adj_dA with -critical_nets_percentage 10 -resistance_aware and a repair in the same session; 2993 mm; stopped in its repair because the route overflowed; no timing figure (runs/route_layer_reserve.rst)
 adj_mA,grt,,,,,,,2a4463d,2026-12-23,as adj_dA on main_m4's shift check database (density 0.75); stopped in its 19th extra iteration; no figure (runs/route_layer_reserve.rst)
+u44,route,-174.4,-250267,-21.0,0,97122,,3477208,2026-12-23,trial (not committed) of an outline for 44% utilization (338.688 x 211.680 um die; 43.9% at the floorplan; a miss of the specification's 52%) at target density 0.45 against a feasible 0.42; flow stages at 6 threads beside d55; placement repair -121.6 ps; WNS TNS and hold are the setup repair stage's own at its end (worst endpoint u_tap.data_shift[49] on the 1000 ps core_clk to tck bound); 146650 cells; global route 0 overflow after 10 extra iterations 2632 mm 1573387 vias 16 min; detailed route at 12 threads bounded at the 0th iteration 97122 against 147890 for g65_old (M2 59713 against 74865); 2295 mm; 33 min after 9 min of pin access; peak 28.2 GB (runs/route_lower_density.rst)
+d55,route,-194.7,-95641,-10.2,312,142473,,3477208,2026-12-23,trial (not committed) of target density 0.55 on the flow's outline (feasible 0.51); the placer stopped at overflow 0.185 (GPL-0999); flow stages at 8 threads; placement repair -107.1 ps; WNS TNS and hold are the setup repair stage's own at its end (worst endpoint u_tap.data_shift[40]); 144486 cells; global route 312 overflow after 30 extra iterations (M6 220 M4 58 M2 34) all in the column x 180-200 um of the prefetch buffer's west macro; 2886 mm; 1871491 vias; 1 h 59 min; detailed route at 12 threads bounded at the 0th iteration 142473 (M2 70663); 2472 mm; 39 min after 10 min of pin access; peak 29.0 GB (runs/route_lower_density.rst)
