@@ -125,11 +125,12 @@ remove_buffers
 # repairs. Each iteration rebuffers the whole netlist, about 40 minutes at
 # 150,000 cells, and repair.tcl buffers the placed netlist once instead.
 # The target density packs the logic closer than the 52% outline would, so
-# that nets into the slot table cross less of the die (-168 ps against
-# -444 ps at 0.60, same netlist and repair).
+# that nets into the slot table cross less of the die. At 0.75 the detailed
+# route stalled in the slot table's block, and 0.65 left a third of its
+# violations after the 3rd iteration for 26 ps more setup after repair.
 global_placement -timing_driven -keep_resize_below_overflow 0 \
   -timing_driven_net_reweight_overflow {30} \
-  -density 0.75 -pad_left 1 -pad_right 1
+  -density 0.65 -pad_left 1 -pad_right 1
 
 # ---------------------------------------------------------------------------
 # Scan chains

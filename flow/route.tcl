@@ -61,3 +61,20 @@ if {[check_antennas]} {
 
 write_guides $build/route.guide
 write_db $build/5_1_grt.odb
+
+# ---------------------------------------------------------------------------
+# Timing on the global route's wires
+# ---------------------------------------------------------------------------
+
+# The routes live only in this session, so func at SS is read on them here,
+# before the detailed route is started.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 > $build/reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 > $build/reports/grt_hold.rpt
