@@ -154,5 +154,71 @@ wants after the multiplexers to be written that way in the RTL, which is an
 RTL change after freeze with this record as its reason. It has not been
 made or run through the check.
 
+4. The check on a netlist with names as written (``rtl_k1``)
+------------------------------------------------------------
+
+To learn whether the names alone part the two designs, the check was run
+once on a netlist whose synthesis mapped every array by entry ahead of the
+coarse passes (``proc``, ``flatten``, ``memory_collect``, ``memory_map``)
+and set ``keep`` on every flop (``setattr -set keep 1 t:$*dff*``), so that
+``opt_merge`` leaves equal registers apart. Everything else in
+``synth.tcl`` stayed as in the flow. The change sits on a branch of its
+own (``rtlnames``, commit ``a3ead74``) and is not on main. Its
+scan-swapped database (``2_3_scan.odb``, no placement) was given to the
+check in place of a final one, with
+``signoff run signoff/darter_wqf.toml --only rtl -D flow=...``.
+
+.. list-table:: Synthesis of the flow against names as written
+   :header-rows: 1
+
+   * - Figure
+     - Flow's synthesis
+     - ``rtl_k1``
+   * - Logic cells, all cells
+     - 104,886, 115,482
+     - 106,516, 117,668
+   * - Flops
+     - 28,219
+     - 28,574
+   * - Synthesis time, peak memory
+     - 3 min 45 s, 1.0 GB
+     - 9 min 7 s, 18.5 GB
+   * - ``rtl`` items passed
+     - 3 of 6 (``route_r2``)
+     - 5 of 6
+   * - Register next states unmatched
+     - 2,976
+     - 1 of 28,855
+   * - Macro inputs unmatched
+     - 1,014
+     - 0 of 1,156
+   * - Check time, peak memory
+     - 54 min, 37.5 GB
+     - 33 min, 38.8 GB
+
+The check's own lines::
+
+   OPEN  rtl          5 of 6 items passed, 1906 s
+           fail registers: 1 of 28855 registers' next states differ from the RTL: u_qstate.stage_read[105]
+           note: 1 registers of the RTL have no partner: u_qstate.cancel_op[105]
+
+The one point left is the ``cancel_op[105]`` case of section 2. The
+register has no reset and only ever loads a 1 (``OP_CANCEL``), so
+``opt_dff`` ties it to 1 despite ``keep``, and the RTL's register is free
+at the start state. It differs only from a power-up state that operation
+never reaches. A reset of ``cancel_op.op`` in the RTL would remove it.
+``points.txt`` also lists 142 undecided registers (``guard_slot``,
+``u_desc_out.finish_index_held``, ``u_qstate.pending_row`` and others),
+which the check did not count as differing.
+
+The check therefore pairs this design once synthesis keeps the RTL's
+names, and the misses of section 2 come from the names alone. The same
+mapping cost 57 ps of placed setup in ``place_s1``, so the change is not
+in the flow. Taking it needs the read registers that timing wants after the
+multiplexers (``u_xlat.chosen`` first) to be written there in the RTL, with
+the ``cancel_op`` reset, which are RTL changes after freeze with this
+record as their reason. Not run for ``rtl_k1``: placement, timing and every
+other check.
+
 Not done: a proof of the pairings above (they rest on random patterns and
 cone structure), and any timing of the collar registers.

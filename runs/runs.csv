@@ -101,3 +101,4 @@ adj_rAres,grt,,,,1071,,,e20eacb,2026-12-23,as adj_dA with -critical_nets_percent
 adj_mA,grt,,,,,,,2a4463d,2026-12-23,as adj_dA on main_m4's shift check database (density 0.75); stopped in its 19th extra iteration; no figure (runs/route_layer_reserve.rst)
 u44,route,-174.4,-250267,-21.0,0,97122,,3477208,2026-12-23,trial (not committed) of an outline for 44% utilization (338.688 x 211.680 um die; 43.9% at the floorplan; a miss of the specification's 52%) at target density 0.45 against a feasible 0.42; flow stages at 6 threads beside d55; placement repair -121.6 ps; WNS TNS and hold are the setup repair stage's own at its end (worst endpoint u_tap.data_shift[49] on the 1000 ps core_clk to tck bound); 146650 cells; global route 0 overflow after 10 extra iterations 2632 mm 1573387 vias 16 min; detailed route at 12 threads bounded at the 0th iteration 97122 against 147890 for g65_old (M2 59713 against 74865); 2295 mm; 33 min after 9 min of pin access; peak 28.2 GB (runs/route_lower_density.rst)
 d55,route,-194.7,-95641,-10.2,312,142473,,3477208,2026-12-23,trial (not committed) of target density 0.55 on the flow's outline (feasible 0.51); the placer stopped at overflow 0.185 (GPL-0999); flow stages at 8 threads; placement repair -107.1 ps; WNS TNS and hold are the setup repair stage's own at its end (worst endpoint u_tap.data_shift[40]); 144486 cells; global route 312 overflow after 30 extra iterations (M6 220 M4 58 M2 34) all in the column x 180-200 um of the prefetch buffer's west macro; 2886 mm; 1871491 vias; 1 h 59 min; detailed route at 12 threads bounded at the 0th iteration 142473 (M2 70663); 2472 mm; 39 min after 10 min of pin access; peak 29.0 GB (runs/route_lower_density.rst)
+rtl_k1,synth,,,,,,,a3ead74,2026-12-24,"branch rtlnames (not on main): synth.tcl with every array mapped by entry ahead of the coarse passes and keep on every flop; 106516 logic and 117668 cells; 28574 flops; 9 min and 18.5 GB; the rtl check on its scan-swapped database passed 5 of 6 items, with 1 of 28855 register next states unmatched (u_qstate.stage_read[105], through cancel_op[105] tied to 1) and every macro input matched; 33 min and 38.8 GB (runs/rtl_check_trace.rst)"
