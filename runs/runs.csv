@@ -102,3 +102,6 @@ adj_mA,grt,,,,,,,2a4463d,2026-12-23,as adj_dA on main_m4's shift check database 
 u44,route,-174.4,-250267,-21.0,0,97122,,3477208,2026-12-23,trial (not committed) of an outline for 44% utilization (338.688 x 211.680 um die; 43.9% at the floorplan; a miss of the specification's 52%) at target density 0.45 against a feasible 0.42; flow stages at 6 threads beside d55; placement repair -121.6 ps; WNS TNS and hold are the setup repair stage's own at its end (worst endpoint u_tap.data_shift[49] on the 1000 ps core_clk to tck bound); 146650 cells; global route 0 overflow after 10 extra iterations 2632 mm 1573387 vias 16 min; detailed route at 12 threads bounded at the 0th iteration 97122 against 147890 for g65_old (M2 59713 against 74865); 2295 mm; 33 min after 9 min of pin access; peak 28.2 GB (runs/route_lower_density.rst)
 d55,route,-194.7,-95641,-10.2,312,142473,,3477208,2026-12-23,trial (not committed) of target density 0.55 on the flow's outline (feasible 0.51); the placer stopped at overflow 0.185 (GPL-0999); flow stages at 8 threads; placement repair -107.1 ps; WNS TNS and hold are the setup repair stage's own at its end (worst endpoint u_tap.data_shift[40]); 144486 cells; global route 312 overflow after 30 extra iterations (M6 220 M4 58 M2 34) all in the column x 180-200 um of the prefetch buffer's west macro; 2886 mm; 1871491 vias; 1 h 59 min; detailed route at 12 threads bounded at the 0th iteration 142473 (M2 70663); 2472 mm; 39 min after 10 min of pin access; peak 29.0 GB (runs/route_lower_density.rst)
 rtl_k1,synth,,,,,,,a3ead74,2026-12-24,"branch rtlnames (not on main): synth.tcl with every array mapped by entry ahead of the coarse passes and keep on every flop; 106516 logic and 117668 cells; 28574 flops; 9 min and 18.5 GB; the rtl check on its scan-swapped database passed 5 of 6 items, with 1 of 28855 register next states unmatched (u_qstate.stage_read[105], through cancel_op[105] tied to 1) and every macro input matched; 33 min and 38.8 GB (runs/rtl_check_trace.rst)"
+main_f9214de,route,-441.0,-241078,-181.7,0,26664,34344,f9214de,2026-12-24,"the flow of f9214de (density 0.65) from an empty build folder on a new machine; stages at 8 threads; repeats d65 and g65_old exactly (placed -96.2 ps; -28.7 ps after setup repair; 143435 cells; 2561.1 mm); WNS, TNS and hold are func at SS on the global route's wires from the route stage; detailed route alone at 12 threads bounded at its 3rd iteration: 147890, 76223, 76019, 26664 in 78 min, 30.2 GB; views and netlist checks from it: stitch 2.36%, chains, reset and memory test pass, cell count fails (runs/route_alone.rst)"
+grt_rep1,grt,-125.1,-59997,-135.7,0,,,f9214de,2026-12-24,"trial (session script) on main_f9214de's shift check database: global route, repair_design, repair_timing -setup and -hold with incremental global routes, both corners loaded, 3 threads beside the detailed route; -343.4 ps before repair, -106.6 ps after setup repair; 147331 cells; 1 h 43 min; not routed in detail (runs/route_alone.rst)"
+drt_res1,route,,,,,,,f9214de,2026-12-24,"trial (session script): detailed_route without a bound on the route of main_f9214de bounded at its 3rd iteration, 12 threads; the wires were kept (11544 violations 30% into the new 0th iteration, 22989 at 90%); stopped with DRT-1231 on flop pins without an access point, and each retry took the wires off those pins' nets (5 pins after two attempts); no count of a whole iteration (runs/route_alone.rst)"
