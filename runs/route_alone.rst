@@ -1,12 +1,14 @@
-Route at density 0.65 alone on the machine, and hand-off views from it
-======================================================================
+Route at density 0.65 with no large job beside it, and views from it
+=====================================================================
 
 The flow of ``f9214de`` (target density 0.65 in the flow, timing on the
 global route's wires reported by the route stage) was run from an empty
 build folder on a new machine (``main_f9214de``). Every stage ran at the
 flow's 8 threads and the detailed route at 12, bounded at its 3rd iteration
-with ``DROUTE_END_ITER=3``, and nothing else ran beside the flow until the
-global route was written. The fill, final netlist, GDS and hand-off views
+with ``DROUTE_END_ITER=3``. Beside the flow stages ran only the ``rtl``
+check of ``rtl_k1`` (``runs/rtl_check_trace.rst``, section 4), and beside
+the detailed route only the 3-thread trial of section 6, so the route's 12
+threads and the trial's 3 together did not exceed the machine's 15 cores. The fill, final netlist, GDS and hand-off views
 were then written from the bounded route. Two trials ran on the same
 databases: a repair on the global route's wires (``grt_rep1``) and a
 detailed route continued from the bounded one (``drt_res1``).
@@ -63,8 +65,9 @@ databases and the router's own lines.
 
 The synthesized netlist to the bounded route took 2 h 47 min. The same
 four iterations took 42, 51, 41 and 30 minutes in ``g65_old``, which ran
-beside the CI rehearsal and other flow stages. The router alone is
-therefore about twice as fast as the records of the earlier runs suggest,
+beside the CI rehearsal and other flow stages. The router is
+therefore about twice as fast without competing jobs as the records of the
+earlier runs suggest,
 and the iteration times above are the ones to plan by.
 
 3. Hand-off views from the routed database
@@ -166,26 +169,70 @@ again without a bound, to learn whether a route can be carried on from a
 saved database. The router kept the wires: 30% into its new 0th iteration
 it counted 11,544 violations, where a fresh route counts 147,890 at the end
 of that iteration. It stopped three times with ``DRT-1231`` on flop pins
-that had no access point, on nets with no marker in the bounded route's
-report::
+that had no access point, about 20%, 50% and 90% into its new 0th
+iteration, on nets with no marker in the bounded route's report. The
+first stop's lines and one of the second::
 
    [ERROR DRT-1231] Pin u_slot_table.slot_qp\[1\]\[642\]$_DFFE_PP_/D does not have access point
    [ERROR DRT-1231] Pin return_data\[30\]$_DFF_P_/SE does not have access point
    [ERROR DRT-1231] Pin u_slot_table.slot_record\[1\]\[414\]$_DFFE_PP_/SE does not have access point
 
-Each attempt took the wires off the nets of every pin reported so far and
-started again, as ``signoff help closing`` describes for an ECO route.
+Each retry took the wires off the nets of every pin reported so far, five
+in all, and started again, as ``signoff help closing`` describes for an ECO
+route. The fourth attempt ran on without a stop at 12 threads, beside the
+CI rehearsal for its first half hour, and was stopped after its 6th
+iteration to close the session. Its own lines::
 
-After the first attempt stopped 30% into its 0th iteration and the second
-at 90% of it, with five pins listed, the third attempt was still running
-when this record was written. The count rose through the 0th iteration
-(11,544 at 30%, 22,989 at 90% in the second attempt), so a continued route
-first finds again about as many violations as the bounded one left. Whether
-it then falls faster than a fresh route was not seen.
+   [INFO DRT-0199]   Number of violations = 26342.
+   [INFO DRT-0199]   Number of violations = 26296.
+   [INFO DRT-0199]   Number of violations = 26289.
+   [INFO DRT-0199]   Number of violations = 19994.
+   [INFO DRT-0199]   Number of violations = 15175.
+   [INFO DRT-0199]   Number of violations = 12550.
+   [INFO DRT-0199]   Number of violations = 11105.
+
+The router's schedule starts again from its 0th iteration, whose first
+three iterations hold the count where the bounded route left it, as they
+did in the fresh route before its 3rd. From the new 3rd iteration on, it
+fell by 24%, 24%, 17% and 12% an iteration, at 7 to 11 minutes each with
+about 28 GB. The fall slows, so at this rate the route does not end within
+a few more iterations, and where the 11,105 violations lie was not binned.
+No database was written.
+
+.. list-table:: Violations of the fresh route and of its continuation
+   :header-rows: 1
+
+   * - Iteration
+     - Fresh route (``main_f9214de``)
+     - Continued (``drt_res1``)
+   * - 0th
+     - 147,890
+     - 26,342
+   * - 1st
+     - 76,223
+     - 26,296
+   * - 2nd
+     - 76,019
+     - 26,289
+   * - 3rd
+     - 26,664
+     - 19,994
+   * - 4th
+     - not run
+     - 15,175
+   * - 5th
+     - not run
+     - 12,550
+   * - 6th
+     - not run
+     - 11,105
 
 8. Not run
 ----------
 
 No sign-off run was made on this database, so the figures of ``route_m3``
 stand in ``signoff/pending``. The repaired database of ``grt_rep1`` was
-not routed in detail. No route reached its end.
+not routed in detail. No route reached its end, and the fresh route was
+not run beyond its 3rd iteration, so it is not known whether it would have
+fallen as fast as the continued one. The CI command ran on a clean clone of
+``ab62e95`` with an empty ``HOME`` in 32 minutes and passed (``ci_ab62e95``).

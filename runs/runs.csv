@@ -104,4 +104,5 @@ d55,route,-194.7,-95641,-10.2,312,142473,,3477208,2026-12-23,trial (not committe
 rtl_k1,synth,,,,,,,a3ead74,2026-12-24,"branch rtlnames (not on main): synth.tcl with every array mapped by entry ahead of the coarse passes and keep on every flop; 106516 logic and 117668 cells; 28574 flops; 9 min and 18.5 GB; the rtl check on its scan-swapped database passed 5 of 6 items, with 1 of 28855 register next states unmatched (u_qstate.stage_read[105], through cancel_op[105] tied to 1) and every macro input matched; 33 min and 38.8 GB (runs/rtl_check_trace.rst)"
 main_f9214de,route,-441.0,-241078,-181.7,0,26664,34344,f9214de,2026-12-24,"the flow of f9214de (density 0.65) from an empty build folder on a new machine; stages at 8 threads; repeats d65 and g65_old exactly (placed -96.2 ps; -28.7 ps after setup repair; 143435 cells; 2561.1 mm); WNS, TNS and hold are func at SS on the global route's wires from the route stage; detailed route alone at 12 threads bounded at its 3rd iteration: 147890, 76223, 76019, 26664 in 78 min, 30.2 GB; views and netlist checks from it: stitch 2.36%, chains, reset and memory test pass, cell count fails (runs/route_alone.rst)"
 grt_rep1,grt,-125.1,-59997,-135.7,0,,,f9214de,2026-12-24,"trial (session script) on main_f9214de's shift check database: global route, repair_design, repair_timing -setup and -hold with incremental global routes, both corners loaded, 3 threads beside the detailed route; -343.4 ps before repair, -106.6 ps after setup repair; 147331 cells; 1 h 43 min; not routed in detail (runs/route_alone.rst)"
-drt_res1,route,,,,,,,f9214de,2026-12-24,"trial (session script): detailed_route without a bound on the route of main_f9214de bounded at its 3rd iteration, 12 threads; the wires were kept (11544 violations 30% into the new 0th iteration, 22989 at 90%); stopped with DRT-1231 on flop pins without an access point, and each retry took the wires off those pins' nets (5 pins after two attempts); no count of a whole iteration (runs/route_alone.rst)"
+drt_res1,route,,,,,11105,,f9214de,2026-12-24,"trial (session script): detailed_route without a bound on the route of main_f9214de bounded at its 3rd iteration, 12 threads; two attempts stopped with DRT-1231 on flop pins without an access point, and each retry took the wires off those pins' nets (5 pins); the third kept the wires and counted 26342, 26296, 26289, 19994, 15175, 12550 and 11105 after its 0th to 6th iterations at 7 to 11 min each; stopped to close the session; no database written (runs/route_alone.rst)"
+ci_ab62e95,place,-96.2,-40112,,,,,ab62e95,2026-12-24,"the CI command on a clean clone of ab62e95 (density 0.65) with an empty HOME beside a detailed route; rc 0; 32 min"

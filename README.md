@@ -4,7 +4,7 @@ Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC
 
 **The design is not signed off.** `make signoff` has run from a fresh checkout of `38fc3fc` with an empty build folder to GDS, a whole sign-off run and the project's netlist checks (`route_m3`, `runs/route_m3.rst`). The run ended `SIGNOFF FAIL` with 13 checks passing, and every miss stands in `signoff/pending` with its figure. Two misses hold back most of the others.
 
-* The detailed route does not end. The flow now places at a target density of 0.65, and its route, bounded at its 3rd iteration, left 26,664 violations after 78 minutes alone on the machine (`main_f9214de`, `runs/route_alone.rst`). At 0.75, `route_m3` left 50,546 after its 7th, seven in ten of them in a block of 60 by 60 um over the slot table's link and index registers. Until a route ends, the timing, electrical, DRC and LVS figures of the routed database describe an unfinished route.
+* The detailed route does not end. The flow now places at a target density of 0.65, and its route, bounded at its 3rd iteration, left 26,664 violations after 78 minutes with no other large job beside it (`main_f9214de`, `runs/route_alone.rst`). At 0.75, `route_m3` left 50,546 after its 7th, seven in ten of them in a block of 60 by 60 um over the slot table's link and index registers. Until a route ends, the timing, electrical, DRC and LVS figures of the routed database describe an unfinished route.
 * The throughput workload runs at 2.027 cycles per descriptor against 2.0 (`runs/workload_rate.rst`). Coverage, mutants, the gate simulation, the bench goals and the power and IR checks are judged on that run, so they wait on it.
 
 Figures name the run and commit that gave them. Runs are listed in `runs/runs.csv`, and each run that decided something has a record in `runs/`.
@@ -53,7 +53,7 @@ Open (each also stands in `signoff/pending` with its figure):
 * Rate. Of the workload window's 2,906 read slots, 39 go unused while 6 to 8 QPs wait at once for translation fills. Six RTL variants measured on copies did not reach 2.0 within the bench's other runs. The specification's cycle model needs 288 slots against the architecture's 256 (`runs/workload_rate.rst`).
 * Coverage and mutants are judged by the sign-off command only when every bench run passes, so they wait on the rate.
 * Cell count. It is about twice the plan, and the slot table holds about 13,000 flops of per-slot fields.
-* Routing. No detailed route has run to its end. Alone on the machine the route takes 18 to 20 minutes an iteration at 12 threads and 30 GB, and the flow from synthesis to the route's 3rd iteration 2 h 47 min (`runs/route_alone.rst`). At the flow's target density of 0.65 it left 147,890, 76,223, 76,019 and 26,664 after the 0th to 3rd iterations (`main_f9214de`), a third of what 0.75 left at the same point, and at 0.75 seven in ten of the violations lay in the slot table's block, whose routing demand comes mostly from nets wholly inside it (`runs/route_m3.rst`, `runs/route_hot_block.rst`). Padding the block's cells, a partial placement blockage over it, placement driven by routability, a global route by slack, a larger global-route reserve on M2 and M3, density 0.55 on the specification's outline and 0.45 on a larger one each left as many violations or more, overflowed, or missed the outline (`runs/route_spread.rst`, `runs/route_layer_reserve.rst`, `runs/route_lower_density.rst`). A route carried on from the bounded database kept its wires but stopped on pins without an access point (`drt_res1`). The next step is the route without a bound, started first in a session, and, if the slot table's block still holds it, fewer horizontal wires in that block's RTL.
+* Routing. No detailed route has run to its end. With no other large job beside it the route takes 15 to 20 minutes an iteration at 12 threads and 30 GB, and the flow from synthesis to the route's 3rd iteration 2 h 47 min (`runs/route_alone.rst`). At the flow's target density of 0.65 it left 147,890, 76,223, 76,019 and 26,664 after the 0th to 3rd iterations (`main_f9214de`), a third of what 0.75 left at the same point, and at 0.75 seven in ten of the violations lay in the slot table's block, whose routing demand comes mostly from nets wholly inside it (`runs/route_m3.rst`, `runs/route_hot_block.rst`). Padding the block's cells, a partial placement blockage over it, placement driven by routability, a global route by slack, a larger global-route reserve on M2 and M3, density 0.55 on the specification's outline and 0.45 on a larger one each left as many violations or more, overflowed, or missed the outline (`runs/route_spread.rst`, `runs/route_layer_reserve.rst`, `runs/route_lower_density.rst`). A route carried on from the bounded database, once the nets of five pins without an access point had lost their wires, fell to 11,105 after six more iterations of 7 to 11 minutes, by less each time (`drt_res1`). The next step is the route without a bound, started first in a session, with the repair on the global route's wires ahead of it, and, if the slot table's block still holds it, fewer horizontal wires in that block's RTL.
 * Setup after routing. On the global route's wires, `func` stands at -441.0 ps at SS (`main_f9214de`), on a path whose first two nets are short on the placement but carry 806 ps on the route's wires. A repair on those wires in the stock flow's order took it to about -110 ps for 3% more cells, but was not routed in detail (`grt_rep1`, `runs/route_alone.rst`). At 0.75, 198 ps of the -698.4 ps of `route_m3` was skew between leaves and the rest long nets that the global route takes around the prefetch buffer (`runs/route_m3.rst`). A global route that takes the worst tenth of nets by slack first reached -90.7 ps on its own wires but 23% more detailed-route violations, so it is not in the flow (`grt_c1`, `runs/route_spread.rst`), and a repair after the detailed route crashed in the router's own resizer (`runs/route_density.rst`).
 * The `rtl` check of the final netlist against the RTL takes 33 to 54 minutes and 38 GB, so it cannot run beside a detailed route. Its unmatched registers all read registers that synthesis renamed or merged. With arrays mapped by entry and no register merged, it passed 5 of 6 items on a scan-swapped netlist, with one point left (`cancel_op[105]`, tied to 1), but that synthesis cost 57 ps of placed setup, so it is not in the flow (`rtl_k1`, `runs/rtl_check_trace.rst`).
 * The hand-off views, SPEF included, have been written only from the route bounded at its 3rd iteration (`main_f9214de`), so they describe wires that still hold violations.
