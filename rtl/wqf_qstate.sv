@@ -109,6 +109,15 @@ module wqf_qstate
   logic                        pending_write;
   logic [6:0]                  pending_address;
   logic [3:0][5:0]             pending_row;
+  logic [COUNT_ROWS-1:0]       read_select;
+  logic                        read_pending;
+
+  // Deliveries registered at the unit's edge
+  logic                        arrived_valid;
+  logic [QP_BITS-1:0]          arrived_qp;
+  logic                        arrived_last;
+  logic [COUNT_ROWS-1:0]       arrived_select;
+  logic                        arrived_pending;
 
   // Queue of window updates and wake-ups
   logic                        wake_valid;
@@ -189,6 +198,7 @@ module wqf_qstate
   logic [5:0]                  read_delivered;
   logic [5:0]                  deliver_low;
   logic                        deliver_wrap;
+  logic [9:0]                  fetch_high_less;
 
   // Apply stage
   logic [15:0]                 deliver_exact;
@@ -324,6 +334,30 @@ module wqf_qstate
     end
   end
 
+  // A delivery is counted a cycle after it arrives, and the read stage's
+  // row is decoded a cycle ahead from the chosen QP. Both row selects and
+  // their matches with the row waiting to be written are registered, so
+  // that only the row multiplexer lies ahead of the increment and of the
+  // DI arithmetic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_valid <= 1'b0;
+    end else begin
+      arrived_valid <= delivered_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_qp      <= delivered_qp;
+    arrived_last    <= delivered_last;
+    arrived_pending <= count_write && (count_address == delivered_qp[QP_BITS-1:2]);
+    read_pending    <= count_write && (count_address == chosen.qp[QP_BITS-1:2]);
+    for (int row = 0; row < COUNT_ROWS; row++) begin
+      arrived_select[row] <= (delivered_qp[QP_BITS-1:2] == 7'(row));
+      read_select[row]    <= (chosen.qp[QP_BITS-1:2] == 7'(row));
+    end
+  end
+
   // A row is written a cycle after it is computed, to keep the read, the
   // increment and the wide write apart, so both reads take the row still
   // waiting to be written.
@@ -331,27 +365,27 @@ module wqf_qstate
     delivered_row = '0;
     read_row      = '0;
     for (int row = 0; row < COUNT_ROWS; row++) begin
-      delivered_row |= (delivered_qp[QP_BITS-1:2] == 7'(row)) ? count_row[row] : '0;
-      read_row      |= (stage_read.qp[QP_BITS-1:2] == 7'(row)) ? count_row[row] : '0;
+      delivered_row |= arrived_select[row] ? count_row[row] : '0;
+      read_row      |= read_select[row] ? count_row[row] : '0;
     end
-    if (pending_write && (pending_address == delivered_qp[QP_BITS-1:2])) begin
+    if (arrived_pending) begin
       delivered_row = pending_row;
     end
-    if (pending_write && (pending_address == stage_read.qp[QP_BITS-1:2])) begin
+    if (read_pending) begin
       read_row = pending_row;
     end
   end
 
   always_comb begin
     count_data = delivered_row;
-    count_data[delivered_qp[1:0]] = delivered_row[delivered_qp[1:0]] + 6'd1;
+    count_data[arrived_qp[1:0]] = delivered_row[arrived_qp[1:0]] + 6'd1;
     if (!count_clear[7]) begin
       count_data = '0;
     end
   end
 
-  assign count_write   = delivered_valid || !count_clear[7];
-  assign count_address = count_clear[7] ? delivered_qp[QP_BITS-1:2] : count_clear[6:0];
+  assign count_write   = arrived_valid || !count_clear[7];
+  assign count_address = count_clear[7] ? arrived_qp[QP_BITS-1:2] : count_clear[6:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -378,12 +412,12 @@ module wqf_qstate
   // bit shows while it is not eligible, with a fetch operation. An operation
   // of the QP in the pipeline took its delivered count too early to see this
   // descriptor, so it is woken as well.
-  assign wake_valid = delivered_valid && delivered_last
-                   && (demand[delivered_qp]
-                       || (stage_read.valid && (stage_read.qp == delivered_qp))
-                       || (stage_data.valid && (stage_data.qp == delivered_qp))
-                       || (apply_valid && (apply_qp == delivered_qp))
-                       || (write_valid && (write_qp == delivered_qp)));
+  assign wake_valid = arrived_valid && arrived_last
+                   && (demand[arrived_qp]
+                       || (stage_read.valid && (stage_read.qp == arrived_qp))
+                       || (stage_data.valid && (stage_data.qp == arrived_qp))
+                       || (apply_valid && (apply_qp == arrived_qp))
+                       || (write_valid && (write_qp == arrived_qp)));
 
   assign queue_pushes = 3'(widen_valid) + 3'(wake_valid);
   always_ff @(posedge clk) begin
@@ -404,7 +438,7 @@ module wqf_qstate
       queue_widen[queue_write] <= 1'b1;
     end
     if (wake_valid) begin
-      queue_qp[queue_write + 2'(widen_valid)]    <= delivered_qp;
+      queue_qp[queue_write + 2'(widen_valid)]    <= arrived_qp;
       queue_widen[queue_write + 2'(widen_valid)] <= 1'b0;
     end
   end
@@ -524,6 +558,7 @@ module wqf_qstate
   assign read_delivered = read_row[stage_read.qp[1:0]];
   assign deliver_low    = read_delivered - read_word.deliver_base;
   assign deliver_wrap   = deliver_low > read_word.fetch[5:0];
+  assign fetch_high_less = read_word.fetch[15:6] - 10'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -558,7 +593,7 @@ module wqf_qstate
       data_word        <= read_word;
       data_base        <= read_base;
       data_delivered   <= read_delivered;
-      data_exact       <= {read_word.fetch[15:6] - 10'(deliver_wrap), deliver_low};
+      data_exact       <= {deliver_wrap ? fetch_high_less : read_word.fetch[15:6], deliver_low};
       data_outstanding <= read_word.fetch[5:0] - deliver_low;
     end
   end
