@@ -322,7 +322,7 @@ Host read requests              Descriptor read (1/8), table read (1/64)        
 
 A doorbell on an idle QP issues its read from its own queue-state read, and its write covers both, so that case costs one read and one write instead of two of each. Spreading the QPs over both parities halves the dynamic-word load to 0.13 per cycle.
 
-DI is not written to the macros. Each QP's delivered count modulo 64 is kept in flops, which only deliveries write, and an operation takes it as it reads the word. DI follows from FI and that count, because FI - DI never exceeds 32. A QP whose window closed with descriptors still posted is woken by the last descriptor of each of its reads, with a fetch operation that issues the next read, so the wake-up costs no access beyond that read's own. A late speculative read costs one read and one write to double W. The tag table sends it whatever W is, so at W = 32 the access changes nothing. Under a host latency above the tag bound of section 5.2, a doorbell usually finds its QP busy and issues nothing, so a one-descriptor read then costs a doorbell, a pick's fetch and a widen, six accesses. At 395 ns and 64 tags the tags alone allow one such read every 6.4 cycles, so no rate is stated there.
+DI is not written to the macros. Each QP's delivered count modulo 64 is kept in flops, which only deliveries write, and an operation takes it as it reads the word. A delivery is counted in the cycle after it reaches the queue state. The count row of that delivery and of the operation entering the read stage are both decoded a cycle ahead into registers, so that only the row multiplexer lies ahead of the increment and of the DI arithmetic. DI follows from FI and that count, because FI - DI never exceeds 32. A QP whose window closed with descriptors still posted is woken by the last descriptor of each of its reads, with a fetch operation that issues the next read, so the wake-up costs no access beyond that read's own. A late speculative read costs one read and one write to double W. The tag table sends it whatever W is, so at W = 32 the access changes nothing. Under a host latency above the tag bound of section 5.2, a doorbell usually finds its QP busy and issues nothing, so a one-descriptor read then costs a doorbell, a pick's fetch and a widen, six accesses. At 395 ns and 64 tags the tags alone allow one such read every 6.4 cycles, so no rate is stated there.
 
 The case that loads the dynamic word most is a stream of one-descriptor reads, each posted by its own doorbell on an idle QP. It is costed below, with all busy QPs on one parity and over both.
 
