@@ -97,3 +97,60 @@ result of the bench.
 
 Not run: synthesis, timing, equivalence, coverage, mutants and gate
 simulation of any variant.
+
+4. Variants on the mended RTL
+-----------------------------
+
+The RTL repairs brought the workload to 2.018 (RTL ``07cb046``). A probe on
+that RTL counted 26 lost read slots in the steady window of 5,786 cycles,
+all while 4 or more QPs waited for a translation fill. Of 404 reads, 394
+had W = 32, no cancel fell in the window, free tags averaged 31.8, and
+speculation was closed in 3,407 cycles, every time by the rule of 8 free
+slots. The waits bunch because the cold start translates the first pages in
+five waves (first deliveries from 5,341 to 7,467 ns), and every QP then
+progresses at the same share, so the offsets last and undo the bench's
+staggered page crossings.
+
+Three changes were tried on copies of the RTL, each through all 12 bench
+runs at seed 1. The table below gives the workload's rate. The other 11
+runs passed in every variant.
+
+.. list-table:: RTL variants on ``07cb046``
+   :header-rows: 1
+
+   * - Variant
+     - Workload
+     - Held slots
+     - Slots in flight
+   * - RTL of ``07cb046``
+     - 2.018
+     - 34.9
+     - 190.9
+   * - No pick for a QP whose head waits for a miss register (ideal per-QP map)
+     - 2.022
+     - 28.5
+     - 195.4
+   * - The same for heads that wait for a fill or are untranslated
+     - 2.024
+     - 29.6
+     - 193.6
+   * - Speculative reads cut to the free slots, not below 4
+     - 2.040
+     - 37.3
+     - 187.9
+   * - Rereads of untranslated head slots first
+     - 2.024
+     - 28.6
+     - 190.6
+
+Keeping waiting QPs out of the pick freed the slots that they held, but the
+bursts of 6 to 8 waiting QPs stayed, and a QP that leaves its wait with
+nothing in flight runs dry one round trip later. The ideal map that the
+variant used is formed from every slot's fields and cannot be built. The
+miss registers hold the owner slot but no QP, so a buildable form needs a
+new QP read port on the slot table (about 4,600 cells, an estimate from the
+RTL) and covers owner slots only. Cutting speculative reads to single
+descriptors overflowed the queue of window updates and wake-ups in
+``wqf_qstate`` (its assertion), so the measured form stops at 4. None of the
+variants went into ``rtl/``, and the miss stays listed. Synthesis, timing,
+coverage and other seeds were not run on them.
