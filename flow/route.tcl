@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# route.tcl   Global route and antenna check
+# route.tcl   Global route, repair on its wires and antenna check
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] libs.tcl]
@@ -7,11 +7,17 @@ set build $::env(BUILD_DIR)
 file mkdir $build/reports
 
 read_db $build/4_4_hold.odb
-read_kit_liberty SS
+read_kit_liberty_corners
 
-# The router takes its clock nets from the timer
+# The router takes its clock nets from the timer. scan_en stays free as in
+# the tree and setup stages, so that hold repair also sees the shift paths.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # ---------------------------------------------------------------------------
 # Layers
@@ -48,6 +54,56 @@ set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.47e-01
 global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $build/reports/congestion.rpt -verbose
 
+estimate_parasitics -global_routing
+puts "GRT routed"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build/reports/grt_hold_routed.rpt
+report_checks -path_delay max -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build/reports/grt_setup_routed.rpt
+
+# ---------------------------------------------------------------------------
+# Repair on the route's wires
+# ---------------------------------------------------------------------------
+
+# Long nets that the placement estimate took straight run around the
+# macros on the route, so slew, setup and hold are repaired again on the
+# route's own wires, each repair followed by an incremental route of the
+# nets that it touched. Setup repair is not limited to the tree stage's
+# moves, which left twice the miss on an earlier database.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts "GRT design repaired"
+report_worst_slack -max
+report_tns -max
+
+repair_timing -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts "GRT setup repaired"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/reports/congestion_repaired.rpt
+
+check_placement -verbose
+global_connect
+
 # ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
@@ -66,14 +122,16 @@ write_db $build/5_1_grt.odb
 # Timing on the global route's wires
 # ---------------------------------------------------------------------------
 
-# The routes live only in this session, so func at SS is read on them here,
-# before the detailed route is started.
-set_propagated_clock [all_clocks]
+# The routes live only in this session, so both corners are read on them
+# here, before the detailed route is started.
 estimate_parasitics -global_routing
+puts "GRT hold repaired"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_check_types -max_slew -max_capacitance -violators
+puts "CELLS [llength [[ord::get_db_block] getInsts]]"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
   -digits 1 > $build/reports/grt_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} \
