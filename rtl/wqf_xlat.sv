@@ -159,7 +159,8 @@ module wqf_xlat
   logic [63:0]            return_entry;
   logic                   choose_load;
   logic                   chosen_valid;
-  logic [MISS_BITS-1:0]   chosen;
+  logic [35:3]            chosen_page;
+  logic [TAG_BITS-1:0]    chosen_tag;
   logic [57:0]            table_base_held;
   logic [57:33]           table_base_up;
   logic [33:0]            request_low;
@@ -465,6 +466,8 @@ module wqf_xlat
   // A table read is chosen into a register, and its address is computed
   // into the request register that waits for the host read port. The miss
   // register counts as sent once chosen, so that the next one can be chosen.
+  // Its page and tag are copied when it is chosen. A sent register stays busy
+  // until its table read returns, so neither can change before the request.
   assign choose_load  = send_found && (!chosen_valid || request_load);
   assign request_load = chosen_valid && (!table_valid || table_ready);
 
@@ -480,7 +483,8 @@ module wqf_xlat
 
   always_ff @(posedge clk) begin
     if (choose_load) begin
-      chosen <= send;
+      chosen_page <= miss_page[send][35:3];
+      chosen_tag  <= miss_tag[send];
     end
   end
 
@@ -492,7 +496,7 @@ module wqf_xlat
     table_base_up   <= table_base[57:33] + 25'd1;
   end
 
-  assign request_low = {1'b0, table_base_held[32:0]} + {1'b0, miss_page[chosen][35:3]};
+  assign request_low = {1'b0, table_base_held[32:0]} + {1'b0, chosen_page};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -507,7 +511,7 @@ module wqf_xlat
   always_ff @(posedge clk) begin
     if (request_load) begin
       request_line <= {request_low[33] ? table_base_up : table_base_held[57:33], request_low[32:0]};
-      request_tag  <= miss_tag[chosen];
+      request_tag  <= chosen_tag;
     end
   end
 
