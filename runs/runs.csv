@@ -110,3 +110,5 @@ grid_f7686b7,grt,-449.4,-354900,-205.7,0,,,f7686b7,2026-12-24,"RTL of 3d08766 wi
 ci_8813b16,place,-130.4,-118333,,,,,8813b16,2026-12-24,"the CI command on a clean clone of 8813b16 (RTL e7993f1) with an empty HOME beside a flow and a trial; rc 0; 51 min; 111129 logic cells; die 317.952 x 198.720 um at 51.7%; 136171 placed cells; bench OPEN with test=workload at 2.021 (pending) and the 11 other runs passing; signoff --early PARTIAL with 5 passed; check-floorplan 75 checks passed"
 int_0f48794,shift_check,-193.4,-7591,-3.6,,,,0f48794,2026-12-24,"RTL 0f48794 (the mends before the intake and full-window rules) with the grid of f7686b7, from an empty build folder at 8 threads beside the CI command and a trial; 111452 logic cells; die 317.952 x 198.720 um; -130.0 ps placed, -196.5 ps after the tree stage, -233.5 ps before and -193.4 ps after the setup repair stage in its own view (scan_en free), func alone -196.3 ps at u_qstate.data_exact before it; shift check: shift hold +5.0 ps, 152957 cells; global route still running when the record was written (runs/rtl_repairs.rst)"
 grt_rep2,grt,-193.7,-80812,-104.4,0,,,f7686b7,2026-12-24,"trial (session script) on the shift check database of grid_f7686b7: global route with both corners loaded (-332.0 ps), repair_design and an incremental route (-295.9 ps), repair_timing -setup with the tree stage options and -repair_tns 5 and an incremental route (-193.7 ps); hold repair had not ended when the record was written; 4 threads beside a flow"
+int_476b8ff,shift_check,-224.7,-24663,5.0,,,,476b8ff,2026-12-25,"RTL 476b8ff (registered count-row selects) from an empty synthesis at 8 threads beside a trial; 111026 logic cells; -232.8 ps placed (table_line); setup repair stage's own view -285.1 to -224.7 ps at u_tap.state[15]; func alone -103.6 ps (TNS -24.1 ns) at clock gate enables, u_qstate.data_exact -50.1 ps; shift check hold +5.0 ps, 152676 cells (runs/layout_476b8ff.rst)"
+grt_rep3,grt,-264.4,-64931,-29.4,0,,,2c49662,2026-12-25,"route.tcl of 2c49662 on the shift check database of grid_f7686b7 at 6 threads: global route -332.0 ps (2568.7 mm, no overflow), repair_design -295.9 ps, unlimited setup repair -264.4 ps (TNS -60.4 ns), hold repair -104.4 to -29.4 ps (RSZ-0064); 145658 cells; 549 slew and 1 capacitance violations left; 2 h 37 min (runs/layout_476b8ff.rst)"
