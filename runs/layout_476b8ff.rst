@@ -144,7 +144,11 @@ ps. The hold repair found 696 failing endpoints and stopped with RSZ-0064
 at ``u_desc_out.finish_last_held``. The stage ended with 145,658 cells, 549
 pins over their slew limit (up to 1,100 ps against 320 ps) and one over its
 capacitance limit, where ``repair_design`` had ended with none left on its
-own estimate. Their nets were not traced. The stage took 2 h 37 min.
+own estimate. Two of the worst, ``net44764`` (a BUFx2 fanout buffer with 13
+loads) and ``net44879`` (11 loads), read within their limits on wires
+estimated from the saved placement, where 27 pins are over by at most 54
+ps, so the misses come from the routes that the incremental route gave
+those nets. Those routes were not looked at. The stage took 2 h 37 min.
 
 4. Not run
 ----------
