@@ -150,7 +150,23 @@ estimated from the saved placement, where 27 pins are over by at most 54
 ps, so the misses come from the routes that the incremental route gave
 those nets. Those routes were not looked at. The stage took 2 h 37 min.
 
-4. Not run
+4. Placement of ``64fd080`` and the route of ``476b8ff``
+-------------------------------------------------------
+
+The CI command on a clean clone of ``9e3b6dd`` (RTL ``64fd080``) placed the
+design at -113.8 ps (TNS -56.2 ns, 1,844 endpoints), against -232.8 ps for
+``476b8ff`` and -130.4 ps for ``e7993f1`` (``ci_8813b16``), with 110,617
+logic cells. The worst path now runs from the scheduler's ``issue_valid``
+to the queue state's dynamic macro, and ``table_line`` is no longer among
+the worst.
+
+The global route of ``int_476b8ff`` was stopped in its 12th extra
+iteration of 30, after an hour, so that the machine could run the tree
+stage of ``64fd080`` from the CI run's placement instead. The route of
+``grid_f7686b7`` had needed 16 extra iterations (31 minutes in
+``grt_rep3``). No timing on the route's wires exists for the mended RTL.
+
+5. Not run
 ----------
 
 No detailed route, fill, views, netlist checks or sign-off run was made of
