@@ -31,7 +31,7 @@ The table below gives each target of the specification against the latest measur
 | Setup, `mac_clk`, func, SS, after placement | 0 at sign-off | +343.3 ps | `ci_9e3b6dd` |
 | Setup, shift, SS, after placement | 0 | +4,692.4 ps | `ci_9e3b6dd` |
 | Setup, `core_clk`, func, SS, after the setup repair stage | 0 | -224.7 ps (TNS -24.7 ns) in the stage's own view (scan_en free), worst at a TAP flop; in `func` alone -103.6 ps (TNS -24.1 ns) at clock gate enables, and `u_qstate.data_exact` -50.1 ps against -141.1 ps before the count rows were pipelined (`int_0f48794`) | `int_476b8ff` |
-| Setup and hold, func, on the global route's wires | 0 | -264.4 ps (TNS -64.9 ns) and hold -29.4 ps, worst over SS and FF, after the route stage's repair on RTL `3d08766` with the new grid, from -332.0 ps and -93.4 ps before it, with 549 slew misses left (`grt_rep3`); the global route of the mended RTL had not ended when this commit landed | `grt_rep3` |
+| Setup and hold, func, on the global route's wires | 0 | -264.4 ps (TNS -64.9 ns) and hold -29.4 ps, worst over SS and FF, after the route stage's repair on RTL `3d08766` with the new grid, from -332.0 ps and -93.4 ps before it, with 549 slew misses left (`grt_rep3`); no global route of the mended RTL has ended | `grt_rep3` |
 | Setup, `core_clk`, func, SS, routed | 0 | -921.4 ps (5,865 of 33,746 endpoints, miss) on the extracted unfinished route | `route_m3` |
 | Hold, three modes, SS and FF, after the setup repair stage, with minimum port delays of -6 ps | 0 | +5.2 ps after the setup repair stage and +5.0 ps after the shift check, in the stages' view with scan_en free | `int_476b8ff` |
 | Hold, routed | 0 | func -126.3 ps at SS and -138.6 ps at FF, shift -141.3 ps at SS (miss) | `route_m3` |
@@ -51,7 +51,7 @@ Closed: the interface specification, the specification with its derived sizes an
 
 Open (each also stands in `signoff/pending` with its figure):
 
-* A layout of the mended RTL. The flow of `476b8ff` ran through the shift check (`int_476b8ff`), and its global route had not ended when this commit landed. Its worst `func` paths after the setup repair stage are clock gate enables fed from the completion intake (-103.6 ps) and the DI arithmetic behind the count-row multiplexer (-50.1 ps). RTL `64fd080` copies the chosen miss register's page, which took the table-read sum out of the worst path at placement, and has been through the bench and the CI command only. No detailed route, views or sign-off run has been made of the mended RTL.
+* A layout of the mended RTL. The flow of `476b8ff` ran through the shift check (`int_476b8ff`), and its global route was stopped in its 12th extra iteration so that the tree stage of `64fd080` could run from the CI run's placement. Its worst `func` paths after the setup repair stage are clock gate enables fed from the completion intake (-103.6 ps) and the DI arithmetic behind the count-row multiplexer (-50.1 ps). RTL `64fd080` copies the chosen miss register's page, which took the table-read sum out of the worst path at placement, and has been through the bench and the CI command only. No detailed route, views or sign-off run has been made of the mended RTL.
 * Rate. The workload runs at 2.018 cycles per descriptor. Its lost read slots come while 4 to 8 QPs wait at once for translation fills, and the specification's cycle model needs 288 slots against the architecture's 256 (`runs/workload_rate.rst`). The mends of the queue-state port and the window moved it from 2.027 only, and three further variants (waiting QPs kept out of the pick, speculative reads cut to the free slots, untranslated heads reread first) gave 2.022 to 2.040.
 * Coverage and mutants are judged by the sign-off command only when every bench run passes, so they wait on the rate.
 * Cell count. 110,617 logic cells, about twice the plan and over the 75,000 that the size check allows. The slot table holds about 13,000 flops of per-slot fields, and the per-QP delivered counts 3,072.
