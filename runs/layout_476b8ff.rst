@@ -166,6 +166,31 @@ stage of ``64fd080`` from the CI run's placement instead. The route of
 ``grid_f7686b7`` had needed 16 extra iterations (31 minutes in
 ``grt_rep3``). No timing on the route's wires exists for the mended RTL.
 
+The flow of ``64fd080`` went on from the CI run's placement, which the
+content stamps let it reuse (``int_64fd080``). The table below compares
+its stages with those of ``476b8ff``.
+
+.. list-table:: Tree and shift stages of ``64fd080`` and ``476b8ff``
+   :header-rows: 1
+
+   * - Stage
+     - ``int_64fd080``
+     - ``int_476b8ff``
+   * - Placement, ``func``
+     - -113.8 ps (TNS -56.2 ns)
+     - -232.8 ps (TNS -82.4 ns)
+   * - Clock trees, ``func`` and ``shift`` with ``scan_en`` free
+     - -201.4 ps (TNS -131.3 ns)
+     - -220.6 ps (TNS -185.4 ns)
+   * - Scan restitch
+     - 16 chains of 1,875 to 1,877, 130 lockup latches, 63,207 um
+     - 16 chains of 1,873 to 1,875, 123 lockup latches, 64,053 um
+   * - Shift hold
+     - -126.7 ps to +5.0 ps, 5,480 buffers, 151,839 cells
+     - -105.2 ps to +5.0 ps, 5,349 buffers, 152,528 cells
+
+Its setup repair stage had not ended when this record was written.
+
 5. Not run
 ----------
 

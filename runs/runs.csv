@@ -113,3 +113,4 @@ grt_rep2,grt,-193.7,-80812,-104.4,0,,,f7686b7,2026-12-24,"trial (session script)
 int_476b8ff,shift_check,-224.7,-24663,5.0,,,,476b8ff,2026-12-25,"RTL 476b8ff (registered count-row selects) from an empty synthesis at 8 threads beside a trial; 111026 logic cells; -232.8 ps placed (table_line); setup repair stage's own view -285.1 to -224.7 ps at u_tap.state[15]; func alone -103.6 ps (TNS -24.1 ns) at clock gate enables, u_qstate.data_exact -50.1 ps; shift check hold +5.0 ps, 152676 cells (runs/layout_476b8ff.rst)"
 grt_rep3,grt,-264.4,-64931,-29.4,0,,,2c49662,2026-12-25,"route.tcl of 2c49662 on the shift check database of grid_f7686b7 at 6 threads: global route -332.0 ps (2568.7 mm, no overflow), repair_design -295.9 ps, unlimited setup repair -264.4 ps (TNS -60.4 ns), hold repair -104.4 to -29.4 ps (RSZ-0064); 145658 cells; 549 slew and 1 capacitance violations left; 2 h 37 min (runs/layout_476b8ff.rst)"
 ci_9e3b6dd,place,-113.8,-56250,,,,,9e3b6dd,2026-12-25,"the CI command on a clean clone of 9e3b6dd (RTL 64fd080) with an empty HOME beside a flow; rc 0; 39 min; 110617 logic cells; die 317.952 x 198.720 um at 51.7%; 135465 placed cells, SLVT 9.2%; worst issue_valid to the queue state's dynamic macro; bench OPEN with test=workload at 2.018 (pending) and the other runs passing; signoff --early PARTIAL with 5 passed; check-floorplan 75 checks passed"
+int_64fd080,shift,-201.4,-131322,5.0,,,,64fd080,2026-12-25,"RTL 64fd080 from the placement of ci_9e3b6dd (same scripts, content stamps) at 8 threads; tree stage -201.4 ps (TNS -131.3 ns) against -220.6 ps (TNS -185.4 ns) for int_476b8ff; restitch 16 chains of 1875 to 1877 flops, 130 lockup latches, 63207 um of stitch wire; shift hold -126.7 ps repaired to +5.0 ps with 5480 buffers, 151839 cells; setup repair stage still running when the record was written (runs/layout_476b8ff.rst)"
