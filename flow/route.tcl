@@ -9,12 +9,11 @@ file mkdir $build/reports
 read_db $build/4_4_hold.odb
 read_kit_liberty_corners
 
-# The router takes its clock nets from the timer. scan_en stays free as in
-# the tree and setup stages, so that hold repair also sees the shift paths.
+# The router takes its clock nets from the timer. Setup is repaired with
+# scan_en held at 0, as in func, and hold with scan_en free, as in the setup
+# repair stage.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
@@ -108,6 +107,8 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
@@ -148,10 +149,11 @@ write_db $build/5_1_grt.odb
 # here, before the detailed route is started.
 estimate_parasitics -global_routing
 puts "GRT hold repaired"
-report_worst_slack -max
-report_tns -max
 report_worst_slack -min
 report_tns -min
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_tns -max
 report_check_types -max_slew -max_capacitance -violators
 puts "CELLS [llength [[ord::get_db_block] getInsts]]"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
