@@ -147,6 +147,27 @@ $(GRT_ODB): $(HOLD_ODB) $(call stamp,route,$(FLOW_DIR)/route.tcl)
 $(ROUTE_ODB): $(GRT_ODB) $(call stamp,detail_route,$(FLOW_DIR)/detail_route.tcl)
 	$(call stage,detail_route,5_2_route,$(ROUTE_THREADS))
 
+# A route bounded by DROUTE_END_ITER is carried on in place by this target,
+# for DROUTE_END_ITER more passes, so that it can span several runs. An
+# attempt that stops on pins without an access point (DRT-1231) is run
+# again with those pins' nets unrouted.
+.PHONY: route-more
+route-more:
+	test -s $(ROUTE_ODB)
+	mkdir -p $(BUILD_DIR)/logs
+	cd $(PROJECT_DIR) && clear=""; \
+	for attempt in 1 2 3 4; do \
+	  log=$(BUILD_DIR)/logs/5_3_route_more_$$attempt.log; \
+	  if DROUTE_CLEAR="$$clear" openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	       $(FLOW_DIR)/detail_route_more.tcl > $$log 2>&1; then \
+	    grep -h "DRT-0199\|^CLEARED\|^ROUTE" $$log; exit 0; \
+	  fi; \
+	  pins=$$(grep -oE "DRT-1231\] Pin [^ ]+" $$log | awk '{print $$3}' | paste -sd, -); \
+	  if [ -z "$$pins" ]; then tail -40 $$log; exit 1; fi; \
+	  clear=$${clear:+$$clear,}$$pins; \
+	done; \
+	exit 1
+
 # ---------------------------------------------------------------------------
 # Fill, final netlist and GDS
 # ---------------------------------------------------------------------------

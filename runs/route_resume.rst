@@ -42,3 +42,50 @@ access time but not the retries. Whether taking the wires off those five
 nets lets the carried-on route run was not tried. Until a part can be
 carried on without a retry, the flow keeps one detailed route without a
 bound, and a route that a session cannot finish is lost with the session.
+
+3. What a carried-on route keeps
+--------------------------------
+
+The router's source (``FlexDR::main``) was read to see what a second
+``detailed_route`` does with the wires that the first one left. When any
+net already has wires, the first three passes run in an incremental mode
+that routes only the nets without wires, and the passes from the 3rd on
+repair violations as in a route from the start. This was checked with
+the installed OpenROAD on the flow's example design (``gcd`` of the
+platform, 430 instances), routed at 2 threads (the carried-on route also
+at 12, through the make target below, with the same counts):
+
+.. list-table:: Violations after each pass, example design
+   :header-rows: 1
+
+   * - Route
+     - Pass 0
+     - Pass 1
+     - Pass 2
+     - Pass 3
+   * - From the global route, bounded at pass 4
+     - 63
+     - 9
+     - 8
+     - 0
+   * - Bounded at pass 0, then carried on to pass 3
+     - 63, then 49
+     - 49
+     - 49
+     - 0
+
+The carried-on passes 0 to 2 left the wire length at 765 um, so they kept
+every wire, and pass 3 repaired the violations. A net whose wires were
+taken off before the second route (``_271_/A``) was routed again in those
+passes.
+
+4. Flow target
+--------------
+
+``make route-more`` carries a route that ``DROUTE_END_ITER`` bounded on
+in place, for ``DROUTE_END_ITER`` further passes, with
+``flow/detail_route_more.tcl``. An attempt that stops with ``DRT-1231``
+is run again with the wires of the named pins' nets taken off, up to four
+attempts. It ran on the example design's route as above (a pin named for a
+cell that does not exist stops it with an error), and has not yet run on
+this block's route.

@@ -79,6 +79,7 @@ The project needs the `signoff` command of this machine, which is its sign-off, 
 | `make -f tests/unit/unit.mk unit` | Unit benches of the pass-through, counters, MBIST and TAP |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement with scan stitch, repair and the placed timing of each mode |
 | `make cts`, `make route` | Clock trees with hold repair, the scan restitch in tree order, shift hold repair, functional setup repair of every endpoint and a shift hold check, then the global route with slew, setup and hold repair on its wires, and the detailed route, each stage saving its database |
+| `make route-more` | Carries a detailed route bounded by `DROUTE_END_ITER` on in place for `DROUTE_END_ITER` more passes, so that it can span several runs (`runs/route_resume.rst`) |
 | `make final`, `make views` | Fill, final netlist and GDS; then the hand-off views (LEF, Liberty at SS and FF, SPEF, netlist, SDC, GDS, the scan chain description and the pin order) |
 | `make ir-estimate` | Static drop of the power grid on the placed design at the specification's power, an estimate by `analyze_power_grid` |
 | `make netlist-checks` | Scan shift, four-state reset, memory test through the TAP and target checks on the final database, or the newest stitched one |
