@@ -125,3 +125,6 @@ ci_0b9f141,place,-120.2,-133005,,,,,0b9f141,2026-12-25,"the CI command on a clea
 int_0b9f141,shift_hold,-211.9,-253068,5.0,80053,,,0b9f141,2026-12-25,"the flow of 0b9f141 at 8 threads from the scan-swapped database of int_022529d (same scripts before placement, content stamps); the placement repeats place_r65 exactly (144010 cells, 42404 overflow before extra iterations); WNS and TNS from the tree stage's own view (-198.2 ps and -227.3 ns for int_022529d), hold the shift hold stage's; restitch 16 chains of 1923 to 1926 flops, 140 lockup latches; 160687 cells; overflow of a global route without extra iterations on the shift stage database, against 158417 for int_022529d; the setup repair stage was running when the record was written (runs/congestion_4c1e5be.rst)"
 drt_res2,detail_route,,,,,155557,,d4bd975,2026-12-25,"trial (session script): the flow's detailed route command on the repaired global route of grt_rep3 (RTL 3d08766, grid of the bump plan) at 6 threads bounded at its 0th iteration beside a flow and the CI command, pin access and preparation 31 min, 0th iteration 83 min, 155557 violations as drt_rep3 at 7 threads, peak 27.8 GB; carried on in a new session with -no_pin_access, it stopped after a fifth of its 0th iteration with DRT-1231 on five flop pins without an access point (runs/route_resume.rst)"
 grt_0b9f141,grt,,,,80053,,,0b9f141,2026-12-25,"trial (session script) of the route stage's global route on the shift stage database of int_0b9f141 at 2 threads with a congestion report every five extra iterations: overflow in the plane 23922 in 10005 gcells before extra iterations, 8326 in 6016 after 5 (12 min) and 3393 in 2550 after 10 (40 min); 80053 is the layers' total before extra iterations; still running when the record was written (runs/congestion_4c1e5be.rst)"
+int_35283f3,shift_check,-156.9,-188216,5.0,,,,35283f3,2026-12-26,"the flow of 35283f3 (scripts of 0b9f141) from an empty build folder on a new machine at 8 threads; synthesis to the shift hold stage repeats int_0b9f141 exactly (116597 logic cells, 144010 placed cells, 160687 cells); setup repair stage in its own view (scan_en free) -243.1 to -211.7 ps (TNS -303.7 to -189.7 ns) in about 35 min, worst endpoint throughout u_tap.data_shift[10] on a scan link from a mac_clk lockup latch; WNS and TNS are func alone after the shift check (160858 cells), hold the shift check's (runs/setup_view.rst)"
+int_view,shift_check,-164.6,-143177,5.0,,,,11c0076,2026-12-26,"setup repair stage and shift check of 11c0076 (setup repaired with scan_en at 0) on the shift stage database of int_35283f3 at 8 threads, 59 and 3 min; the repair's table -202.8 to -164.2 ps (TNS -302.7 to -138.8 ns, 4144 to 3086 endpoints); func alone after the shift check -164.6 ps at queue_count[4], TNS -143.2 ns, hold +23.3 ps; 160910 cells (runs/setup_view.rst)"
+grt_35283f3,grt,-1449.8,-2569903,-165.2,933,,,35283f3,2026-12-26,"trial (session script) of the route stage's global route (M2 to M7, the stage's reserves, 30 extra iterations) on the shift stage database of int_35283f3 at 4 threads beside the flow; 2 h 57 min, 5.8 GB; overflow M2 171, M4 240, M5 9, M6 506, M7 7 after the 30th extra iteration, from 80053 before them; 3494408 um of wire, 2222434 vias; timing on its wires before any repair in the earlier view with scan_en free (runs/setup_view.rst)"

@@ -2,7 +2,7 @@
 
 Darter-WQF is the work-queue prefetch and translation fetcher of a 400G RDMA NIC. For 512 queue pairs it reads posted descriptors from host memory ahead of use, translates each descriptor's buffer address through a 4-way, 1,024-entry cache of host page-table entries, and hands the descriptors to the NIC in ring order at one every two cycles. A 576-bit MAC receive bus crosses the block from west to east through two register stages that the block owns. The block is one flat ASAP7 design, `darter_wqf`, with 12 SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP, designed for 1.0 GHz.
 
-**The design is not signed off.** The last whole run of `make signoff` (from a fresh checkout of `38fc3fc`, `route_m3`, `runs/route_m3.rst`) ended `SIGNOFF FAIL` with 13 checks passing, and every miss stands in `signoff/pending` with its figure. Since then the RTL faults of `runs/rtl_repairs.rst` and `runs/window_repairs.rst` have been mended, each reported fault with a bench case that fails on the RTL before it, the power grid has been built to the bump plan, and the ports keep 6 ps of hold margin. The RTL of this commit (`4c1e5be`) holds window doublings in a bit per QP and wakes QPs through the eligible map. It has been laid out through the shift check (`int_022529d`), but its global route starts with four times the overflow of the RTL before the mends, because the queue state's new per-QP registers press the slot table against the translation macros. The placement now inflates cells by the global router's congestion, which halves that overflow, to 80,053 on the shift stage database (`int_0b9f141`, `runs/congestion_4c1e5be.rst`). No global route has ended, and no detailed route or sign-off run has been made, of the mended RTL. Two misses hold back most of the others.
+**The design is not signed off.** The last whole run of `make signoff` (from a fresh checkout of `38fc3fc`, `route_m3`, `runs/route_m3.rst`) ended `SIGNOFF FAIL` with 13 checks passing, and every miss stands in `signoff/pending` with its figure. Since then the RTL faults of `runs/rtl_repairs.rst` and `runs/window_repairs.rst` have been mended, each reported fault with a bench case that fails on the RTL before it, the power grid has been built to the bump plan, and the ports keep 6 ps of hold margin. The RTL of this commit (`4c1e5be`) holds window doublings in a bit per QP and wakes QPs through the eligible map. It has been laid out through the shift check (`int_022529d`), but its global route starts with four times the overflow of the RTL before the mends, because the queue state's new per-QP registers press the slot table against the translation macros. The placement now inflates cells by the global router's congestion, which halves that overflow, to 80,053 on the shift stage database (`int_0b9f141`, `runs/congestion_4c1e5be.rst`). Setup is now repaired in `func` itself, with `scan_en` held at 0, which took `func` after the shift check to -164.6 ps with TNS -143.2 ns, against -156.9 ps and -188.2 ns in the earlier view (`int_view`, `runs/setup_view.rst`). The route stage's global route of that placement ends its 30 extra iterations with 933 overflow, after 2 h 57 min (`grt_35283f3`). No detailed route or sign-off run has been made of the mended RTL. Two misses hold back most of the others.
 
 * The detailed route does not end. At the flow's target density of 0.65 a route bounded at its 3rd iteration left 26,664 violations (`main_f9214de`, RTL `cf63a2b`, `runs/route_alone.rst`), and at 0.75 `route_m3` left 50,546 after its 7th, seven in ten of them over the slot table. Until a route ends, the timing, electrical, DRC and LVS figures of the routed database describe an unfinished route.
 * The throughput workload runs at 2.002 cycles per descriptor against 2.0 from the regular start and 2.002 to 2.033 from eight starts (RTL `4c1e5be`, `runs/window_repairs.rst`). Coverage, mutants, the gate simulation, the bench goals and the power and IR checks are judged on that run, so they wait on it.
@@ -15,7 +15,7 @@ Placement of the CI run `ci_0b9f141` at a target density of 0.65, driven by the 
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest measured result. Bench figures come from `make -f tb/bench.mk bench` on the RTL named, and `4c1e5be` is the RTL of this commit. `ci_0b9f141` is the CI command on a clean checkout of `0b9f141` (RTL `4c1e5be` with the placement of this commit) with an empty `HOME`, timed at SS on wires estimated from placement, and `ci_4c1e5be` the same on `4c1e5be` with the placement before it. `int_022529d` is the flow of the RTL of this commit through the shift check, with the placement before `0b9f141`, `place_r65` the trial of the placement of `0b9f141`, and `int_0b9f141` the flow of `0b9f141` through the shift stage (`runs/congestion_4c1e5be.rst`). `int_64fd080` is the flow of RTL `64fd080` through the shift check, the stage before the global route, and `int_476b8ff` that of RTL `476b8ff`, which differs from `64fd080` only in the translation unit's table-read sum. `grt_rep3` is the route stage's repair on the global route's wires, run on the shift check database of `grid_f7686b7` (RTL `3d08766`). `main_f9214de` is the earlier flow of RTL `cf63a2b` through a detailed route bounded at its 3rd iteration, the views and the netlist checks (`runs/route_alone.rst`), and `route_m3` the last whole flow and sign-off run, at density 0.75.
+The table below gives each target of the specification against the latest measured result. Bench figures come from `make -f tb/bench.mk bench` on the RTL named, and `4c1e5be` is the RTL of this commit. `ci_0b9f141` is the CI command on a clean checkout of `0b9f141` (RTL `4c1e5be` with the placement of this commit) with an empty `HOME`, timed at SS on wires estimated from placement, and `ci_4c1e5be` the same on `4c1e5be` with the placement before it. `int_022529d` is the flow of the RTL of this commit through the shift check, with the placement before `0b9f141`, `place_r65` the trial of the placement of `0b9f141`, and `int_0b9f141` the flow of `0b9f141` through the shift stage (`runs/congestion_4c1e5be.rst`). `int_35283f3` is the flow of this RTL and placement from an empty build folder through the shift check, `int_view` its setup repair stage and shift check run again with setup repaired in `func` (the flow of this commit), and `grt_35283f3` the route stage's global route tried on its shift stage database (`runs/setup_view.rst`). `int_64fd080` is the flow of RTL `64fd080` through the shift check, the stage before the global route, and `int_476b8ff` that of RTL `476b8ff`, which differs from `64fd080` only in the translation unit's table-read sum. `grt_rep3` is the route stage's repair on the global route's wires, run on the shift check database of `grid_f7686b7` (RTL `3d08766`). `main_f9214de` is the earlier flow of RTL `cf63a2b` through a detailed route bounded at its 3rd iteration, the views and the netlist checks (`runs/route_alone.rst`), and `route_m3` the last whole flow and sign-off run, at density 0.75.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,17 +30,17 @@ The table below gives each target of the specification against the latest measur
 | Setup, `core_clk`, func and bist, SS, after placement | -50 ps for the trial netlist | -120.2 ps (TNS -133.0 ns, miss of the bound); -114.3 ps (TNS -72.3 ns) with the placement before it (`ci_4c1e5be`) | `ci_0b9f141` |
 | Setup, `mac_clk`, func, SS, after placement | 0 at sign-off | +341.1 ps | `ci_0b9f141` |
 | Setup, shift, SS, after placement | 0 | +4,811.9 ps | `ci_0b9f141` |
-| Setup, `core_clk`, func, SS, after the setup repair stage | 0 | -199.9 ps (TNS -15.8 ns) in the stage's own view (scan_en free), worst at a TAP flop; in `func` alone -94.5 ps (TNS -15.6 ns) at the enables of clock gate copies, and `u_qstate.data_exact` -80.5 ps; -127.8 ps (TNS -1.23 ns) in `func` alone for RTL `64fd080` (`int_64fd080`) | `int_022529d` |
+| Setup, `core_clk`, func, SS, after the setup repair stage | 0 | -164.6 ps (TNS -143.2 ns) after the shift check, at `queue_count[4]`, with setup repaired in `func` (`int_view`); -156.9 ps (TNS -188.2 ns) with the repair's earlier view, `scan_en` free, on the same database (`int_35283f3`); -94.5 ps (TNS -15.6 ns) with the placement before `0b9f141` (`int_022529d`) | `int_view` |
 | Setup and hold, func, on the global route's wires | 0 | -264.4 ps (TNS -64.9 ns) and hold -29.4 ps, worst over SS and FF, after the route stage's repair on RTL `3d08766` with the new grid, from -332.0 ps and -93.4 ps before it, with 549 slew misses left (`grt_rep3`); no global route of the mended RTL has ended | `grt_rep3` |
 | Setup, `core_clk`, func, SS, routed | 0 | -921.4 ps (5,865 of 33,746 endpoints, miss) on the extracted unfinished route | `route_m3` |
-| Hold, three modes, SS and FF, after the setup repair stage, with minimum port delays of -6 ps | 0 | +1.25 ps after the setup repair stage and +5.0 ps after the shift check, in the stages' view with scan_en free; `func` alone +2.1 ps at SS | `int_022529d` |
+| Hold, three modes, SS and FF, after the setup repair stage, with minimum port delays of -6 ps | 0 | +5.0 ps after the shift check in the stage's view with `scan_en` free, and +23.3 ps in `func` alone at SS | `int_view` |
 | Hold, routed | 0 | func -126.3 ps at SS and -138.6 ps at FF, shift -141.3 ps at SS (miss) | `route_m3` |
 | Utilization at the floorplan | 52% | 51.9% | `ci_0b9f141` |
 | Aspect ratio, long side west to east | 1.6:1 | 1.600 (321.408 x 200.880 um die) | `ci_0b9f141` |
 | SLVT share | 25% at most | 10.0% of placed cells; 8.4% of the final netlist's cells on RTL `cf63a2b` (`main_f9214de`) | `ci_0b9f141` |
 | Scan chains | 16, within ten flops | 16 of 1,924 to 1,925 flops after the restitch in tree order, with 125 lockup latches (`int_022529d`); 16 of 1,923 to 1,926 at placement (`ci_0b9f141`); on the final netlist of RTL `cf63a2b` every chain shifts, with a lockup latch at each of the 135 changes of clock tree (`main_f9214de`) | `int_022529d`, `ci_0b9f141`, `main_f9214de` |
 | Scan stitch wire | under 4% of routed signal wire | 2.36% (52,216 um of 2,214,164 um) on the route bounded at its 3rd iteration, whose wires still hold violations | netlist checks on `main_f9214de` |
-| Global route on M2 to M7 | no overflow | 0 (2,569.0 mm, M7 at 18.6%) on RTL `3d08766` with the new grid; the mended RTL's shift stage database starts with 158,417 overflow before extra iterations, against 40,683 for `3d08766`, and its route was stopped in the 21st of 30 (`grt_022529d`); 80,053 on the shift stage database with the placement of this commit (`int_0b9f141`) | `grid_f7686b7`, `grt_022529d`, `int_0b9f141` |
+| Global route on M2 to M7 | no overflow | 933 after 30 extra iterations (M6 506, M4 240, M2 171; 3,494 mm) on the shift stage database of the mended RTL with the placement of `0b9f141`, from 80,053 before them (miss); 0 (2,569.0 mm) on RTL `3d08766` with the new grid (`grid_f7686b7`) | `grt_35283f3`, `grid_f7686b7` |
 | Detailed route | no violation | 26,664 after the 3rd iteration, to which the route was bounded (miss); 50,546 after the 7th at density 0.75 (`route_m3`) | `main_f9214de` |
 | Static IR drop | 2.4% at the workload's power | estimated 7.2 mV (1.03%) worst on VSS and 5.1 mV on VDD by `analyze_power_grid` on the placed design at 67 mW (`make ir-estimate`, `grid_f7686b7`); the sign-off check gives no figure while the workload misses its rate | `grid_f7686b7` |
 | Sign-off | SIGNOFF PASS | `SIGNOFF FAIL`, 13 checks pass (`route_m3`); the mended RTL has not been through a sign-off run beyond CI's (`ci_0b9f141`: lock, design, placement, exceptions, constrained and sdc pass, bench and coverage open on the workload) | `route_m3`, `ci_0b9f141` |
@@ -51,11 +51,11 @@ Closed: the interface specification, the specification with its derived sizes an
 
 Open (each also stands in `signoff/pending` with its figure):
 
-* A layout of the mended RTL. RTL `4c1e5be` ran through the shift check with the earlier placement (`int_022529d`): -199.9 ps after the setup repair stage in its own view, -94.5 ps (TNS -15.6 ns) in `func` alone, and shift hold +5.0 ps with 157,884 cells. Its global route starts with 158,417 overflow, against 40,683 for the RTL before the mends, nearly all on the horizontal layers around the translation macros, where the queue state's new per-QP registers press the slot table (`runs/congestion_4c1e5be.rst`). That route was stopped in its 21st of 30 extra iterations after 2 h 25 min (`grt_022529d`). Placement driven by the global router's congestion (`0b9f141`) takes the overflow of the placed database from 98,829 to 42,404, for 4 ps of placed setup and 60 ns of TNS that the later stages repair. The flow of that placement (`int_0b9f141`) reached the shift stage with 80,053 overflow, twice that of the earlier RTL, a tree stage at -211.9 ps (TNS -253.1 ns) and shift hold +5.0 ps with 160,687 cells, and its setup repair stage was running when this commit was made. No route, views or sign-off run has been made of the mended RTL.
+* A layout of the mended RTL. RTL `4c1e5be` with the routability-driven placement of `0b9f141` ran through the shift check twice, the second time from an empty build folder (`int_35283f3`), with the same figures up to the shift hold stage (160,687 cells). Its setup repair stage, which timed setup with `scan_en` free, stayed on a scan link from a `mac_clk` lockup latch to a `tck` flop that no signed-off mode has, and left `func` at -156.9 ps (TNS -188.2 ns). With setup repaired in `func` the stage leaves -164.6 ps and TNS -143.2 ns (`int_view`), against -94.5 ps and -15.6 ns with the earlier placement (`int_022529d`), so the placement that halves the overflow costs timing that the route stage has to win back. A global route of the shift stage database with the route stage's layers and reserves took 2 h 57 min and left 933 overflow (M6 506, M4 240, M2 171) after its 30 extra iterations, with 3,494 mm of wire against 2,569 mm for the RTL before the mends (`grt_35283f3`). The route stage of `int_view` was running when this commit was made. No detailed route, views or sign-off run has been made of the mended RTL.
 * Rate. The workload runs at 2.002 cycles per descriptor from the regular start, and at 2.002 to 2.033 (mean 2.018) from eight starts, against 2.008 to 2.027 (mean 2.020) for the RTL before the window mends (`runs/window_repairs.rst`). Its lost read slots come while 4 to 8 QPs wait at once for translation fills, and the specification's cycle model needs 288 slots against the architecture's 256 (`runs/workload_rate.rst`). Three further variants on the earlier RTL (waiting QPs kept out of the pick, speculative reads cut to the free slots, untranslated heads reread first) gave 2.022 to 2.040.
 * Coverage and mutants are judged by the sign-off command only when every bench run passes, so they wait on the rate.
-* Cell count. 116,597 logic cells for RTL `4c1e5be` (110,617 for `64fd080`), more than twice the plan and over the 75,000 that the size check allows. The slot table holds about 13,000 flops of per-slot fields, the per-QP delivered counts 3,072 and the held doublings 512. Where the 5,980 cells that the window mends added lie was not traced.
-* Routing. No detailed route has run to its end. With no other large job beside it the route takes 15 to 20 minutes an iteration at 12 threads and 30 GB (`runs/route_alone.rst`). At density 0.65 it left 147,890, 76,223, 76,019 and 26,664 after the 0th to 3rd iterations (`main_f9214de`), and at 0.75 seven in ten of the violations lay in the slot table's block (`runs/route_m3.rst`, `runs/route_hot_block.rst`). Padding, blockages, routability-driven placement, a global route by slack, larger layer reserves and lower densities each left as many violations or more, overflowed, or missed the outline (`runs/route_spread.rst`, `runs/route_layer_reserve.rst`, `runs/route_lower_density.rst`). A route carried on from a bounded database fell to 11,105 after six more iterations, by less each time (`drt_res1`), and carried on with the access points saved in the database (`-no_pin_access`) it still stopped on five flop pins without an access point (`drt_res2`, `runs/route_resume.rst`). The next step is the route without a bound, started first in a session, with the repair on the global route's wires ahead of it.
+* Cell count. 116,597 logic cells for RTL `4c1e5be` (110,617 for `64fd080`), more than twice the plan and over the 75,000 that the size check allows. Mapped by unit to generic gates, the slot table is about half of the block (88,531 gates and 13,835 flops), and the queue state grew from 15,845 to 33,170 gates with the mends (24,653 before the window mends of `64fd080` to `4c1e5be`, which take nearly all of their growth), for the per-QP delivered counts (3,072 flops) and the held doublings (512) (`runs/setup_view.rst`, section 4).
+* Routing. No detailed route has run to its end. With no other large job beside it the route takes 15 to 20 minutes an iteration at 12 threads and 30 GB (`runs/route_alone.rst`). At density 0.65 it left 147,890, 76,223, 76,019 and 26,664 after the 0th to 3rd iterations (`main_f9214de`), and at 0.75 seven in ten of the violations lay in the slot table's block (`runs/route_m3.rst`, `runs/route_hot_block.rst`). Padding, blockages, routability-driven placement, a global route by slack, larger layer reserves and lower densities each left as many violations or more, overflowed, or missed the outline (`runs/route_spread.rst`, `runs/route_layer_reserve.rst`, `runs/route_lower_density.rst`). A route carried on from a bounded database fell to 11,105 after six more iterations, by less each time (`drt_res1`), and carried on with the access points saved in the database (`-no_pin_access`) it still stopped on five flop pins without an access point (`drt_res2`, `runs/route_resume.rst`). A route bounded by `DROUTE_END_ITER` can now be carried on by `make route-more`, which keeps the wires (the router's first three passes then route only nets without wires) and takes the wires off the nets of pins that `DRT-1231` names before it tries again, so the route can span several runs. It has run on the platform's example design only (`runs/route_resume.rst`).
 * Setup after routing. The route stage repairs slew, setup and hold on the global route's own wires. On the database of `grid_f7686b7` (RTL `3d08766`) it took setup from -332.0 ps to -264.4 ps (TNS -219.0 to -64.9 ns) and hold from -93.4 to -29.4 ps, worst over SS and FF, in 2 h 37 min at 6 threads (`grt_rep3`, `runs/layout_476b8ff.rst`), but the setup repair read -156.1 ps on its own estimate and left 549 pins over their slew limit after the incremental routes. The stage now repairs setup a second time on those routes and slew once more on the final wires (`d4bd975`); those steps have not yet run on any database. The detailed route of `grt_rep3`'s database, the first on the grid of the bump plan, left 155,557 and 80,597 violations after its first two iterations, 5% more than the earlier grid (`drt_rep3`, `runs/layout_64fd080.rst`).
 * The `rtl` check of the final netlist against the RTL takes 33 to 54 minutes and 38 GB. With arrays mapped by entry and no register merged it passed 5 of 6 items on a scan-swapped netlist of RTL `cf63a2b`, but that synthesis cost 57 ps of placed setup, so it is not in the flow (`rtl_k1`, `runs/rtl_check_trace.rst`).
 * The hand-off views, SPEF included, have been written only from the route of RTL `cf63a2b` bounded at its 3rd iteration (`main_f9214de`), before the chain description and pin order were added to them.
