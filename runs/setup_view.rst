@@ -118,8 +118,9 @@ would not end within a session.
 Timed on the route's wires before any repair, in the earlier view with
 ``scan_en`` free, ``func`` at SS reads -1,449.8 ps (TNS -2,569.9 ns) and
 hold -165.2 ps. The route stage repairs slew, setup and hold on these
-wires; the stage of ``int_view`` was running when this record was
-written.
+wires. The stage of ``int_view`` was stopped in the 17th extra iteration
+of its global route after 1 h 7 min, because with its repairs after the
+route it could not have ended within the run.
 
 4. Where the cells are
 ----------------------

@@ -51,7 +51,7 @@ Closed: the interface specification, the specification with its derived sizes an
 
 Open (each also stands in `signoff/pending` with its figure):
 
-* A layout of the mended RTL. RTL `4c1e5be` with the routability-driven placement of `0b9f141` ran through the shift check twice, the second time from an empty build folder (`int_35283f3`), with the same figures up to the shift hold stage (160,687 cells). Its setup repair stage, which timed setup with `scan_en` free, stayed on a scan link from a `mac_clk` lockup latch to a `tck` flop that no signed-off mode has, and left `func` at -156.9 ps (TNS -188.2 ns). With setup repaired in `func` the stage leaves -164.6 ps and TNS -143.2 ns (`int_view`), against -94.5 ps and -15.6 ns with the earlier placement (`int_022529d`), so the placement that halves the overflow costs timing that the route stage has to win back. A global route of the shift stage database with the route stage's layers and reserves took 2 h 57 min and left 933 overflow (M6 506, M4 240, M2 171) after its 30 extra iterations, with 3,494 mm of wire against 2,569 mm for the RTL before the mends (`grt_35283f3`). The route stage of `int_view` was running when this commit was made. No detailed route, views or sign-off run has been made of the mended RTL.
+* A layout of the mended RTL. RTL `4c1e5be` with the routability-driven placement of `0b9f141` ran through the shift check twice, the second time from an empty build folder (`int_35283f3`), with the same figures up to the shift hold stage (160,687 cells). Its setup repair stage, which timed setup with `scan_en` free, stayed on a scan link from a `mac_clk` lockup latch to a `tck` flop that no signed-off mode has, and left `func` at -156.9 ps (TNS -188.2 ns). With setup repaired in `func` the stage leaves -164.6 ps and TNS -143.2 ns (`int_view`), against -94.5 ps and -15.6 ns with the earlier placement (`int_022529d`), so the placement that halves the overflow costs timing that the route stage has to win back. A global route of the shift stage database with the route stage's layers and reserves took 2 h 57 min and left 933 overflow (M6 506, M4 240, M2 171) after its 30 extra iterations, with 3,494 mm of wire against 2,569 mm for the RTL before the mends (`grt_35283f3`). The route stage of `int_view` was stopped in the 17th extra iteration of its global route after 1 h 7 min, because with the repairs after it the stage could not end within the run. No detailed route, views or sign-off run has been made of the mended RTL.
 * Rate. The workload runs at 2.002 cycles per descriptor from the regular start, and at 2.002 to 2.033 (mean 2.018) from eight starts, against 2.008 to 2.027 (mean 2.020) for the RTL before the window mends (`runs/window_repairs.rst`). Its lost read slots come while 4 to 8 QPs wait at once for translation fills, and the specification's cycle model needs 288 slots against the architecture's 256 (`runs/workload_rate.rst`). Three further variants on the earlier RTL (waiting QPs kept out of the pick, speculative reads cut to the free slots, untranslated heads reread first) gave 2.022 to 2.040.
 * Coverage and mutants are judged by the sign-off command only when every bench run passes, so they wait on the rate.
 * Cell count. 116,597 logic cells for RTL `4c1e5be` (110,617 for `64fd080`), more than twice the plan and over the 75,000 that the size check allows. Mapped by unit to generic gates, the slot table is about half of the block (88,531 gates and 13,835 flops), and the queue state grew from 15,845 to 33,170 gates with the mends (24,653 before the window mends of `64fd080` to `4c1e5be`, which take nearly all of their growth), for the per-QP delivered counts (3,072 flops) and the held doublings (512) (`runs/setup_view.rst`, section 4).
