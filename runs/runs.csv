@@ -128,3 +128,4 @@ grt_0b9f141,grt,,,,80053,,,0b9f141,2026-12-25,"trial (session script) of the rou
 int_35283f3,shift_check,-156.9,-188216,5.0,,,,35283f3,2026-12-26,"the flow of 35283f3 (scripts of 0b9f141) from an empty build folder on a new machine at 8 threads; synthesis to the shift hold stage repeats int_0b9f141 exactly (116597 logic cells, 144010 placed cells, 160687 cells); setup repair stage in its own view (scan_en free) -243.1 to -211.7 ps (TNS -303.7 to -189.7 ns) in about 35 min, worst endpoint throughout u_tap.data_shift[10] on a scan link from a mac_clk lockup latch; WNS and TNS are func alone after the shift check (160858 cells), hold the shift check's (runs/setup_view.rst)"
 int_view,shift_check,-164.6,-143177,5.0,,,,11c0076,2026-12-26,"setup repair stage and shift check of 11c0076 (setup repaired with scan_en at 0) on the shift stage database of int_35283f3 at 8 threads, 59 and 3 min; the repair's table -202.8 to -164.2 ps (TNS -302.7 to -138.8 ns, 4144 to 3086 endpoints); func alone after the shift check -164.6 ps at queue_count[4], TNS -143.2 ns, hold +23.3 ps; 160910 cells (runs/setup_view.rst)"
 grt_35283f3,grt,-1449.8,-2569903,-165.2,933,,,35283f3,2026-12-26,"trial (session script) of the route stage's global route (M2 to M7, the stage's reserves, 30 extra iterations) on the shift stage database of int_35283f3 at 4 threads beside the flow; 2 h 57 min, 5.8 GB; overflow M2 171, M4 240, M5 9, M6 506, M7 7 after the 30th extra iteration, from 80053 before them; 3494408 um of wire, 2222434 vias; timing on its wires before any repair in the earlier view with scan_en free (runs/setup_view.rst)"
+ci_0756876,place,-120.2,-133005,,,,,0756876,2026-12-26,"the CI command on a clean clone of 0756876 (setup view of 11c0076 and make route-more, neither on CI's path) with an empty HOME beside a detailed route trial; rc 0; 37 min; 116597 logic cells; 144010 placed cells, SLVT 10.0%; bench OPEN with test=workload at 2.002 (pending) and the other runs passing; signoff --early PARTIAL with 5 passed; check-floorplan 77 checks passed"
