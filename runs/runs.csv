@@ -129,3 +129,4 @@ int_35283f3,shift_check,-156.9,-188216,5.0,,,,35283f3,2026-12-26,"the flow of 35
 int_view,shift_check,-164.6,-143177,5.0,,,,11c0076,2026-12-26,"setup repair stage and shift check of 11c0076 (setup repaired with scan_en at 0) on the shift stage database of int_35283f3 at 8 threads, 59 and 3 min; the repair's table -202.8 to -164.2 ps (TNS -302.7 to -138.8 ns, 4144 to 3086 endpoints); func alone after the shift check -164.6 ps at queue_count[4], TNS -143.2 ns, hold +23.3 ps; 160910 cells (runs/setup_view.rst)"
 grt_35283f3,grt,-1449.8,-2569903,-165.2,933,,,35283f3,2026-12-26,"trial (session script) of the route stage's global route (M2 to M7, the stage's reserves, 30 extra iterations) on the shift stage database of int_35283f3 at 4 threads beside the flow; 2 h 57 min, 5.8 GB; overflow M2 171, M4 240, M5 9, M6 506, M7 7 after the 30th extra iteration, from 80053 before them; 3494408 um of wire, 2222434 vias; timing on its wires before any repair in the earlier view with scan_en free (runs/setup_view.rst)"
 ci_0756876,place,-120.2,-133005,,,,,0756876,2026-12-26,"the CI command on a clean clone of 0756876 (setup view of 11c0076 and make route-more, neither on CI's path) with an empty HOME beside a detailed route trial; rc 0; 37 min; 116597 logic cells; 144010 placed cells, SLVT 10.0%; bench OPEN with test=workload at 2.002 (pending) and the other runs passing; signoff --early PARTIAL with 5 passed; check-floorplan 77 checks passed"
+drt_35283f3,detail_route,,,,,228711,,35283f3,2026-12-26,"trial (session script): the flow's detailed route command on the database of grt_35283f3 (no repair on the global route's wires) at 7 threads bounded at its 0th pass beside the CI command; pin access and preparation 11 min, pass 0 55 min, peak 33.1 GB; 2957118 um of wire and 3048407 vias after pass 0, against 155557 violations for drt_rep3 (RTL 3d08766) (runs/setup_view.rst)"

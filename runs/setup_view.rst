@@ -122,6 +122,20 @@ wires. The stage of ``int_view`` was stopped in the 17th extra iteration
 of its global route after 1 h 7 min, because with its repairs after the
 route it could not have ended within the run.
 
+The flow's detailed route command was then run on the trial's database at
+7 threads, bounded at pass 0, beside the CI command (``drt_35283f3``). Pin
+access and preparation took 11 minutes and pass 0 55, with a peak of
+33.1 GB::
+
+   [INFO DRT-0199]   Number of violations = 228711.
+   Short          0  19564  1377  9812  275  8871  429  3381  145  2540  70  156
+   eolKeepOut     0  48541     0 16555    0 21141    0  5448    0  1620   0  177
+
+That is 47% more than the 155,557 that the same pass left on the repaired
+global route of RTL ``3d08766`` (``drt_rep3``), with 2,957 mm of wire. The
+bounded database was kept for ``make route-more``; no further pass has
+run.
+
 4. Where the cells are
 ----------------------
 

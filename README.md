@@ -55,7 +55,7 @@ Open (each also stands in `signoff/pending` with its figure):
 * Rate. The workload runs at 2.002 cycles per descriptor from the regular start, and at 2.002 to 2.033 (mean 2.018) from eight starts, against 2.008 to 2.027 (mean 2.020) for the RTL before the window mends (`runs/window_repairs.rst`). Its lost read slots come while 4 to 8 QPs wait at once for translation fills, and the specification's cycle model needs 288 slots against the architecture's 256 (`runs/workload_rate.rst`). Three further variants on the earlier RTL (waiting QPs kept out of the pick, speculative reads cut to the free slots, untranslated heads reread first) gave 2.022 to 2.040.
 * Coverage and mutants are judged by the sign-off command only when every bench run passes, so they wait on the rate.
 * Cell count. 116,597 logic cells for RTL `4c1e5be` (110,617 for `64fd080`), more than twice the plan and over the 75,000 that the size check allows. Mapped by unit to generic gates, the slot table is about half of the block (88,531 gates and 13,835 flops), and the queue state grew from 15,845 to 33,170 gates with the mends (24,653 before the window mends of `64fd080` to `4c1e5be`, which take nearly all of their growth), for the per-QP delivered counts (3,072 flops) and the held doublings (512) (`runs/setup_view.rst`, section 4).
-* Routing. No detailed route has run to its end. With no other large job beside it the route takes 15 to 20 minutes an iteration at 12 threads and 30 GB (`runs/route_alone.rst`). At density 0.65 it left 147,890, 76,223, 76,019 and 26,664 after the 0th to 3rd iterations (`main_f9214de`), and at 0.75 seven in ten of the violations lay in the slot table's block (`runs/route_m3.rst`, `runs/route_hot_block.rst`). Padding, blockages, routability-driven placement, a global route by slack, larger layer reserves and lower densities each left as many violations or more, overflowed, or missed the outline (`runs/route_spread.rst`, `runs/route_layer_reserve.rst`, `runs/route_lower_density.rst`). A route carried on from a bounded database fell to 11,105 after six more iterations, by less each time (`drt_res1`), and carried on with the access points saved in the database (`-no_pin_access`) it still stopped on five flop pins without an access point (`drt_res2`, `runs/route_resume.rst`). A route bounded by `DROUTE_END_ITER` can now be carried on by `make route-more`, which keeps the wires (the router's first three passes then route only nets without wires) and takes the wires off the nets of pins that `DRT-1231` names before it tries again, so the route can span several runs. It has run on the platform's example design only (`runs/route_resume.rst`).
+* Routing. No detailed route has run to its end. With no other large job beside it the route takes 15 to 20 minutes an iteration at 12 threads and 30 GB (`runs/route_alone.rst`). At density 0.65 it left 147,890, 76,223, 76,019 and 26,664 after the 0th to 3rd iterations (`main_f9214de`), and at 0.75 seven in ten of the violations lay in the slot table's block (`runs/route_m3.rst`, `runs/route_hot_block.rst`). Padding, blockages, routability-driven placement, a global route by slack, larger layer reserves and lower densities each left as many violations or more, overflowed, or missed the outline (`runs/route_spread.rst`, `runs/route_layer_reserve.rst`, `runs/route_lower_density.rst`). A route carried on from a bounded database fell to 11,105 after six more iterations, by less each time (`drt_res1`), and carried on with the access points saved in the database (`-no_pin_access`) it still stopped on five flop pins without an access point (`drt_res2`, `runs/route_resume.rst`). A route bounded by `DROUTE_END_ITER` can now be carried on by `make route-more`, which keeps the wires (the router's first three passes then route only nets without wires) and takes the wires off the nets of pins that `DRT-1231` names before it tries again, so the route can span several runs. It has run on the platform's example design only (`runs/route_resume.rst`). On the mended RTL, the 0th pass of a detailed route of `grt_35283f3`'s database, with no repair on the global route's wires, left 228,711 violations, 47% more than the RTL before the mends (`drt_35283f3`, `runs/setup_view.rst`).
 * Setup after routing. The route stage repairs slew, setup and hold on the global route's own wires. On the database of `grid_f7686b7` (RTL `3d08766`) it took setup from -332.0 ps to -264.4 ps (TNS -219.0 to -64.9 ns) and hold from -93.4 to -29.4 ps, worst over SS and FF, in 2 h 37 min at 6 threads (`grt_rep3`, `runs/layout_476b8ff.rst`), but the setup repair read -156.1 ps on its own estimate and left 549 pins over their slew limit after the incremental routes. The stage now repairs setup a second time on those routes and slew once more on the final wires (`d4bd975`); those steps have not yet run on any database. The detailed route of `grt_rep3`'s database, the first on the grid of the bump plan, left 155,557 and 80,597 violations after its first two iterations, 5% more than the earlier grid (`drt_rep3`, `runs/layout_64fd080.rst`).
 * The `rtl` check of the final netlist against the RTL takes 33 to 54 minutes and 38 GB. With arrays mapped by entry and no register merged it passed 5 of 6 items on a scan-swapped netlist of RTL `cf63a2b`, but that synthesis cost 57 ps of placed setup, so it is not in the flow (`rtl_k1`, `runs/rtl_check_trace.rst`).
 * The hand-off views, SPEF included, have been written only from the route of RTL `cf63a2b` bounded at its 3rd iteration (`main_f9214de`), before the chain description and pin order were added to them.
